@@ -210,13 +210,20 @@ The fabric sends a QUERY, NEIGHBORS or CANDIDATE word on lane ``i`` only while
 it holds a credit of lane ``i``, and each word uses one. The partition returns
 the credit with a pulse on ``n_credit[i]`` after it has written the word. After
 a core reset each lane grants 16 credits, one pulse a cycle, once the partition
-is ready. The credit loop is 10 cycles, so 16 credits let a lane carry one word
-in every cycle.
+is ready. The credit loop is 10 cycles (7 in the unit from the north pins to the
+``n_credit`` register, 3 allowed for the fabric), so 16 credits let a lane
+carry one word in every cycle.
 
 OPEN words take no lane credit. The fabric sends an OPEN on any lane only while
 it holds an OPEN credit. The dispatcher pulses ``n_open_credit`` once for each
 free query slot that it reserves, and never has more than four reserved slots
-whose OPEN has not yet arrived. Because every OPEN finds a reserved slot, a
+whose OPEN has not yet arrived. A refused OPEN returns its reserved slot, so a
+new credit follows.
+
+OPENs that arrive on several lanes in one cycle are taken in lane order, lane 0
+first. An accepted OPEN goes to the partition with the fewest slots in use
+among those with a free slot, the lowest partition number on a tie, and to the
+lowest free slot of that partition. Because every OPEN finds a reserved slot, a
 backlog of new queries never blocks hop traffic.
 
 Order on a lane
@@ -263,9 +270,13 @@ order of the partition's HOP requests.
 
 A bank is granted when all reads of its current contents are certain to end
 before the first word of the new answer can reach it. The shortest path from a
-GRANT leaving the partition to a word written in the bank is 9 cycles (4 to the
-south pin, 5 from the north pin), and the partition grants a bank at most 8
-cycles before its last read. Every word of an answer therefore finds a claimed
+GRANT leaving the partition's result register to a word written in the bank is
+9 edges: the GRANT is at the south pins after edge 3 and sampled by the gather
+engine at edge 4, and a word that the fabric drives in the next cycle is
+written at edge 9. The partition grants a bank when at most 8 chunk reads of
+its contents remain and the read sequencer can no longer stall within that
+bank, so the last read comes before any write even when the gather engine
+answers at once. Every word of an answer therefore finds a claimed
 bank, and no chunk is overwritten before it is read.
 
 South records
@@ -380,8 +391,8 @@ in which the source made them. There is no order between sources. In
 particular the ASSIGN of a reused slot can leave ahead of the RESULT that freed
 that slot, so the gather engine keys every record by host id.
 
-Within a partition, a GRANT is sent before a waiting HOP, and a HOP before a
-waiting RESULT, whenever the port is free between records.
+At a partition's result port, a waiting GRANT is sent before a waiting HOP, and
+a HOP before a waiting RESULT, whenever the port is free between records.
 
 Search rules
 ------------
@@ -456,7 +467,9 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each is synchronized in its own
-domain, and all other flops reset synchronously.
+domain. All other control flops reset synchronously from the synchronized
+reset. Some wide data registers have no reset, and none of them is read before
+it is written.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +497,9 @@ with PSLVERR and to copy the configuration again. Once ``core_rst_n`` rises,
 each partition clears its visited and spill arrays (256 cycles) and then
 grants its lane credits and reports its slots free. The dispatcher grants the
 first OPEN credit once a slot is free and the core holds the configuration.
-The unit is ready at most 300 cycles after ``core_rst_n`` rises.
+The unit is ready, with every lane holding 16 credits and the first OPEN
+credit granted, at most 300 cycles after ``core_rst_n`` rises while
+``apb_rst_n`` is high.
 
 A core reset and the fabric share one reset. Credits held by the fabric are
 void when the reset asserts.
@@ -533,10 +548,18 @@ write waits while an earlier transfer is still in progress. Each slot samples
 both values when its OPEN is accepted, so a write never changes a query that
 is already running.
 
-While the APB side sees the core in reset (``STATUS`` bit 0), every access
-completes at once with PSLVERR and a write has no effect. A write that is
-waiting when a core reset begins completes with PSLVERR, and its new value is
-copied to the core after the reset.
+An OPEN that is accepted while a write completes may run with either the old
+or the new values. Both values of one query always come from one transfer.
+
+While the APB side sees the core in reset (``STATUS`` bit 0), reads of ``ID``
+and ``STATUS`` complete normally, and every other access completes at once
+with PSLVERR and no effect. A write that is waiting when a core reset begins
+completes with PSLVERR, and its new value is copied to the core after the
+reset.
+
+An APB reset during a transfer leaves the core with the old or the new values
+of both registers, never a mix. After an APB reset the next write sends both
+registers, the other one at its default.
 
 Partition ports
 ---------------
@@ -582,7 +605,7 @@ every data input goes to a register first.
    * - ``cfg_narrow_step``, ``cfg_hash_seed``
      - in
      - 6, 16
-     - core copy of the configuration, static while a slot samples it
+     - core copy of the configuration
    * - ``cfg_partition``
      - in
      - 2
