@@ -1,0 +1,52 @@
+# gatesyn script for one level: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+
+lassign $argv top file_list sdc out_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries, slow corner
+# LVT comes first because the first threshold gives the flops and clock buffers. The macros' Liberty
+# is in ns, so it is read last to leave the time unit in ps.
+set lib_dir $::env(ASAP7_LIB_DIR)
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro $::env(SYNTH_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Cells
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the later swap to SDFH.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Vt mix
+# SLVT must stay under 35% of the cells, so its leakage is priced above the stock figure.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# Register policy
+# Registers keep their names and polarity, and constant or equal ones stay, so the RTL and
+# equivalence checks can pair every register with its source.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Design
+set sources {}
+foreach line [split [read [open $file_list]] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
+}
+read_rtl -top $top {*}$sources
+
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
+
+synthesize
+report_results
+
+file mkdir $out_dir
+write_netlist -flat $out_dir/synth.v
+report_cell_usage -flat > $out_dir/synth_stat.txt
+report_estimate > $out_dir/synth_estimate.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
