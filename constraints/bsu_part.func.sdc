@@ -1,0 +1,7 @@
+# bsu_part functional mode
+
+set core_period 1000
+source constraints/bsu_part.sdc
+
+# Functional mode
+set_case_analysis 0 [get_ports scan_en]

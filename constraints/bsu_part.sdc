@@ -1,0 +1,59 @@
+# bsu_part clocks, port budgets and exceptions, read by each mode after it sets core_period
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models have a typical view only, so they carry a 10% derate at every corner.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drive and load at the boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival core_clk]
+
+# Lane, descriptor and merger credit inputs
+# A spine station register of the top drives these pins from beside the partition, so 300 ps
+# covers its clock-to-output, the short wire and the skew between the levels.
+set lane_inputs [get_ports {l_valid l_head[*] l_data[*] q_valid q_slot[*] q_desc[*] r_credit}]
+set_input_delay {*}$outside -max 300 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+
+# Configuration inputs
+# The configuration is static while a slot samples it, and comes from the top's APB block at
+# mid-height, so it gets 500 ps for the longest run to a partition corner.
+set config_inputs [get_ports {cfg_narrow_step[*] cfg_hash_seed[*] cfg_partition[*]}]
+set_input_delay {*}$outside -max 500 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
+# Record, lane credit and slot free outputs
+# The spine station or merger queue that captures them stands beside the pins, so 300 ps
+# covers its setup, the wire and the skew between the levels.
+set record_outputs [get_ports {r_valid r_kind[*] r_last r_data[*] l_credit q_free q_free_slot[*]}]
+set_output_delay {*}$outside -max 300 $record_outputs
+set_output_delay {*}$outside -min 0 $record_outputs
+
+# Scan ports
+set_input_delay {*}$outside -max 300 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Raw reset
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+# core_rst_n is asynchronous and only reaches the reset synchronizer, so it gets a bound of one
+# core cycle in place of a budget, and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,8 @@
+# bsu_top functional mode
+
+set core_period 1000
+set apb_period 10000
+source constraints/bsu_top.sdc
+
+# Functional mode
+set_case_analysis 0 [get_ports scan_en]
