@@ -161,7 +161,7 @@ module bsu_apb (
       error <= 1'b0;
     end else if (apb_psel && !answered) begin
       answered <= 1'b1;
-      if (!core_running || !mapped) begin
+      if (!mapped || (!core_running && (apb_pwrite || writable))) begin
         ready <= 1'b1;
         error <= 1'b1;
         apb_prdata <= '0;
