@@ -413,7 +413,9 @@ Visited check
 
 Hash
   With the seed S sampled at OPEN, ``x = id ^ {S, S}`` (the 16-bit seed
-  repeated to 32 bits) and ``h = x[10:0] ^ x[21:11] ^ {1'b0, x[31:22]}``.
+  repeated to 32 bits), ``y = x + {x[15:0], x[31:16]}`` modulo 2^32, and
+  ``h = y[10:0] ^ y[21:11] ^ {1'b0, y[31:22]}``. The carries of the add make
+  the set of colliding ids depend on the seed.
 
 Insert
   A scored candidate is inserted if the beam holds fewer than W entries, or

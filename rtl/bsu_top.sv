@@ -347,10 +347,11 @@ module bsu_top (
 
   // North latency
   // A lane word sampled at the pins is at its partition's lane ports three edges later, and nothing else is. The
-  // checks are plain Boolean properties, because synthesis reads no implication.
+  // checks are plain Boolean properties, because synthesis reads no implication. The reset history is compared
+  // with === so that the unknown history before the first edges of a four-state run leaves them vacuous.
   for (genvar i = 0; i < 4; i++) begin : g_north_latency
     north_word_arrives: assert property (@(posedge core_clk)
-      !($past(core_reset_n, 3) && $past(core_reset_n, 2) && $past(core_reset_n, 1)
+      !(($past(core_reset_n, 3) === 1'b1) && ($past(core_reset_n, 2) === 1'b1) && ($past(core_reset_n, 1) === 1'b1)
         && $past(n_valid[i], 3) && $past(n_head[16*i+14 +: 2], 3) != 2'd0)
       || (l_valid[i] && l_head[i] == $past(n_head[16*i +: 16], 3) && l_data[i] == $past(n_data[128*i +: 128], 3)));
 
@@ -364,7 +365,7 @@ module bsu_top (
   // other source had a word or an open record, and s_ready was high.
   for (genvar p = 0; p < 4; p++) begin : g_south_latency
     south_word_leaves: assert property (@(posedge core_clk)
-      !($past(core_reset_n, 3) && $past(core_reset_n, 2) && $past(core_reset_n, 1) && core_reset_n
+      !(($past(core_reset_n, 3) === 1'b1) && ($past(core_reset_n, 2) === 1'b1) && ($past(core_reset_n, 1) === 1'b1) && core_reset_n
         && $past(r_valid[p], 3) && $past(source_empty[p], 2) && $past(s_ready, 2) && $past(s_ready, 1)
         && ($past(source_empty, 1) | 5'(1 << p)) == 5'h1f
         && !($past(record_open, 1) && $past(record_source, 1) != 3'(p)))

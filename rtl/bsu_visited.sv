@@ -62,12 +62,15 @@ module bsu_visited (
   );
 
   // Hash of the next id with the slot's seed
+  // The add makes collisions depend on the seed. With XOR alone, two ids collide under every seed or none.
+  logic [31:0] seeded;
   logic [31:0] hashed;
   logic [10:0] next_hash;
   logic [4:0]  next_index;
 
   assign check_index = (state == VISITED_WRITE) ? next_index[3:0] : index[3:0];
-  assign hashed = check_node ^ {slot_seed[slot], slot_seed[slot]};
+  assign seeded = check_node ^ {slot_seed[slot], slot_seed[slot]};
+  assign hashed = seeded + {seeded[15:0], seeded[31:16]};
   assign next_hash = hashed[10:0] ^ hashed[21:11] ^ {1'b0, hashed[31:22]};
   assign next_index = index + 5'd1;
 
