@@ -1,0 +1,237 @@
+// Memory-fabric model on the north lanes
+`timescale 1ns / 1ps
+
+module bsu_fabric
+  import bsu_tb_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic [3:0]   n_credit,
+  input  logic         n_open_credit,
+  output logic [3:0]   n_valid,
+  output logic [63:0]  n_head,
+  output logic [511:0] n_data
+);
+
+  bit     active [4];
+  job_t   job [4];
+  int     word [4];
+  int     total [4];
+  int     reset_edges;
+  longint sent_at [4][$];
+
+  initial begin
+    n_valid = '0;
+    n_head = '0;
+    n_data = '0;
+  end
+
+  function automatic logic [15:0] header(logic [1:0] kind, int slot, int index, int chunk, bit last);
+    return {kind, 3'(slot), 5'(index), 4'(chunk), 1'b0, last};
+  endfunction
+
+  function automatic int answer_count(job_t item);
+    int node;
+
+    if (item.hop == 0) begin
+      return 1;
+    end
+    node = node_of(item.node);
+    return node < 0 ? 0 : neighbor_count(node);
+  endfunction
+
+  function automatic int job_words(job_t item);
+    int count;
+
+    if (item.hop < 0) begin
+      return chunks_of(item.record);
+    end
+    count = answer_count(item);
+    return (count == 0 ? 1 : (count + 3) / 4) + count * chunks_of(item.record);
+  endfunction
+
+  // bytes past the last dimension carry junk or zeros
+  function automatic logic [127:0] tail(logic [127:0] chunk, int record, int index);
+    int used;
+
+    used = queries[record].dimensions - 16 * index;
+    for (int j = 0; j < 16; j++) begin
+      if (j >= used) begin
+        chunk[8 * j +: 8] = (junk_fill || queries[record].junk) ? 8'($urandom) : 8'd0;
+      end
+    end
+    return chunk;
+  endfunction
+
+  function automatic int unsigned candidate_id(job_t item, int index);
+    if (item.hop == 0) begin
+      return queries[item.record].entry;
+    end
+    return neighbor_id(node_of(item.node), index);
+  endfunction
+
+  task automatic job_word(input job_t item, input int index, input int count,
+                          output logic [15:0] head, output logic [127:0] data);
+    int slot;
+    int chunks;
+    int list_words;
+    bit last;
+    int candidate;
+    int chunk;
+    int node;
+
+    slot = assigned_slot[item.record];
+    chunks = chunks_of(item.record);
+    last = (index == count - 1);
+
+    if (item.hop < 0) begin
+      head = header(KIND_QUERY, slot, 0, index, last);
+      data = tail(query_chunk(item.record, index), item.record, index);
+      return;
+    end
+
+    list_words = answer_count(item) == 0 ? 1 : (answer_count(item) + 3) / 4;
+    if (index < list_words) begin
+      head = header(KIND_NEIGHBORS, slot, answer_count(item), index, last);
+      for (int j = 0; j < 4; j++) begin
+        if (4 * index + j < answer_count(item)) begin
+          data[32 * j +: 32] = candidate_id(item, 4 * index + j);
+        end else begin
+          data[32 * j +: 32] = junk_fill ? $urandom : 32'd0;
+        end
+      end
+      return;
+    end
+
+    candidate = (index - list_words) / chunks;
+    chunk = (index - list_words) % chunks;
+    node = node_of(candidate_id(item, candidate));
+    head = header(KIND_CANDIDATE, slot, candidate, chunk, last);
+    if (node < 0) begin
+      fail($sformatf("no vector for candidate %08x", candidate_id(item, candidate)));
+      data = '0;
+    end else begin
+      data = tail(node_chunk(node, chunk), item.record, chunk);
+    end
+  endtask
+
+  // one clock edge, called by the testbench top in a fixed order
+  task automatic step();
+    logic [3:0]   valid;
+    logic [63:0]  head;
+    logic [511:0] data;
+
+    valid = '0;
+    head = n_head;
+    data = n_data;
+
+    if (!armed) begin
+      reset_edges = 0;
+    end else if (!core_rst_n) begin
+      reset_edges++;
+      if (reset_edges > 1 && (n_credit != 0 || n_open_credit)) begin
+        fail("credit pulse during core reset");
+      end
+      for (int i = 0; i < 4; i++) begin
+        active[i] = 0;
+        lane_credits[i] = 0;
+        credits_granted[i] = 0;
+        sent_at[i].delete();
+        lane_jobs[i].delete();
+      end
+      open_credits = 0;
+      open_credits_granted = 0;
+    end else begin
+      reset_edges = 0;
+
+      // credit returns
+      for (int i = 0; i < 4; i++) begin
+        if (n_credit[i]) begin
+          lane_credits[i]++;
+          credits_granted[i]++;
+          if (sent_at[i].size() != 0) begin
+            longint loop_cycles;
+
+            loop_cycles = cycle - sent_at[i].pop_front();
+            if (loop_cycles > credit_loop_max) begin
+              credit_loop_max = int'(loop_cycles);
+            end
+          end
+          if (lane_credits[i] > 16) begin
+            fail($sformatf("lane %0d returned more than 16 credits", i));
+          end
+        end
+      end
+      if (n_open_credit) begin
+        open_credits++;
+        open_credits_granted++;
+        if (open_credits > 4) begin
+          fail("more than four OPEN credits outstanding");
+        end
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0]  word_head;
+        logic [127:0] word_data;
+
+        // OPEN between jobs
+        if (!active[i] && open_credits > 0 && open_queue[i].size() != 0) begin
+          int record;
+
+          record = open_queue[i].pop_front();
+          open_credits--;
+          valid[i] = 1'b1;
+          head[16 * i +: 16] = header(KIND_OPEN, 0, 0, 0, 1'b1);
+          data[128 * i +: 128] = queries[record].payload;
+          state[record] = QUERY_OPEN_SENT;
+          record_of_host[queries[record].host] = record;
+          continue;
+        end
+
+        if (!active[i] && lane_jobs[i].size() != 0) begin
+          job[i] = lane_jobs[i].pop_front();
+          active[i] = 1;
+          word[i] = 0;
+          total[i] = job_words(job[i]);
+          if (verbose) begin
+            $display("%t lane %0d starts host %08x hop %0d node %08x, %0d words", $time, i,
+                     queries[job[i].record].host, job[i].hop, job[i].node, total[i]);
+          end
+          if (job[i].hop >= 0) begin
+            answer_log_t entry;
+
+            entry.record = job[i].record;
+            entry.first_word = cycle;
+            entry.last_word = cycle;
+            entry.candidates = answer_count(job[i]);
+            entry.seed = (job[i].hop == 0);
+            entry.live = live_in_partition(i);
+            answer_log[i].push_back(entry);
+          end
+        end
+
+        if (active[i] && lane_credits[i] > 0) begin
+          job_word(job[i], word[i], total[i], word_head, word_data);
+          valid[i] = 1'b1;
+          head[16 * i +: 16] = word_head;
+          data[128 * i +: 128] = word_data;
+          lane_credits[i]--;
+          sent_at[i].push_back(cycle);
+          word[i]++;
+          if (word[i] == total[i]) begin
+            active[i] = 0;
+            if (job[i].hop >= 0) begin
+              answers_done[job[i].record]++;
+              answer_log[i][$].last_word = cycle;
+            end
+          end
+        end
+      end
+    end
+
+    n_valid <= valid;
+    n_head <= head;
+    n_data <= data;
+  endtask
+
+endmodule

@@ -1,0 +1,315 @@
+// Gather-engine model and scoreboard on the south port
+`timescale 1ns / 1ps
+
+module bsu_gather
+  import bsu_tb_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         s_valid,
+  input  logic [1:0]   s_kind,
+  input  logic         s_last,
+  input  logic [127:0] s_data,
+  output logic         s_ready
+);
+
+  logic [127:0] words [$];
+  logic [1:0]   record_kind;
+  int           record_length;
+  int           reset_edges;
+  int           pattern_count;
+  bit           held;
+  logic [1:0]   held_kind;
+  logic         held_last;
+  logic [127:0] held_data;
+
+  initial begin
+    s_ready = 1'b0;
+  end
+
+  function automatic int lookup(logic [127:0] word, string what);
+    int unsigned host;
+
+    host = word[31:0];
+    if (!record_of_host.exists(host)) begin
+      fail($sformatf("%s for unknown host id %08x", what, host));
+      return -1;
+    end
+    return record_of_host[host];
+  endfunction
+
+  function automatic int expected_length(logic [1:0] kind, logic [127:0] first);
+    int record;
+
+    if (kind != RECORD_RESULT) begin
+      return 1;
+    end
+    if (!record_of_host.exists(first[31:0])) begin
+      return 0;
+    end
+    record = record_of_host[first[31:0]];
+    return 1 + (queries[record].k + 1) / 2;
+  endfunction
+
+  // the query must be live in the slot that the record names
+  function automatic bit owner_ok(int record, logic [127:0] word, string what);
+    int partition;
+    int slot;
+
+    partition = int'(word[65:64]);
+    slot = int'(word[70:68]);
+    if (state[record] != QUERY_ASSIGNED) begin
+      fail($sformatf("%s for host %08x in state %s", what, queries[record].host, state[record].name()));
+      return 0;
+    end
+    if (partition != assigned_partition[record] || slot != assigned_slot[record]) begin
+      fail($sformatf("%s for host %08x names P%0d slot %0d, assigned P%0d slot %0d", what,
+                     queries[record].host, partition, slot, assigned_partition[record], assigned_slot[record]));
+      return 0;
+    end
+    if (slot_owner[partition][slot].size() == 0 || slot_owner[partition][slot][0] != record) begin
+      fail($sformatf("%s for host %08x, which is not the oldest owner of P%0d slot %0d", what,
+                     queries[record].host, partition, slot));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_assign(logic [127:0] word);
+    int record;
+    int partition;
+    int slot;
+    int status;
+
+    record = lookup(word, "ASSIGN");
+    if (record < 0) begin
+      return;
+    end
+    if (state[record] != QUERY_OPEN_SENT) begin
+      fail($sformatf("ASSIGN for host %08x in state %s", queries[record].host, state[record].name()));
+      return;
+    end
+    assigns_checked++;
+
+    partition = int'(word[65:64]);
+    slot = int'(word[70:68]);
+    status = int'(word[73:72]);
+    if (word[63:32] != 0 || word[67:66] != 0 || word[71] != 0 || word[127:74] != 0) begin
+      fail($sformatf("ASSIGN for host %08x has non-zero unused bits: %032x", queries[record].host, word));
+    end
+    if (status != queries[record].status) begin
+      fail($sformatf("ASSIGN for host %08x: status %0d, expected %0d (D %0d, W %0d, k %0d)",
+                     queries[record].host, status, queries[record].status, queries[record].dimensions,
+                     queries[record].width, queries[record].k));
+    end
+    if (status != 0 || queries[record].status != 0) begin
+      if (status != 0 && (partition != 0 || slot != 0)) begin
+        fail($sformatf("refused ASSIGN for host %08x names P%0d slot %0d", queries[record].host, partition, slot));
+      end
+      state[record] = QUERY_DONE;
+      refused_checked++;
+      return;
+    end
+
+    // the second query of a pair takes every other assignment of a partition
+    if ((queries[record].flags & FLAG_PAIR_FIRST) != 0) begin
+      if (pair_count[partition] % 2 == 1) begin
+        state[record] = QUERY_DONE;
+        record++;
+        record_of_host[queries[record].host] = record;
+      end
+      pair_count[partition]++;
+    end
+
+    if (slot_owner[partition][slot].size() != 0) begin
+      int previous;
+
+      previous = slot_owner[partition][slot][0];
+      reused_early++;
+      if (slot_owner[partition][slot].size() > 1 || answers_done[previous] != hops_seen[previous] ||
+          hops_seen[previous] != queries[previous].expanding + 1) begin
+        fail($sformatf("P%0d slot %0d assigned to host %08x while host %08x is live", partition, slot,
+                       queries[record].host, queries[previous].host));
+      end
+    end
+    slot_owner[partition][slot].push_back(record);
+    assigns_to_slot[partition][slot]++;
+    state[record] = QUERY_ASSIGNED;
+    assigned_partition[record] = partition;
+    assigned_slot[record] = slot;
+    lane_jobs[partition].push_back('{record: record, hop: -1, node: 0});
+  endfunction
+
+  function automatic void check_hop(logic [127:0] word);
+    int record;
+    int hop;
+    int unsigned expected;
+
+    record = lookup(word, "HOP");
+    if (record < 0 || !owner_ok(record, word, "HOP")) begin
+      return;
+    end
+    hops_checked++;
+    hop = int'(word[87:80]);
+    if (word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
+      fail($sformatf("HOP for host %08x has non-zero unused bits: %032x", queries[record].host, word));
+    end
+    if (slot_owner[assigned_partition[record]][assigned_slot[record]].size() > 1) begin
+      fail($sformatf("HOP for host %08x after its slot was assigned again", queries[record].host));
+    end
+    if (answers_done[record] != hops_seen[record]) begin
+      fail($sformatf("HOP for host %08x while its previous HOP is unanswered", queries[record].host));
+    end
+    if (hop != hops_seen[record] || word[88] != (hop == 0)) begin
+      fail($sformatf("HOP for host %08x numbered %0d seed %0d, expected %0d", queries[record].host, hop, word[88],
+                     hops_seen[record]));
+    end
+    if (hops_seen[record] > queries[record].expanding) begin
+      fail($sformatf("HOP %0d for host %08x, expected %0d expanding HOPs", hops_seen[record],
+                     queries[record].host, queries[record].expanding));
+    end else begin
+      expected = hop_memory[queries[record].hop_offset + hops_seen[record]];
+      if (word[63:32] != expected) begin
+        fail($sformatf("HOP %0d for host %08x names node %08x, expected %08x", hops_seen[record],
+                       queries[record].host, word[63:32], expected));
+      end
+    end
+    hops_seen[record]++;
+    waiting_grant[assigned_partition[record]].push_back('{record: record, hop: hop, node: word[63:32]});
+  endfunction
+
+  function automatic void check_grant(logic [127:0] word);
+    int partition;
+    hop_t oldest;
+
+    partition = int'(word[65:64]);
+    grants_checked++;
+    if (waiting_grant[partition].size() == 0) begin
+      fail($sformatf("GRANT from P%0d with no HOP waiting: %032x", partition, word));
+      return;
+    end
+    oldest = waiting_grant[partition].pop_front();
+    if (word[31:0] != queries[oldest.record].host || word[63:32] != oldest.node || word[87:80] != 8'(oldest.hop) ||
+        word[88] != (oldest.hop == 0) || int'(word[70:68]) != assigned_slot[oldest.record] ||
+        word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
+      fail($sformatf("GRANT from P%0d is %032x, expected host %08x node %08x slot %0d hop %0d", partition, word,
+                     queries[oldest.record].host, oldest.node, assigned_slot[oldest.record], oldest.hop));
+    end
+    if (state[oldest.record] == QUERY_ASSIGNED) begin
+      lane_jobs[partition].push_back('{record: oldest.record, hop: oldest.hop, node: oldest.node});
+    end
+  endfunction
+
+  function automatic void check_result();
+    int record;
+    int partition;
+    int slot;
+    int k;
+    logic [63:0] entry;
+    logic [63:0] expected;
+
+    record = lookup(words[0], "RESULT");
+    if (record < 0 || !owner_ok(record, words[0], "RESULT")) begin
+      return;
+    end
+    results_checked++;
+    partition = assigned_partition[record];
+    slot = assigned_slot[record];
+    k = queries[record].k;
+
+    if (hops_seen[record] != queries[record].expanding + 1 || answers_done[record] != hops_seen[record]) begin
+      fail($sformatf("RESULT for host %08x after %0d HOPs and %0d answers, expected %0d", queries[record].host,
+                     hops_seen[record], answers_done[record], queries[record].expanding + 1));
+    end
+    if (int'(words[0][77:72]) != queries[record].valid || int'(words[0][87:80]) != queries[record].expanding) begin
+      fail($sformatf("RESULT for host %08x counts %0d valid and %0d HOPs, expected %0d and %0d", queries[record].host,
+                     words[0][77:72], words[0][87:80], queries[record].valid, queries[record].expanding));
+    end
+    for (int i = 0; i < 2 * (words.size() - 1); i++) begin
+      entry = words[1 + i / 2][64 * (i % 2) +: 64];
+      expected = i < k ? result_memory[queries[record].result_offset + i] : 64'h00ff_ffff_ffff_ffff;
+      if (entry != expected) begin
+        fail($sformatf("RESULT for host %08x entry %0d is %016x, expected %016x", queries[record].host, i, entry,
+                       expected));
+      end
+    end
+
+    state[record] = QUERY_DONE;
+    void'(slot_owner[partition][slot].pop_front());
+  endfunction
+
+  function automatic void check_record(logic [1:0] kind);
+    if (verbose) begin
+      $display("%t south kind %0d: %032x", $time, kind, words[0]);
+    end
+    case (kind)
+      RECORD_ASSIGN: check_assign(words[0]);
+      RECORD_HOP: check_hop(words[0]);
+      RECORD_GRANT: check_grant(words[0]);
+      default: check_result();
+    endcase
+  endfunction
+
+  // ready pattern
+  function automatic bit next_ready();
+    pattern_count++;
+    case (ready_mode)
+      1: return ($urandom_range(99) < ready_percent);
+      2: begin
+        if (pattern_count >= stall_low + stall_high) begin
+          pattern_count = 0;
+        end
+        return pattern_count >= stall_low;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // one clock edge, called by the testbench top in a fixed order
+  task automatic step();
+    if (!armed) begin
+      reset_edges = 0;
+    end else if (!core_rst_n) begin
+      reset_edges++;
+      if (reset_edges > 1 && s_valid) begin
+        fail("s_valid during core reset");
+      end
+      words.delete();
+      held = 0;
+    end else begin
+      reset_edges = 0;
+
+      // a stalled word stays unchanged
+      if (held && (!s_valid || s_kind != held_kind || s_last != held_last || s_data != held_data)) begin
+        fail("south word changed while s_ready was low");
+      end
+      held = s_valid && !s_ready;
+      held_kind = s_kind;
+      held_last = s_last;
+      held_data = s_data;
+
+      if (s_valid && s_ready) begin
+        if (words.size() == 0) begin
+          record_kind = s_kind;
+          record_length = expected_length(s_kind, s_data);
+        end else if (s_kind != record_kind) begin
+          fail($sformatf("record kind changed from %0d to %0d inside a record", record_kind, s_kind));
+        end
+        words.push_back(s_data);
+        if (record_length != 0 && s_last != (words.size() == record_length)) begin
+          fail($sformatf("s_last %0d on word %0d of a record of kind %0d and %0d words", s_last, words.size(),
+                         record_kind, record_length));
+        end
+        if (s_last || (record_length != 0 && words.size() == record_length)) begin
+          if (record_length != 0) begin
+            check_record(record_kind);
+          end
+          words.delete();
+        end
+      end
+    end
+
+    s_ready <= (armed && core_rst_n) ? next_ready() : 1'b0;
+  endtask
+
+endmodule

@@ -1,0 +1,286 @@
+// Case data and scoreboard state shared by the testbench modules
+`timescale 1ns / 1ps
+
+package bsu_tb_pkg;
+
+  localparam int MAX_NODES = 2048;
+  localparam int NODE_WORDS = 21;
+  localparam int MAX_QUERIES = 256;
+  localparam int RECORD_WORDS = 19;
+  localparam int MAX_HOPS = 8192;
+  localparam int MAX_ENTRIES = 4096;
+
+  localparam logic [1:0] KIND_OPEN = 2'd0;
+  localparam logic [1:0] KIND_QUERY = 2'd1;
+  localparam logic [1:0] KIND_NEIGHBORS = 2'd2;
+  localparam logic [1:0] KIND_CANDIDATE = 2'd3;
+
+  localparam logic [1:0] RECORD_ASSIGN = 2'd0;
+  localparam logic [1:0] RECORD_HOP = 2'd1;
+  localparam logic [1:0] RECORD_RESULT = 2'd2;
+  localparam logic [1:0] RECORD_GRANT = 2'd3;
+
+  localparam int FLAG_PAIR_FIRST = 1;
+  localparam int FLAG_PAIR_SECOND = 2;
+
+  typedef enum int {
+    QUERY_WAITING,
+    QUERY_OPEN_SENT,
+    QUERY_ASSIGNED,
+    QUERY_DONE,
+    QUERY_DROPPED
+  } query_state_t;
+
+  typedef struct {
+    logic [127:0] payload;
+    int unsigned  host;
+    int unsigned  entry;
+    int           dimensions;
+    int           width;
+    int           k;
+    int           hop_limit;
+    int           status;
+    int           valid;
+    int           expanding;
+    int           hop_offset;
+    int           result_offset;
+    int           group;
+    int           lane;
+    int           flags;
+    bit           junk;
+    int           step;
+    int           seed;
+  } query_t;
+
+  typedef struct {
+    int          record;
+    int          hop;
+    int unsigned node;
+  } hop_t;
+
+  // lane job: a query vector (hop < 0) or the answer to one HOP
+  typedef struct {
+    int          record;
+    int          hop;
+    int unsigned node;
+  } job_t;
+
+  typedef struct {
+    int     record;
+    longint first_word;
+    longint last_word;
+    int     candidates;
+    bit     seed;
+    int     live;
+  } answer_log_t;
+
+  // case data
+  logic [127:0] graph_memory [MAX_NODES * NODE_WORDS + 1];
+  logic [127:0] query_memory [MAX_QUERIES * RECORD_WORDS + 1];
+  logic [31:0]  hop_memory [MAX_HOPS];
+  logic [63:0]  result_memory [MAX_ENTRIES];
+
+  int node_count;
+  int query_count;
+  int node_index [int unsigned];
+  query_t queries [MAX_QUERIES];
+
+  // scoreboard state
+  query_state_t state [MAX_QUERIES];
+  int record_of_host [int unsigned];
+  int assigned_partition [MAX_QUERIES];
+  int assigned_slot [MAX_QUERIES];
+  int hops_seen [MAX_QUERIES];
+  int answers_done [MAX_QUERIES];
+  int pair_count [4];
+  int slot_owner [4][8][$];
+  hop_t waiting_grant [4][$];
+  job_t lane_jobs [4][$];
+  int open_queue [4][$];
+
+  longint cycle;
+  bit armed;
+  int lane_credits [4];
+  int open_credits;
+  int credits_granted [4];
+  int open_credits_granted;
+  int credit_loop_max;
+  // s_ready: 0 always high, 1 high with ready_percent, 2 low for stall_low cycles then high for stall_high
+  int ready_mode;
+  int ready_percent;
+  int stall_low;
+  int stall_high;
+
+  int errors;
+  int results_checked;
+  int assigns_checked;
+  int refused_checked;
+  int hops_checked;
+  int grants_checked;
+  int reused_early;
+  int assigns_to_slot [4][8];
+  bit junk_fill;
+  bit verbose;
+  answer_log_t answer_log [4][$];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%t BENCH ERROR %s", $time, message);
+  endfunction
+
+  function automatic void decode_cases();
+    int word;
+
+    node_count = int'(graph_memory[0]);
+    node_index.delete();
+    for (int i = 0; i < node_count; i++) begin
+      node_index[graph_memory[1 + i * NODE_WORDS][31:0]] = i;
+    end
+
+    query_count = int'(query_memory[0]);
+    for (int i = 0; i < query_count; i++) begin
+      logic [127:0] payload;
+      logic [127:0] control;
+      logic [127:0] config_word;
+
+      word = 1 + i * RECORD_WORDS;
+      payload = query_memory[word];
+      control = query_memory[word + 1];
+      config_word = query_memory[word + 2];
+      queries[i].payload = payload;
+      queries[i].host = payload[31:0];
+      queries[i].entry = payload[63:32];
+      queries[i].dimensions = int'(payload[72:64]);
+      queries[i].width = int'(payload[85:80]);
+      queries[i].k = int'(payload[93:88]);
+      queries[i].hop_limit = int'(payload[103:96]);
+      queries[i].status = int'(control[33:32]);
+      queries[i].valid = int'(control[39:34]);
+      queries[i].expanding = int'(control[47:40]);
+      queries[i].hop_offset = int'(control[63:48]);
+      queries[i].result_offset = int'(control[79:64]);
+      queries[i].group = int'(control[87:80]);
+      queries[i].lane = int'(control[89:88]);
+      queries[i].flags = int'(control[94:90]);
+      queries[i].junk = control[95];
+      queries[i].step = int'(config_word[5:0]);
+      queries[i].seed = int'(config_word[31:16]);
+      if (control[31:0] != payload[31:0]) begin
+        fail($sformatf("case record %0d is inconsistent", i));
+      end
+    end
+  endfunction
+
+  function automatic void reset_scoreboard();
+    errors = 0;
+    results_checked = 0;
+    assigns_checked = 0;
+    refused_checked = 0;
+    hops_checked = 0;
+    grants_checked = 0;
+    reused_early = 0;
+    record_of_host.delete();
+    for (int i = 0; i < MAX_QUERIES; i++) begin
+      state[i] = QUERY_WAITING;
+      hops_seen[i] = 0;
+      answers_done[i] = 0;
+      assigned_partition[i] = -1;
+      assigned_slot[i] = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      pair_count[p] = 0;
+      for (int s = 0; s < 8; s++) begin
+        assigns_to_slot[p][s] = 0;
+      end
+      waiting_grant[p].delete();
+      lane_jobs[p].delete();
+      open_queue[p].delete();
+      answer_log[p].delete();
+      for (int s = 0; s < 8; s++) begin
+        slot_owner[p][s].delete();
+      end
+    end
+  endfunction
+
+  // neighbor list and vector chunks of a node
+  function automatic int node_of(int unsigned id);
+    if (!node_index.exists(id)) begin
+      return -1;
+    end
+    return node_index[id];
+  endfunction
+
+  function automatic int neighbor_count(int node);
+    return int'(graph_memory[1 + node * NODE_WORDS][36:32]);
+  endfunction
+
+  function automatic logic [127:0] neighbor_word(int node, int index);
+    return graph_memory[1 + node * NODE_WORDS + 1 + index];
+  endfunction
+
+  function automatic int unsigned neighbor_id(int node, int index);
+    logic [127:0] word;
+
+    word = neighbor_word(node, index / 4);
+    return word[32 * (index % 4) +: 32];
+  endfunction
+
+  function automatic logic [127:0] node_chunk(int node, int chunk);
+    return graph_memory[1 + node * NODE_WORDS + 5 + chunk];
+  endfunction
+
+  function automatic logic [127:0] query_chunk(int record, int chunk);
+    return query_memory[1 + record * RECORD_WORDS + 3 + chunk];
+  endfunction
+
+  function automatic int chunks_of(int record);
+    return (queries[record].dimensions + 15) / 16;
+  endfunction
+
+  // every query of the groups so far has finished or was dropped
+  function automatic bit all_done(int group_last);
+    for (int i = 0; i < query_count; i++) begin
+      if (queries[i].group > group_last) begin
+        continue;
+      end
+      if ((queries[i].flags & FLAG_PAIR_SECOND) != 0 && state[i] == QUERY_WAITING) begin
+        continue;
+      end
+      if (state[i] != QUERY_DONE && state[i] != QUERY_DROPPED) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // a core reset drops every query that has not finished
+  function automatic void drop_in_flight();
+    for (int i = 0; i < query_count; i++) begin
+      if (state[i] == QUERY_OPEN_SENT || state[i] == QUERY_ASSIGNED) begin
+        state[i] = QUERY_DROPPED;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      waiting_grant[p].delete();
+      lane_jobs[p].delete();
+      for (int i = 0; i < open_queue[p].size(); i++) begin
+        state[open_queue[p][i]] = QUERY_DROPPED;
+      end
+      open_queue[p].delete();
+      for (int s = 0; s < 8; s++) begin
+        slot_owner[p][s].delete();
+      end
+    end
+  endfunction
+
+  function automatic int live_in_partition(int partition);
+    int count;
+
+    count = 0;
+    for (int s = 0; s < 8; s++) begin
+      count += slot_owner[partition][s].size();
+    end
+    return count;
+  endfunction
+
+endpackage
