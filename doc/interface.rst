@@ -424,9 +424,13 @@ Insert
   already held W entries its last entry is dropped.
 
 Abort
-  The partition may stop scoring a candidate once its partial sum is at least
+  The partition stops scoring a candidate once its partial sum is at least
   the distance of the last entry of a full beam. Such a candidate could not
-  have been inserted, so aborts change cycle counts and never results.
+  have been inserted, so aborts change cycle counts and never results. The
+  read sequencer starts the next live candidate at most 12 cycles after the
+  read whose partial sum crossed the threshold, so a hop whose 16
+  candidates all cross it in their first read reads for at most 192
+  cycles.
 
 Narrowing
   After an expanding hop in which no candidate was inserted,

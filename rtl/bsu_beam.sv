@@ -187,9 +187,29 @@ module bsu_beam (
     end
   end
 
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Every insert goes to a set that is computing a bank of its own query
   always_ff @(posedge clk) begin
-    if (rst_n && insert_valid) begin
+    if (checking && (rst_n === 1'b1) && insert_valid) begin
       assert (set_busy[insert_set] && owner_valid[insert_set] && !set_loading[insert_set]);
       assert (!end_pending[insert_set]);
     end

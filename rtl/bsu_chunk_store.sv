@@ -108,9 +108,29 @@ module bsu_chunk_store (
                  && (!full[grant_bank]
                      || (sequencer_active && (sequencer_bank == grant_bank) && (reads_left <= 10'd8)));
 
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Every answer word finds a claimed bank whose old contents have all been read
   always_ff @(posedge clk) begin
-    if (rst_n && lane_word) begin
+    if (checking && (rst_n === 1'b1) && lane_word) begin
       assert (claimed[fill_bank]);
       assert (!full[fill_bank]);
       assert (!(read_valid && (read_bank == fill_bank)));

@@ -31,10 +31,11 @@ module bsu_dist #(
   output logic            hop_end_set
 );
 
-  localparam int GROUPS = (DIST_LANES + 3) / 4;
-  localparam int STAGES = 5;
+  localparam int LEVELS = $clog2(DIST_LANES);
+  localparam int TREE_LANES = 1 << LEVELS;
+  localparam int STAGES = 5 + LEVELS;
 
-  // Token fields of stages 2 to 6 (index 0 is stage 2)
+  // Token fields of stages 2 to 6 + LEVELS (index 0 is stage 2)
   logic [STAGES-1:0]       stage_valid;
   logic [STAGES-1:0]       stage_first;
   logic [STAGES-1:0]       stage_last;
@@ -128,49 +129,59 @@ module bsu_dist #(
     end
   end
 
-  // Stage 4: square
+  // Stages 4 and 5: square from the products of the two halves of the difference
+  logic [DIST_LANES-1:0][7:0]  high_product;
+  logic [DIST_LANES-1:0][7:0]  cross_product;
+  logic [DIST_LANES-1:0][7:0]  low_product;
   logic [DIST_LANES-1:0][15:0] square;
 
   for (genvar j = 0; j < DIST_LANES; j++) begin : g_square
+    logic [3:0] high;
+    logic [3:0] low;
+
+    assign high = difference[j][7:4];
+    assign low = difference[j][3:0];
+
     always_ff @(posedge clk) begin
-      square[j] <= difference[j] * difference[j];
+      high_product[j] <= high * high;
+      cross_product[j] <= high * low;
+      low_product[j] <= low * low;
+    end
+
+    always_ff @(posedge clk) begin
+      square[j] <= {high_product[j], low_product[j]} + {3'd0, cross_product[j], 5'd0};
     end
   end
 
-  // Stage 5: sums of four lanes
-  logic [GROUPS-1:0][17:0] group_sum;
+  // Stages 6 to 5 + LEVELS: adder tree, one level of pair sums a stage
+  logic [15+LEVELS:0] tree [LEVELS+1][TREE_LANES];
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [17:0] sum;
+  for (genvar j = 0; j < TREE_LANES; j++) begin : g_leaf
+    if (j < DIST_LANES) begin : g_lane
+      assign tree[0][j] = (16 + LEVELS)'(square[j]);
+    end else begin : g_pad
+      assign tree[0][j] = '0;
+    end
+  end
 
-    always_comb begin
-      sum = '0;
-      for (int j = 4 * g; j < 4 * g + 4; j++) begin
-        if (j < DIST_LANES) begin
-          sum = sum + {2'b00, square[j]};
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    for (genvar j = 0; j < TREE_LANES; j++) begin : g_node
+      if (j < (TREE_LANES >> level)) begin : g_sum
+        always_ff @(posedge clk) begin
+          tree[level][j] <= tree[level-1][2*j] + tree[level-1][2*j+1];
         end
+      end else begin : g_unused
+        assign tree[level][j] = '0;
       end
     end
-
-    always_ff @(posedge clk) begin
-      group_sum[g] <= sum;
-    end
   end
 
-  // Stage 6: accumulator
+  // Stage 6 + LEVELS: accumulator
   logic [23:0] accumulator;
-  logic [23:0] chunk_sum;
-
-  always_comb begin
-    chunk_sum = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      chunk_sum = chunk_sum + {6'd0, group_sum[g]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES-2]) begin
-      accumulator <= (stage_first[STAGES-2] ? 24'd0 : accumulator) + chunk_sum;
+      accumulator <= (stage_first[STAGES-2] ? 24'd0 : accumulator) + 24'(tree[LEVELS][0]);
     end
   end
 
@@ -180,11 +191,25 @@ module bsu_dist #(
   assign abort_tag = stage_tag[STAGES-1];
 
   // Finished candidates and the end of a bank
-  assign insert_valid = stage_valid[STAGES-1] && stage_last[STAGES-1];
-  assign insert_set = stage_set[STAGES-1];
-  assign insert_distance = accumulator;
-  assign insert_node = stage_node[STAGES-1];
-  assign hop_end = stage_end[STAGES-1];
-  assign hop_end_set = stage_set[STAGES-1];
+  // The finished distance is registered once more before the insert, to keep the accumulator
+  // off the beam compare. The end of a bank waits with it, so a hop still closes after its
+  // last insert.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_valid <= 1'b0;
+      hop_end <= 1'b0;
+    end else begin
+      insert_valid <= stage_valid[STAGES-1] && stage_last[STAGES-1];
+      hop_end <= stage_end[STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_set <= stage_set[STAGES-1];
+    insert_distance <= accumulator;
+    insert_node <= stage_node[STAGES-1];
+  end
+
+  assign hop_end_set = insert_set;
 
 endmodule

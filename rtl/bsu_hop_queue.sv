@@ -48,9 +48,29 @@ module bsu_hop_queue (
   assign grant_waiting = (grant_pointer != hop_pointer);
   assign grant_slot = slots[grant_pointer[2:0]];
 
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
   // One outstanding HOP per slot bounds the queue at eight
   always_ff @(posedge clk) begin
-    if (rst_n && push) begin
+    if (checking && (rst_n === 1'b1) && push) begin
       assert (write_pointer - grant_pointer != 4'd8);
     end
   end

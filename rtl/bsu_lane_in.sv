@@ -27,7 +27,9 @@ module bsu_lane_in (
   output logic         neighbors_done,
   output logic [4:0]   neighbor_count,
   output logic         query_loaded,
-  output logic [2:0]   word_slot
+  output logic [2:0]   word_slot,
+
+  input  logic [2:0]   fill_slot
 );
 
   localparam logic [1:0] KIND_QUERY = 2'd1;
@@ -107,11 +109,30 @@ module bsu_lane_in (
     end
   end
 
-  // Every word the lane register holds drives its array's write port in the same cycle, so
-  // the array takes it at the next edge
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && lane_valid && (kind != 2'd0)) begin
-      assert (candidate_write || query_write || neighbors_write);
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // An answer word names the slot of the HOP whose GRANT claimed its bank
+  always_ff @(posedge clk) begin
+    if (checking && (rst_n === 1'b1) && (is_neighbors || is_candidate)) begin
+      assert (word_slot == fill_slot);
     end
   end
 

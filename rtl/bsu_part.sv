@@ -83,7 +83,8 @@ module bsu_part #(
     .neighbors_done    (neighbors_done),
     .neighbor_count    (neighbor_count),
     .query_loaded      (query_loaded),
-    .word_slot         (word_slot)
+    .word_slot         (word_slot),
+    .fill_slot         (bank_slot[fill_bank])
   );
 
   // Slots

@@ -51,8 +51,10 @@ module bsu_read_seq #(
   logic [2:0]  context_slot;
   logic [4:0]  context_chunks;
   logic [4:0]  context_last_lanes;
+  logic [4:0]  context_first_lanes;
   logic [5:0]  context_tokens;
   logic [15:0] pending;
+  logic [9:0]  pending_reads;
 
   // Token in the address register
   logic       read_end;
@@ -87,26 +89,76 @@ module bsu_read_seq #(
     return index;
   endfunction
 
+  function automatic logic [4:0] count_of(input logic [15:0] mask);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      total = total + {4'd0, mask[i]};
+    end
+    return total;
+  endfunction
+
+  // Bank parameters
+  // Each bank's counts are registered from its slot's dimensions, so a bank start only selects
+  // between two registers. A bank is ready many cycles after its GRANT sets the slot.
+  logic [1:0][4:0] bank_chunks;
+  logic [1:0][4:0] bank_last_lanes;
+  logic [1:0][4:0] bank_first_lanes;
+  logic [1:0][5:0] bank_tokens;
+  logic [1:0][4:0] bank_live_count;
+  logic [1:0][9:0] bank_reads;
+  logic [1:0]      bank_counted;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [8:0] dimensions;
+    logic [4:0] chunks;
+    logic [4:0] last_lanes;
+
+    assign dimensions = slot_dimensions[bank_slot[b]];
+    assign chunks = dimensions[8:4] + {4'd0, dimensions[3:0] != 4'd0};
+    assign last_lanes = (dimensions[3:0] == 4'd0) ? 5'd16 : {1'b0, dimensions[3:0]};
+
+    always_ff @(posedge clk) begin
+      bank_chunks[b] <= chunks;
+      bank_last_lanes[b] <= last_lanes;
+      bank_first_lanes[b] <= lanes_of(4'd0, 1'b0, chunks, last_lanes);
+      bank_tokens[b] <= 6'(chunks * PASSES);
+      bank_live_count[b] <= count_of(bank_live[b]);
+      bank_reads[b] <= 10'(bank_live_count[b] * bank_tokens[b]);
+    end
+  end
+
+  // The read count takes two edges after the live mask settles, so a bank starts one cycle after it is ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_counted <= '0;
+    end else begin
+      bank_counted <= bank_ready;
+    end
+  end
+
   // Next bank and the set that holds its query
   logic [2:0] start_slot;
-  logic [8:0] start_dimensions;
   logic [1:0] set_match;
   logic       start_ok;
   logic [4:0] start_chunks;
   logic [4:0] start_last_lanes;
+  logic [4:0] start_first_lanes;
   logic [5:0] start_tokens;
+  logic [9:0] start_reads;
 
   assign start_slot = bank_slot[next_bank];
-  assign start_dimensions = slot_dimensions[start_slot];
 
   for (genvar s = 0; s < 2; s++) begin : g_match
     assign set_match[s] = owner_valid[s] && !set_loading[s] && (owner_slot[s] == start_slot);
   end
 
-  assign start_ok = bank_ready[next_bank] && (set_match != 2'b00);
-  assign start_chunks = start_dimensions[8:4] + {4'd0, start_dimensions[3:0] != 4'd0};
-  assign start_last_lanes = (start_dimensions[3:0] == 4'd0) ? 5'd16 : {1'b0, start_dimensions[3:0]};
-  assign start_tokens = 6'(start_chunks * PASSES);
+  assign start_ok = bank_ready[next_bank] && bank_counted[next_bank] && (set_match != 2'b00);
+  assign start_chunks = bank_chunks[next_bank];
+  assign start_last_lanes = bank_last_lanes[next_bank];
+  assign start_first_lanes = bank_first_lanes[next_bank];
+  assign start_tokens = bank_tokens[next_bank];
+  assign start_reads = bank_reads[next_bank];
 
   // Next token
   logic        abort_here;
@@ -115,8 +167,7 @@ module bsu_read_seq #(
   logic [15:0] candidates;
   logic [3:0]  candidate;
   logic [15:0] candidates_after;
-  logic [4:0]  chunks;
-  logic [4:0]  last_lanes;
+  logic [4:0]  first_lanes;
   logic [5:0]  tokens;
   logic [3:0]  next_chunk;
   logic        next_part;
@@ -131,8 +182,7 @@ module bsu_read_seq #(
   assign candidates = bank_free ? bank_live[next_bank] : pending;
   assign candidate = first_of(candidates);
   assign candidates_after = candidates & ~(16'd1 << candidate);
-  assign chunks = bank_free ? start_chunks : context_chunks;
-  assign last_lanes = bank_free ? start_last_lanes : context_last_lanes;
+  assign first_lanes = bank_free ? start_first_lanes : context_first_lanes;
   assign tokens = bank_free ? start_tokens : context_tokens;
 
   if (PASSES == 1) begin : g_one_pass
@@ -152,8 +202,10 @@ module bsu_read_seq #(
       context_slot <= '0;
       context_chunks <= '0;
       context_last_lanes <= '0;
+      context_first_lanes <= '0;
       context_tokens <= '0;
       pending <= '0;
+      pending_reads <= '0;
       read_valid <= 1'b0;
       read_end <= 1'b0;
       read_first <= 1'b0;
@@ -174,6 +226,7 @@ module bsu_read_seq #(
         context_slot <= start_slot;
         context_chunks <= start_chunks;
         context_last_lanes <= start_last_lanes;
+        context_first_lanes <= start_first_lanes;
         context_tokens <= start_tokens;
       end
 
@@ -188,6 +241,7 @@ module bsu_read_seq #(
         tokens_left <= tokens_left - 6'd1;
       end else if (bank_free && !start_ok) begin
         pending <= '0;
+        pending_reads <= '0;
         read_valid <= 1'b0;
         read_end <= 1'b0;
         read_last <= 1'b0;
@@ -195,6 +249,13 @@ module bsu_read_seq #(
       end else begin
         // First chunk of the next live candidate, or the end of the bank when none is left
         pending <= candidates_after;
+        if (candidates == 16'd0) begin
+          pending_reads <= '0;
+        end else if (bank_free) begin
+          pending_reads <= start_reads - 10'(start_tokens);
+        end else begin
+          pending_reads <= pending_reads - 10'(context_tokens);
+        end
         read_valid <= (candidates != 16'd0);
         read_first <= 1'b1;
         read_last <= (tokens == 6'd1);
@@ -202,7 +263,7 @@ module bsu_read_seq #(
         read_candidate <= candidate;
         read_chunk <= '0;
         read_part <= 1'b0;
-        read_lanes <= lanes_of(4'd0, 1'b0, chunks, last_lanes);
+        read_lanes <= first_lanes;
         tokens_left <= tokens - 6'd1;
       end
     end
@@ -214,26 +275,18 @@ module bsu_read_seq #(
 
   // Reads still to come, one cycle old. Within a bank that only makes a grant later, so in
   // the first cycle of a new bank, where the old count would be too small, it is all ones.
-  logic [4:0] pending_count;
-  logic [9:0] reads_now;
-
-  always_comb begin
-    pending_count = '0;
-    for (int i = 0; i < 16; i++) begin
-      pending_count = pending_count + {4'd0, pending[i]};
-    end
-  end
-
-  assign reads_now = 10'(pending_count * context_tokens)
-                   + (read_valid ? 10'(tokens_left) + 10'd1 : 10'd0);
-
+  // The reads of the candidates still pending are kept in their own register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_left <= '0;
     end else if (bank_start) begin
       reads_left <= '1;
+    end else if (!active) begin
+      reads_left <= '0;
+    end else if (read_valid) begin
+      reads_left <= pending_reads + 10'(tokens_left) + 10'd1;
     end else begin
-      reads_left <= active ? reads_now : 10'd0;
+      reads_left <= pending_reads;
     end
   end
 
@@ -264,13 +317,33 @@ module bsu_read_seq #(
     token_node <= candidate_node;
   end
 
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Without an abort, the chunks of a candidate are read in consecutive cycles and in order
   always_ff @(posedge clk) begin
-    if (rst_n && read_valid && !read_first) begin
+    if (checking && (rst_n === 1'b1) && read_valid && !read_first) begin
       assert (token_valid && !token_last && (token_tag == {active_bank, read_candidate}));
     end
-    if (rst_n && (DIST_LANES == 16) && read_valid) begin
-      assert ({2'b00, read_chunk} == context_tokens - 6'd1 - tokens_left);
+    if (checking && (rst_n === 1'b1) && read_valid) begin
+      assert (7'(read_chunk) * 7'(PASSES) + 7'(read_part) == 7'(context_tokens) - 7'd1 - 7'(tokens_left));
     end
   end
 

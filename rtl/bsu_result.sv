@@ -151,9 +151,29 @@ module bsu_result (
     end
   end
 
+  // Checks start after the first reset
+  // The flags start at zero and use four-state compares, so a random start state before the
+  // first reset fires nothing.
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && (rst_n === 1'b1)) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The merger queue never returns more credits than it was given
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && (rst_n === 1'b1)) begin
       assert (!(credit_return && (credits == 3'd6)));
     end
   end
