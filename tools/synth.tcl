@@ -17,6 +17,17 @@ foreach macro $::env(SYNTH_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
+# Hardened blocks
+# A level above a hardened block reads the block's slow timing view and keeps its module as a
+# black box. SYNTH_BLOCKS holds pairs of module name and Liberty file.
+set box_options {}
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+  foreach {block lib} $::env(SYNTH_BLOCKS) {
+    read_liberty $lib
+    lappend box_options -blackbox $block
+  }
+}
+
 # Cells
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the later swap to SDFH.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -38,7 +49,7 @@ foreach line [split [read [open $file_list]] "\n"] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}$box_options {*}$sources
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
