@@ -8,63 +8,118 @@ RTL := $(sort $(wildcard rtl/*.sv))
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS := $(foreach name,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_LEF)/$(name).lef)
+TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
+
+# Cell and SRAM libraries of each corner; the SRAMs have one view only
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(foreach name,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_LIB)/$(name).lib)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(SRAM_LIBS)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all ci ci-flow synth-part floorplan-part place-part check-part timing-part picture-part early-part \
-        synth-top handoff gds lef liberty netlist spef sdc clean-part
+        abstract-part synth-top floorplan-top place-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
+        clean-part clean-top
 
-all: place-part
+all: place-top
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates, because build/ is a cache
+# kept across checkouts. Each stamp is rewritten only when the hash of its files changes.
+STAMP = python3 scripts/stamp.py
+.PHONY: FORCE
+FORCE:
 
 # Partition synthesis
 PART := $(BUILD)/bsu_part
 PART_OUT := $(PART)/out
 
-$(PART)/rtl.f: $(RTL) | $(PART_OUT)
-	printf '%s\n' $(RTL) > $@
+$(PART)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) constraints/bsu_part.sdc constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
 
-$(PART_OUT)/synth.v: $(PART)/rtl.f constraints/bsu_part.flow.sdc constraints/bsu_part.sdc tools/synth.tcl
+$(PART_OUT)/synth.v: $(PART)/synth.stamp
+	mkdir -p $(PART_OUT)
+	printf '%s\n' $(RTL) > $(PART)/rtl.f
 	$(SYNTHESIS) bsu_part $(PART)/rtl.f constraints/bsu_part.flow.sdc $(PART_OUT) > $(PART)/synth.log 2>&1 \
 	  || { tail -20 $(PART)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(PART)/synth.log
 
 synth-part: $(PART_OUT)/synth.v
 
-$(PART_OUT):
-	mkdir -p $@
-
 # Partition outline
-$(PART)/floorplan.mk: $(PART_OUT)/synth.v flow/bsu_part/floorplan.py
+$(PART)/outline.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/floorplan.py
+
+$(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp
 	python3 flow/bsu_part/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
 	  --utilization 0.54 --aspect 1.6 --output $@
 
 floorplan-part: $(PART)/floorplan.mk
 
 # Partition layout through detailed placement
+# The flow runs in three steps, each redone from its own stamp: netlist import, floorplan
+# (macros, pins, grid and scan swap) and placement (with the scan stitch).
 PART_ORFS := $(PART)/orfs
 PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_BUILD=$(BUILD) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
 
-# The flow copies the netlist in its synthesis step, and its later steps are told not to redo that.
+$(PART)/config.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/config.mk
 
-$(PART_RESULTS)/3_place.odb: $(PART)/floorplan.mk $(wildcard flow/bsu_part/*.tcl) flow/bsu_part/config.mk
+$(PART)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/macros.tcl flow/bsu_part/pins.tcl flow/bsu_part/pdn.tcl flow/bsu_part/scan_swap.tcl
+
+$(PART)/place.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/scan_stitch.tcl
+
+$(PART_RESULTS)/1_synth.odb: $(PART_OUT)/synth.v $(PART)/floorplan.mk $(PART)/config.stamp
 	rm -rf $(PART_ORFS)
-	$(PART_FLOW) synth
-	$(PART_FLOW) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc place
+	$(PART_FLOW) synth > $(PART)/import.log 2>&1 || { tail -20 $(PART)/import.log; exit 1; }
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART)/floorplan.stamp
+	$(PART_FLOW) clean_floorplan > /dev/null
+	$(PART_FLOW) do-floorplan > $(PART)/floorplan.log 2>&1 || { tail -20 $(PART)/floorplan.log; exit 1; }
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART)/place.stamp
+	$(PART_FLOW) clean_place > /dev/null
+	$(PART_FLOW) do-place > $(PART)/place.log 2>&1 || { tail -20 $(PART)/place.log; exit 1; }
 
 $(PART_OUT)/placed.def: $(PART_RESULTS)/3_place.odb
-	BSU_ODB=$< BSU_DEF=$@ $(LAYOUT_SHELL) scripts/write_def.tcl
+	BSU_ODB=$< BSU_DEF=$@ $(LAYOUT_SHELL) scripts/write_def.tcl > $(PART)/write_def.log 2>&1 \
+	  || { tail -20 $(PART)/write_def.log; exit 1; }
 
 place-part: $(PART_OUT)/placed.def
 
-# Partition checks: timing set-up, macros and supplies, then floorplan and scan targets
-ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-  $(foreach name,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_LIB)/$(name).lib)
+# Partition abstract for the top
+# Each corner's timing view is written in a session of its own, and the slow session also writes the
+# LEF. They come from the placed, unrouted partition with ideal clocks, so the top's figures that
+# rest on them are estimates.
+$(PART)/views.stamp: FORCE
+	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc
 
+$(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/3_place.odb $(PART)/views.stamp
+	BSU_LEVEL=bsu_part BSU_CORNER=$* BSU_ODB=$< BSU_LIBS="$(call corner_libs,$(corner_$*))" \
+	  BSU_SDC=constraints/bsu_part.view.sdc BSU_RC=$(RC_TCL) BSU_LIB_OUT=$@ \
+	  $(if $(filter slow,$*),BSU_LEF=$(PART_OUT)/bsu_part.lef) \
+	  $(LAYOUT_SHELL) scripts/write_views.tcl > $(PART)/views_$*.log 2>&1 || { tail -20 $(PART)/views_$*.log; exit 1; }
+
+corner_slow := SS
+corner_fast := FF
+corner_typical := TT
+$(PART_OUT)/bsu_part.lef: $(PART_OUT)/bsu_part_slow.lib
+	test -f $@
+
+PART_VIEWS := $(PART_OUT)/bsu_part.lef $(foreach corner,slow fast typical,$(PART_OUT)/bsu_part_$(corner).lib)
+abstract-part: $(PART_VIEWS)
+
+# Partition checks: timing set-up, macros and supplies, then floorplan and scan targets
 check-part: $(PART_OUT)/placed.def
 	for mode in flow func shift; do \
 	  BSU_LEVEL=bsu_part BSU_ODB=$(PART_RESULTS)/3_place.odb BSU_LIBS="$(SLOW_LIBS)" \
@@ -75,34 +130,129 @@ check-part: $(PART_OUT)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/bsu_part/config.mk \
 	  --floorplan $(PART)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
-FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
-  $(foreach name,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_LIB)/$(name).lib)
-
 timing-part: $(PART_OUT)/placed.def
 	BSU_ODB=$(PART_RESULTS)/3_place.odb BSU_SDC=constraints/bsu_part.flow.sdc BSU_SLOW_LIBS="$(SLOW_LIBS)" \
-	  BSU_FAST_LIBS="$(FAST_LIBS)" BSU_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  BSU_FAST_LIBS="$(FAST_LIBS)" BSU_RC=$(RC_TCL) \
 	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(PART)/placed_timing.rpt 2>&1 \
 	  || { tail -20 $(PART)/placed_timing.rpt; exit 1; }
 	grep -E '^(setup|hold|cells|Design area)' $(PART)/placed_timing.rpt
 
+PART_SIGNOFF ?= signoff/bsu_part.toml
+
 early-part: $(PART_OUT)/placed.def
-	signoff run signoff/bsu_part.toml --early $<
+	signoff run $(PART_SIGNOFF) --early $<
 
-# Layout picture with the open tools
-TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
-
+# Partition picture with the open tools
 picture-part: $(PART_OUT)/placed.def
 	BSU_DEF=$< BSU_PNG=$(PART)/bsu_part_placed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
 	  > $(PART)/picture.log 2>&1 || { tail -20 $(PART)/picture.log; exit 1; }
 	@echo "picture: $(PART)/bsu_part_placed.png"
 
-ci-flow: check-part early-part
+# Top synthesis, with the partition as a black box timed by its slow view
+TOP := $(BUILD)/bsu_top
+TOP_OUT := $(TOP)/out
+
+$(TOP)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk
+
+$(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(PART_OUT)/bsu_part_slow.lib
+	mkdir -p $(TOP_OUT)
+	printf '%s\n' $(RTL) > $(TOP)/rtl.f
+	SYNTH_BLOCKS="bsu_part $(PART_OUT)/bsu_part_slow.lib" \
+	  $(SYNTHESIS) bsu_top $(TOP)/rtl.f constraints/bsu_top.flow.sdc $(TOP_OUT) > $(TOP)/synth.log 2>&1 \
+	  || { tail -20 $(TOP)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth.log
+
+synth-top: $(TOP_OUT)/synth.v
+
+# Top outline
+$(TOP)/outline.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/floorplan.py
+
+$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(PART_OUT)/bsu_part.lef $(TOP)/outline.stamp
+	python3 flow/bsu_top/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef)) \
+	  --aspect 1.3 --channel 8.64 --output $@
+
+floorplan-top: $(TOP)/floorplan.mk
+
+# Top layout through detailed placement, in the same three steps as the partition's
+TOP_ORFS := $(TOP)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
+  BSU_ROOT=$(CURDIR) BSU_BUILD=$(BUILD) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
+
+$(TOP)/config.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/config.mk
+
+$(TOP)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/macros.tcl flow/bsu_top/pins.tcl flow/bsu_top/pdn.tcl flow/bsu_part/scan_swap.tcl
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(PART_VIEWS) $(TOP)/config.stamp
+	rm -rf $(TOP_ORFS)
+	$(TOP_FLOW) synth > $(TOP)/import.log 2>&1 || { tail -20 $(TOP)/import.log; exit 1; }
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP)/floorplan.stamp
+	$(TOP_FLOW) clean_floorplan > /dev/null
+	$(TOP_FLOW) do-floorplan > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
+
+$(TOP)/place.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/scan_stitch.tcl flow/bsu_top/repair.tcl
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/place.stamp
+	$(TOP_FLOW) clean_place > /dev/null
+	$(TOP_FLOW) do-place > $(TOP)/place.log 2>&1 || { tail -20 $(TOP)/place.log; exit 1; }
+
+$(TOP_OUT)/placed.def: $(TOP_RESULTS)/3_place.odb
+	BSU_ODB=$< BSU_DEF=$@ $(LAYOUT_SHELL) scripts/write_def.tcl > $(TOP)/write_def.log 2>&1 \
+	  || { tail -20 $(TOP)/write_def.log; exit 1; }
+
+place-top: $(TOP_OUT)/placed.def
+
+# Top checks, placed timing and picture, with the partition timed by its views
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib
+TOP_FAST_LIBS = $(FAST_LIBS) $(PART_OUT)/bsu_part_fast.lib
+
+check-top: $(TOP_OUT)/placed.def
+	for mode in flow func shift; do \
+	  BSU_LEVEL=bsu_top BSU_ODB=$(TOP_RESULTS)/3_place.odb BSU_LIBS="$(TOP_SLOW_LIBS)" \
+	    BSU_SDC=constraints/bsu_top.$$mode.sdc $(LAYOUT_SHELL) scripts/check_layout.tcl \
+	    > $(TOP)/check_layout.$$mode.log 2>&1 || { grep FAIL $(TOP)/check_layout.$$mode.log | head -30; exit 1; }; \
+	  tail -1 $(TOP)/check_layout.$$mode.log; \
+	done
+	python3 scripts/check_floorplan.py --level bsu_top --def $< --config flow/bsu_top/config.mk \
+	  --floorplan $(TOP)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef))
+
+timing-top: $(TOP_OUT)/placed.def
+	BSU_ODB=$(TOP_RESULTS)/3_place.odb BSU_SDC=constraints/bsu_top.flow.sdc BSU_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  BSU_FAST_LIBS="$(TOP_FAST_LIBS)" BSU_RC=$(RC_TCL) \
+	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(TOP)/placed_timing.rpt 2>&1 \
+	  || { tail -20 $(TOP)/placed_timing.rpt; exit 1; }
+	grep -E '^(setup|hold|cells|Design area)' $(TOP)/placed_timing.rpt
+
+picture-top: $(TOP_OUT)/placed.def
+	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_placed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
+	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+	@echo "picture: $(TOP)/bsu_top_placed.png"
+
+TOP_SIGNOFF ?= signoff/bsu_top.toml
+
+early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
+	signoff run $(TOP_SIGNOFF) --early $<
+
+# CI: both levels through placement, their layout, floorplan and scan checks, and the early
+# sign-off run on each placed DEF
+ci-flow: check-part early-part check-top early-top
 
 ci: ci-flow
 
 clean-part:
 	rm -rf $(PART)
+
+clean-top:
+	rm -rf $(TOP)
 
 # Hand-off views
 handoff: gds lef liberty netlist spef sdc

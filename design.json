@@ -66,9 +66,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/bsu_top/config.mk",
     "sdc": [
-      "constraints/bsu_top.sdc"
+      "constraints/bsu_top.func.sdc"
     ]
   },
   "goal": {

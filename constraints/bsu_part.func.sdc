@@ -4,4 +4,5 @@ set core_period 1000
 source constraints/bsu_part.sdc
 
 # Functional mode
+# scan_en stays low outside shift, so the scan inputs are not timed.
 set_case_analysis 0 [get_ports scan_en]

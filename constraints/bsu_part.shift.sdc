@@ -4,4 +4,5 @@ set core_period 10000
 source constraints/bsu_part.sdc
 
 # Shift mode
+# scan_en is held high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

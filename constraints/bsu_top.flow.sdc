@@ -6,3 +6,10 @@ source constraints/bsu_top.sdc
 
 # scan_en is left free here so that layout buffers it at the functional clock and repairs hold on
 # the shift paths. The sign-off modes hold it by case analysis.
+
+# scan_en enters at the south edge and fans out to every scan flop of the spine and to the four
+# partitions, whose own trees take about 430 ps of the cycle. It changes only between shift and
+# capture, and shift runs at 10 ns, so its setup is checked over ten core cycles. Hold keeps the
+# single-cycle check.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]

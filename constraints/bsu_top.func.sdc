@@ -5,4 +5,5 @@ set apb_period 10000
 source constraints/bsu_top.sdc
 
 # Functional mode
+# scan_en stays low outside shift, so the scan inputs are not timed.
 set_case_analysis 0 [get_ports scan_en]

@@ -5,4 +5,5 @@ set apb_period 10000
 source constraints/bsu_top.sdc
 
 # Shift mode
+# scan_en is held high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/bsu_part/config.mk",
     "sdc": [
-      "constraints/bsu_part.sdc"
+      "constraints/bsu_part.func.sdc"
     ]
   },
   "goal": {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed partition and its flow settings to the floorplan and scan targets."""
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -75,6 +75,185 @@ def read_settings(paths):
     return settings
 
 
+def trace_chains(components, nets, chains, chain_end, failures):
+    """Follows each chain from its scan_in pin through SI and QN, the buffers that repair put in and
+    any lockup latch, to the pin that chain_end names. Gives the chain lengths and the flops seen."""
+    readers = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            readers.setdefault(net, []).append((instance, pin))
+    output_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if pin in ("QN", "Y", "Q"):
+                output_net[instance] = net
+    flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
+
+    def reached(net):
+        found, ends, nets_to_visit, visited = [], [], [net], set()
+        while nets_to_visit:
+            current = nets_to_visit.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in readers.get(current, []):
+                if pin == "SI" and instance in flops:
+                    found.append(instance)
+                elif instance != "PIN" and components[instance][0].startswith(("BUF", "INV", "HB")) and pin == "A":
+                    nets_to_visit.append(output_net.get(instance))
+                elif instance != "PIN" and components[instance][0].startswith("DLL") and pin == "D":
+                    nets_to_visit.append(output_net.get(instance))
+                else:
+                    ends.append((instance, pin))
+        return found, ends
+
+    seen = set()
+    lengths = []
+    for chain in range(chains):
+        net = next((net for net, connections in nets.items() if ("PIN", f"scan_in[{chain}]") in connections), None)
+        length = 0
+        while True:
+            following, ends = reached(net)
+            if len(following) != 1:
+                if chain_end(chain) not in ends or following:
+                    failures.append(f"chain {chain} does not reach {'/'.join(chain_end(chain))} after {length} flops")
+                break
+            flop = following[0]
+            if flop in seen:
+                failures.append(f"chain {chain} meets {flop} a second time")
+                break
+            seen.add(flop)
+            length += 1
+            net = output_net.get(flop)
+        lengths.append(length)
+    if flops - seen:
+        failures.append(f"{len(flops - seen)} scan flops are on no chain")
+    return lengths
+
+
+def unscanned_flops(components, failures):
+    unscanned = sorted(name for name, entry in components.items()
+                       if re.match(r"(DFF|DHL|SDF)", entry[0]) and not entry[0].startswith("SDFH"))
+    for name in unscanned:
+        if "sync" not in name:
+            failures.append(f"flop {name} ({components[name][0]}) is not scanned and is no synchronizer stage")
+    return unscanned
+
+
+def check_top(args, sizes, die, components, pins, nets, settings, failures):
+    """The top: partitions in two mirrored columns around the spine, cells and pins over the spine."""
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    aspect = core_height / core_width
+    if not args.aspect[0] <= aspect <= args.aspect[1]:
+        failures.append(f"core aspect {aspect:.2f} outside {args.aspect}")
+
+    # Partitions
+    wanted = {"u_part0": ("west", "north", "R0"), "u_part1": ("east", "north", "MY"),
+              "u_part2": ("west", "south", "R0"), "u_part3": ("east", "south", "MY")}
+    boxes = {}
+    for name, (side, end, orientation) in wanted.items():
+        if name not in components:
+            failures.append(f"partition {name} is missing")
+            continue
+        master, status, x, y, orient = components[name]
+        if status not in ("FIXED", "FIRM"):
+            failures.append(f"partition {name} is {status}")
+            continue
+        width, height = sizes[master]
+        boxes[name] = (x, y, x + width, y + height)
+        if ORIENT.get(orient) != orientation:
+            failures.append(f"partition {name} is {ORIENT.get(orient)}, not {orientation}, so its pins miss the spine")
+        if x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + width > core[2] + 1e-3 or y + height > core[3] + 1e-3:
+            failures.append(f"partition {name} is not inside the core")
+        if (side == "west") != (x + width / 2 < (core[0] + core[2]) / 2):
+            failures.append(f"partition {name} is not in the {side} column")
+        if (end == "north") != (y + height / 2 > (core[1] + core[3]) / 2):
+            failures.append(f"partition {name} is not at the {end} end")
+    if len(boxes) != 4:
+        print(f"check_floorplan: {len(boxes)} of 4 partitions placed")
+        return None
+    channels = [boxes["u_part0"][1] - boxes["u_part2"][3], boxes["u_part1"][1] - boxes["u_part3"][3]]
+    for channel in channels:
+        if not 0.0 <= channel <= 10.0:
+            failures.append(f"channel of {channel:.2f} um between the partitions of a column, not within 0 to 10")
+    spine = (max(boxes["u_part0"][2], boxes["u_part2"][2]), min(boxes["u_part1"][0], boxes["u_part3"][0]))
+
+    # Cells in the spine, by unit
+    # Each unit's registers must stand where the data flow puts them: stations and merger queues
+    # beside their partition, the north units at the north end, APB at mid-height, the rest of the
+    # merger at the south end.
+    places = {}
+    area = 0.0
+    for name, (master, status, x, y, orient) in components.items():
+        if master in sizes and name not in boxes:
+            area += sizes[master][0] * sizes[master][1]
+        if name in boxes or x is None:
+            continue
+        if not spine[0] - 1e-3 <= x <= spine[1] + 1e-3:
+            failures.append(f"cell {name} stands outside the spine (x {x:.2f})")
+        plain = name.replace("\\", "")
+        unit = re.match(r"(g_lane\[\d\]\.u_station|u_merge\.g_partition\[\d\]\.u_queue|u_ingress|u_router|u_dispatch|u_apb|u_merge)\.", plain)
+        if unit:
+            places.setdefault(unit.group(1), []).append(y)
+    utilization = area / ((spine[1] - spine[0]) * core_height)
+    middle = (core[1] + core[3]) / 2
+    for unit, heights in sorted(places.items()):
+        low, high = min(heights), max(heights)
+        number = re.search(r"\[(\d)\]", unit)
+        if number:
+            box = boxes[f"u_part{number.group(1)}"]
+            if low < box[1] - 1.0 or high > box[3] + 1.0:
+                failures.append(f"{unit} spans {low:.1f} to {high:.1f} um, beyond its partition's {box[1]:.1f} to {box[3]:.1f}")
+        elif unit in ("u_ingress", "u_router", "u_dispatch") and low < middle:
+            failures.append(f"{unit} reaches down to {low:.1f} um, into the south half")
+        elif unit == "u_apb" and (low < middle - 40.0 or high > middle + 40.0):
+            failures.append(f"{unit} spans {low:.1f} to {high:.1f} um, not at mid-height ({middle:.1f})")
+        elif unit == "u_merge" and high > core[1] + 60.0:
+            failures.append(f"the merger arbiter reaches up to {high:.1f} um, away from the south end")
+    if len(places) != 13:
+        failures.append(f"found registers of {len(places)} of the 13 placed units: {sorted(places)}")
+
+    # Pins
+    for name, (layer, place, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            if layer != "M9":
+                failures.append(f"supply pin {name} on {layer}, not M9")
+            continue
+        if place is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = place
+        north = name.startswith(("n_", "apb_", "core_"))
+        edge = die[3] if north else die[1]
+        if abs(y - edge) > 0.5:
+            failures.append(f"pin {name} is not on the {'north' if north else 'south'} edge (y {y:.2f})")
+        if not spine[0] - 1e-3 <= x <= spine[1] + 1e-3:
+            failures.append(f"pin {name} is not over the spine (x {x:.2f})")
+        if layer not in ("M2", "M3", "M4", "M5", "M6", "M7"):
+            failures.append(f"pin {name} on {layer}, outside M2 to M7")
+
+    # Routing layers
+    for key, wanted_layer in (("MAX_ROUTING_LAYER", "M7"), ("MIN_ROUTING_LAYER", "M2")):
+        if settings.get(key) != wanted_layer:
+            failures.append(f"{key} is {settings.get(key)}, not {wanted_layer}")
+
+    # Scan chains
+    # The last chain also carries the APB-domain flops behind its lockup latch, so the chains may
+    # differ by that many flops.
+    unscanned = unscanned_flops(components, failures)
+    lengths = trace_chains(components, nets, args.chains, lambda chain: ("u_part0", f"scan_in[{chain}]"), failures)
+    apb_flops = sum(1 for name, entry in components.items()
+                    if entry[0].startswith("SDFH") and name.replace("\\", "").startswith("u_apb."))
+    if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 50) + apb_flops:
+        failures.append(f"chain lengths {lengths} are unbalanced")
+
+    print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um (aspect {aspect:.2f}), "
+          f"channels {channels[0]:.2f} and {channels[1]:.2f} um, spine {spine[1] - spine[0]:.2f} um at "
+          f"{utilization:.3f} utilization, chains {lengths}, {len(unscanned)} unscanned synchronizer flops")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -82,9 +261,12 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, nargs=2, default=(0.50, 0.62))
-    parser.add_argument("--aspect", type=float, nargs=2, default=(1.5, 1.7))
+    parser.add_argument("--aspect", type=float, nargs=2, help="default 1.5 to 1.7 for the partition, 1.25 to 1.35 for the top")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--level", choices=("bsu_part", "bsu_top"), default="bsu_part")
     args = parser.parse_args()
+    if args.aspect is None:
+        args.aspect = (1.25, 1.35) if args.level == "bsu_top" else (1.5, 1.7)
 
     failures = []
     sizes = read_sizes(args.lef)
@@ -92,6 +274,11 @@ def main():
     settings = read_settings([args.config, args.floorplan])
     if not components or not pins or not nets:
         sys.exit(f"check_floorplan: {args.def_file} has no components, pins or nets")
+
+    if args.level == "bsu_top":
+        check_top(args, sizes, die, components, pins, nets, settings, failures)
+        finish(failures)
+        return
 
     # Outline and utilization
     core = [float(value) for value in settings["CORE_AREA"].split()]
@@ -169,65 +356,17 @@ def main():
             failures.append(f"{key} is {settings.get(key)}, not {wanted}")
 
     # Scan chains
-    # Each chain is followed from its scan_in pin through SI and QN to the buffer of its scan_out pin.
-    readers = {}
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            readers.setdefault(net, []).append((instance, pin))
-    output_net = {}
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            if pin in ("QN", "Y"):
-                output_net[instance] = net
-    flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
-    unscanned = sorted(name for name, entry in components.items()
-                       if re.match(r"(DFF|DHL|DLL|SDF)", entry[0]) and not entry[0].startswith("SDFH"))
-    for name in unscanned:
-        if "sync" not in name:
-            failures.append(f"flop {name} ({components[name][0]}) is not scanned and is no synchronizer stage")
-    def reached(net):
-        """SI pins and scan_out ports behind a net, through the buffers that repair put in."""
-        found, ports, nets_to_visit, visited = [], [], [net], set()
-        while nets_to_visit:
-            current = nets_to_visit.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            for instance, pin in readers.get(current, []):
-                if instance == "PIN":
-                    ports.append(pin)
-                elif pin == "SI" and instance in flops:
-                    found.append(instance)
-                elif pin == "A" and components[instance][0].startswith(("BUF", "INV", "HB")):
-                    nets_to_visit.append(output_net.get(instance))
-        return found, ports
-
-    seen = set()
-    lengths = []
-    for chain in range(args.chains):
-        net = next((net for net, connections in nets.items() if ("PIN", f"scan_in[{chain}]") in connections), None)
-        length = 0
-        while True:
-            following, ports = reached(net)
-            if len(following) != 1:
-                if f"scan_out[{chain}]" not in ports or following:
-                    failures.append(f"chain {chain} does not reach scan_out[{chain}] after {length} flops")
-                break
-            flop = following[0]
-            if flop in seen:
-                failures.append(f"chain {chain} meets {flop} a second time")
-                break
-            seen.add(flop)
-            length += 1
-            net = output_net.get(flop)
-        lengths.append(length)
-    if flops - seen:
-        failures.append(f"{len(flops - seen)} scan flops are on no chain")
+    unscanned = unscanned_flops(components, failures)
+    lengths = trace_chains(components, nets, args.chains, lambda chain: ("PIN", f"scan_out[{chain}]"), failures)
     if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 50):
         failures.append(f"chain lengths {lengths} are unbalanced")
 
     print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um (aspect {aspect:.2f}), "
           f"utilization {utilization:.3f}, chains {lengths}, {len(unscanned)} unscanned synchronizer flops")
+    finish(failures)
+
+
+def finish(failures):
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:

@@ -30,8 +30,15 @@ read_sdc $::env(BSU_SDC)
 # Constrained endpoints
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock \
   -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
+# The timer's notes on how far a hardened block's timing model can be trusted come in the same
+# report, and are shown without failing the check.
 foreach line [split $report "\n"] {
-  if {[string trim $line] ne ""} { fail "check_setup: [string trim $line]" }
+  set line [string trim $line]
+  if {[regexp {^\[WARNING STA-379[23]\]} $line]} {
+    puts "note: $line"
+  } elseif {$line ne ""} {
+    fail "check_setup: $line"
+  }
 }
 
 # Macros
