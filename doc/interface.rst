@@ -217,8 +217,9 @@ carry one word in every cycle.
 OPEN words take no lane credit. The fabric sends an OPEN on any lane only while
 it holds an OPEN credit. The dispatcher pulses ``n_open_credit`` once for each
 free query slot that it reserves, and never has more than four reserved slots
-whose OPEN has not yet arrived. A refused OPEN returns its reserved slot, so a
-new credit follows.
+whose ASSIGN has not yet left the south port. A refused OPEN returns its
+reserved slot, so a new credit follows. While ASSIGN records are held up by
+``s_ready``, no new OPEN credit is granted.
 
 OPENs that arrive on several lanes in one cycle are taken in lane order, lane 0
 first. An accepted OPEN goes to the partition with the fewest slots in use
@@ -254,7 +255,9 @@ Query flow
    list and the neighbors' vectors.
 #. The query ends when no unexpanded entry is left within W, or when H
    expanding HOPs have been sent and answered. The partition sends a RESULT,
-   clears the slot's state and reports the slot free.
+   clears the slot's state and reports the slot free. The clear takes at
+   least 32 cycles after the RESULT and waits for other work on the arrays,
+   so no upper bound is given.
 
 HOP requests and bank grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +381,7 @@ A GRANT repeats the fields of the HOP whose answer it releases. Other bits are
      - entry ``2m + 1``
 
 An entry holds the node id in bits 31:0 and its squared L2 distance in bits
-55:32, with bits 63:56 zero. Entries are in beam order, nearest first. A RESULT
+55:32, with bits 63:56 zero in every entry. Header bits not listed are 0. Entries are in beam order, nearest first. A RESULT
 always carries k entries. Entries past the valid count, and the second half of
 the last word when k is odd, have all ones in the node id and the distance.
 
@@ -429,8 +432,8 @@ Abort
   have been inserted, so aborts change cycle counts and never results. The
   read sequencer starts the next live candidate at most 12 cycles after the
   read whose partial sum crossed the threshold, so a hop whose 16
-  candidates all cross it in their first read reads for at most 192
-  cycles.
+  candidates all cross it in their first read (the first pass of chunk 0)
+  reads for at most 192 cycles.
 
 Narrowing
   After an expanding hop in which no candidate was inserted,
@@ -464,10 +467,10 @@ Latency
      - spine station, merger queue, south port register (drives the pins)
 
 The south bound holds for a word that finds its merger queue empty, no other
-record leaving and ``s_ready`` high. Otherwise a word also waits for the
-records ahead of it, up to ``1 + ceil(k/2)`` cycles for each RESULT of another
-source and one cycle for any other record, and for every cycle in which
-``s_ready`` is low.
+record leaving and ``s_ready`` high. Otherwise a word also waits one cycle for
+every word ahead of it in its own queue, for each record of another source
+that leaves first (``1 + ceil(k/2)`` cycles for a RESULT, one cycle for any
+other record), and for every cycle in which ``s_ready`` is low.
 
 Resets
 ------
@@ -545,9 +548,14 @@ APB3 on ``apb_clk``. Reads return the APB-side registers.
      - bit 0 core in reset, bit 1 configuration transfer in progress
 
 Unused register bits read 0. An access to any other address completes with
-PSLVERR and no effect.
+PSLVERR and no effect. A write to ``ID`` or ``STATUS`` completes without error
+and has no effect. ``apb_prdata`` is 0 for writes and for accesses that end
+with PSLVERR.
 
-A read completes without wait states. A write to ``NARROW_STEP`` or
+A read completes without wait states, except that an access whose setup
+phase falls in the first two ``apb_clk`` cycles after ``apb_rst_n`` rises may
+take one. ``STATUS`` bit 0 and the PSLVERR rule follow a core reset from the
+third ``apb_clk`` cycle after ``apb_rst_n`` rises. A write to ``NARROW_STEP`` or
 ``HASH_SEED`` updates the register and completes once the core domain holds
 the new values of both registers, which takes 3 to 8 ``apb_clk`` cycles. A
 write waits while an earlier transfer is still in progress. Each slot samples

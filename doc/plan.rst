@@ -7,14 +7,15 @@ proximity graph. The gather engine feeds it query vectors, neighbor lists and
 candidate vectors on the north edge, and the unit answers on the south edge
 with the next node to expand for each query and, at the end, the query's k
 nearest nodes. It is built in ASAP7 for 1.0 GHz in two levels. The partition
-``bsu_part`` (about 25,000 cells and six SRAM macros) is hardened once and
-placed four times in mirrored pairs, and the top ``bsu_top`` (about 14,000
-cells of its own) holds the spine between them. Cell counts and cell areas in
-this document are estimates until the first synthesis replaces them.
+``bsu_part`` (29,881 cells and six SRAM macros) is hardened once and placed
+four times in mirrored pairs, and the top ``bsu_top`` (14,249 cells of its own)
+holds the spine between them. Sizing explains why these counts are above the
+estimates of 25,000 and 14,000.
 
 Word and record formats, port lists, the search rules and the register map are
 specified in Wadena-BSU interface, and this document refers to its sections
-rather than repeating them.
+rather than repeating them. The widths, stations and layers of the top's buses
+are in Wadena-BSU bus plan.
 
 Data flow
 ---------
@@ -56,8 +57,10 @@ port to one source for a whole record at a time, round robin.
      - beside each partition's pins
      - one register on every bus to and from the partition
    * - ``bsu_merge``
-     - queues beside the partitions, arbiter and port at the south end
-     - source queues, record arbiter, skid register, south port register
+     - each partition's queue beside its result pins, the rest at the south
+       end
+     - source queues, ASSIGN queue, record arbiter, skid register, south port
+       register
    * - ``bsu_apb``
      - mid-height of the spine
      - APB slave, configuration registers, transfer to the core copy
@@ -88,8 +91,10 @@ filled by the next hop answer.
      - lane input register, kind decode, bank write address, query store
        writes, credit return
    * - ``bsu_chunk_store``
-     - two 256x128 banks of 16 candidates of 16 chunks each, with ping-pong
-       control
+     - two 256x128 banks of 16 candidates of 16 chunks each, bank state and
+       the grant rule
+   * - ``bsu_cand_ids``
+     - the 16 node ids of the answer in each bank, from its NEIGHBORS words
    * - ``bsu_query_store``
      - two 128x64 1R1W arrays holding the low and high halves of eight query
        vectors
@@ -106,8 +111,10 @@ filled by the next hop answer.
      - 2,048-bit visited bitmap for each slot in a 256x64 array
    * - ``bsu_slot_table``
      - descriptor, sampled configuration, hop count and state of each slot
+   * - ``bsu_hop_queue``
+     - slots in HOP order, with a pointer for sending and one for granting
    * - ``bsu_result``
-     - HOP queue, GRANT, HOP and RESULT records, result credits
+     - result port registers, result credits, GRANT, HOP and RESULT words
 
 Lane input and stores
 ~~~~~~~~~~~~~~~~~~~~~
@@ -124,31 +131,42 @@ write.
 Distance engine and abort loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read sequencer reads one chunk a cycle from the compute bank, together with
-the same chunk of the query from the query store. The distance engine has
+The read sequencer makes one read a cycle from the compute bank, together
+with the same chunk of the query from the query store. The distance engine has
 ``DIST_LANES`` subtract-and-square lanes of one dimension each, an adder tree
-and a 24-bit accumulator. ``DIST_LANES`` is 16 in the plan, and 8 to 16 are
-accepted after trial synthesis. At 16 lanes an unaborted 256-dimension
-candidate takes 16 cycles, and at 8 lanes it takes 32. In the last chunk of a
-vector the lanes at dimension D and above are forced to a difference of zero,
-because the sender may put any value there. The largest distance is
-256 x 255\ :sup:`2` = 16,646,400, which fits 24 bits and stays below the
-all-ones value.
+and a 24-bit accumulator. ``DIST_LANES`` is built as 8 (see Sizing), so each
+16-dimension chunk is read twice, once for each half, and an unaborted
+256-dimension candidate takes 32 reads. At 16 lanes it would take 16. In the
+last chunk of a vector the lanes at dimension D and above are forced to a
+difference of zero, because the sender may put any value there. The largest
+distance is 256 x 255\ :sup:`2` = 16,646,400, which fits 24 bits and stays
+below the all-ones value, so a beam that is not full never aborts.
 
-In every cycle the partial sum is compared with the threshold of the
-candidate's beam set, and the result steers the very next chunk-store read. On
-an abort the sequencer jumps to chunk 0 of the next candidate that is not
-skipped, and squashes the reads of the aborted candidate that are already in
-flight. The threshold is a register loaded from the beam insert, and the compare
-sees the beam as it was one cycle earlier. This keeps the insert's fan-out off
-the compare, which together with the read address mux is the partition's
-critical loop.
+The abort loop starts at the accumulator. In the cycle after the accumulator
+takes a partial sum, that sum is compared with the threshold register of the
+candidate's beam set (``acc >= threshold``), and the result selects the next
+token into the read address register. The jump target, chunk 0 of the lowest
+pending live candidate, and the tag compare between the accumulator and the
+address register are computed from registers in parallel, so the 24-bit
+compare and the token mux are the only logic in series. On an abort every read
+of that candidate still ahead of the accumulator loses its valid bit, which is
+at most 6 + L reads (nine at 8 lanes, with L = log2(``DIST_LANES``) adder
+levels). If the address register has already moved on to another candidate,
+no jump is made. Counted from the read whose partial sum crossed the
+threshold, the next live candidate is read 7 + L cycles later (10 at 8 lanes,
+11 at 16), inside the bound of 12 in Wadena-BSU interface, Search rules.
+
+The threshold is a register of the beam set, all ones until the set holds W
+entries and then the distance of entry W - 1. The insert register puts one
+more cycle between a finished distance and the threshold it sets, which keeps
+the accumulator's fan-out off the 32 distance compares of each set. The
+compare therefore sees the beam as it was a few cycles earlier.
 
 We argue that aborts change cycle counts but not results. Within one query
 the threshold does not rise. It is all ones until the beam holds W entries, an
 insert into a full beam drops the last entry for a nearer one, and narrowing
-only removes entries from the end. A threshold one cycle old is therefore at
-least the current one, and a stale threshold can only delay an abort. Partial
+only removes entries from the end. An older threshold is therefore at least
+the current one, and a stale threshold can only delay an abort. Partial
 sums only grow. A candidate whose partial sum has reached the threshold ends
 with a distance at least that of the last entry of a full beam, and the insert
 rule (strictly less than the last entry) would refuse it. An aborted candidate
@@ -161,7 +179,9 @@ set, which selects both its compare and its insert. For example, query X, with a
 full beam whose last distance is 900, ends a bank in cycle t, and query Y, with
 two beam entries, starts the other bank in cycle t + 1. Y's chunks meet Y's
 all-ones threshold and cannot be aborted, and X's last survivor, which leaves
-the adder tree a few cycles later, is inserted into X's set.
+the accumulator a few cycles later, is inserted into X's set. An end token
+travels down the pipeline behind the last candidate of its bank and closes the
+set's hop after any insert of the same cycle.
 
 Beam
 ~~~~
@@ -186,12 +206,25 @@ answered.
 
 Two beam sets are enough because at most two queries are in the pipeline at a
 time, the one being computed and the one whose answer fills the other bank.
-The other slots keep their beams in the spill array, 32 words a slot. While a
-bank is computed, the beam of the next bank's query is loaded into the shadow
-set (up to 32 reads) and the set of the finished query is written back (up to
-32 writes). Both fit in the 256 compute cycles of a full hop, and a query switch
-costs no compute cycles in the sustained workload. After short hops the switch
-can take longer than the compute, and the reads of the next bank wait for it.
+The other slots keep their beams in the spill array, 32 words a slot. The spill
+unit looks at the next two bank contents in compute order. The first whose slot
+holds no set is given a set that is not busy (computing, closing a hop or
+waiting for its RESULT), not loading, and not holding the slot of either
+content. The switch then runs in this order:
+
+#. The set's ownership moves to the new slot at once, the set is marked as
+   loading and its count is cleared.
+#. If the set held a query with entries, entry i goes to spill word
+   ``32 * old_slot + i``, one word a cycle, and the count is saved for that
+   slot.
+#. The new slot's saved count of words is read one a cycle and appended, with
+   two cycles of latency. A new query has a saved count of 0.
+#. Loading ends, and a bank of that slot may start.
+
+Service starts at the GRANT of the bank, so a switch of two full sets
+(67 cycles) is hidden behind the 512 reads of a full bank, and a query switch costs no
+compute cycles in the sustained workload. After short hops the switch can take
+longer than the compute, and the reads of the next bank wait for it.
 
 Visited bitmap
 ~~~~~~~~~~~~~~
@@ -200,10 +233,18 @@ Each slot has 2,048 visited bits, which are 32 words of the visited array.
 Each candidate id of a hop, in list order and including the seed, is hashed to
 11 bits with the slot's seed (Wadena-BSU interface, Search rules), and its bit
 is tested and set. A candidate whose bit was already set is skipped like an
-abort at chunk 0. The check needs a read and a write of the array for each id,
-so the 16 ids of a hop take up to 32 cycles. That is far inside the 260-cycle
-fill of a full hop, and after a short hop the reads of the bank wait until the
-check of its ids is done.
+abort at chunk 0. The check of a bank starts after its last NEIGHBORS word and
+takes one cycle to hash the first id and then a read and a write cycle for each
+id, so the 16 ids of a hop take 33 cycles. Ids are handled one at a time, so a
+repeated id in one list reads the word written for its first copy and is
+skipped. That is far inside the 260-cycle fill of a full hop, and after a short
+hop the reads of the bank wait until the check of its ids is done.
+
+The hash adds the two halves of the seeded id before it folds them to 11 bits
+(Wadena-BSU interface, Search rules). A plain XOR of seed and id would make the
+hash of two ids differ by a value that does not depend on the seed, so two ids
+that collide under one seed would collide under every seed. The carries of the
+add make the set of colliding ids depend on the seed.
 
 The hash is the unit's approximation. Two nodes with the same 11-bit hash count
 as one node. A query can therefore skip a node that it has not scored, but it
@@ -238,10 +279,10 @@ Pipeline cycle table
 ~~~~~~~~~~~~~~~~~~~~
 
 This table gives the edge at which a lane word, a chunk read and an insert
-reach each stage of the partition. It is completed from the partition RTL once
-its pipeline is fixed. Rows marked *open* are not yet set. Edges of the lane
-rows count from the north port register (edge 1), and edges of the compute rows
-count from the cycle in which the read address is issued (edge 0).
+reach each stage of the partition at ``DIST_LANES`` = 8. Edges of the lane rows
+count from the north port register (edge 1), and edges of the compute rows
+count from the edge at which the read address register takes the token
+(edge 0). L = log2(``DIST_LANES``) is the number of adder levels, 3 here.
 
 .. list-table::
    :header-rows: 1
@@ -255,27 +296,48 @@ count from the cycle in which the read address is issued (edge 0).
    * - chunk-store or query-store write, credit register
      - 5
      - fixed by the north latency bound
-   * - SRAM read data
-     - *open*
-     -
-   * - subtract and square
-     - *open*
-     -
+   * - read address register
+     - 0
+     - drives the bank, query-store and id-table read pins
+   * - SRAM read
+     - 1
+     - token and the candidate's node id registered
+   * - read data register
+     - 2
+     - bank select, and the half of the chunk for this pass
+   * - absolute difference
+     - 3
+     - 0 for lanes at or past D
+   * - nibble products
+     - 4
+     - ``h*h``, ``h*l``, ``l*l`` of the difference, 8 bits each
+   * - squares
+     - 5
+     - 16 bits
    * - adder tree
-     - *open*
-     -
-   * - accumulator and abort compare
-     - *open*
-     - steers the read issued at the next edge
+     - 6 to 8
+     - one level a stage (5 + L)
+   * - accumulator
+     - 9
+     - 6 + L, cleared by the first token of a candidate. The abort compare
+       runs in the next cycle and steers the read address register at edge 10.
+   * - insert register
+     - 10
+     - finished distance, node id, set and end flag
    * - beam insert
-     - *open*
-     -
+     - 11
+     - into the set named by the token; the hop close may start
    * - threshold register
-     - *open*
-     - one cycle after the insert
-   * - HOP or GRANT in the result register
-     - *open*
-     -
+     - 12
+     - of the same set
+   * - HOP in the result register
+     - after the hop close
+     - narrow (one cycle) and pick (one cycle), then the HOP queue, sent
+       when the result port is free between records and a credit is held
+   * - GRANT in the result register
+     - E
+     - the bank's last read is at edge E + 6 or earlier (see Bank
+       reservation)
 
 Bank reservation
 ----------------
@@ -288,28 +350,36 @@ bank grants).
 
 A partition queues a HOP as soon as it knows the node, at most one for each
 slot, and up to eight HOPs can wait for a bank. The gather engine can fetch the
-neighbor list and vectors of a HOP while both banks are busy. When a bank has
-at most eight chunk reads left, the partition sends the GRANT for the oldest
-HOP whose answer has not been released. The read sequencer does not stall within
-a bank, and an abort only ends the reads earlier. At that point the last read
-is therefore at most eight cycles away. The shortest path from the GRANT in the
-partition's result register to the answer's first write is 9 cycles (4 to the
-gather engine, 5 back in), and the first word reaches the bank at least one
-cycle after its last read. A GRANT that waits in the merger only delays the
-answer. Answers arrive in HOP order and banks are granted in that order too, so
-the lane input always knows the bank of the next answer. No word waits, and
-none overwrites an unread chunk.
+neighbor list and vectors of a HOP while both banks are busy.
+
+A bank may be granted when it is neither claimed nor full, or when the
+sequencer is reading it and at most eight reads of it are left. The GRANT then
+goes to the oldest HOP whose answer has not been released. The count of reads
+left is the tokens left of the current candidate, plus one, plus the pending
+reads of the later live candidates. It is a register and one cycle old, which
+only delays a grant, and in the first cycle of a new bank it is forced to all
+ones. The read sequencer does not stall within a bank, and an abort only ends
+the reads earlier. A GRANT in the result register at edge E therefore has its
+bank's last read at edge E + 6 or earlier. The shortest path from there to the
+answer's first write is 9 edges (4 to the gather engine, 5 back in), so the
+first word reaches the bank at least three cycles after its last read. A GRANT
+that waits in the merger only delays the answer. Grants, fills and computes
+all alternate between the banks, starting with bank 0, and answers arrive in
+HOP order, so the lane input always knows the bank of the next answer. No word
+waits, and none overwrites an unread chunk.
 
 Throughput
 ----------
 
-The sustained rate is set by the lane. A full hop of 16 candidates of 256
-dimensions is 256 CANDIDATE words and 4 NEIGHBORS words, 260 lane words in
-all, and a candidate takes 260 / 16 = 16.25 cycles. The distance engine needs
-256 cycles for the same bank at 16 lanes, which is less. The specification's
-limit is on ``cycles_per_lane_dimension = candidate_cycles * lanes / 256``,
-at most 1.05. At 16 lanes a candidate may therefore take 1.05 x 16 = 16.8
-cycles.
+A full hop of 16 candidates of 256 dimensions is 256 CANDIDATE words and 4
+NEIGHBORS words, 260 lane words in all, so the lane delivers a candidate every
+260 / 16 = 16.25 cycles. At the built 8 lanes the distance engine needs 32
+cycles a candidate, so the engine sets the sustained rate and the lane idles
+about half the time. The specification's limit is on
+``cycles_per_lane_dimension = candidate_cycles * lanes / 256``, at most 1.05,
+so a candidate may take 1.05 x 256 / 8 = 33.6 cycles at 8 lanes. The
+``workload`` testbench run measures 32.01 cycles a candidate, which gives
+32.01 x 8 / 256 = 1.000.
 
 .. list-table::
    :header-rows: 1
@@ -319,25 +389,28 @@ cycles.
      - engine, cycles a candidate
      - figure
      - margin a hop
+   * - 8 (built)
+     - 16.25
+     - 32
+     - 32 x 8 / 256 = 1.000
+     - (33.6 - 32) x 16 = 25.6 cycles
    * - 16
      - 16.25
      - 16
      - 16.25 x 16 / 256 = 1.016
      - (16.8 - 16.25) x 16 = 8.8 cycles
-   * - 8
-     - 16.25
-     - 32
-     - 32 x 8 / 256 = 1.000
-     - (33.6 - 32) x 16 = 25.6 cycles
 
 The margin is what a hop may lose to GRANT turnaround, to GRANTs waiting behind
 other records in the merger and to query switches before the limit is missed.
+At 16 lanes the lane bound of 16.25 cycles would set the rate, and the margin
+would be small. At 8 lanes it no longer binds.
 
 Bank timing with early grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following example runs at 16 lanes with full hops, no aborts and reads
-that start in the cycle after a bank's last write.
+The following example runs at the built 8 lanes with full hops and no aborts.
+Each bank is read for 512 cycles, and the next answer has long been written
+when the reads of the other bank end.
 
 .. list-table::
    :header-rows: 1
@@ -345,36 +418,58 @@ that start in the cycle after a bank's last write.
    * - cycle
      - bank A
      - bank B
-   * - 0 to 259
-     - hop 1 written
+   * - 0 to 511
+     - hop 1 written (0 to 259)
      - hop 0 read
-   * - 260 to 515
+   * - 505
+     -
+     - GRANT for hop 2 in the result register (last read at 511 = 505 + 6)
+   * - 512 to 1023
      - hop 1 read
-     - hop 2 written (260 to 519)
-   * - 507
-     - 8 reads left, GRANT for hop 3 in the result register
-     -
-   * - 516
-     - earliest write of hop 3 (507 + 9)
-     -
-   * - 520
-     - hop 3 must start for the lane to stay busy
-     - last write of hop 2 at 519
+     - earliest write of hop 2 at 514 (505 + 9)
+   * - 1024
+     - 
+     - hop 2 must be complete for the engine to stay busy
 
-The gather engine therefore has 520 - 516 = 4 cycles between seeing the GRANT
-at the south pins and putting the first word on the north pins, and within that
-the lane does not idle. Each further cycle idles the lane once a hop. With the
-margin of 8.8 cycles a hop, the limit still holds at a turnaround of up to 12
-cycles. Aborts end the reads earlier and only add to this slack.
+Hop 2 takes 260 cycles to write, so its first word may arrive as late as cycle
+764. The gather engine therefore has about 764 - 514 = 250 cycles of
+turnaround after the GRANT before the engine idles, and the GRANT may also
+wait that long behind other records. Aborts end the reads earlier and leave
+less of this time.
+
+For comparison, at 16 lanes the lane binds. Bank B is read from 260 to 515
+while hop 2 is written to bank A, the GRANT for hop 3 is in the result register
+at 509 at the earliest (515 - 6), and the first word of hop 3 can be written at
+518. Hop 3 must start at 520 for the lane to stay busy, so the gather engine
+has 2 cycles of turnaround, and with the margin of 8.8 cycles a hop the limit
+still holds at a turnaround of up to 10 cycles.
 
 The gather engine's memory latency is hidden by the early HOP. A query's next
-HOP is queued a few cycles after its last insert, about 520 cycles after its
-answer started, and its GRANT comes when its turn in the queue arrives. With Q
-queries taking turns in a partition, the gather engine has about
-260 x Q - 533 cycles between seeing the HOP and the GRANT. That is about 250
-cycles with three queries and about 1,500 with all eight slots busy. With only
-two queries each hop waits for the previous one to be computed, and the lane
-idles for the round trip.
+HOP is queued about 13 cycles after its bank's last read, and its GRANT comes
+when its turn arrives. With Q queries taking turns in a partition at 8 lanes,
+GRANTs come every 512 cycles, and the gather engine has about
+512 x Q - 1,040 cycles between seeing the HOP and the GRANT. That is about
+500 cycles with three queries and about 3,000 with all eight slots busy. With
+only two queries each hop waits for the previous one to be computed, and the
+engine idles for the round trip.
+
+Sizing
+------
+
+``DIST_LANES`` sets the size of the distance engine, and 8 to 16 lanes were
+accepted after a trial synthesis. The first synthesis at 16 lanes gave 34,901
+cells (``part_synth_1``), against 25,000 planned. The two beam sets make up
+about two thirds of the logic, because each carries 32 distance comparators,
+a three-way entry mux, the pick and the threshold mux, and the distance engine
+is about a tenth. Going to 8 lanes saves some 2,000 cells and still
+meets the throughput limit, so it is the setting nearest the plan, and
+``DIST_LANES`` is built as 8.
+
+The partition now has 29,881 cells from synthesis (the netlist of
+``part_place_3``) and the top 14,249 of its own (``top_synth_2``), which is
+4 x 29,881 + 14,249 = 133,773 cells against about 114,000. The counts remain
+over the estimate because of the beam. No function was padded or cut to move
+them toward it.
 
 Latency
 -------
@@ -561,33 +656,36 @@ already shows the true, low value. With both resets together each side is
 covered by the same reasons. In shift mode 40 ns is four cycles of either
 clock, which still covers both synchronizers.
 
-.. list-table:: Core reset to ready, counted from ``core_rst_n`` rising
+.. list-table:: Core reset to ready, counted in cycles from ``core_rst_n`` rising
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - reset synchronizer releases the core flops
-     - 2
-   * - clear all 256 words of the visited and spill arrays, one word of each
-       a cycle
-     - 256
-   * - 16 lane credit pulses, one a cycle
-     - 16
-   * - credit register, station and north credit output register
-     - 3
-   * - total, against the bound of 300
-     - 277
+   * - cycle
+     - event
+   * - 2
+     - the partition's reset synchronizer releases its flops
+   * - 2 to 257
+     - all 256 words of the visited and spill arrays cleared, both in parallel
+   * - 258 to 273
+     - 16 lane credit pulses at the partition pins, one a cycle
+   * - 259 to 266
+     - slots 0 to 7 reported free
+   * - about 263
+     - first OPEN credit at the north pins (slot free, then station,
+       dispatcher input register, slot table and port register)
+   * - 260 to 275
+     - lane credits at the north pins, after the station and the north credit
+       output register
 
-We count the unit as ready when all four lanes have granted their 16
-credits.
+We count the unit as ready when all four lanes have granted their 16 credits
+and the first OPEN credit has left, here at cycle 275 against the bound of
+300. The first lane credit pulse was seen at cycle 258 in simulation, and the
+testbench checks the bound of 300 after every core reset it applies.
 
 The configuration copy runs in parallel. The APB side sees the end of the core
-reset within three ``apb_clk`` cycles and the transfer takes at most eight, so
-the core holds the configuration about 110 cycles after release. The first
-slot is reported free right after the clear, and the first OPEN credit leaves
-about five cycles later, long after the configuration has arrived. When
-``apb_rst_n`` is released after ``core_rst_n``, the copy starts only then, and
-the count runs from the later of the two.
+reset within three ``apb_clk`` cycles and then sends both registers, so the
+core holds the configuration about 40 cycles after release, long before the
+first slot is free. When ``apb_rst_n`` is released after ``core_rst_n``, the
+copy starts only then, and the count runs from the later of the two.
 
 Configuration transfer
 ----------------------
@@ -620,55 +718,74 @@ Recovery from a reset of either side works as follows.
 Floorplan
 ---------
 
+The layout figures in this section come from the placed partition of
+``part_place_3`` and the placed top of ``top_place_8``. They rest on placement
+parasitics, ideal clocks and, at the top, the views of the placed partition,
+so they are estimates until both levels are routed.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The outline is set at 54% utilization, counting cells and macros over the
-core, and at 1.6:1 tall. The macro sizes come from the library views.
+The floorplan script sets the core from the synthesized netlist at 54%
+utilization, counting cells, the growth of the scan flops and the macros over
+the core, and at 1.6:1 tall, with a margin of 1.08 um to the die on each side.
+The plan's estimate of 25,000 cells at about 0.18 um\ :sup:`2` each gave
+4,400 um\ :sup:`2` of cells, 9,175 um\ :sup:`2` with the macros and an outline
+of about 103 x 165 um. The larger netlist gave a larger outline.
 
-.. list-table:: Partition area
+.. list-table:: Partition outline
    :header-rows: 1
 
    * - item
-     - area (um\ :sup:`2`)
-   * - about 25,000 cells at 0.18 um\ :sup:`2` on average (estimate: about
-       7,000 flops and 18,000 other cells)
-     - 4,400
-   * - two 256x128 banks, 16.72 x 84.0 um each
-     - 2,809
-   * - two 256x64 arrays, 16.72 x 42.0 um each
-     - 1,404
-   * - two 128x64 arrays, 8.36 x 33.6 um each
-     - 562
-   * - total
-     - 9,175
+     - plan
+     - ``part_place_3``
+   * - cells from synthesis
+     - about 25,000
+     - 29,881
+   * - two 256x128 banks (16.72 x 84.0 um), two 256x64 arrays
+       (16.72 x 42.0 um), two 128x64 arrays (8.36 x 33.6 um)
+     - 4,775 um\ :sup:`2`
+     - 4,775 um\ :sup:`2`
+   * - core
+     - 103 x 165 um
+     - 107.6 x 172.3 um
+   * - die
+     -
+     - 109.7 x 174.4 um
 
-The core is 9,175 / 0.54 = 16,991 um\ :sup:`2`, which at 1.6:1 is about
-103 x 165 um. After the first synthesis the same arithmetic is redone with the
-real cell area. The outline is not stretched to fit the macros.
+Stacked, the two banks with a 1.08 um halo above and below each need
+2 x (84.0 + 2 x 1.08) = 172.32 um. The macro script stacks them when the core
+is at least that tall and otherwise stands them side by side, and the outline
+is never stretched to fit them. In ``part_place_3`` the core came out
+172.26 um tall, 0.06 um short, so the banks stand side by side along the west
+(outer) edge at the north end, near the lane input, with a 12 um pin channel
+between them. The script decides this on every run, so a netlist a few cells
+larger stacks the banks and changes the whole west side of the floorplan.
 
-Stacked, the two banks with a 1 um halo each need 2 x (84 + 2) = 172 um, more
-than the 165 um height. They therefore stand side by side along the outer edge,
-with a 12 um channel between them. The macros have all their pins on one long
-side, on M4, and both banks are flipped so that the pins face the spine. The
-inner bank's pins face the logic directly. The outer bank's 267 signal pins
-face the channel, whose wires leave it at both ends on M3 and M5. Those two
-layers give 12 / 0.036 + 12 / 0.048 = 583 vertical tracks. The outer bank's
-wires use under half of them, which leaves room for pin access and the supply
-straps. The channel holds no cells, which also keeps out rows too short for
-tap cells.
+The macros have all their pins on one long side, on M4. The banks are placed
+MY so that their pins face east, toward the logic. The inner bank's pins face
+the logic directly, and the outer bank's 267 signal pins face the channel,
+whose wires leave it at both ends on M3 and M5. Those two layers give
+12 / 0.036 + 12 / 0.048 = 583 vertical tracks, and the outer bank's wires use
+under half of them. The rows are cut in the channel beside the macros, so no
+cell is placed there. The rows between the banks and the arrays below them stay
+whole, because their rails join the outer column to the supply.
 
-The bank column is 2 x 18.7 + 12 = 49 um wide and 86 um tall and sits in the
-north part of the outer edge, near the lane input. The spill and visited arrays
-stand side by side below it, on the outer edge near the beam logic and the
-result pins. The two query-store arrays sit in the middle, beside the distance
-engine. All macros keep their pins toward the spine. The exact coordinates are
-computed by the floorplan script from the library views.
+The spill and visited arrays stand at the south end of the two west columns,
+near the beam logic and the result pins. The two query-store arrays are placed
+R0 at the north edge, 24 um east of the inner bank, with their pins on their
+west side facing the bank across the distance engine, so both operands of a
+read arrive from the same side. They block M1 to M4, so the wires between the
+logic on their two sides pass above, between and below them. They therefore
+stand 3.24 um below the core's top edge and 6.48 um apart, which the first
+global routes showed to be needed, and at least 12 um stay free to their east
+for the supply straps.
 
-All signal pins of the partition are on its spine-facing edge, on M4. The lane
-pins are toward the north end, the result pins toward the south end, and the
-descriptor, configuration, clock, reset and scan pins between them. That edge
-carries about 430 pins on 165 um, or one pin in about eight M4 tracks.
+All signal pins of the partition are on its east (spine-facing) edge, on M4.
+The lane pins take the band from 56% to 98% of the height, the descriptor,
+configuration, clock, reset and scan pins 31% to 55%, and the result pins 2% to
+30%. That edge carries 434 pins on 172 um, or one pin in about eight M4
+tracks.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -679,99 +796,155 @@ placed R0 and the east column MY. Each partition then has its pins on the
 spine-facing edge, with lane pins to the north and result pins to the south.
 No bus feeds through a partition.
 
-The outline follows from the partition size, the 10 um channel between the
-partitions of a column and the aspect ratio of 1.3:1.
+The outline follows from the partition's die, a plain channel of 8.64 um
+between the partitions of a column and the aspect ratio of 1.3:1, so the spine
+gets what the two columns leave.
 
-.. list-table:: Top outline
+.. list-table:: Top outline in ``top_place_8``
    :header-rows: 1
 
    * - quantity
      - arithmetic
      - value
    * - core height
-     - 2 x 165 + 10
-     - 340 um
+     - 2 x 174.42 + 8.64
+     - 357.48 um
    * - core width at 1.3:1
-     - 340 / 1.3
-     - 261.5 um
+     - 357.48 / 1.3, on the site grid
+     - 275.02 um
    * - spine width
-     - 261.5 - 2 x 103
-     - 55.5 um
-   * - spine area
-     - 55.5 x 340
-     - 18,870 um\ :sup:`2`
-   * - top cell area, 14,000 cells at 0.21 um\ :sup:`2` (estimate, flop-heavy:
-       the merger queues alone hold 4 x 6 x 131 flops)
-     - 
-     - 2,900 um\ :sup:`2`
-   * - spine width that the cells alone would need at 54%
-     - 2,900 / 0.54 / 340
-     - 16 um
+     - 275.02 - 2 x 109.73
+     - 55.57 um
+   * - die
+     - core and a 2.16 um margin on each side
+     - 279.34 x 361.80 um
+   * - top cells of ``top_synth_2`` and their scan growth
+     - 2,699 + 518
+     - about 3,200 um\ :sup:`2`
+   * - spine utilization from synthesis
+     - 3,200 / (55.57 x 357.48)
+     - 16%
    * - vertical tracks in the spine on M3, M5 and M7
-     - 55.5 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
-     - 3,560
+     - 55.57 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
+     - about 3,570
 
-The aspect ratio, not the cell area, sets the spine width, and the top's cells
-fill only about 15% of it. The buses that cross the middle of the spine (two
-lanes of 145 wires to the south pair, two result buses of 132 wires from the
-north pair, and the descriptor and configuration buses of the south pair) come
-to about 830 wires, under a quarter of its vertical tracks. At 55 um the spine
-is far wider than a plain channel, and it is a placement region along its whole
-length. The north port registers, router and dispatcher sit at its north end,
-each partition's station and merger queue beside that partition's pins, the
-APB block at mid-height, and the merger arbiter and south port register at the
-south end. The die adds the margin of the power grid around this core, which is
-not set yet.
+The north pair is asked for one M4 track below the core's top edge, because
+the placement of a partition snaps to the tracks of its pins, so the channel
+comes out at 8.6 um, under the 10 um allowed. The aspect ratio, not the cell
+area, sets the spine width, and the top's cells fill only about a sixth of it.
+The buses that cross the middle of the spine (two lanes of 145 wires to the
+south pair, two result buses of 132 wires from the north pair, and the
+descriptor and configuration buses of the south pair) come to about 830 wires,
+under a quarter of its vertical tracks.
 
-Placing the lane pins at the north end and the result pins at the south end of
-each partition keeps both long buses to about half the die height. The lanes of
-the south pair run from the router to the top of P2 and P3, and the results of
-the north pair run from the bottom of P0 and P1 to the arbiter.
+Rows exist only in the spine, 53.4 um wide between 1.08 um halos. The rows
+beside and between the partitions are removed, because no cell belongs in a
+plain channel. The spine is a placement region along its whole length, divided
+into fifteen exclusive regions that take the registers of each unit by
+instance name. The combinational cells and the repair buffers belong to no
+region and follow their registers.
 
-The 585 north fabric pins sit over the spine on the north edge, spread over M5
-and M7 so that the pins of each layer are at least two tracks apart. The APB pins
-sit beside them on the north edge. The south and scan pins sit under the spine on the
-south edge. ``core_clk`` and ``core_rst_n`` sit with the fabric pins, and
-``apb_clk`` and ``apb_rst_n`` with the APB pins.
+.. list-table:: Spine regions
+   :header-rows: 1
+
+   * - region
+     - registers
+     - box
+   * - ``lane_0`` to ``lane_3``
+     - the station's lane registers and lane credit, 146 each
+     - a 16 um band along the partition's pin edge, from 55% of its height to
+       its top
+   * - ``descriptor_0`` to ``descriptor_3``
+     - the station's descriptor and slot-free registers, 112 each
+     - the same band, 31% to 55%
+   * - ``result_0`` to ``result_3``
+     - the station's result registers and the partition's merger queue, 934
+       each
+     - the same band, south 31%
+   * - ``north``
+     - ingress, router and dispatcher, 1,825
+     - middle strip, top 100 um
+   * - ``apb``
+     - APB block with the core copy of the configuration, 122
+     - middle strip, 30 um at mid-height
+   * - ``south``
+     - the rest of the merger (ASSIGN queue, arbiter, skid and south port
+       registers), 445
+     - middle strip, bottom 40 um
+
+Each partition's merger queue therefore stands beside its result pins with
+its station, and the arbiter, the ASSIGN queue and the south port register
+stand at the south end. The long wire of the result path runs from the queue
+heads of P0 and P1 through the arbiter to the south port register.
+
+The 585 north fabric pins and ``core_clk`` and ``core_rst_n`` sit over the
+spine on the north edge, and the APB pins in the last 9 um of it toward the
+east. The gather pins sit under the spine on the south edge, with the scan pins
+in the last 9 um toward the east. The top pins are on M5 and M7, at least two
+tracks apart on each layer.
 
 Layers, power and cell mix
 --------------------------
 
-The partition routes M1 to M5 and brings its supply pins up on M5. The top
-routes signals up to M7 and uses M8 and M9 for power only, fed from bump sites
-on M9, with via stacks down to the partitions' M5 supply pins and to the
-spine's grid.
+The partition routes signals on M2 to M5. Its grid has rails on M1 and M2 and
+M5 straps 0.12 um wide on a 5.4 um pitch, which are also its supply pins. The
+rails reach the straps by stacked vias, and the grid has no M4 straps, because
+they took the rails' vias. The SRAMs bring their supplies out as M4 bars,
+which the M5 straps cross and join.
+
+The top routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid
+has rails and M5 straps in the spine, M6 straps on a 5.4 um pitch over the
+whole core, which drop vias onto the partitions' M5 supply pins, and M7 straps
+on a 10.8 um pitch. M8 and M9 carry the current of all four partitions from the
+bumps, so they are straps 1.6 um wide on a 25 um pitch. That puts a strap of
+each rail under every bump of a 50 um bump grid. The via arrays between M6 and
+M7 and between M8 and M9 use a wider cut pitch than the stock ones, which broke
+the cut spacing rules. The bump sites are not yet given to the IR analysis, and
+the grid's via arrays have not been through DRC.
 
 Static IR drop is shared between the levels, because their drops add. The
 partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
 256x128, 2 mW for each 256x64 and 1.5 mW for each 128x64 macro, which is
 15 mW of macro power in each partition and 60 mW at the top. The top gets the
 larger share because it carries the current of all four partitions from the
-bumps. Cell power comes from the activity of the workload run. The strap
-pitches are set in the power grid script and held by the IR check.
+bumps. Cell power will come from the activity of the ``workload`` run. IR drop
+has not been analyzed at either level yet.
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
-SLVT is used by the repair on the paths that need it, mainly the abort loop,
-the beam insert and the long spine wires.
+the repair uses SLVT on the paths that need it. The share is 4.7% in the
+partition (``part_place_3``) and 3.4% at the top (``top_place_8``).
 
 Scan
 ----
 
-All flops are scanned except the synchronizer stages. The partition has eight
-chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within the
-partition. Each top chain runs through its share of the top's flops and then
-through the same-numbered chain of each partition. The APB-domain flops join
-one chain behind a lockup latch, because all eight scan ports already carry a
-core chain. The clock gates are instances of the clock gate wrapper and take
+All flops are scanned except the synchronizer stages. The flops are swapped
+for scan flops after the floorplan, so the outline counts their area, and the
+chains are stitched by location after global placement. The partition has
+eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within the
+partition. Each top chain takes the core-domain flops of one column of the
+spine (878 in ``top_place_8``), climbs it from its ``scan_in`` pin on the south
+edge and enters the same-numbered chain of P0, and the RTL joins the chains of
+the four partitions in order. The 82 APB-domain flops come first on chain 7, behind a
+lockup latch on ``apb_clk``, because all eight scan ports already carry a core
+chain. The clock gates are instances of the clock gate wrapper and take
 ``scan_en`` on their test enable, so that shift reaches all flops. In the RTL
-``scan_out`` is tied low, and the chains are stitched by location after the
-first global placement.
+``scan_out`` is tied low. The top chains are stitched before the
+timing-driven placement, so that it buffers the new nets.
+
+``scan_en`` enters at the south edge and reaches every scan flop of the spine
+and the four partitions, whose own ``scan_en`` trees take about 430 ps of the
+cycle behind their pins. The flow's constraints of the top therefore check its
+setup over ten core cycles and keep the single-cycle hold check. This is
+correct because ``scan_en`` changes only between shift and capture, and shift
+runs at 10 ns. The exception is used only to guide the layout. No sign-off
+mode contains it, because ``func`` holds ``scan_en`` at 0 and ``shift`` holds it
+at 1 by case analysis.
 
 Partition port budgets
 ----------------------
 
-The flow's constraints take these budgets as targets. They are derived here
-from the bus plan. The lane, descriptor, slot-free and result ports are
+The budgets below are derived from Wadena-BSU bus plan, and the partition's
+constraints set them. The lane, descriptor, slot-free and result ports are
 driven or sampled by registers of the station beside the partition's pins, and
 the partition puts a register right behind each input and in front of each
 output. A path across the partition edge therefore has one short wire and a
@@ -779,15 +952,15 @@ whole cycle of 1,000 - 30 = 970 ps. The ``cfg_*`` inputs have no station. They
 come from the core copy of the configuration at mid-height of the spine, at
 most about 120 um away, and change only in a configuration transfer.
 
-We give the partition the same budget as the top's north edge, where the fabric
-station also sits just past the pins: 450 ps for the far side each way. The far
-side's clock-to-output or setup and about 20 um of wire take about 150 ps at SS
-(estimate), and the rest of its share covers the difference in clock arrival
-between the top's station and the partition's clock pin. For ``cfg_*`` the
-same share also covers the wire from the core copy, about 150 ps more
-(estimate). The partition keeps 970 - 450 = 520 ps from its pin to its
-register and from its register to its pin. The minimum delays are 0, and each
-level closes hold on its side of the edge.
+We give the top's side the same 450 ps each way that the north edge gives the
+fabric, whose station also sits just past the pins. The far side's clock-to-output or setup and about 20 um of wire take
+about 150 ps at SS (estimate), and the rest of its share covers the difference
+in clock arrival between the top's station and the partition's clock pin. For
+``cfg_*`` the same share also covers the wire from the core copy, about
+150 ps more (estimate). The partition keeps 970 - 450 = 520 ps from its pin to
+its register and from its register to its pin. The minimum delays are 0, and
+each level closes hold on its side of the edge. The budgets count from the
+mean clock arrival at the partition's registers once the clock tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -801,45 +974,111 @@ level closes hold on its side of the edge.
      - 0, 450 ps
      - 0, 450 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``shift``
-     - 0, 4 ns
-     - 0, 4 ns
+     - every mode
+     - 0, 450 ps
+     - 0, 450 ps
    * - ``core_rst_n``
-     - both
-     - asynchronous, to the reset synchronizer only
+     - every mode
+     - asynchronous, at most one core cycle to the reset synchronizer
      -
 
 ``cfg_partition`` is tied at each instance and is constant at the top, but it
 is constrained like the other inputs in the partition, so that no endpoint is
-left unconstrained. ``scan_en`` is held at 0 in ``func``. The scan budgets take
-40% of the 10 ns shift cycle each way, as the APB budget does on ``apb_clk``.
+left unconstrained. ``scan_en`` is held at 0 in ``func``. The scan ports take
+the 450 ps of the functional ports in every mode, which is tighter than shift
+needs, so that one netlist meets both modes.
 
 Verification
 ------------
 
-The checks below cover this plan. The reference model implements Wadena-BSU
-interface, Search rules, and the self-checking testbench compares each
-ASSIGN, HOP sequence and RESULT with it.
+The reference model implements Wadena-BSU interface, Search rules, and the
+self-checking testbench compares each ASSIGN, HOP sequence and RESULT with it.
+All twelve runs pass on the RTL.
 
-* Testbench runs: ``workload`` (sustained throughput, prints the candidate
-  cycles and lanes for the specification's throughput limit, and gives the
-  activity for power), ``short_hops``, ``open_backlog``, ``set_switch``,
-  ``slot_reuse``, ``core_reset``, ``descriptors``, ``empty_hops``,
-  ``contention``, ``config_change``, ``apb_reset`` and ``reset_min``.
-* RTL assertions: no lane word arrives without a granted bank, no chunk is
-  overwritten before it is read, a GRANT leaves at most eight cycles before
-  its bank's last read, every insert goes to the set of its chunk, a slot's
-  first HOP follows its last QUERY word, both latency bounds at every tap when
-  their condition holds, and no credit count overflows.
-* A short four-state simulation after reset, in which no control output is
-  unknown.
-* A scan shift simulation through every chain of the stitched netlist.
-* Flat timing across both levels with extracted parasitics at both corners.
-* The project's target scripts: both latency bounds on the routed netlist
-  at all four taps, and the floorplan check in CI on the placed partition and
-  top (utilization, aspect, keep-outs, pin sides, macro orientation, channel
-  widths, scan chains and routing layers).
-* The sign-off command at both levels.
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``workload``
+     - full hops in which every candidate is inserted, so none is skipped or
+       aborted. It prints the cycles a candidate in the steady window and the
+       lanes for the throughput limit, and gives the activity for power.
+   * - ``short_hops``
+     - 120 queries of 16 dimensions with one to three neighbors a hop over
+       all slots, random bytes in unused fields, then one long query in every
+       slot with the slot choice checked
+   * - ``open_backlog``
+     - OPENs waiting on all four lanes while all 32 slots are busy. It fails
+       unless HOPs still leave during the backlog.
+   * - ``bank_switch``
+     - queries with full and empty beams on consecutive banks of every
+       partition. It fails below eight such switches.
+   * - ``slot_reuse``
+     - ``s_ready`` high in 5% of cycles. It fails unless a slot is assigned
+       again before the RESULT that freed it has left.
+   * - ``core_reset``
+     - a core reset in mid-traffic with APB accesses during it, then the same
+       queries under new host ids in the same slots
+   * - ``edges``
+     - the register map, every descriptor limit and refusal (W of 1 and 32,
+       k = W, k > W, D of 15, 16, 100, 256 and 257, H of 0, 1 and 255),
+       beams that never hold k entries, an entry node equal to the query,
+       narrowing steps larger than W, random bytes past D and in unused OPEN
+       bits
+   * - ``empty_hops``
+     - empty lists, lists of visited nodes, repeated ids, ids that collide in
+       the hash, then hops that abort every candidate, with the abort bound
+       checked
+   * - ``contention``
+     - ``s_ready`` low for 20 to 60 cycles at a time, full beams with tied
+       distances, aborting hops
+   * - ``config_writes``
+     - four groups, each with its own step and seed written while earlier
+       groups run, with ids that collide under the seed of one group only
+   * - ``apb_reset``
+     - an APB reset in mid-traffic, a seed write after it, and an APB reset
+       inside a core reset
+   * - ``min_resets``
+     - from a random start state, both resets at 40 ns, each alone and
+       together, then a core reset and an APB reset in each of eight cycles
+       of a configuration transfer
+
+Every run also checks an APB access in the first cycle after each reset, the
+time to ready after each core reset, the credit counts (16 a lane, four OPEN
+credits) and the lane credit loop of at most 10 cycles. The RTL carries these
+assertions, which hold in every run:
+
+* ``bsu_top``: a lane word at the north pins is at its partition's ``l_*``
+  pins exactly three edges later, and no word appears there without one, at
+  each of the four taps. A partition word reaches the south port register by
+  edge 3 when its queue was empty, no other record was leaving and ``s_ready``
+  was high, at each tap.
+* ``bsu_chunk_store``: an answer word arrives only for a claimed bank with no
+  reads left, and never in a cycle that reads that bank.
+* ``bsu_lane_in``: a NEIGHBORS or CANDIDATE word names the slot of the bank it
+  fills.
+* ``bsu_beam``: an insert goes to a set that is computing a bank, owned and
+  not loading, and comes before its hop close.
+* ``bsu_read_seq``: without an abort, the reads of a candidate are
+  consecutive and in chunk and pass order.
+* ``bsu_hop_queue`` and ``bsu_result``: the HOP queue never takes a ninth slot,
+  and no result credit is returned beyond six.
+
+The four-state check runs ``min_resets`` from an unknown start state and from
+three random ones, with no control output unknown after reset, and passes in
+CI. The equivalence check proves the placed partition equal to its RTL through
+the synthesized netlist (``equiv_part_1``). The floorplan check
+(``check_floorplan``) holds the placed partition and top to their outline,
+utilization, keep-outs, pin sides, macro orientation, channel widths, scan
+chains and routing layers, and the layout check (``check_layout``) looks for
+unconstrained endpoints, unmatched constraints, illegal macros and unconnected
+supplies in every mode.
+
+Not run yet: a scan shift simulation through the whole chain of the stitched
+netlist, flat timing across both levels with extracted parasitics at both
+corners, the latency script on the routed netlist (the top is not routed), IR
+drop at either level, and the sign-off command beyond its early checks.
 
 The findings of the plan's review and the tests that cover them are listed in
 Wadena-BSU design review.
