@@ -89,8 +89,11 @@ class Beam:
         return None
 
 
-def search(descriptor, query, graph, vectors, seed, step):
-    """Runs one query; graph maps a node id to its neighbor list, vectors a node id to its vector."""
+def search(descriptor, query, graph, vectors, seed, step, trace=None):
+    """Runs one query; graph maps a node id to its neighbor list, vectors a node id to its vector.
+
+    With a trace list, each hop appends a list of (node, fate, distance, threshold) for its candidates, with fate
+    "skipped", "inserted" or "refused" and threshold the last distance of a full beam (None while not full)."""
     status = descriptor_status(descriptor.dimensions, descriptor.width, descriptor.k)
     if status != STATUS_ACCEPTED:
         return Outcome(status)
@@ -101,13 +104,20 @@ def search(descriptor, query, graph, vectors, seed, step):
 
     def score(candidates):
         inserted = False
+        fates = []
         for node in candidates:
             bit = visited_hash(node, seed)
             if bit in visited:
+                fates.append((node, "skipped", None, None))
                 continue
             visited.add(bit)
-            if beam.insert(node, distance(query, vectors[node], descriptor.dimensions)):
-                inserted = True
+            threshold = beam.entries[-1][0] if len(beam.entries) >= beam.width else None
+            dist = distance(query, vectors[node], descriptor.dimensions)
+            taken = beam.insert(node, dist)
+            inserted = inserted or taken
+            fates.append((node, "inserted" if taken else "refused", dist, threshold))
+        if trace is not None:
+            trace.append(fates)
         return inserted
 
     # seed hop

@@ -122,17 +122,119 @@ def step_probe(run, host):
     return Descriptor(host, ids[0], 16, 32, 1, 255), query
 
 
+FIRST_PASS = 8
+
+
+def first_pass_crosses(query, vector, dimensions, threshold):
+    """The partial sum after the first 8 dimensions, the narrowest pass of any accepted lane count."""
+    return threshold is not None and distance(query, vector, min(dimensions, FIRST_PASS)) >= threshold
+
+
+def trace_of(run, query):
+    trace = []
+    search(query.descriptor, query.vector, run.graph, run.vectors, query.seed, query.step, trace)
+    return trace
+
+
+def abort_hops(run, query):
+    """Expanding hops whose candidates are all scored and all cross the threshold in their first read."""
+    mask = 0
+    for hop, fates in enumerate(trace_of(run, query)):
+        if hop == 0 or hop > 31 or not fates:
+            continue
+        if all(fate != "skipped" and first_pass_crosses(query.vector, run.vectors[node],
+                                                        query.descriptor.dimensions, threshold)
+               for node, fate, _, threshold in fates):
+            mask |= 1 << hop
+    return mask
+
+
 def junk_tail(run, vector, dimensions):
     chunks = -(-dimensions // 16)
     return vector[:dimensions] + [run.random.randint(-128, 127) for _ in range(chunks * 16 - dimensions)] + \
         vector[chunks * 16:]
 
 
+def tie_pool(run, dimensions, count, base):
+    """Nodes that differ from the base vector in a few dimensions by small steps, so that many distances tie.
+    Most differ only in the last eight dimensions and so cross a threshold only in their last read."""
+    nodes = [run.fresh_id() for _ in range(count)]
+    for i, node in enumerate(nodes):
+        vector = list(base)
+        if i % 3:
+            places = range(dimensions - 8, dimensions)
+        else:
+            places = run.random.sample(range(dimensions), 8)
+        for j in places:
+            vector[j] = max(-128, min(127, vector[j] + run.random.choice((0, 0, 1, -1, 2, -2, 3))))
+        run.add_node(node, vector)
+    for node in nodes:
+        run.graph[node] = [run.random.choice(nodes) for _ in range(16)]
+    return nodes
+
+
+def full_beam_queries(run, dimension_counts, per_count, group, step, seed, hops=(6, 10), junk=1):
+    """W = 32 queries over tie pools, most with k = 32."""
+    for dimensions in dimension_counts:
+        base = [run.random.randint(-60, 60) for _ in range(256)]
+        nodes = tie_pool(run, dimensions, 90, base)
+        for i in range(per_count):
+            k = 31 if i % 4 == 3 else 32
+            descriptor = Descriptor(run.host_id(), run.random.choice(nodes), dimensions, 32, k,
+                                    run.random.randint(*hops))
+            vector = junk_tail(run, base, dimensions) if junk else base
+            run.add_query(descriptor, vector, group=group, step=step, seed=seed, junk=junk)
+
+
+def abort_query(run, host, abort_count, seed):
+    """A query whose beam is full after two hops and whose later hops list only far nodes, so that every
+    candidate of those hops crosses the threshold in its first read."""
+    dimensions = 256
+    query = [run.random.randint(-50, 50) for _ in range(256)]
+    bits = set()
+
+    def near(spread):
+        return [max(-128, min(127, value + run.random.randint(-spread, spread))) for value in query]
+
+    def far():
+        return [max(-128, min(127, value + run.random.choice((-120, 120)))) for value in query]
+
+    entry = run.fresh_id(bits, seed)
+    run.add_node(entry, near(6))
+    first = [run.fresh_id(bits, seed) for _ in range(MAX_NEIGHBORS)]
+    for node in first:
+        run.add_node(node, near(4))
+    second = [run.fresh_id(bits, seed) for _ in range(MAX_NEIGHBORS)]
+    for node in second:
+        run.add_node(node, near(2))
+    run.graph[entry] = first
+    nearest = min(first, key=lambda node: distance(query, run.vectors[node], dimensions))
+    run.graph[nearest] = second
+    for node in second:
+        lost = [run.fresh_id(bits, seed) for _ in range(MAX_NEIGHBORS)]
+        for other in lost:
+            run.add_node(other, far())
+        run.graph[node] = lost
+    return Descriptor(host, entry, dimensions, 32, 32, 2 + abort_count), query
+
+
+def add_abort_group(run, group, step, seed):
+    for _ in range(4):
+        descriptor, vector = abort_query(run, run.host_id(), 5, seed)
+        query = run.add_query(descriptor, vector, group=group, step=step, seed=seed)
+        assert bin(abort_hops(run, query)).count("1") >= 5, "abort query without its far hops"
+
+
 def build_workload(run):
+    """Every candidate of every hop is inserted, so none is skipped or aborted in the measured window."""
     seed = 0x5A17
     for _ in range(32):
         descriptor, vector = chain_query(run, run.host_id(), 256, 32, 8, 3, seed)
-        run.add_query(descriptor, vector, step=4, seed=seed)
+        query = run.add_query(descriptor, vector, step=4, seed=seed)
+        for fates in trace_of(run, query):
+            assert all(fate == "inserted" for _, fate, _, _ in fates), "workload candidate not inserted"
+        assert len(set(node for fates in trace_of(run, query)[1:] for node, _, _, _ in fates)) == \
+            MAX_NEIGHBORS * 3, "workload neighbor ids repeat"
 
 
 def build_short_hops(run):
@@ -144,6 +246,9 @@ def build_short_hops(run):
                                 run.random.randint(1, width), run.random.randint(6, 16))
         run.add_query(descriptor, run.random_vector(60), step=2, seed=seed)
 
+    # one long query for every slot once all are free again
+    full_beam_queries(run, (16,), 32, 1, 2, seed, hops=(14, 18), junk=0)
+
 
 def build_open_backlog(run):
     seed = 0x7E01
@@ -153,6 +258,9 @@ def build_open_backlog(run):
         descriptor = Descriptor(run.host_id(), run.random.choice(nodes), 48, width,
                                 run.random.randint(1, width), run.random.randint(8, 14))
         run.add_query(descriptor, run.random_vector(50), step=2, seed=seed, lane=i % 4)
+
+    # one long query for every slot once all are free again
+    full_beam_queries(run, (32,), 32, 1, 2, seed, hops=(14, 18), junk=0)
 
 
 def build_bank_switch(run):
@@ -208,17 +316,23 @@ def build_slot_reuse(run):
 
 
 def build_core_reset(run):
+    """Group 1 repeats group 0 under new host ids, so state left by a dropped query would change a result."""
     seed = 0x1357
     nodes = run.random_graph(100, (2, 8), 50)
-    for group, count in ((0, 40), (1, 40)):
-        for _ in range(4):
-            descriptor, vector = step_probe(run, run.host_id())
-            run.add_query(descriptor, vector, group=group, step=3, seed=seed)
-        for _ in range(count - 4):
-            width = run.random.randint(2, 12)
-            descriptor = Descriptor(run.host_id(), run.random.choice(nodes), 32, width,
-                                    run.random.randint(1, width), run.random.randint(2, 8))
-            run.add_query(descriptor, run.random_vector(50), group=group, step=3, seed=seed)
+    for _ in range(4):
+        descriptor, vector = step_probe(run, run.host_id())
+        run.add_query(descriptor, vector, group=0, step=3, seed=seed)
+    for _ in range(36):
+        width = run.random.randint(2, 12)
+        descriptor = Descriptor(run.host_id(), run.random.choice(nodes), 32, width,
+                                run.random.randint(1, width), run.random.randint(2, 8))
+        run.add_query(descriptor, run.random_vector(50), group=0, step=3, seed=seed)
+    full_beam_queries(run, (64, 48), 16, 0, 3, seed, hops=(24, 30))
+
+    for query in list(run.queries):
+        descriptor = Descriptor(run.host_id(), *[getattr(query.descriptor, name) for name in
+                                                 ("entry", "dimensions", "width", "k", "hop_limit")])
+        run.add_query(descriptor, query.vector, group=1, step=3, seed=seed, lane=query.lane, junk=query.junk)
 
 
 def build_edges(run):
@@ -261,6 +375,10 @@ def build_edges(run):
     plain(100, 4, 2, 4, junk=1)
     plain(100, 9, 3, 5, junk=1)
     plain(256, 8, 3, 3)
+    plain(17, 6, 3, 5, junk=1)
+    plain(33, 10, 4, 5, junk=1)
+    plain(127, 8, 8, 4, junk=1)
+    plain(255, 12, 5, 3, junk=1)
     plain(257, 4, 2, 4)
     plain(0, 0, 0, 4)
     plain(15, 33, 40, 4)
@@ -345,6 +463,8 @@ def build_empty_hops(run):
                                 run.random.randint(1, 10))
         run.add_query(descriptor, run.random_vector(50), step=3, seed=seed)
 
+    add_abort_group(run, 1, 3, seed)
+
 
 def build_contention(run):
     seed = 0x0C0C
@@ -353,6 +473,10 @@ def build_contention(run):
         descriptor = Descriptor(run.host_id(), run.random.choice(nodes), 16, 32, run.random.choice((31, 32)),
                                 run.random.randint(0, 2))
         run.add_query(descriptor, run.random_vector(50), step=4, seed=seed)
+
+    # full beams with ties, then abort hops, under the same stalls
+    full_beam_queries(run, (16, 17, 33, 100, 127, 201, 255, 256), 4, 1, 4, seed)
+    add_abort_group(run, 2, 4, seed)
 
 
 def build_config_writes(run):
@@ -384,7 +508,7 @@ def build_config_writes(run):
 def build_apb_reset(run):
     # group 0 before the reset, 1 after it with the core's old copy, 2 after a new seed write
     nodes = run.random_graph(100, (3, 10), 50)
-    for group, (step, seed) in enumerate(((2, 0x3C3C), (2, 0x3C3C), (4, 0x0F0F))):
+    for group, (step, seed) in enumerate(((2, 0x3C3C), (2, 0x3C3C), (4, 0x0F0F), (4, 0x0000))):
         for _ in range(3):
             descriptor, vector = step_probe(run, run.host_id())
             run.add_query(descriptor, vector, group=group, step=step, seed=seed)
@@ -485,6 +609,7 @@ def emit(run, directory):
         control |= query.lane << 88
         control |= query.flags << 90
         control |= query.junk << 95
+        control |= abort_hops(run, query) << 96
         config = query.step | (query.seed << 16)
 
         record_words += [payload, control, config]

@@ -19,6 +19,10 @@ module bsu_fabric
   int     total [4];
   int     reset_edges;
   longint sent_at [4][$];
+  bit     credit_since_reset;
+
+  // Both arrays are cleared before the first credit of a core reset
+  localparam int CLEAR_CYCLES = 256;
 
   initial begin
     n_valid = '0;
@@ -115,6 +119,19 @@ module bsu_fabric
     end
   endtask
 
+  // The bound holds only while the query has its partition to itself, so no other bank is computed first.
+  function automatic void watch_abort(int lane, job_t item);
+    if (live_in_partition(lane) != 1) begin
+      abort_shared++;
+      return;
+    end
+    abort_armed[item.record] = 1;
+    abort_hop[item.record] = item.hop;
+    abort_start[item.record] = cycle;
+    abort_words[item.record] = south_words;
+    abort_low[item.record] = ready_low_cycles;
+  endfunction
+
   // one clock edge, called by the testbench top in a fixed order
   task automatic step();
     logic [3:0]   valid;
@@ -141,8 +158,17 @@ module bsu_fabric
       end
       open_credits = 0;
       open_credits_granted = 0;
+      credit_since_reset = 0;
     end else begin
       reset_edges = 0;
+
+      if (armed && !credit_since_reset && (n_credit != 0 || n_open_credit)) begin
+        credit_since_reset = 1;
+        if (cycle - released_at < CLEAR_CYCLES) begin
+          fail($sformatf("first credit %0d cycles after core reset, before the %0d-cycle array clear",
+                         cycle - released_at, CLEAR_CYCLES));
+        end
+      end
 
       // credit returns
       for (int i = 0; i < 4; i++) begin
@@ -223,6 +249,9 @@ module bsu_fabric
             if (job[i].hop >= 0) begin
               answers_done[job[i].record]++;
               answer_log[i][$].last_word = cycle;
+              if (job[i].hop < 32 && queries[job[i].record].abort_hops[job[i].hop]) begin
+                watch_abort(i, job[i]);
+              end
             end
           end
         end

@@ -22,6 +22,18 @@ module bsu_gather
   logic [1:0]   held_kind;
   logic         held_last;
   logic [127:0] held_data;
+  longint       record_start;
+  longint       record_words;
+  longint       record_low;
+
+  // Abort bound from the answer's last word on the north pins to the next record at the south pins: the
+  // north path, 16 candidates of at most 12 read cycles, then the compute pipeline, the pick and the HOP
+  // queue, for which the specification gives no figure, and the south path.
+  localparam int NORTH_EDGES = 5;
+  localparam int SOUTH_EDGES = 4;
+  localparam int ABORT_READS = 16 * 12;
+  localparam int PIPELINE_ALLOWANCE = 40;
+  localparam int ABORT_BOUND = NORTH_EDGES + ABORT_READS + PIPELINE_ALLOWANCE + SOUTH_EDGES;
 
   initial begin
     s_ready = 1'b0;
@@ -73,6 +85,64 @@ module bsu_gather
       return 0;
     end
     return 1;
+  endfunction
+
+  // Records ahead of it may hold the word back by their own length, and so may every cycle of s_ready low.
+  function automatic void check_abort_bound(int record, string what);
+    longint elapsed;
+    longint allowed;
+
+    if (!abort_armed[record]) begin
+      return;
+    end
+    abort_armed[record] = 0;
+    abort_checks++;
+    elapsed = record_start - abort_start[record];
+    allowed = ABORT_BOUND + (record_words - abort_words[record]) + (record_low - abort_low[record]);
+    if (elapsed - (allowed - ABORT_BOUND) > abort_worst) begin
+      abort_worst = elapsed - (allowed - ABORT_BOUND);
+    end
+    if (elapsed > allowed) begin
+      fail($sformatf("%s for host %08x came %0d cycles after the answer to aborting hop %0d, allowed %0d (%0d + %0d words + %0d stalls)",
+                     what, queries[record].host, elapsed, abort_hop[record], allowed, ABORT_BOUND,
+                     record_words - abort_words[record], record_low - abort_low[record]));
+    end
+  endfunction
+
+  // lowest free slot of the partition with the fewest slots in use, the lowest partition on a tie
+  function automatic void check_placement(int record, int partition, int slot);
+    int best;
+    int best_used;
+    int expected_slot;
+
+    best = -1;
+    best_used = 9;
+    for (int p = 0; p < 4; p++) begin
+      int used;
+
+      used = 0;
+      for (int s = 0; s < 8; s++) begin
+        used += placement_used[p][s];
+      end
+      if (used < 8 && used < best_used) begin
+        best = p;
+        best_used = used;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("ASSIGN for host %08x while every slot is in use", queries[record].host));
+      return;
+    end
+    expected_slot = 0;
+    while (placement_used[best][expected_slot]) begin
+      expected_slot++;
+    end
+    placement_checked++;
+    if (partition != best || slot != expected_slot) begin
+      fail($sformatf("ASSIGN for host %08x names P%0d slot %0d, expected P%0d slot %0d with every slot free",
+                     queries[record].host, partition, slot, best, expected_slot));
+    end
+    placement_used[partition][slot] = 1;
   endfunction
 
   function automatic void check_assign(logic [127:0] word);
@@ -132,6 +202,9 @@ module bsu_gather
                        queries[record].host, queries[previous].host));
       end
     end
+    if (placement_on) begin
+      check_placement(record, partition, slot);
+    end
     slot_owner[partition][slot].push_back(record);
     assigns_to_slot[partition][slot]++;
     state[record] = QUERY_ASSIGNED;
@@ -150,6 +223,7 @@ module bsu_gather
       return;
     end
     hops_checked++;
+    check_abort_bound(record, "HOP");
     hop = int'(word[87:80]);
     if (word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
       fail($sformatf("HOP for host %08x has non-zero unused bits: %032x", queries[record].host, word));
@@ -213,6 +287,8 @@ module bsu_gather
       return;
     end
     results_checked++;
+    placement_on = 0;
+    check_abort_bound(record, "RESULT");
     partition = assigned_partition[record];
     slot = assigned_slot[record];
     k = queries[record].k;
@@ -288,14 +364,21 @@ module bsu_gather
       held_last = s_last;
       held_data = s_data;
 
+      if (!s_ready) begin
+        ready_low_cycles++;
+      end
       if (s_valid && s_ready) begin
         if (words.size() == 0) begin
+          record_start = cycle;
+          record_words = south_words;
+          record_low = ready_low_cycles;
           record_kind = s_kind;
           record_length = expected_length(s_kind, s_data);
         end else if (s_kind != record_kind) begin
           fail($sformatf("record kind changed from %0d to %0d inside a record", record_kind, s_kind));
         end
         words.push_back(s_data);
+        south_words++;
         if (record_length != 0 && s_last != (words.size() == record_length)) begin
           fail($sformatf("s_last %0d on word %0d of a record of kind %0d and %0d words", s_last, words.size(),
                          record_kind, record_length));

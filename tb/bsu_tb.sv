@@ -10,6 +10,8 @@ module bsu_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [31:0] ID_VALUE = 32'h4253_5501;
   localparam int READY_CYCLES = 300;
+  localparam int IDLE_CYCLES = 1000;
+  localparam logic [31:0] STATUS_IN_RESET = 32'd1;
 
   // DIST_LANES as planned; the bench cannot read the parameter, so this follows the built value by hand
   localparam int PLANNED_LANES = 8;
@@ -45,7 +47,6 @@ module bsu_tb;
   bit     backlog_seen;
   int     backlog_hops;
   bit     outputs_known;
-  longint released_at;
 
   // clocks
   initial begin
@@ -293,6 +294,28 @@ module bsu_tb;
     end
   endtask
 
+  // STATUS shows the core in reset within a few apb_clk cycles, and other accesses then fail
+  task automatic expect_core_in_reset(string when);
+    logic [31:0] data;
+    bit error;
+    int reads;
+
+    reads = 0;
+    do begin
+      u_apb.read(ADDRESS_STATUS, data, error);
+      reads++;
+    end while (!error && data != STATUS_IN_RESET && reads < 4);
+    if (error || data != STATUS_IN_RESET) begin
+      fail($sformatf("STATUS %s reads %08x error %0d after %0d reads, expected %08x", when, data, error, reads,
+                     STATUS_IN_RESET));
+    end
+    u_apb.read(ADDRESS_NARROW_STEP, data, error);
+    if (!error) begin
+      fail($sformatf("NARROW_STEP read %s completed without PSLVERR", when));
+    end
+    u_apb.expect_read(ADDRESS_ID, ID_VALUE, 0);
+  endtask
+
   task automatic start_unit(logic [31:0] narrow_step, logic [31:0] hash_seed);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
@@ -365,6 +388,7 @@ module bsu_tb;
   // Mean cycles a candidate over the full hops that overlap other queries
   task automatic report_candidate_cycles();
     real total;
+    real figure;
     int partitions;
 
     total = 0.0;
@@ -381,12 +405,18 @@ module bsu_tb;
           last_seed = i;
         end
       end
-      first = last_seed + 1;
+      // The first two full answers fill both banks at lane speed, and only the third waits for a GRANT from
+      // the compute, so the window opens at the end of the second.
+      first = last_seed + 2;
       last = first - 1;
       candidates = 0;
       for (int i = first; i < answer_log[p].size(); i++) begin
         if (answer_log[p][i].live < 2) begin
           break;
+        end
+        if (answer_log[p][i].candidates != 16) begin
+          fail($sformatf("P%0d answer %0d in the measuring window has %0d candidates", p, i,
+                         answer_log[p][i].candidates));
         end
         last = i;
         candidates += answer_log[p][i].candidates;
@@ -397,10 +427,17 @@ module bsu_tb;
       end
       // Count from the end of the first answer, so the window holds whole answer periods in steady state
       candidates -= answer_log[p][first].candidates;
-      total += real'(answer_log[p][last].last_word - answer_log[p][first].last_word) / real'(candidates);
+      figure = real'(answer_log[p][last].last_word - answer_log[p][first].last_word) / real'(candidates);
+      total += figure;
       partitions++;
-      $display("P%0d: %0d candidates from cycle %0d to %0d", p, candidates, answer_log[p][first].first_word,
-               answer_log[p][last].last_word);
+      $display("P%0d: %0d candidates from cycle %0d to %0d, %0.3f cycles each", p, candidates,
+               answer_log[p][first].last_word, answer_log[p][last].last_word, figure);
+
+      // no candidate is skipped or aborted, so each takes every pass of every chunk
+      if (figure < 0.99 * 256.0 / PLANNED_LANES) begin
+        fail($sformatf("P%0d: %0.3f cycles a candidate is below the %0d passes of an unaborted candidate", p,
+                       figure, 256 / PLANNED_LANES));
+      end
     end
     if (partitions == 4) begin
       $display("FIGURE candidate_cycles %0.3f", total / 4.0);
@@ -454,6 +491,29 @@ module bsu_tb;
       fail($sformatf("OPEN backlog on four lanes with every slot busy was not reached (%0d HOPs)", backlog_hops));
     end
     $display("HOPs during the OPEN backlog: %0d", backlog_hops);
+    every_slot_free_again(1);
+  endtask
+
+  // The time from a RESULT to its slot's release is not specified, so the unit idles well past it.
+  task automatic every_slot_free_again(int group);
+    repeat (IDLE_CYCLES) @(posedge core_clk);
+    expect_placement();
+    run_group(group);
+    if (placement_checked != 32) begin
+      fail($sformatf("%0d of 32 ASSIGNs checked against the slot choice", placement_checked));
+    end
+  endtask
+
+  // one aborting query in each partition, sent once the slots of the earlier queries are free again
+  task automatic run_aborts(int group);
+    repeat (IDLE_CYCLES) @(posedge core_clk);
+    expect_placement();
+    run_group(group);
+    $display("aborting hops: %0d checked, %0d shared a partition, worst %0d cycles of %0d", abort_checks,
+             abort_shared, abort_worst, u_gather.ABORT_BOUND);
+    if (abort_checks < 16) begin
+      fail($sformatf("only %0d aborting hops were checked", abort_checks));
+    end
   endtask
 
   task automatic run_slot_reuse();
@@ -484,7 +544,7 @@ module bsu_tb;
 
     // accesses during the reset fail at once
     fork
-      core_reset(120.0);
+      core_reset(160.0);
       begin
         #35;
         u_apb.write(ADDRESS_HASH_SEED, 32'h0000_DEAD, error, cycles);
@@ -495,17 +555,24 @@ module bsu_tb;
         if (!error) begin
           fail("read during core reset completed without PSLVERR");
         end
+        u_apb.expect_read(ADDRESS_STATUS, STATUS_IN_RESET, 0);
       end
     join
     $display("%t core reset released with %0d results checked", $time, results_checked);
 
+    // the same queries again, one in every slot first
+    expect_placement();
     send_group(1);
     fork
       first_access_after_core_reset();
       wait_ready();
     join
     u_apb.expect_read(ADDRESS_HASH_SEED, 32'(queries[0].seed), 0);
+    u_apb.expect_read(ADDRESS_STATUS, 32'd0, 0);
     wait_group(1);
+    if (placement_checked < 32) begin
+      fail($sformatf("only %0d ASSIGNs after the core reset came before the first RESULT", placement_checked));
+    end
   endtask
 
   // Each group runs with its own configuration, written while the earlier groups still run. No OPEN is
@@ -535,6 +602,7 @@ module bsu_tb;
     apb_rst_n = 1'b1;
     first_access_after_apb_reset(ADDRESS_NARROW_STEP, 32'd4);
     u_apb.expect_read(ADDRESS_HASH_SEED, 32'd0, 0);
+    u_apb.expect_read(ADDRESS_STATUS, 32'd0, 0);
 
     // the core keeps its copy until the next write
     send_group(1);
@@ -542,6 +610,25 @@ module bsu_tb;
     u_apb.expect_write(ADDRESS_HASH_SEED, 32'(queries[group_record(2)].seed));
     send_group(2);
     wait_group(2);
+
+    // an APB reset inside a core reset: the core then copies the defaults
+    fork
+      core_reset(300.0);
+      begin
+        #45;
+        expect_core_in_reset("during core reset");
+        apb_rst_n = 1'b0;
+        #40;
+        apb_rst_n = 1'b1;
+        first_access_after_apb_reset(ADDRESS_ID, ID_VALUE);
+        expect_core_in_reset("after an APB reset during core reset");
+      end
+    join
+    wait_ready();
+    u_apb.expect_read(ADDRESS_STATUS, 32'd0, 0);
+    u_apb.expect_read(ADDRESS_NARROW_STEP, 32'd4, 0);
+    u_apb.expect_read(ADDRESS_HASH_SEED, 32'd0, 0);
+    run_group(3);
   endtask
 
   task automatic run_group(int group);
@@ -588,6 +675,7 @@ module bsu_tb;
     #40;
     apb_rst_n = 1'b1;
     first_access_after_apb_reset(ADDRESS_NARROW_STEP, 32'd4);
+    u_apb.expect_read(ADDRESS_STATUS, 32'd0, 0);
     run_group(2);
 
     // both together
@@ -602,6 +690,7 @@ module bsu_tb;
       first_access_after_apb_reset(ADDRESS_HASH_SEED, 32'd0);
       wait_ready();
     join
+    u_apb.expect_read(ADDRESS_STATUS, 32'd0, 0);
     run_group(3);
 
     // a core reset in each cycle of a configuration transfer
@@ -663,6 +752,7 @@ module bsu_tb;
         junk_fill = 1;
         run_plain(90);
         check_every_slot_used();
+        every_slot_free_again(1);
       end
       "open_backlog": run_open_backlog();
       "bank_switch": begin
@@ -680,13 +770,18 @@ module bsu_tb;
         write_config(0);
         run_groups();
       end
-      "empty_hops": run_plain(100);
+      "empty_hops": begin
+        run_plain(100);
+        run_aborts(1);
+      end
       "contention": begin
         ready_mode = 2;
         stall_low = 20;
         stall_high = 60;
         start_unit(32'(queries[0].step), 32'(queries[0].seed));
         run_group(0);
+        run_group(1);
+        run_aborts(2);
       end
       "config_writes": begin
         start_unit(32'(queries[0].step), 32'(queries[0].seed));

@@ -3,12 +3,12 @@
 
 package bsu_tb_pkg;
 
-  localparam int MAX_NODES = 2048;
+  localparam int MAX_NODES = 4096;
   localparam int NODE_WORDS = 21;
   localparam int MAX_QUERIES = 256;
   localparam int RECORD_WORDS = 19;
   localparam int MAX_HOPS = 8192;
-  localparam int MAX_ENTRIES = 4096;
+  localparam int MAX_ENTRIES = 8192;
 
   localparam logic [1:0] KIND_OPEN = 2'd0;
   localparam logic [1:0] KIND_QUERY = 2'd1;
@@ -50,6 +50,7 @@ package bsu_tb_pkg;
     bit           junk;
     int           step;
     int           seed;
+    logic [31:0]  abort_hops;
   } query_t;
 
   typedef struct {
@@ -99,6 +100,7 @@ package bsu_tb_pkg;
   int open_queue [4][$];
 
   longint cycle;
+  longint released_at;
   bit armed;
   int lane_credits [4];
   int open_credits;
@@ -122,6 +124,25 @@ package bsu_tb_pkg;
   bit junk_fill;
   bit verbose;
   answer_log_t answer_log [4][$];
+
+  // south traffic, for the waits that the latency rule allows
+  longint south_words;
+  longint ready_low_cycles;
+
+  // hops whose candidates all abort: the answer's last word and the traffic seen by then
+  bit     abort_armed [MAX_QUERIES];
+  int     abort_hop [MAX_QUERIES];
+  longint abort_start [MAX_QUERIES];
+  longint abort_words [MAX_QUERIES];
+  longint abort_low [MAX_QUERIES];
+  int     abort_checks;
+  int     abort_shared;
+  longint abort_worst;
+
+  // slot choice of the dispatcher while no slot can have been freed
+  bit placement_on;
+  bit placement_used [4][8];
+  int placement_checked;
 
   function automatic void fail(string message);
     errors++;
@@ -165,6 +186,7 @@ package bsu_tb_pkg;
       queries[i].junk = control[95];
       queries[i].step = int'(config_word[5:0]);
       queries[i].seed = int'(config_word[31:16]);
+      queries[i].abort_hops = control[127:96];
       if (control[31:0] != payload[31:0]) begin
         fail($sformatf("case record %0d is inconsistent", i));
       end
@@ -179,6 +201,11 @@ package bsu_tb_pkg;
     hops_checked = 0;
     grants_checked = 0;
     reused_early = 0;
+    abort_checks = 0;
+    abort_shared = 0;
+    abort_worst = 0;
+    placement_on = 0;
+    placement_checked = 0;
     record_of_host.delete();
     for (int i = 0; i < MAX_QUERIES; i++) begin
       state[i] = QUERY_WAITING;
@@ -186,6 +213,7 @@ package bsu_tb_pkg;
       answers_done[i] = 0;
       assigned_partition[i] = -1;
       assigned_slot[i] = -1;
+      abort_armed[i] = 0;
     end
     for (int p = 0; p < 4; p++) begin
       pair_count[p] = 0;
@@ -255,7 +283,9 @@ package bsu_tb_pkg;
 
   // a core reset drops every query that has not finished
   function automatic void drop_in_flight();
+    placement_on = 0;
     for (int i = 0; i < query_count; i++) begin
+      abort_armed[i] = 0;
       if (state[i] == QUERY_OPEN_SENT || state[i] == QUERY_ASSIGNED) begin
         state[i] = QUERY_DROPPED;
       end
@@ -269,6 +299,16 @@ package bsu_tb_pkg;
       open_queue[p].delete();
       for (int s = 0; s < 8; s++) begin
         slot_owner[p][s].delete();
+      end
+    end
+  endfunction
+
+  // every slot is free, so each accepted OPEN until the next RESULT has exactly one place
+  function automatic void expect_placement();
+    placement_on = 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        placement_used[p][s] = 0;
       end
     end
   endfunction
