@@ -23,7 +23,7 @@ RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all ci ci-flow synth-part floorplan-part place-part check-part timing-part picture-part early-part \
-        abstract-part synth-top floorplan-top place-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
+        cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
         clean-part clean-top
 
 all: place-top
@@ -97,16 +97,55 @@ $(PART_OUT)/placed.def: $(PART_RESULTS)/3_place.odb
 
 place-part: $(PART_OUT)/placed.def
 
+# Partition clock tree, routing and finish
+# Each step is redone from its own stamp: the tree with its repair, global routing, detailed routing
+# with antenna repair and fill, and the final database with its GDS.
+$(PART)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc
+
+$(PART)/route.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART)/cts.stamp
+	$(PART_FLOW) clean_cts > /dev/null
+	$(PART_FLOW) do-cts > $(PART)/cts.log 2>&1 || { tail -20 $(PART)/cts.log; exit 1; }
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(PART)/route.stamp
+	$(PART_FLOW) clean_route > /dev/null
+	$(PART_FLOW) do-5_1_grt > $(PART)/grt.log 2>&1 || { tail -20 $(PART)/grt.log; exit 1; }
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(PART)/route.log 2>&1 \
+	  || { tail -20 $(PART)/route.log; exit 1; }
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(PART_FLOW) clean_finish > /dev/null
+	$(PART_FLOW) do-finish > $(PART)/finish.log 2>&1 || { tail -20 $(PART)/finish.log; exit 1; }
+
+$(PART_OUT)/final.def: $(PART_RESULTS)/6_final.odb
+	cp $(PART_RESULTS)/6_final.def $@
+
+# The SRAMs have no layout in the kit, so the merge leaves their cells empty (GDS_ALLOW_EMPTY).
+$(PART_OUT)/bsu_part.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_FLOW) do-gds > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	cp $(PART_RESULTS)/6_final.gds $@
+
+cts-part: $(PART_RESULTS)/4_cts.odb
+grt-part: $(PART_RESULTS)/5_1_grt.odb
+route-part: $(PART_RESULTS)/5_route.odb
+final-part: $(PART_OUT)/final.def
+gds-part: $(PART_OUT)/bsu_part.gds
+
 # Partition abstract for the top
-# Each corner's timing view is written in a session of its own, and the slow session also writes the
-# LEF. They come from the placed, unrouted partition with ideal clocks, so the top's figures that
-# rest on them are estimates.
+# Each corner's timing view is written in a session of its own, from the routed partition and its
+# extracted parasitics, and the slow session also writes the LEF.
 $(PART)/views.stamp: FORCE
 	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc
 
-$(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/3_place.odb $(PART)/views.stamp
+$(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART)/views.stamp
 	BSU_LEVEL=bsu_part BSU_CORNER=$* BSU_ODB=$< BSU_LIBS="$(call corner_libs,$(corner_$*))" \
-	  BSU_SDC=constraints/bsu_part.view.sdc BSU_RC=$(RC_TCL) BSU_LIB_OUT=$@ \
+	  BSU_SDC=constraints/bsu_part.view.sdc BSU_SPEF=$(PART_RESULTS)/6_final.spef BSU_LIB_OUT=$@ \
 	  $(if $(filter slow,$*),BSU_LEF=$(PART_OUT)/bsu_part.lef) \
 	  $(LAYOUT_SHELL) scripts/write_views.tcl > $(PART)/views_$*.log 2>&1 || { tail -20 $(PART)/views_$*.log; exit 1; }
 
@@ -118,6 +157,7 @@ $(PART_OUT)/bsu_part.lef: $(PART_OUT)/bsu_part_slow.lib
 
 PART_VIEWS := $(PART_OUT)/bsu_part.lef $(foreach corner,slow fast typical,$(PART_OUT)/bsu_part_$(corner).lib)
 abstract-part: $(PART_VIEWS)
+handoff-part: $(PART_VIEWS) $(PART_OUT)/bsu_part.gds $(PART_OUT)/final.def $(PART_OUT)/synth.v
 
 # Partition checks: timing set-up, macros and supplies, then floorplan and scan targets
 check-part: $(PART_OUT)/placed.def
@@ -130,12 +170,22 @@ check-part: $(PART_OUT)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/bsu_part/config.mk \
 	  --floorplan $(PART)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
-timing-part: $(PART_OUT)/placed.def
-	BSU_ODB=$(PART_RESULTS)/3_place.odb BSU_SDC=constraints/bsu_part.flow.sdc BSU_SLOW_LIBS="$(SLOW_LIBS)" \
-	  BSU_FAST_LIBS="$(FAST_LIBS)" BSU_RC=$(RC_TCL) \
-	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(PART)/placed_timing.rpt 2>&1 \
-	  || { tail -20 $(PART)/placed_timing.rpt; exit 1; }
-	grep -E '^(setup|hold|cells|Design area)' $(PART)/placed_timing.rpt
+# Timing of one stage of the partition: make timing-part PART_STAGE=place, cts, grt or route
+PART_STAGE ?= place
+part_odb_place := 3_place.odb
+part_odb_cts := 4_cts.odb
+part_odb_grt := 5_1_grt.odb
+part_odb_route := 6_final.odb
+part_parasitics_grt := global_routing
+part_parasitics_route := $(PART_RESULTS)/6_final.spef
+
+timing-part: $(PART_RESULTS)/$(part_odb_$(PART_STAGE))
+	BSU_ODB=$< BSU_SDC=constraints/bsu_part.flow.sdc BSU_SLOW_LIBS="$(SLOW_LIBS)" \
+	  BSU_FAST_LIBS="$(FAST_LIBS)" BSU_RC=$(RC_TCL) BSU_PARASITICS=$(or $(part_parasitics_$(PART_STAGE)),placement) \
+	  BSU_CLOCK_TREE=$(if $(filter place,$(PART_STAGE)),0,1) \
+	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(PART)/$(PART_STAGE)_timing.rpt 2>&1 \
+	  || { tail -20 $(PART)/$(PART_STAGE)_timing.rpt; exit 1; }
+	grep -E '^(setup|hold|cells|Design area)' $(PART)/$(PART_STAGE)_timing.rpt
 
 PART_SIGNOFF ?= signoff/bsu_part.toml
 
@@ -143,11 +193,11 @@ early-part: $(PART_OUT)/placed.def
 	signoff run $(PART_SIGNOFF) --early $<
 
 # Partition picture with the open tools
-picture-part: $(PART_OUT)/placed.def
-	BSU_DEF=$< BSU_PNG=$(PART)/bsu_part_placed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
+picture-part: $(PART_OUT)/final.def
+	BSU_DEF=$< BSU_PNG=$(PART)/bsu_part_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
 	  > $(PART)/picture.log 2>&1 || { tail -20 $(PART)/picture.log; exit 1; }
-	@echo "picture: $(PART)/bsu_part_placed.png"
+	@echo "picture: $(PART)/bsu_part_routed.png"
 
 # Top synthesis, with the partition as a black box timed by its slow view
 TOP := $(BUILD)/bsu_top
@@ -246,7 +296,9 @@ early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
 # sign-off run on each placed DEF
 ci-flow: check-part early-part check-top early-top
 
-ci: ci-flow
+# The whole CI: RTL checks, the flow through placement, equivalence and the four-state check
+ci:
+	bash scripts/ci.sh
 
 clean-part:
 	rm -rf $(PART)
@@ -259,3 +311,6 @@ handoff: gds lef liberty netlist spef sdc
 gds lef liberty netlist spef sdc:
 	@echo "make $@: the partition is not routed yet, so there is no $@ to hand off" >&2
 	@exit 1
+
+# Equivalence of the placed partition with its RTL
+include tools/equiv.mk

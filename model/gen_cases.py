@@ -480,8 +480,8 @@ def build_contention(run):
 
 
 def build_config_writes(run):
-    """Groups alternate seed and step. Ids that collide in the visited hash collide under every seed, so only a
-    seed that changes while a query runs can change a result."""
+    """Groups alternate seed and step, with id pairs that collide in the visited hash under their group's seed
+    and in general under no other, so a query that ran with the wrong seed gives a different result."""
     configs = [(4, 0x0000), (1, 0xA5C3), (9, 0x1F00), (0, 0x7777)]
     nodes = run.random_graph(100, (3, 12), 50)
     for a in range(0, 60, 2):

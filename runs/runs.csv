@@ -14,3 +14,13 @@ top_place_6,bsu_top,detailed placement,40.6,0,-5.8,,,,,"setup repair after detai
 top_place_7,bsu_top,detailed placement,30.8,0,-5.8,,,4082,26536,"three bands per partition, dont-use set in the repair; own area with buffers and taps, the partitions left out; SLVT 3.3%; estimates on the placed partition's views"
 part_place_3,bsu_part,detailed placement,24.7,0,-7.9,,,10281,35094,"rerun after an RTL change (29881 cells, 7762 registers from synthesis); banks side by side in a 172.26 um core; SLVT 4.7%"
 top_place_8,bsu_top,detailed placement,33.3,0,3.4,,,3838,23293,"rerun of top_place_7 on the views of part_place_3; no flow change; SLVT 3.4%"
+part_cts_1,bsu_part,clock tree,35.6,0,19.3,,,10803,40947,"tree 266 to 282 ps with 15.5 ps skew; SRAM clock pins on leaf nets; 4581 hold buffers, mostly on scan inputs; placement parasitics"
+part_grt_1,bsu_part,global route,,,,50,,,,"overflow above and between the query-store arrays, 34 tracks after repair; stopped"
+part_grt_2,bsu_part,global route,,,,1,,,,"query store 3.24 um below the top edge, arrays 4.32 um apart"
+part_grt_3,bsu_part,global route,,,,1,,,,"layer adjustment 0.15 on M4 and M5"
+part_grt_4,bsu_part,global route,3.0,0,19.8,0,,10862,41311,"adjustment 0.20 on M2 and M3; worst path scan_en to a beam clock gate"
+part_route_1,bsu_part,detailed route,,,,0,539,,,"stopped with unrouted nets; all markers at the query-store pins, under an M5 track"
+part_route_2,bsu_part,detailed route,,,,2,0,,,"query store edge 4 nm east of an M5 track: no markers"
+part_grt_5,bsu_part,global route,,,,2,,,,"adjustment 0.15 on M2 and M3 gave no gain; taken back"
+part_route_3,bsu_part,sign-off,65.3,0,7.7,0,0,10895,41594,"query arrays 6.48 um apart; full sign-off FAIL: clock slew 82.5 ps at TT, scan and reset not declared, 12 unread inputs; IR drop 0.32%; SLVT 3.6%"
+part_route_4,bsu_part,sign-off,37.8,0,16.2,0,0,10897,41624,"own buffer for each SRAM clock, scan and reset declared; full sign-off FAIL only on structure (12 unread inputs) and record; IR drop 0.57%"

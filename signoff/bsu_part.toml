@@ -5,7 +5,7 @@ design = "designs/bsu_part.json"
 [files]
 synth = "build/bsu_part/out/synth.v"
 def = "build/bsu_part/out/final.def"
-gds = "build/bsu_part/out/final.gds"
+gds = "build/bsu_part/out/bsu_part.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,6 +18,28 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Scan is added in layout
+# The flops are swapped for scan flops after the floorplan and the chains stitched after global
+# placement, so the RTL and the synthesized netlist have the scan ports tied off.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and reaches only the two-flop reset synchronizer"
+
+# Static IR drop in functional mode. The supplies are fed over the block pins, the M5 straps on
+# which the top's M6 straps land.
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"
@@ -76,3 +98,8 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["l_head[1]", "q_desc[73]", "q_desc[74]", "q_desc[75]", "q_desc[76]", "q_desc[77]", "q_desc[78]", "q_desc[79]", "q_desc[86]", "q_desc[87]", "q_desc[94]", "q_desc[95]"]
+reason = "reserved header bit and unused descriptor bits, which the interface specification says are ignored"

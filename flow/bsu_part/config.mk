@@ -44,6 +44,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair
+# Repair margins, for every repair from placement on
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+include $(flow_dir)/cts.mk
+include $(flow_dir)/route.mk

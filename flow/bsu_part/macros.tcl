@@ -68,8 +68,19 @@ set query_arrays [macros_of fakeregfile_128x64]
 set query_width 8.36
 set query_height 33.6
 set query_left [expr {min($inner_left + $bank_width + 24.0, $core_right - $query_width - 12.0)}]
-place_at [lindex $query_arrays 0] $query_left [expr {$top_edge - $query_height}] R0
-place_at [lindex $query_arrays 1] $query_left [expr {$top_edge - 2 * $query_height - 2 * $halo}] R0
+
+# The pins are 24 nm wide on the west edge. With an M5 track over them, the router stacked V4 cuts
+# at the pin pitch and left hundreds of spacing faults there, so the edge is set 4 nm east of a
+# track, where the banks' pin edge falls too.
+set query_left [expr {floor(($query_left - 0.012) / 0.048) * 0.048 + 0.016}]
+
+# The arrays block M1 to M4, so the wires between the logic on either side cross above, between
+# and below them. Flush with the core's top edge and 2 um apart, they left global routing with
+# overflow in both gaps, so they stand 3.24 um below the edge and 6.48 um apart.
+set query_top [expr {$top_edge - 3.24}]
+set query_gap 6.48
+place_at [lindex $query_arrays 0] $query_left [expr {$query_top - $query_height}] R0
+place_at [lindex $query_arrays 1] $query_left [expr {$query_top - 2 * $query_height - $query_gap}] R0
 
 # Pin channel keep-out
 # Logic in the channel between the west columns would block the outer macros' pins, so the rows

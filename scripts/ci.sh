@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# CI steps, each logged to build/ci/NAME.log; any step that cannot run counts as failed
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (${seconds} s), exit $status; see $LOGS/$name.log"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Start a step in the background; its status goes to a file
+start() {
+  local name=$1
+  shift
+  (
+    begin=$(date +%s)
+    "$@" > "$LOGS/$name.log" 2>&1
+    echo "$? $(( $(date +%s) - begin ))" > "$LOGS/$name.status"
+  ) &
+}
+
+finish() {
+  local name=$1
+  wait "$2"
+  if [ -f "$LOGS/$name.status" ]; then
+    read -r status seconds < "$LOGS/$name.status"
+  else
+    status=99
+    seconds=0
+  fi
+  record "$name" "$status" "$seconds"
+}
+
+# RTL checks at both levels: lock, design, bench, coverage and mutants
+function_checks() {
+  signoff run signoff/bsu_top.toml --only lock,design,bench,coverage,mutants --out "$LOGS/function_top" \
+    && signoff run signoff/bsu_part.toml --only lock,design,bench,coverage,mutants --out "$LOGS/function_part"
+}
+
+start function function_checks
+function_pid=$!
+
+# Both levels through placement, with layout, floorplan, scan and early sign-off checks
+start flow make ci-flow
+flow_pid=$!
+finish flow "$flow_pid"
+
+# The placed partition netlist against the RTL
+start equivalence make equiv-part
+finish equivalence $!
+
+# No control output unknown after reset
+start four_state tools/xcheck.sh
+finish four_state $!
+
+finish function "$function_pid"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
