@@ -23,7 +23,8 @@ RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all ci ci-flow synth-part floorplan-part place-part check-part timing-part picture-part early-part \
-        cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
+        cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top \
+        cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
         clean-part clean-top
 
 all: place-top
@@ -260,6 +261,44 @@ $(TOP_OUT)/placed.def: $(TOP_RESULTS)/3_place.odb
 
 place-top: $(TOP_OUT)/placed.def
 
+# Top clock tree, routing and finish, each redone from its own stamp as in the partition
+$(TOP)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/cts.mk flow/bsu_top/cts_pre.tcl flow/bsu_top/cts_post.tcl \
+	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc
+
+$(TOP)/route.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/route.mk flow/bsu_top/grt_pre.tcl flow/bsu_top/final_pre.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP)/cts.stamp
+	$(TOP_FLOW) clean_cts > /dev/null
+	$(TOP_FLOW) do-cts > $(TOP)/cts.log 2>&1 || { tail -20 $(TOP)/cts.log; exit 1; }
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP)/route.stamp
+	$(TOP_FLOW) clean_route > /dev/null
+	$(TOP_FLOW) do-5_1_grt > $(TOP)/grt.log 2>&1 || { tail -20 $(TOP)/grt.log; exit 1; }
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP)/route.log 2>&1 \
+	  || { tail -20 $(TOP)/route.log; exit 1; }
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) clean_finish > /dev/null
+	$(TOP_FLOW) do-finish > $(TOP)/finish.log 2>&1 || { tail -20 $(TOP)/finish.log; exit 1; }
+
+$(TOP_OUT)/final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# The four partitions come from the partition's GDS, whose SRAM cells stay empty (GDS_ALLOW_EMPTY).
+$(TOP_OUT)/final.gds: $(TOP_RESULTS)/6_final.odb $(PART_OUT)/bsu_part.gds
+	$(TOP_FLOW) do-gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_OUT)/final.def
+gds-top: $(TOP_OUT)/final.gds
+
 # Top checks, placed timing and picture, with the partition timed by its views
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib
 TOP_FAST_LIBS = $(FAST_LIBS) $(PART_OUT)/bsu_part_fast.lib
@@ -274,18 +313,24 @@ check-top: $(TOP_OUT)/placed.def
 	python3 scripts/check_floorplan.py --level bsu_top --def $< --config flow/bsu_top/config.mk \
 	  --floorplan $(TOP)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef))
 
-timing-top: $(TOP_OUT)/placed.def
-	BSU_ODB=$(TOP_RESULTS)/3_place.odb BSU_SDC=constraints/bsu_top.flow.sdc BSU_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
-	  BSU_FAST_LIBS="$(TOP_FAST_LIBS)" BSU_RC=$(RC_TCL) \
-	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(TOP)/placed_timing.rpt 2>&1 \
-	  || { tail -20 $(TOP)/placed_timing.rpt; exit 1; }
-	grep -E '^(setup|hold|cells|Design area)' $(TOP)/placed_timing.rpt
+# Timing of one stage of the top: make timing-top TOP_STAGE=place, cts, grt or route
+TOP_STAGE ?= place
+top_parasitics_route := $(TOP_RESULTS)/6_final.spef
 
-picture-top: $(TOP_OUT)/placed.def
-	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_placed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
+timing-top: $(TOP_RESULTS)/$(part_odb_$(TOP_STAGE))
+	BSU_ODB=$< BSU_SDC=constraints/bsu_top.flow.sdc BSU_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  BSU_FAST_LIBS="$(TOP_FAST_LIBS)" BSU_RC=$(RC_TCL) \
+	  BSU_PARASITICS=$(or $(top_parasitics_$(TOP_STAGE)),$(part_parasitics_$(TOP_STAGE)),placement) \
+	  BSU_CLOCK_TREE=$(if $(filter place,$(TOP_STAGE)),0,1) \
+	  $(LAYOUT_SHELL) scripts/report_timing.tcl > $(TOP)/$(TOP_STAGE)_timing.rpt 2>&1 \
+	  || { tail -20 $(TOP)/$(TOP_STAGE)_timing.rpt; exit 1; }
+	grep -E '^(setup|hold|cells|Design area)' $(TOP)/$(TOP_STAGE)_timing.rpt
+
+picture-top: $(TOP_OUT)/final.def
+	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
 	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
-	@echo "picture: $(TOP)/bsu_top_placed.png"
+	@echo "picture: $(TOP)/bsu_top_routed.png"
 
 TOP_SIGNOFF ?= signoff/bsu_top.toml
 
@@ -314,3 +359,6 @@ gds lef liberty netlist spef sdc:
 
 # Equivalence of the placed partition with its RTL
 include tools/equiv.mk
+
+# Own sign-off scripts: scan shift, SLVT share, flat timing, tap latency
+include scripts/own_checks.mk

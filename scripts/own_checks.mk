@@ -1,0 +1,117 @@
+# Project checks beyond the sign-off command, on each level's final netlist and parasitics
+# Included at the end of the Makefile, after the library and LEF lists.
+
+ifndef SLOW_LIBS
+$(error scripts/own_checks.mk needs the library lists of the Makefile, so include it at the end)
+endif
+
+# Final views of each level, as the sign-off run writes them
+PART_FINAL ?= $(BUILD)/signoff/bsu_part
+TOP_FINAL ?= $(BUILD)/signoff/bsu_top
+PART_NETLIST ?= $(PART_FINAL)/layout/final.v
+TOP_NETLIST ?= $(TOP_FINAL)/layout/final.v
+PART_SPEF_SS ?= $(PART_FINAL)/parasitics/SS.spef
+PART_SPEF_FF ?= $(PART_FINAL)/parasitics/FF.spef
+TOP_SPEF_SS ?= $(TOP_FINAL)/parasitics/SS.spef
+TOP_SPEF_FF ?= $(TOP_FINAL)/parasitics/FF.spef
+PARTITIONS := u_part0 u_part1 u_part2 u_part3
+OWN_CHECKS := $(BUILD)/own_checks
+NETLIST_LEFS := $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
+
+.PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing latency own-checks-faults
+
+# Scan shift
+# The kit models only the RVT cells, and the script maps the other flavours onto them.
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SRAM_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv
+SCAN_SHIFT = python3 scripts/scan_shift.py $(NETLIST_LEFS) $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--model $(model)) \
+  --simulate tools/netlist_sim.sh
+
+scan-part:
+	$(SCAN_SHIFT) --top bsu_part --netlist $(PART_NETLIST) --work $(OWN_CHECKS)/scan_part
+
+scan-top:
+	$(SCAN_SHIFT) --top bsu_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --work $(OWN_CHECKS)/scan_top
+
+# SLVT share, at most 35% of the cells at each level
+VT_SHARE = python3 scripts/vt_share.py --max-slvt 0.35 \
+  $(foreach macro,bsu_part fakeram_256x128 fakeram_256x64 fakeregfile_128x64,--macro $(macro))
+
+vt-part:
+	$(VT_SHARE) $(PART_NETLIST)
+
+vt-top:
+	$(VT_SHARE) $(TOP_NETLIST)
+
+# Flat timing of the top with the four partition copies, one corner and mode a session
+# The kit holds a second FF library of the RVT simple cells (250407), which the sign-off command
+# does not read. It is left out, so both see the same cells.
+# OpenSTA stands in here, because the router's timing engine gave the routed partition alone up to
+# 16 ps less hold slack than sign-off in func, where OpenSTA gave sign-off's figures.
+FLAT_SHELL ?= sta -no_splash -exit
+
+# The kit's clock gates time their clock arc only while ENA or SE is not held, so in shift (SE at 1)
+# OpenSTA leaves every register behind them untimed. The sequential libraries are read from copies
+# without that condition.
+FLAT_LIBS_DIR := $(OWN_CHECKS)/lib
+flat_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIBS_DIR)/$(notdir $(lib:.gz=)),$(lib)))
+FLAT_SLOW_LIBS = $(call flat_libs,$(SLOW_LIBS))
+FLAT_FAST_LIBS = $(call flat_libs,$(filter-out %_SIMPLE_RVT_FF_nldm_250407.lib.gz,$(FAST_LIBS)))
+
+$(FLAT_LIBS_DIR)/%.lib: $(ASAP7_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
+
+flat-libs: $(filter $(FLAT_LIBS_DIR)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
+
+flat-timing: flat-libs
+	python3 scripts/flat_timing.py --shell "$(FLAT_SHELL)" --top bsu_top \
+	  --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef FF=$(TOP_SPEF_FF) \
+	  --block-netlist $(PART_NETLIST) --block-spef SS=$(PART_SPEF_SS) \
+	  --block-spef FF=$(PART_SPEF_FF) $(foreach instance,$(PARTITIONS),--instance $(instance)) \
+	  --sdc func=constraints/bsu_top.func.sdc --sdc shift=constraints/bsu_top.shift.sdc \
+	  --libs "SS=$(FLAT_SLOW_LIBS)" --libs "FF=$(FLAT_FAST_LIBS)" --work $(OWN_CHECKS)/flat_timing
+
+# North and south latency at each partition tap, with the worst slack at the slow corner
+latency: flat-libs
+	python3 scripts/tap_latency.py --netlist $(TOP_NETLIST) --block-netlist $(PART_NETLIST) $(NETLIST_LEFS) \
+	  $(foreach instance,$(PARTITIONS),--instance $(instance)) --shell "$(FLAT_SHELL)" --libs "$(FLAT_SLOW_LIBS)" \
+	  --spef $(TOP_SPEF_SS) --block-spef $(PART_SPEF_SS) \
+	  --sdc constraints/bsu_top.func.sdc --work $(OWN_CHECKS)/latency
+
+# Faulty inputs
+# Each check must fail on its faulty copy for the stated reason, not merely fail.
+FAULTS := $(OWN_CHECKS)/faults
+expect_failure = if $(1) > $(2) 2>&1; then echo "passed: $(2)"; exit 1; fi; \
+  grep -q -E '$(3)' $(2) || { echo "failed without '$(3)': $(2)"; exit 1; }; grep -E '$(3)' $(2) | head -3
+
+own-checks-faults: flat-libs
+	mkdir -p $(FAULTS)
+	python3 scripts/break_netlist.py $(PART_NETLIST) $(FAULTS)/remove_flop.v --fault remove_flop
+	$(call expect_failure,$(SCAN_SHIFT) --top bsu_part --netlist $(FAULTS)/remove_flop.v --work $(FAULTS)/remove_flop,\
+	  $(FAULTS)/remove_flop.log,stops after|on no chain)
+	python3 scripts/break_netlist.py $(PART_NETLIST) $(FAULTS)/swap_scan_in.v --fault swap_scan_in
+	$(call expect_failure,$(SCAN_SHIFT) --top bsu_part --netlist $(FAULTS)/swap_scan_in.v --work $(FAULTS)/swap_scan_in,\
+	  $(FAULTS)/swap_scan_in.log,stops after)
+	python3 scripts/break_netlist.py $(PART_NETLIST) $(FAULTS)/scan_enable_low.v --fault scan_enable_low
+	$(call expect_failure,$(SCAN_SHIFT) --top bsu_part --netlist $(FAULTS)/scan_enable_low.v --work $(FAULTS)/scan_enable_low,\
+	  $(FAULTS)/scan_enable_low.log,wrong bits)
+	python3 scripts/break_netlist.py $(PART_NETLIST) $(FAULTS)/slvt.v --fault slvt
+	$(call expect_failure,$(VT_SHARE) $(FAULTS)/slvt.v,$(FAULTS)/slvt.log,SLVT share .* is over)
+	$(call expect_failure,$(call flat_part,$(FLAT_SHELL)) --sdc func=tests/cases/bsu_part.tight.sdc --spef SS=$(PART_SPEF_SS),\
+	  $(FAULTS)/flat_negative.log,negative slack)
+	$(call expect_failure,$(call flat_part,$(FLAT_SHELL)) --sdc func=constraints/bsu_part.func.sdc --spef SS=$(FAULTS)/missing.spef,\
+	  $(FAULTS)/flat_missing.log,missing file)
+	$(call expect_failure,$(call flat_part,true) --sdc func=constraints/bsu_part.func.sdc --spef SS=$(PART_SPEF_SS),\
+	  $(FAULTS)/flat_unparsed.log,report not parsed)
+	python3 scripts/break_netlist.py $(LATENCY_NETLIST) $(FAULTS)/extra_stage.v --fault extra_stage
+	$(call expect_failure,python3 scripts/tap_latency.py --netlist $(FAULTS)/extra_stage.v --block-netlist $(PART_NETLIST) \
+	  $(NETLIST_LEFS) $(foreach instance,$(PARTITIONS),--instance $(instance)) --work $(FAULTS)/latency,\
+	  $(FAULTS)/extra_stage.log,over the bound)
+	@echo "own checks: every faulty input failed for its reason"
+
+# The partition alone at the slow corner, for the faults above
+flat_part = python3 scripts/flat_timing.py --shell "$(1)" --top bsu_part --netlist $(PART_NETLIST) \
+  --libs "SS=$(FLAT_SLOW_LIBS)" --work $(FAULTS)/flat
+LATENCY_NETLIST ?= $(TOP_NETLIST)
