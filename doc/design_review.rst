@@ -165,11 +165,13 @@ built or not run yet, the row says so.
      - HOPs leave as soon as the node is known, at most one a slot, and a
        GRANT per bank releases each answer in HOP order. The GRANT leaves at
        most 8 cycles before the bank's last read, and the shortest loop is 9.
-     - ``workload`` and ``short_hops``, whose gather engine answers every
-       GRANT at once, which is the shortest loop, and the chunk-store
-       assertion of R1. No run adds memory latency between a HOP and its
-       GRANT, and no assertion checks the GRANT's distance from the last
-       read.
+     - ``workload``, whose gather engine makes each answer ready only 300
+       cycles after its HOP (a memory lookup) and sends it at the later of
+       that time and its GRANT: the figure stays at 32.01 cycles a
+       candidate, while a variant that adds the lookup after each GRANT
+       reads 34.34 and fails the 1.05 limit. ``short_hops`` answers every
+       GRANT at once, the shortest loop, under the chunk-store assertion of
+       R1. No assertion checks the GRANT's distance from the last read.
    * - S3
      - A slot's first HOP could be answered before its query vector arrived,
        so the candidates were compared with the previous query's vector in
@@ -177,10 +179,12 @@ built or not run yet, the row says so.
      - serious
      - A slot's first HOP is sent only after its last QUERY word has been
        written.
-     - The reference model comparison in ``slot_reuse`` and ``core_reset``,
-       where slots are reused. In the RTL the write of the last QUERY word
-       makes the seed HOP pending. No run delays QUERY words on purpose, and
-       no assertion checks the order.
+     - ``slot_reuse``, ``open_backlog`` and ``config_writes`` delay the
+       QUERY words of half the queries by 0 to 300 cycles and hold back the
+       last word of some vectors. The gather model fails any seed HOP that
+       reaches the pins less than 10 cycles after the last QUERY word of
+       its query left the fabric (the shortest legal path), and the
+       reference model comparison catches a wrong vector.
    * - S4
      - A core reset alone returned the core copy of the configuration to its
        defaults while the APB registers kept the programmed values, so new

@@ -17,6 +17,7 @@ module bsu_fabric
   job_t   job [4];
   int     word [4];
   int     total [4];
+  longint last_word_at [4];
   int     reset_edges;
   longint sent_at [4][$];
   bit     credit_since_reset;
@@ -132,6 +133,34 @@ module bsu_fabric
     abort_low[item.record] = ready_low_cycles;
   endfunction
 
+  // First job whose time has come. Answers keep their HOP order, and a vector may pass them.
+  function automatic int next_job(int lane);
+    bit answer_ahead;
+
+    answer_ahead = 0;
+    for (int j = 0; j < lane_jobs[lane].size(); j++) begin
+      if (lane_jobs[lane][j].hop >= 0 && answer_ahead) begin
+        continue;
+      end
+      if (lane_jobs[lane][j].ready_at <= cycle) begin
+        return j;
+      end
+      if (lane_jobs[lane][j].hop >= 0) begin
+        answer_ahead = 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a split vector holds its last word back while the lane idles
+  function automatic longint last_word_time(job_t item, int count);
+    if (item.hop >= 0 || count < 2 || $urandom_range(99) >= vector_split_percent) begin
+      return 0;
+    end
+    vectors_split++;
+    return cycle + longint'($urandom_range(vector_split_most, vector_split_most / 3));
+  endfunction
+
   // one clock edge, called by the testbench top in a fixed order
   task automatic step();
     logic [3:0]   valid;
@@ -214,11 +243,16 @@ module bsu_fabric
           continue;
         end
 
-        if (!active[i] && lane_jobs[i].size() != 0) begin
-          job[i] = lane_jobs[i].pop_front();
+        if (!active[i] && next_job(i) >= 0) begin
+          int index;
+
+          index = next_job(i);
+          job[i] = lane_jobs[i][index];
+          lane_jobs[i].delete(index);
           active[i] = 1;
           word[i] = 0;
           total[i] = job_words(job[i]);
+          last_word_at[i] = last_word_time(job[i], total[i]);
           if (verbose) begin
             $display("%t lane %0d starts host %08x hop %0d node %08x, %0d words", $time, i,
                      queries[job[i].record].host, job[i].hop, job[i].node, total[i]);
@@ -226,17 +260,24 @@ module bsu_fabric
           if (job[i].hop >= 0) begin
             answer_log_t entry;
 
+            // the fabric's own order: no expanding answer before its query vector
+            if (job[i].hop > 0 && vector_done_at[job[i].record] < 0) begin
+              fail($sformatf("lane %0d answer to hop %0d of host %08x before its query vector was sent", i,
+                             job[i].hop, queries[job[i].record].host));
+            end
+
             entry.record = job[i].record;
             entry.first_word = cycle;
             entry.last_word = cycle;
             entry.candidates = answer_count(job[i]);
             entry.seed = (job[i].hop == 0);
             entry.live = live_in_partition(i);
+            entry.hop_to_grant = job[i].hop_to_grant;
             answer_log[i].push_back(entry);
           end
         end
 
-        if (active[i] && lane_credits[i] > 0) begin
+        if (active[i] && lane_credits[i] > 0 && !(word[i] == total[i] - 1 && cycle < last_word_at[i])) begin
           job_word(job[i], word[i], total[i], word_head, word_data);
           valid[i] = 1'b1;
           head[16 * i +: 16] = word_head;
@@ -246,7 +287,9 @@ module bsu_fabric
           word[i]++;
           if (word[i] == total[i]) begin
             active[i] = 0;
-            if (job[i].hop >= 0) begin
+            if (job[i].hop < 0) begin
+              vector_done_at[job[i].record] = cycle;
+            end else begin
               answers_done[job[i].record]++;
               answer_log[i][$].last_word = cycle;
               if (job[i].hop < 32 && queries[job[i].record].abort_hops[job[i].hop]) begin

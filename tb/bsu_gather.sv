@@ -35,6 +35,11 @@ module bsu_gather
   localparam int PIPELINE_ALLOWANCE = 40;
   localparam int ABORT_BOUND = NORTH_EDGES + ABORT_READS + PIPELINE_ALLOWANCE + SOUTH_EDGES;
 
+  // A last QUERY word driven after edge t is written at edge t + 5, and the seed HOP can enter the result
+  // register one edge after that write at the earliest. With the south path no seed HOP is sampled before
+  // edge t + 10.
+  localparam int SEED_EDGES = NORTH_EDGES + 1 + SOUTH_EDGES;
+
   initial begin
     s_ready = 1'b0;
   end
@@ -145,6 +150,34 @@ module bsu_gather
     placement_used[partition][slot] = 1;
   endfunction
 
+  function automatic int vector_delay();
+    if ($urandom_range(99) >= vector_delay_percent) begin
+      return 0;
+    end
+    vectors_delayed++;
+    return $urandom_range(vector_delay_most);
+  endfunction
+
+  // the seed HOP comes after the last QUERY word of its vector is written
+  function automatic void check_seed(int record);
+    longint elapsed;
+
+    if (vector_done_at[record] < 0) begin
+      fail($sformatf("seed HOP for host %08x before the last word of its query vector was sent",
+                     queries[record].host));
+      return;
+    end
+    seed_checks++;
+    elapsed = record_start - vector_done_at[record];
+    if (seed_closest < 0 || elapsed < seed_closest) begin
+      seed_closest = elapsed;
+    end
+    if (elapsed < SEED_EDGES) begin
+      fail($sformatf("seed HOP for host %08x came %0d cycles after the last word of its query vector, at least %0d",
+                     queries[record].host, elapsed, SEED_EDGES));
+    end
+  endfunction
+
   function automatic void check_assign(logic [127:0] word);
     int record;
     int partition;
@@ -210,7 +243,8 @@ module bsu_gather
     state[record] = QUERY_ASSIGNED;
     assigned_partition[record] = partition;
     assigned_slot[record] = slot;
-    lane_jobs[partition].push_back('{record: record, hop: -1, node: 0});
+    lane_jobs[partition].push_back('{record: record, hop: -1, node: 0, ready_at: cycle + vector_delay(),
+                                     hop_to_grant: 0});
   endfunction
 
   function automatic void check_hop(logic [127:0] word);
@@ -248,8 +282,19 @@ module bsu_gather
                        queries[record].host, word[63:32], expected));
       end
     end
+    if (hop == 0) begin
+      check_seed(record);
+    end
     hops_seen[record]++;
-    waiting_grant[assigned_partition[record]].push_back('{record: record, hop: hop, node: word[63:32]});
+    waiting_grant[assigned_partition[record]].push_back('{record: record, hop: hop, node: word[63:32],
+                                                          seen_at: record_start});
+  endfunction
+
+  function automatic longint ready_time(hop_t item);
+    longint lookup_done;
+
+    lookup_done = item.seen_at + gather_latency;
+    return lookup_done > cycle ? lookup_done : cycle;
   endfunction
 
   function automatic void check_grant(logic [127:0] word);
@@ -270,7 +315,8 @@ module bsu_gather
                      queries[oldest.record].host, oldest.node, assigned_slot[oldest.record], oldest.hop));
     end
     if (state[oldest.record] == QUERY_ASSIGNED) begin
-      lane_jobs[partition].push_back('{record: oldest.record, hop: oldest.hop, node: oldest.node});
+      lane_jobs[partition].push_back('{record: oldest.record, hop: oldest.hop, node: oldest.node,
+                                       ready_at: ready_time(oldest), hop_to_grant: cycle - oldest.seen_at});
     end
   endfunction
 

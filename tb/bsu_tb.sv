@@ -13,6 +13,9 @@ module bsu_tb;
   localparam int IDLE_CYCLES = 1000;
   localparam logic [31:0] STATUS_IN_RESET = 32'd1;
 
+  // a memory lookup in the gather engine, in cycles from the HOP at the south pins
+  localparam int WORKLOAD_GATHER_LATENCY = 300;
+
   // DIST_LANES as planned; the bench cannot read the parameter, so this follows the built value by hand
   localparam int PLANNED_LANES = 8;
   localparam real MOST_LANE_DIMENSION_CYCLES = 1.05;
@@ -390,9 +393,13 @@ module bsu_tb;
     real total;
     real figure;
     int partitions;
+    int lookup_held;
+    longint shortest_lead;
 
     total = 0.0;
     partitions = 0;
+    lookup_held = 0;
+    shortest_lead = -1;
     for (int p = 0; p < 4; p++) begin
       int last_seed;
       int first;
@@ -420,6 +427,10 @@ module bsu_tb;
         end
         last = i;
         candidates += answer_log[p][i].candidates;
+        lookup_held += (answer_log[p][i].hop_to_grant < gather_latency);
+        if (shortest_lead < 0 || answer_log[p][i].hop_to_grant < shortest_lead) begin
+          shortest_lead = answer_log[p][i].hop_to_grant;
+        end
       end
       if (candidates < 64) begin
         fail($sformatf("P%0d had only %0d candidates in its measuring window", p, candidates));
@@ -439,6 +450,8 @@ module bsu_tb;
                        figure, 256 / PLANNED_LANES));
       end
     end
+    $display("measuring windows: least %0d cycles from a HOP to its GRANT, %0d answers held by the lookup",
+             shortest_lead, lookup_held);
     if (partitions == 4) begin
       $display("FIGURE candidate_cycles %0.3f", total / 4.0);
       if (total / 4.0 * PLANNED_LANES / 256.0 > MOST_LANE_DIMENSION_CYCLES) begin
@@ -468,9 +481,26 @@ module bsu_tb;
     end
   endtask
 
+  // QUERY words of half the queries wait up to 300 cycles after the ASSIGN, and some split vectors hold back
+  // their last word
+  task automatic late_vectors(int split_percent);
+    vector_delay_percent = 50;
+    vector_delay_most = 300;
+    vector_split_percent = split_percent;
+    vector_split_most = 300;
+  endtask
+
+  task automatic check_late_vectors();
+    $display("late query vectors: %0d delayed, %0d split", vectors_delayed, vectors_split);
+    if (vectors_delayed == 0 || (vector_split_percent != 0 && vectors_split == 0)) begin
+      fail("no query vector was delayed or split");
+    end
+  endtask
+
   // tests
 
   task automatic run_workload();
+    $display("gather lookup %0d cycles after each HOP", gather_latency);
     start_unit(4, 32'(queries[0].seed));
     send_group(0);
     wait_group(0);
@@ -486,6 +516,7 @@ module bsu_tb;
   endtask
 
   task automatic run_open_backlog();
+    late_vectors(30);
     run_plain(100);
     if (!backlog_seen || backlog_hops == 0) begin
       fail($sformatf("OPEN backlog on four lanes with every slot busy was not reached (%0d HOPs)", backlog_hops));
@@ -517,6 +548,7 @@ module bsu_tb;
   endtask
 
   task automatic run_slot_reuse();
+    late_vectors(0);
     ready_mode = 1;
     ready_percent = 5;
     start_unit(32'(queries[0].step), 32'(queries[0].seed));
@@ -744,6 +776,9 @@ module bsu_tb;
     end
     watchdog_cycles = 400000;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("gather_latency=%d", gather_latency)) begin
+      gather_latency = test == "workload" ? WORKLOAD_GATHER_LATENCY : 0;
+    end
     load_cases();
 
     case (test)
@@ -784,6 +819,7 @@ module bsu_tb;
         run_aborts(2);
       end
       "config_writes": begin
+        late_vectors(30);
         start_unit(32'(queries[0].step), 32'(queries[0].seed));
         run_groups();
       end
@@ -798,6 +834,13 @@ module bsu_tb;
     end
     $display("test %s: %0d ASSIGNs (%0d refused), %0d HOPs, %0d GRANTs, %0d RESULTs in %0d cycles", test,
              assigns_checked, refused_checked, hops_checked, grants_checked, results_checked, cycle);
+    $display("seed HOPs: %0d checked, closest %0d cycles after the last QUERY word", seed_checks, seed_closest);
+    if (seed_checks == 0) begin
+      fail("no seed HOP was checked against its query vector");
+    end
+    if (vector_delay_percent != 0) begin
+      check_late_vectors();
+    end
     $display("FIGURE credit_loop %0d", credit_loop_max);
     if (credit_loop_max > 10) begin
       fail($sformatf("a lane credit took %0d cycles to return, more than the 10-cycle credit loop", credit_loop_max));

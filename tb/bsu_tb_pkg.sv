@@ -57,13 +57,16 @@ package bsu_tb_pkg;
     int          record;
     int          hop;
     int unsigned node;
+    longint      seen_at;
   } hop_t;
 
-  // lane job: a query vector (hop < 0) or the answer to one HOP
+  // lane job: a query vector (hop < 0) or the answer to one HOP, not started before ready_at
   typedef struct {
     int          record;
     int          hop;
     int unsigned node;
+    longint      ready_at;
+    longint      hop_to_grant;
   } job_t;
 
   typedef struct {
@@ -73,6 +76,7 @@ package bsu_tb_pkg;
     int     candidates;
     bit     seed;
     int     live;
+    longint hop_to_grant;
   } answer_log_t;
 
   // case data
@@ -138,6 +142,22 @@ package bsu_tb_pkg;
   int     abort_checks;
   int     abort_shared;
   longint abort_worst;
+
+  // gather lookup: an answer leaves at its GRANT or gather_latency cycles after its HOP, whichever is later
+  int gather_latency;
+
+  // late query vectors: a delay after the ASSIGN, and a wait before the last word of a split vector
+  int     vector_delay_percent;
+  int     vector_delay_most;
+  int     vector_split_percent;
+  int     vector_split_most;
+  int     vectors_delayed;
+  int     vectors_split;
+  longint vector_done_at [MAX_QUERIES];
+
+  // seed HOPs against the last QUERY word of their vector
+  int     seed_checks;
+  longint seed_closest;
 
   // slot choice of the dispatcher while no slot can have been freed
   bit placement_on;
@@ -206,6 +226,10 @@ package bsu_tb_pkg;
     abort_worst = 0;
     placement_on = 0;
     placement_checked = 0;
+    vectors_delayed = 0;
+    vectors_split = 0;
+    seed_checks = 0;
+    seed_closest = -1;
     record_of_host.delete();
     for (int i = 0; i < MAX_QUERIES; i++) begin
       state[i] = QUERY_WAITING;
@@ -214,6 +238,7 @@ package bsu_tb_pkg;
       assigned_partition[i] = -1;
       assigned_slot[i] = -1;
       abort_armed[i] = 0;
+      vector_done_at[i] = -1;
     end
     for (int p = 0; p < 4; p++) begin
       pair_count[p] = 0;
