@@ -251,6 +251,8 @@ def build_short_hops(run):
 
 
 def build_open_backlog(run):
+    """Lanes take turns, so the 40 OPENs that the bench queues once the first 32 hold every slot wait on
+    every lane."""
     seed = 0x7E01
     nodes = run.random_graph(150, (2, 6), 50)
     for i in range(72):

@@ -62,7 +62,7 @@ module bsu_fabric
     used = queries[record].dimensions - 16 * index;
     for (int j = 0; j < 16; j++) begin
       if (j >= used) begin
-        chunk[8 * j +: 8] = (junk_fill || queries[record].junk) ? 8'($urandom) : 8'd0;
+        chunk[8 * j +: 8] = (junk_fill || queries[record].junk) ? 8'(draw_word(STREAM_JUNK)) : 8'd0;
       end
     end
     return chunk;
@@ -102,7 +102,7 @@ module bsu_fabric
         if (4 * index + j < answer_count(item)) begin
           data[32 * j +: 32] = candidate_id(item, 4 * index + j);
         end else begin
-          data[32 * j +: 32] = junk_fill ? $urandom : 32'd0;
+          data[32 * j +: 32] = junk_fill ? draw_word(STREAM_JUNK) : 32'd0;
         end
       end
       return;
@@ -139,6 +139,9 @@ module bsu_fabric
 
     answer_ahead = 0;
     for (int j = 0; j < lane_jobs[lane].size(); j++) begin
+      if (lane_jobs[lane][j].hop < 0 && hold_vectors) begin
+        continue;
+      end
       if (lane_jobs[lane][j].hop >= 0 && answer_ahead) begin
         continue;
       end
@@ -154,11 +157,11 @@ module bsu_fabric
 
   // a split vector holds its last word back while the lane idles
   function automatic longint last_word_time(job_t item, int count);
-    if (item.hop >= 0 || count < 2 || $urandom_range(99) >= vector_split_percent) begin
+    if (item.hop >= 0 || count < 2 || draw(STREAM_SPLIT, 99) >= vector_split_percent) begin
       return 0;
     end
     vectors_split++;
-    return cycle + longint'($urandom_range(vector_split_most, vector_split_most / 3));
+    return cycle + longint'(draw(STREAM_SPLIT, vector_split_most, vector_split_most / 3));
   endfunction
 
   // one clock edge, called by the testbench top in a fixed order

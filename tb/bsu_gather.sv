@@ -151,11 +151,11 @@ module bsu_gather
   endfunction
 
   function automatic int vector_delay();
-    if ($urandom_range(99) >= vector_delay_percent) begin
+    if (draw(STREAM_DELAY, 99) >= vector_delay_percent) begin
       return 0;
     end
     vectors_delayed++;
-    return $urandom_range(vector_delay_most);
+    return draw(STREAM_DELAY, vector_delay_most);
   endfunction
 
   // the seed HOP comes after the last QUERY word of its vector is written
@@ -376,7 +376,7 @@ module bsu_gather
   function automatic bit next_ready();
     pattern_count++;
     case (ready_mode)
-      1: return ($urandom_range(99) < ready_percent);
+      1: return (draw(STREAM_READY, 99) < ready_percent);
       2: begin
         if (pattern_count >= stall_low + stall_high) begin
           pattern_count = 0;

@@ -47,6 +47,7 @@ module bsu_tb;
   real    core_period;
   string  test;
   longint watchdog_cycles;
+  int unsigned bench_seed;
   bit     backlog_seen;
   int     backlog_hops;
   bit     outputs_known;
@@ -198,10 +199,17 @@ module bsu_tb;
     end
   endtask
 
-  task automatic send_group(int group);
+  // OPENs of a group, or of its queries numbered first to last
+  task automatic send_group(int group, int first = 0, int last = MAX_QUERIES);
+    int position;
+
+    position = 0;
     for (int i = 0; i < query_count; i++) begin
       if (queries[i].group == group && (queries[i].flags & FLAG_PAIR_SECOND) == 0) begin
-        open_queue[queries[i].lane].push_back(i);
+        if (position >= first && position <= last) begin
+          open_queue[queries[i].lane].push_back(i);
+        end
+        position++;
       end
     end
   endtask
@@ -515,9 +523,33 @@ module bsu_tb;
     wait_group(0);
   endtask
 
+  // The first 32 queries get no vector until all of them are assigned, so every slot stays busy. Only
+  // then are the others queued, ten on each lane, because with idle lanes lane 0 takes every OPEN credit
+  // and would run dry first.
   task automatic run_open_backlog();
+    longint start;
+    int busy;
+
     late_vectors(30);
-    run_plain(100);
+    ready_mode = 1;
+    ready_percent = 100;
+    start_unit(32'(queries[0].step), 32'(queries[0].seed));
+    hold_vectors = 1;
+    send_group(0, 0, 31);
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int p = 0; p < 4; p++) begin
+        busy += live_in_partition(p);
+      end
+    end while (busy < 32 && cycle - start < IDLE_CYCLES);
+    if (busy < 32) begin
+      fail($sformatf("only %0d slots busy %0d cycles after 32 OPENs were queued", busy, cycle - start));
+    end
+    send_group(0, 32);
+    hold_vectors = 0;
+    wait_group(0);
     if (!backlog_seen || backlog_hops == 0) begin
       fail($sformatf("OPEN backlog on four lanes with every slot busy was not reached (%0d HOPs)", backlog_hops));
     end
@@ -572,7 +604,7 @@ module bsu_tb;
     while (results_checked < 12) begin
       @(posedge core_clk);
     end
-    repeat ($urandom_range(40)) @(posedge core_clk);
+    repeat (draw(STREAM_RESET, 40)) @(posedge core_clk);
 
     // accesses during the reset fail at once
     fork
@@ -775,6 +807,13 @@ module bsu_tb;
       test = "workload";
     end
     watchdog_cycles = 400000;
+
+    // another seed of the bench's own streams, for trying other traffic
+    if (!$value$plusargs("bench_seed=%d", bench_seed)) begin
+      bench_seed = 0;
+    end
+    seed_streams(test, bench_seed);
+
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("gather_latency=%d", gather_latency)) begin
       gather_latency = test == "workload" ? WORKLOAD_GATHER_LATENCY : 0;

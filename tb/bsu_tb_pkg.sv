@@ -155,6 +155,23 @@ package bsu_tb_pkg;
   int     vectors_split;
   longint vector_done_at [MAX_QUERIES];
 
+  // QUERY jobs wait on their lanes while this is set
+  bit hold_vectors;
+
+  // The bench draws from streams of its own, seeded by the run's name, so that a run's traffic is the same
+  // under any simulator seed and start state. Each kind of choice has a stream, so the order in which
+  // processes draw does not matter.
+  typedef enum int {
+    STREAM_READY,
+    STREAM_DELAY,
+    STREAM_SPLIT,
+    STREAM_JUNK,
+    STREAM_RESET,
+    STREAM_COUNT
+  } stream_t;
+
+  int unsigned stream_state [STREAM_COUNT];
+
   // seed HOPs against the last QUERY word of their vector
   int     seed_checks;
   longint seed_closest;
@@ -167,6 +184,36 @@ package bsu_tb_pkg;
   function automatic void fail(string message);
     errors++;
     $display("%t BENCH ERROR %s", $time, message);
+  endfunction
+
+  // FNV-1a of the run's name
+  function automatic void seed_streams(string name, int unsigned seed);
+    int unsigned hash;
+
+    hash = 32'h811C_9DC5 ^ seed;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ name[i]) * 32'h0100_0193;
+    end
+    for (int i = 0; i < STREAM_COUNT; i++) begin
+      stream_state[i] = (hash ^ (32'h9E37_79B9 * (i + 1))) | 1;
+    end
+  endfunction
+
+  // xorshift32
+  function automatic int unsigned draw_word(stream_t stream);
+    int unsigned x;
+
+    x = stream_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    stream_state[stream] = x;
+    return x;
+  endfunction
+
+  // uniform from least to most
+  function automatic int unsigned draw(stream_t stream, int unsigned most, int unsigned least = 0);
+    return least + draw_word(stream) % (most - least + 1);
   endfunction
 
   function automatic void decode_cases();
