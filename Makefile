@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all ci ci-flow synth-part floorplan-part place-part check-part timing-part picture-part early-part \
         cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top \
-        cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top handoff gds lef liberty netlist spef sdc \
+        cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top early-top-synth handoff gds lef liberty netlist spef sdc \
         clean-part clean-top
 
 all: place-top
@@ -160,6 +160,27 @@ PART_VIEWS := $(PART_OUT)/bsu_part.lef $(foreach corner,slow fast typical,$(PART
 abstract-part: $(PART_VIEWS)
 handoff-part: $(PART_VIEWS) $(PART_OUT)/bsu_part.gds $(PART_OUT)/final.def $(PART_OUT)/synth.v
 
+# Placed partition views for CI
+# CI times the top's synthesis with these views of the placed partition, so that it never routes
+# the partition. They have ideal clocks and placement parasitics.
+PART_PLACED := $(PART)/placed
+
+$(PART)/placed_views.stamp: FORCE
+	@$(STAMP) $@ scripts/write_placed_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc
+
+$(PART_PLACED)/bsu_part_%.lib: $(PART_RESULTS)/3_place.odb $(PART)/placed_views.stamp
+	mkdir -p $(PART_PLACED)
+	BSU_LEVEL=bsu_part BSU_CORNER=$* BSU_ODB=$< BSU_LIBS="$(call corner_libs,$(corner_$*))" \
+	  BSU_SDC=constraints/bsu_part.view.sdc BSU_RC=$(RC_TCL) BSU_LIB_OUT=$@ \
+	  $(if $(filter slow,$*),BSU_LEF=$(PART_PLACED)/bsu_part.lef) \
+	  $(LAYOUT_SHELL) scripts/write_placed_views.tcl > $(PART)/placed_views_$*.log 2>&1 \
+	  || { tail -20 $(PART)/placed_views_$*.log; exit 1; }
+
+$(PART_PLACED)/bsu_part.lef: $(PART_PLACED)/bsu_part_slow.lib
+	test -f $@
+
+PART_PLACED_VIEWS := $(PART_PLACED)/bsu_part.lef $(foreach corner,slow fast typical,$(PART_PLACED)/bsu_part_$(corner).lib)
+
 # Partition checks: timing set-up, macros and supplies, then floorplan and scan targets
 check-part: $(PART_OUT)/placed.def
 	for mode in flow func shift; do \
@@ -201,16 +222,19 @@ picture-part: $(PART_OUT)/final.def
 	@echo "picture: $(PART)/bsu_part_routed.png"
 
 # Top synthesis, with the partition as a black box timed by its slow view
+# The view is the routed partition's, or in CI the placed one's (TOP_BLOCK_VIEW). The stamp holds the
+# view, so a change of view redoes the synthesis.
 TOP := $(BUILD)/bsu_top
 TOP_OUT := $(TOP)/out
+TOP_BLOCK_VIEW ?= $(PART_OUT)/bsu_part_slow.lib
 
-$(TOP)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk
+$(TOP)/synth.stamp: FORCE $(TOP_BLOCK_VIEW)
+	@$(STAMP) $@ $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
 
-$(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(PART_OUT)/bsu_part_slow.lib
+$(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(TOP_BLOCK_VIEW)
 	mkdir -p $(TOP_OUT)
 	printf '%s\n' $(RTL) > $(TOP)/rtl.f
-	SYNTH_BLOCKS="bsu_part $(PART_OUT)/bsu_part_slow.lib" \
+	SYNTH_BLOCKS="bsu_part $(TOP_BLOCK_VIEW)" \
 	  $(SYNTHESIS) bsu_top $(TOP)/rtl.f constraints/bsu_top.flow.sdc $(TOP_OUT) > $(TOP)/synth.log 2>&1 \
 	  || { tail -20 $(TOP)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth.log
@@ -289,7 +313,7 @@ $(TOP_OUT)/final.def: $(TOP_RESULTS)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.def $@
 
 # The four partitions come from the partition's GDS, whose SRAM cells stay empty (GDS_ALLOW_EMPTY).
-$(TOP_OUT)/final.gds: $(TOP_RESULTS)/6_final.odb $(PART_OUT)/bsu_part.gds
+$(TOP_OUT)/final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.def $(PART_OUT)/bsu_part.gds
 	$(TOP_FLOW) do-gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $@
 
@@ -337,9 +361,15 @@ TOP_SIGNOFF ?= signoff/bsu_top.toml
 early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
 	signoff run $(TOP_SIGNOFF) --early $<
 
-# CI: both levels through placement, their layout, floorplan and scan checks, and the early
-# sign-off run on each placed DEF
-ci-flow: check-part early-part check-top early-top
+# Early run of the top's synthesized netlist on the placed partition's views, for CI
+early-top-synth: $(TOP_OUT)/synth.v $(PART_PLACED_VIEWS)
+	signoff run $(TOP_SIGNOFF) --early $< -D part_views=$(PART_PLACED)
+
+# CI: the partition through placement with its layout, floorplan and scan checks and its early
+# run, and the top's synthesis, timed on the placed partition, with its early run. The partition
+# is never routed here.
+ci-flow: check-part early-part
+	$(MAKE) --no-print-directory early-top-synth TOP_BLOCK_VIEW=$(PART_PLACED)/bsu_part_slow.lib
 
 # The whole CI: RTL checks, the flow through placement, equivalence and the four-state check
 ci:

@@ -49,8 +49,14 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports, south edge
-set_input_delay {*}$core_outside -max 500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+
+# Chain 7 starts with the APB flops and reaches the core flops through a lockup latch, so its
+# input is timed against apb_clk, the clock of its first flop.
+set_input_delay {*}$apb_outside -max 500 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -24,3 +24,14 @@ part_route_2,bsu_part,detailed route,,,,2,0,,,"query store edge 4 nm east of an 
 part_grt_5,bsu_part,global route,,,,2,,,,"adjustment 0.15 on M2 and M3 gave no gain; taken back"
 part_route_3,bsu_part,sign-off,65.3,0,7.7,0,0,10895,41594,"query arrays 6.48 um apart; full sign-off FAIL: clock slew 82.5 ps at TT, scan and reset not declared, 12 unread inputs; IR drop 0.32%; SLVT 3.6%"
 part_route_4,bsu_part,sign-off,37.8,0,16.2,0,0,10897,41624,"own buffer for each SRAM clock, scan and reset declared; full sign-off FAIL only on structure (12 unread inputs) and record; IR drop 0.57%"
+top_place_9,bsu_top,detailed placement,74.4,0,-5.8,,,4054,25972,"on the routed partition's views; merger queues beside their partitions (queues at the south end: worst queue-to-port +58.5 against +89.4 ps); estimates with ideal clocks"
+top_cts_1,bsu_top,clock tree,16.8,0,14.4,,,4720,31389,"tree balanced on the partition's insertion delay: registers 505 to 553 ps, partition pins 221 to 246 ps at SS; 3427 hold buffers; WNS leaves out scan_en and scan_in[7] into APB flops (-267 ps, flow SDC only); placement parasitics"
+top_grt_1,bsu_top,global route,,,,164623,,,,"exclusive regions pushed the north units' logic into the strip below them; stopped"
+top_grt_2,bsu_top,global route,,,,19659,,,,"inclusive regions"
+top_grt_3,bsu_top,global route,,,,14168,,,,"lane and descriptor bands 8 um wide, north region between them"
+top_grt_4,bsu_top,global route,,,,94,,,,"router without a region; repair on global-route parasitics off (it buffered 54621 nets); layer adjustment 0.15 and 0.10"
+top_grt_5,bsu_top,global route,,,,4,,,,"placement density 0.35, adjustment 0.10 on M2-M3 and 0.05 on M4-M7"
+top_grt_6,bsu_top,global route,6.3,0,-25.8,2,,4720,29039,"south region between the narrow bands, adjustment 0.05; WNS and hold on global-route parasitics, scan paths into APB flops left out"
+top_route_1,bsu_top,detailed route,35.2,0,9.5,2,0,4720,99048,"0 router violations in 52 s; extracted parasitics, flow SDC, scan paths into APB flops left out; cells with fill"
+top_signoff_1,bsu_top,sign-off,-184.9,-184.9,7.4,2,0,4217,,"full sign-off FAIL: scan_in[7] to an APB flop's SI under the crossing bound, port skew 55.2 ps, clock slew 101.8 ps at TT, data slew 0.398 ns, IR drop 6.07%, region legality, scan, crossings and allow lists not declared; drc, lvs, routing, levels pass"
+top_route_2,bsu_top,sign-off,-184.3,-184.3,7.1,6,0,4217,98926,"regions removed after the tree, slew repair with 30% in hand, port loads behind their buffers; --only run: placement, structure, crossings pass; slew 0.393 ns at u_part1/scan_out[6], port skew 53.3 ps, clock slew 100.5 ps at TT, scan_in[7] to an APB flop still fail"

@@ -58,7 +58,7 @@ function_checks() {
 start function function_checks
 function_pid=$!
 
-# Both levels through placement, with layout, floorplan, scan and early sign-off checks
+# The partition through placement with its checks, and the top through synthesis, each with its early run
 start flow make ci-flow
 flow_pid=$!
 finish flow "$flow_pid"

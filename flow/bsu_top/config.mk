@@ -21,6 +21,9 @@ export ADDITIONAL_LEFS = $(part_out)/bsu_part.lef
 export ADDITIONAL_LIBS = $(part_out)/bsu_part_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(part_out)/bsu_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(part_out)/bsu_part_fast.lib
+# The partition's GDS holds its SRAM cells empty, as the kit has no layout for them.
+export ADDITIONAL_GDS = $(part_out)/bsu_part.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 include $(top_build)/floorplan.mk
@@ -40,7 +43,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The chains are stitched before the timing-driven placement, so that it buffers the stitched nets.
@@ -48,6 +51,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/repair.tcl
 
-# Clock tree and repair
+# Repair margins, for every repair from placement on
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+include $(flow_dir)/cts.mk
+include $(flow_dir)/route.mk

@@ -79,7 +79,10 @@ puts "macros.tcl: spine rows from [ord::dbu_to_microns $spine_left] to [ord::dbu
 # units that serve all four partitions. Cells that belong to no region, the repair buffers of the
 # long buses among them, take the rest of the middle strip. A region holds the named registers
 # only, and the logic between them follows.
+# The lane and descriptor bands are half as wide as the result bands, which hold the merger
+# queues, so that the north region and the wires below it get more of the spine.
 set band [ord::microns_to_dbu 16.0]
+set narrow_band [ord::microns_to_dbu 8.0]
 set core_top_dbu [$core yMax]
 set core_bottom_dbu [$core yMin]
 set middle_left [expr {$spine_left + $band}]
@@ -88,41 +91,54 @@ set mid_height [expr {($core_top_dbu + $core_bottom_dbu) / 2}]
 
 # Each band follows the partition's pin groups: lane pins over the north 44% of its edge,
 # descriptor and slot-free pins below them down to 31%, and result pins over the south 30%.
+# Each merger queue stays beside its partition's result pins, so the long result wire runs from the
+# queue head through the arbiter. With the queues at the south end instead, their 3,600 flops crowded
+# the arbiter, and the worst queue-to-port slack fell from +89 to +58 ps at placement.
 set regions {}
 foreach {number inst} $partitions {
   set box $part_box($number)
   if {$number % 2 == 0} {
-    set left $spine_left
-    set right [expr {$spine_left + $band}]
+    set edge $spine_left
+    set side 1
   } else {
-    set left [expr {$spine_right - $band}]
-    set right $spine_right
+    set edge $spine_right
+    set side -1
   }
+  set narrow_edge [expr {$edge + $side * $narrow_band}]
+  set wide_edge [expr {$edge + $side * $band}]
   set lane_bottom [expr {[$box yMin] + int(0.55 * [$box dy])}]
   set result_top [expr {[$box yMin] + int(0.31 * [$box dy])}]
   set station [format {g_lane[%d].u_station.} $number]
-  lappend regions lane_$number [list $left $lane_bottom $right [$box yMax]] \
+  lappend regions lane_$number [list [list [expr {min($edge, $narrow_edge)}] $lane_bottom [expr {max($edge, $narrow_edge)}] [$box yMax]]] \
     [list ${station}l_ ${station}lane_credit]
-  lappend regions descriptor_$number [list $left $result_top $right $lane_bottom] \
+  lappend regions descriptor_$number [list [list [expr {min($edge, $narrow_edge)}] $result_top [expr {max($edge, $narrow_edge)}] $lane_bottom]] \
     [list ${station}q_ ${station}free_]
-  lappend regions result_$number [list $left [$box yMin] $right $result_top] \
+  lappend regions result_$number [list [list [expr {min($edge, $wide_edge)}] [$box yMin] [expr {max($edge, $wide_edge)}] $result_top]] \
     [list $station [format {u_merge.g_partition[%d].u_queue.} $number]]
 }
-lappend regions north [list $middle_left [expr {$core_top_dbu - [ord::microns_to_dbu 100.0]}] $middle_right $core_top_dbu] \
-  {u_ingress. u_router. u_dispatch.}
-lappend regions apb [list $middle_left [expr {$mid_height - [ord::microns_to_dbu 15.0]}] \
-  $middle_right [expr {$mid_height + [ord::microns_to_dbu 15.0]}]] {u_apb.}
-lappend regions south [list $middle_left $core_bottom_dbu $middle_right [expr {$core_bottom_dbu + [ord::microns_to_dbu 40.0]}]] \
+# The router has no region. Held at the north end, its lane registers piled up at the region's
+# lower edge, pulled south by the lanes of P2 and P3, and global routing overflowed there.
+set north_bottom [expr {$core_top_dbu - [ord::microns_to_dbu 100.0]}]
+lappend regions north [list [list [expr {$spine_left + $narrow_band}] $north_bottom [expr {$spine_right - $narrow_band}] $core_top_dbu]] \
+  {u_ingress. u_dispatch.}
+lappend regions apb [list [list $middle_left [expr {$mid_height - [ord::microns_to_dbu 15.0]}] \
+  $middle_right [expr {$mid_height + [ord::microns_to_dbu 15.0]}]]] {u_apb.}
+lappend regions south [list [list [expr {$spine_left + $narrow_band}] $core_bottom_dbu [expr {$spine_right - $narrow_band}] \
+  [expr {$core_bottom_dbu + [ord::microns_to_dbu 40.0]}]]] \
   {u_merge.}
 
 # Names are matched by prefix in the order of the list, so a station's lane registers are taken
 # before its result band takes the rest of it, and the merger queues before the south region
 # takes the rest of the merger.
 set taken {}
-foreach {name box prefixes} $regions {
+foreach {name boxes prefixes} $regions {
+  # Inclusive, so that the logic of each unit can follow its registers in. Exclusive regions
+  # pushed the north units' logic into the strip below them, which then overflowed by 160,000 tracks.
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {

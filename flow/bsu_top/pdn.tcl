@@ -9,8 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M8 and M9 carry the current of all four partitions from the bumps, so they are wide straps on a
-# 25 um pitch, which puts a strap of each rail under every bump of a 50 um bump grid. M9 is thin,
-# and bumps of one rail 50 um apart keep the top's share of the drop within 2%.
+# 25 um pitch, which puts a strap of each rail under every bump of a 50 um bump grid. The drop from
+# those bumps is 6%, three times the top's share. A mesh of 2 um straps on a 5 um pitch, which
+# should cut it, left 249 router violations, so it was taken back.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

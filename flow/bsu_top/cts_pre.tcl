@@ -1,0 +1,2 @@
+# Clock wire estimate
+set_wire_rc -clock -layer M5
