@@ -375,6 +375,11 @@ ci-flow: check-part early-part
 ci:
 	bash scripts/ci.sh
 
+# Full sign-off of both levels from their GDS, and the own checks; outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 clean-part:
 	rm -rf $(PART)
 

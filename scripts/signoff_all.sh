@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels rebuilt to GDS, the sign-off command at each level, then the own checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+LOGS=build/signoff_all
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local begin
+  begin=$(date +%s)
+  "$@" > "$LOGS/$name.log" 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - begin ))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (${seconds} s), exit $status; see $LOGS/$name.log"
+    tail -5 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+  grep -E '^SIGNOFF ' "$LOGS/$name.log" | sed 's/^/    /'
+}
+
+# Partition, then the top on the partition's views
+step layout_part make handoff-part
+step signoff_part signoff run signoff/bsu_part.toml
+step layout_top make gds-top
+step signoff_top signoff run signoff/bsu_top.toml
+
+# Own checks of what the sign-off command does not measure
+step equivalence make equiv-part
+step four_state tools/xcheck.sh
+step scan_part make scan-part
+step scan_top make scan-top
+step vt_part make vt-part
+step vt_top make vt-top
+step flat_timing make flat-timing
+step latency make latency
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
