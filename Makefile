@@ -356,6 +356,12 @@ picture-top: $(TOP_OUT)/final.def
 	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 	@echo "picture: $(TOP)/bsu_top_routed.png"
 
+# The small pictures in doc/layout are made from the routed layouts by this target
+.PHONY: doc-pictures
+doc-pictures: picture-part picture-top
+	convert $(PART)/bsu_part_routed.png -resize 420x doc/layout/bsu_part_routed.png
+	convert $(TOP)/bsu_top_routed.png -resize 420x doc/layout/bsu_top_routed.png
+
 TOP_SIGNOFF ?= signoff/bsu_top.toml
 
 early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)

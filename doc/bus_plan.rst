@@ -71,21 +71,48 @@ are on M4 and the top pins on M5 and M7. No layer is reserved for a bus.
        cycle with the 450 ps budget at the partition pins.
 
 The latency figures come from the assertions in ``bsu_top`` and the credit
-count of the testbench, which hold in all twelve testbench runs. They are
-measured on the RTL. The latency script on the routed netlist does not exist
-yet, because the top is not routed.
+count of the testbench, which hold in all twelve testbench runs, and from the
+register count of the latency script on the routed netlists of both levels
+(run ``own_checks_2``, on the layout of ``top_signoff_2`` and
+``part_signoff_2``). The script counts the register stages on each tap's path
+and times them with the extracted parasitics at SS.
 
-Worst slack at every tap is not measured yet. It will come from the routed
-netlist with extracted parasitics. Until then the placed top of
-``top_place_8`` gives a bound. Its timing report lists every endpoint with
-less than 50 ps of setup slack at SS, and only six are listed. Two are in the
-dispatcher (+33.3 ps is the worst of the top), two are scan outputs, and two
-are bits of the south port register (+39.4 ps, from the merger queue of P1
-through the arbiter, and +50.0 ps). No register or partition pin of the other
-buses is among them, so their setup slack is above 50 ps at every tap. Hold at
-FF is worst at the north port registers (+3.4 ps). These figures rest on
-placement parasitics, ideal clocks and the views of the placed partition of
-``part_place_3``, so they are estimates.
+.. list-table:: Routed netlist, SS, functional mode
+   :header-rows: 1
+
+   * - tap
+     - north stages (bound 5)
+     - north worst setup slack
+     - south stages (bound 4)
+     - south worst setup slack
+   * - P0
+     - 5
+     - +108.9 ps
+     - 4
+     - +58.9 ps
+   * - P1
+     - 5
+     - +83.9 ps
+     - 4
+     - +58.9 ps
+   * - P2
+     - 5
+     - +101.9 ps
+     - 4
+     - +58.9 ps
+   * - P3
+     - 5
+     - +114.6 ps
+     - 4
+     - +58.9 ps
+
+The south count includes the partition's result register, so it is the
+bound itself, while the bench sees the word at the pins three edges after
+that register. The north slack also covers the write-enable paths into the
+chunk-store banks. The south slack is the merger's arbiter and port register,
+shared by all four taps. The credit returns and the descriptor bus were not
+timed separately by the script. The top's full sign-off passes setup at SS
+with +15.6 ps over all paths and hold with +7.1 ps (``top_signoff_2``).
 
 Because each station stands beside its partition's pins, a path across the
 partition edge is a register, a short wire and a register. The partition port
