@@ -35,3 +35,6 @@ top_grt_6,bsu_top,global route,6.3,0,-25.8,2,,4720,29039,"south region between t
 top_route_1,bsu_top,detailed route,35.2,0,9.5,2,0,4720,99048,"0 router violations in 52 s; extracted parasitics, flow SDC, scan paths into APB flops left out; cells with fill"
 top_signoff_1,bsu_top,sign-off,-184.9,-184.9,7.4,2,0,4217,,"full sign-off FAIL: scan_in[7] to an APB flop's SI under the crossing bound, port skew 55.2 ps, clock slew 101.8 ps at TT, data slew 0.398 ns, IR drop 6.07%, region legality, scan, crossings and allow lists not declared; drc, lvs, routing, levels pass"
 top_route_2,bsu_top,sign-off,-184.3,-184.3,7.1,6,0,4217,98926,"regions removed after the tree, slew repair with 30% in hand, port loads behind their buffers; --only run: placement, structure, crossings pass; slew 0.393 ns at u_part1/scan_out[6], port skew 53.3 ps, clock slew 100.5 ps at TT, scan_in[7] to an APB flop still fail"
+part_signoff_1,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"full sign-off SIGNOFF PASS, figures recorded; IR drop 0.57%, 45.9 mW"
+part_signoff_2,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"rerun on the restreamed GDS: SIGNOFF PASS"
+top_signoff_2,bsu_top,sign-off,15.6,0,7.1,,0,4217,14221,"24 checks pass; open: clock slew 100.5 ps at TT, port skew 53.3 ps, data slew 0.393 ns, IR drop 6.07% and 6.22%, u_part0 scan inputs in equiv and rtl"
