@@ -34,7 +34,7 @@ rest on typical-only views, so those paths and the IR drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty, 5% OCV | partition +37.8 ps; top +15.6 ps | `part_signoff_2`, `top_signoff_2` |
+| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty, 5% OCV | partition +37.8 ps; top +15.6 ps, also flat across both levels | `part_signoff_2`, `top_signoff_2`, `own_checks_2` |
 | hold at SS and FF | 8 ps uncertainty | partition +16.2 ps; top +7.1 ps | `part_signoff_2`, `top_signoff_2` |
 | APB clock | 100 MHz, asynchronous | crossings bounded at 1.0 ns, met | `top_signoff_2` |
 | north and south budgets | 450 ps and 500 ps; APB 4 ns | constrained and met | `top_signoff_2` |
@@ -123,6 +123,7 @@ Open, each in `signoff/pending` with its figure:
   ports. The sign-off's `[[inserted]]` takes top-level ports only.
 * The top's figures are not recorded in `runs/signoff.csv` until it passes.
 * `make signoff` has not been run end to end from a clean checkout; its steps
-  were run one by one. The scan shift simulation of the routed top passes on
-  all eight chains, and flat timing across both levels is recorded in
-  `own_checks_2` as far as it finished.
+  were run one by one. The own checks on the routed levels pass: flat timing
+  of the top with its four partition copies (setup +15.6 ps at SS, hold
+  +7.1 ps at FF), the scan shift through all eight top chains, the tap
+  latencies and the SLVT share (`own_checks_2`).
