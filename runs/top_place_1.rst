@@ -108,7 +108,7 @@ in the table of runs), gave a setup WNS of +33.3 ps at SS, again at
 
 Each top chain takes 878 core-domain flops of one column of the spine, climbs
 it from its ``scan_in`` pin and enters the same-numbered chain of ``u_part0``.
-The 82 APB-domain flops lead chain 7 behind a lockup latch on ``apb_clk``. The
+The 82 APB-domain flops open chain 7 behind a lockup latch on ``apb_clk``. The
 floorplan check follows each chain to ``u_part0``. It cannot follow it through
 the four partitions, whose chains the RTL joins in order, so a shift
 simulation of the whole chain is still to do.

@@ -182,7 +182,7 @@ module bsu_tb;
     end
   end
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic load_cases();
     string base;

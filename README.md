@@ -95,7 +95,7 @@ changes.
 | `model/` | the Python reference model and the case generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and routing settings by level |
-| `scripts/` | own checks, CI and sign-off drivers, flow helpers |
+| `scripts/` | own checks, CI and sign-off drivers, flow utilities |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | Wadena-BSU plan (the specification), Wadena-BSU interface, the design review, the bus plan record, layout pictures |
