@@ -60,3 +60,9 @@ top_supply_layer = "M9"
 figure = "cycles_per_lane_dimension"
 value = "bench_candidate_cycles * bench_lanes / 256"
 max = 1.05
+
+# Outline at RTL freeze: two partition columns with channels of at most 10 um, the spine
+# between them, 1.3:1 tall, and its die margin
+[[goal]]
+figure = "die_area_um2"
+max = 100600
