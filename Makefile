@@ -4,6 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 BUILD := $(CURDIR)/build
+
+# Dates of the results
+# build/ is a cache that can come back from elsewhere with new dates. After such a copy, results
+# whose content is unchanged take back their dates before make compares them.
+$(shell python3 scripts/keep_dates.py $(BUILD) bsu_part bsu_top >&2)
 RTL := $(sort $(wildcard rtl/*.sv))
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
