@@ -49,16 +49,17 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports, south edge
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 500 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
-# Chain 7 starts with the APB flops and reaches the core flops through a lockup latch, so its
-# input is timed against apb_clk, the clock of its first flop.
-set_input_delay {*}$apb_outside -max 500 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chain 7 ends with the APB flops, behind a lockup latch, so its output is timed against apb_clk,
+# the clock of its last flop.
+set_output_delay {*}$apb_outside -max 500 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Raw resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

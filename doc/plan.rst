@@ -614,8 +614,8 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. Setup and
 hold are signed off at SS 0.63 V 100 C and hold also at FF, with 5% OCV and
 10% on the SRAMs, which have a typical view only. Figures that rest on the
 SRAM views are estimates. In shift mode both clock pins must be driven from one
-tester clock, because one scan chain passes from ``apb_clk`` flops to
-``core_clk`` flops (see Scan).
+tester clock, because one scan chain passes from ``core_clk`` flops to
+``apb_clk`` flops (see Scan).
 
 The two clocks meet only in the configuration transfer and the reset
 synchronizers. Each crossing goes through a two-flop synchronizer, except the
@@ -878,10 +878,27 @@ stand at the south end. The long wire of the result path runs from the queue
 heads of P0 and P1 through the arbiter to the south port register.
 
 The 585 north fabric pins and ``core_clk`` and ``core_rst_n`` sit over the
-spine on the north edge, and the APB pins in the last 9 um of it toward the
-east. The gather pins sit under the spine on the south edge, with the scan pins
-in the last 9 um toward the east. The top pins are on M5 and M7, at least two
-tracks apart on each layer.
+spine on the north edge, the APB pins in the last 9 um of it toward the east,
+and ``scan_in`` in the first 3 um toward the west, next to P0, where the chains
+start. The gather pins sit under the spine on the south edge, with
+``scan_en`` and ``scan_out`` in the last 9 um toward the east. The top pins are
+on M5 and M7, at least two tracks apart on each layer. The die has a margin of
+1.08 um around the core, which puts it at 277.992 x 360.720 um
+(100,277 um\ :sup:`2`, within the 100,600 um\ :sup:`2` of the outline).
+
+The top's clock tree starts at ``core_clk`` on the north edge and runs down the
+spine. Its leaves serve the north port registers and the router at the north
+end, each partition's station bands beside its pins, the APB block at
+mid-height, and the merger queues and the south port registers at the south
+end, and each partition's ``core_clk`` pin is a sink of its own. The tree is
+balanced on the partition's insertion delay from its timing view (265 ps at
+SS), so a partition's registers see the clock when the top's do. A leaf drives
+at most 16 registers within 20 um, about a third of the spine's width, and the
+tree aims at 48 ps of slew at SS and keeps its skew within 30 ps. The
+placement regions that hold the registers in their bands are removed before the
+tree is built, because the tree builder keeps its buffers out of every region.
+In ``top_signoff_3`` the worst clock slew at TT is 29 ps and the port
+registers lie within 9 ps of their mean arrival.
 
 Layers, power and cell mix
 --------------------------
@@ -892,15 +909,19 @@ rails reach the straps by stacked vias, and the grid has no M4 straps, because
 they took the rails' vias. The SRAMs bring their supplies out as M4 bars,
 which the M5 straps cross and join.
 
-The top routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid
-has rails and M5 straps in the spine, M6 straps on a 5.4 um pitch over the
-whole core, which drop vias onto the partitions' M5 supply pins, and M7 straps
-on a 10.8 um pitch. M8 and M9 carry the current of all four partitions from the
-bumps, so they are straps 1.6 um wide on a 25 um pitch. That puts a strap of
-each rail under every bump of a 50 um bump grid. The via arrays between M6 and
-M7 and between M8 and M9 use a wider cut pitch than the stock ones, which broke
-the cut spacing rules. The bump sites are not yet given to the IR analysis, and
-the grid's via arrays have not been through DRC.
+The top routes signals on M2 to M7 and uses M8 and M9 for power only. In the
+spine its grid has rails, M5 and M6 straps on a 5.4 um pitch and M7 straps on a
+10.8 um pitch, which leave the buses their tracks. The partitions route up to
+M5 only, so over each partition the top has a dense grid of its own: M7 straps
+of 0.544 um (the widest the layer allows) every 1.35 um for each rail, and M6
+straps of 0.288 um every 0.8 um, which cross the partition's M5 supply pins
+with a via array at every crossing. M8 and M9 straps of 1.4 and 1.5 um, near
+the layers' 2 um limit, alternate between the rails every 2.5 um over the whole
+core, so that one M9 strap of each rail runs under every column of bumps. The
+bumps stand on a 50 um grid for each rail, VDD over x = 9.76 um and VSS 22.4 um
+east of it, which is the chip's assumption. The via arrays between M6 and M7
+and between M8 and M9 use a wider cut pitch than the stock ones, which broke
+the cut spacing rules.
 
 Static IR drop is shared between the levels, because their drops add. The
 partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
@@ -921,15 +942,21 @@ All flops are scanned except the synchronizer stages. The flops are swapped
 for scan flops after the floorplan, so the outline counts their area, and the
 chains are stitched by location after global placement. The partition has
 eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within the
-partition. Each top chain takes the core-domain flops of one column of the
-spine (878 in ``top_place_8``), climbs it from its ``scan_in`` pin on the south
-edge and enters the same-numbered chain of P0, and the RTL joins the chains of
-the four partitions in order. The 82 APB-domain flops come first on chain 7, behind a
-lockup latch on ``apb_clk``, because all eight scan ports already carry a core
-chain. The clock gates are instances of the clock gate wrapper and take
+partition. At the top, the RTL joins the chains of the four partitions in
+order, from each ``scan_in`` pin through P0, P1, P2 and P3 to the
+``scan_out`` pin. The top's own flops go between P3 and ``scan_out``, so that
+every partition pin keeps the connection that the RTL gives it and only the
+``scan_out`` pins change. Each top chain takes the core-domain flops of one
+column of the spine (878 in ``top_signoff_3``), climbs the column on every
+second flop and comes back down on the others, so that it ends near the scan
+pins on the south edge. The 82 APB-domain flops end chain 7, behind a lockup
+latch on ``core_clk``, because all eight scan ports already carry a core chain.
+A BUFx4 beside each partition's ``scan_out`` pin drives the chain net across
+the spine. The clock gates are instances of the clock gate wrapper and take
 ``scan_en`` on their test enable, so that shift reaches all flops. In the RTL
 ``scan_out`` is tied low. The top chains are stitched before the
-timing-driven placement, so that it buffers the new nets.
+timing-driven placement, so that it buffers the new nets, and the buffers at
+the partition pins are added after it, since that placement removes buffers.
 
 ``scan_en`` enters at the south edge and reaches every scan flop of the spine
 and the four partitions, whose own ``scan_en`` trees take about 430 ps of the

@@ -120,12 +120,12 @@ sources.VSS = [
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, with a lockup latch on chain 7"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, after u_part3 and ahead of the scan_out pins, with a lockup latch on chain 7"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_7"]
-reason = "lockup latch on apb_clk between the APB-domain flops and the core-domain flops of scan chain 7"
+reason = "lockup latch on core_clk between the core-domain flops and the APB-domain flops that end scan chain 7"
 
 [[allow]]
 what = "unread_input"

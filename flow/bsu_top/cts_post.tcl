@@ -46,13 +46,3 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-# Regions off
-# The regions have done their work once the registers are placed. Sign-off reads a region as a
-# fence for every cell, so the tree and hold buffers inside one would fail its legality check.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}

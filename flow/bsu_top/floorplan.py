@@ -47,7 +47,8 @@ def main():
     parser.add_argument("--partition", default="bsu_part")
     parser.add_argument("--aspect", type=float, default=1.3, help="height over width")
     parser.add_argument("--channel", type=float, default=8.64, help="plain channel between the partitions of a column")
-    parser.add_argument("--margin", type=float, default=2.16)
+    # Four rows of margin keep the die within its outline goal of 100,600 um2.
+    parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 

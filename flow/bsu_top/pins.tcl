@@ -1,4 +1,4 @@
-# Top pins over the spine: fabric and APB on the north edge, gather and scan on the south edge
+# Top pins over the spine: fabric, APB and scan inputs on the north edge, gather and the rest of scan on the south edge
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -18,8 +18,14 @@ proc span {edge left right} {
   format "%s:%.2f-%.2f" $edge $left $right
 }
 
+# Scan inputs, at the west end of the north edge
+# The chains enter u_part0, the north-west partition, first, and from the south edge the wire to
+# its pins took 161 ps of the 128 ps that the partition's budget leaves the top.
+set_io_pin_constraint -region [span top [expr {$spine_left + 1.0}] [expr {$spine_left + 4.0}]] \
+  -pin_names [get_ports {scan_in[*]}]
+
 # North fabric, with the core clock and reset
-set_io_pin_constraint -region [span top [expr {$spine_left + 1.0}] [expr {$spine_right - 11.0}]] \
+set_io_pin_constraint -region [span top [expr {$spine_left + 5.0}] [expr {$spine_right - 11.0}]] \
   -pin_names [get_ports {n_valid[*] n_head[*] n_data[*] n_credit[*] n_open_credit core_clk core_rst_n}]
 
 # APB, east of the fabric pins
@@ -30,6 +36,6 @@ set_io_pin_constraint -region [span top [expr {$spine_right - 10.0}] [expr {$spi
 set_io_pin_constraint -region [span bottom [expr {$spine_left + 1.0}] [expr {$spine_right - 11.0}]] \
   -pin_names [get_ports {s_valid s_ready s_kind[*] s_last s_data[*]}]
 
-# Scan, east of the gather pins
+# Scan enable and outputs, east of the gather pins
 set_io_pin_constraint -region [span bottom [expr {$spine_right - 10.0}] [expr {$spine_right - 1.0}]] \
-  -pin_names [get_ports {scan_en scan_in[*] scan_out[*]}]
+  -pin_names [get_ports {scan_en scan_out[*]}]
