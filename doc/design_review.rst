@@ -75,9 +75,9 @@ built or not run yet, the row says so.
      - serious
      - Every record carries the host id, and the order kept and not kept
        between records is specified.
-     - ``slot_reuse``, which holds ``s_ready`` low most of the time and fails
-       unless a slot is assigned again before its RESULT has left. The
-       scoreboard is keyed by host id.
+     - ``slot_reuse``, which holds the south port so that a reused slot's
+       ASSIGN leaves ahead of the RESULT that freed the slot, and fails unless
+       exactly that ASSIGN is counted. The scoreboard is keyed by host id.
    * - R6
      - After power-up or a core reset the visited and spill arrays hold old or
        random bits. The next query in a slot skips unvisited nodes or starts

@@ -1040,10 +1040,16 @@ All twelve runs pass on the RTL.
        unless HOPs still leave during the backlog.
    * - ``bank_switch``
      - queries with full and empty beams on consecutive banks of every
-       partition. It fails below eight such switches.
+       partition. It fails below eight such switches. A second group sends
+       three queries with full 256-dimension beams whose answers come 2,000
+       cycles after each HOP, and fails below 16 checked answers.
    * - ``slot_reuse``
-     - ``s_ready`` high in 5% of cycles. It fails unless a slot is assigned
-       again before the RESULT that freed it has left.
+     - an ASSIGN of a reused slot that leaves ahead of the RESULT that freed
+       the slot, reached by construction: the south port is held while one
+       OPEN can only land in that slot, and the run fails unless exactly that
+       ASSIGN is counted. Then 160 queries that all start at one hub node, so
+       that the visited clear of a reused slot lags behind its next query,
+       and last ``s_ready`` high in 5% of cycles.
    * - ``core_reset``
      - a core reset in mid-traffic with APB accesses during it, then the same
        queries under new host ids in the same slots
@@ -1073,7 +1079,11 @@ All twelve runs pass on the RTL.
 
 Every run also checks an APB access in the first cycle after each reset, the
 time to ready after each core reset, the credit counts (16 a lane, four OPEN
-credits) and the lane credit loop of at most 10 cycles. The RTL carries these
+credits) and the lane credit loop of at most 10 cycles. An answer of at least
+150 words that starts while no other answer of its partition is in flight
+must be followed by its query's next HOP or RESULT within its reads and
+49 cycles (5 north edges, a 40-cycle pipeline allowance and 4 south edges),
+plus any cycles the south port waits. The RTL carries these
 assertions, which hold in every run:
 
 * ``bsu_top``: a lane word at the north pins is at its partition's ``l_*``

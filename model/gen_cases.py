@@ -16,6 +16,8 @@ NODE_WORDS = 21
 
 FLAG_PAIR_FIRST = 1
 FLAG_PAIR_SECOND = 2
+FLAG_REUSE_FIRST = 4
+FLAG_REUSE_LATE = 8
 
 
 class Query:
@@ -306,15 +308,56 @@ def build_bank_switch(run):
                               flags=FLAG_PAIR_SECOND, lane=full.lane)
         assert full and empty
 
+    # Three queries with full beams of 256 dimensions for each partition. With a slow gather engine each answer
+    # finds its partition idle and its own beam spilled.
+    for _ in range(12):
+        descriptor, vector = chain_query(run, run.host_id(), 256, 32, 8, 6, seed)
+        run.add_query(descriptor, vector, group=1, step=1, seed=seed)
+
 
 def build_slot_reuse(run):
+    """Group 0 is in dispatch order: slots 0 to 4 of every partition, the reused query in P0 slot 5, slot 5 of the
+    other partitions, and the query in P0 slot 6 whose records go ahead of the reused query's RESULT. Group 1 is
+    the query that takes P0 slot 5 again, from the same entry node. In group 2 every query starts at one hub
+    whose visited bit is in the last word that a slot clear reaches, and all lists are full, so the visited checker
+    is the busiest unit while slots are reused. Group 3 is short traffic for a slow gather engine."""
     seed = 0x2222
+    step = 4
     nodes = run.random_graph(60, (0, 3), 40)
-    for _ in range(64):
+
+    def short(group, lane=None, flags=0):
         width = run.random.randint(1, 4)
         descriptor = Descriptor(run.host_id(), run.random.choice(nodes), 16, width,
                                 run.random.randint(1, width), run.random.randint(0, 2))
-        run.add_query(descriptor, run.random_vector(40), step=4, seed=seed)
+        run.add_query(descriptor, run.random_vector(40), group=group, step=step, seed=seed, lane=lane, flags=flags)
+
+    for _ in range(20):
+        short(0, lane=0)
+    descriptor, vector = chain_query(run, run.host_id(), 16, 4, 2, 2, seed)
+    first = run.add_query(descriptor, vector, group=0, step=step, seed=seed, lane=0, flags=FLAG_REUSE_FIRST)
+    assert len(trace_of(run, first)[-1]) == MAX_NEIGHBORS, "reused query without a full last hop"
+    for _ in range(3):
+        short(0, lane=0)
+    short(0, lane=0, flags=FLAG_REUSE_LATE)
+
+    descriptor = Descriptor(run.host_id(), descriptor.entry, 16, 4, 2, 2)
+    run.add_query(descriptor, vector, group=1, step=step, seed=seed, lane=0)
+
+    pool = [run.fresh_id() for _ in range(120)]
+    for node in pool:
+        run.add_node(node, run.random_vector(50), run.random.sample(pool, MAX_NEIGHBORS))
+    hub = run.fresh_id()
+    while visited_hash(hub, seed) >> 6 != 31:
+        hub = run.fresh_id()
+    run.add_node(hub, run.random_vector(50), run.random.sample(pool, MAX_NEIGHBORS))
+    for _ in range(160):
+        width = run.random.randint(2, 4)
+        descriptor = Descriptor(run.host_id(), hub, 16, width, run.random.randint(1, width),
+                                run.random.randint(4, 10))
+        run.add_query(descriptor, run.random_vector(50), group=2, step=step, seed=seed)
+
+    for _ in range(64):
+        short(3)
 
 
 def build_core_reset(run):

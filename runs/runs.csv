@@ -38,3 +38,4 @@ top_route_2,bsu_top,sign-off,-184.3,-184.3,7.1,6,0,4217,98926,"regions removed a
 part_signoff_1,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"full sign-off SIGNOFF PASS, figures recorded; IR drop 0.57%, 45.9 mW"
 part_signoff_2,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"rerun on the restreamed GDS: SIGNOFF PASS"
 top_signoff_2,bsu_top,sign-off,15.6,0,7.1,,0,4217,14221,"24 checks pass; open: clock slew 100.5 ps at TT, port skew 53.3 ps, data slew 0.393 ns, IR drop 6.07% and 6.22%, u_part0 scan inputs in equiv and rtl"
+tests_mutants_1,bsu_part,testbench,,,,,,,,"bench and mutants only: 28 of 30 caught (26 in part_signoff_2), control 19 of 20; mutants 8 and 21 caught by bank_switch and slot_reuse; 1, 5 and 105 change no output; top unchanged at 28 of 30 and 18 of 20; bench runs 5 to 6 s"

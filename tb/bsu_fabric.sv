@@ -21,6 +21,7 @@ module bsu_fabric
   int     reset_edges;
   longint sent_at [4][$];
   bit     credit_since_reset;
+  bit     quiet [4];
 
   // Both arrays are cleared before the first credit of a core reset
   localparam int CLEAR_CYCLES = 256;
@@ -133,13 +134,29 @@ module bsu_fabric
     abort_low[item.record] = ready_low_cycles;
   endfunction
 
+  // An answer that finds its partition quiet is read as soon as its bank is written and checked, provided its
+  // fill outlasts the two beam-set switches that can stand ahead of its own.
+  localparam int SWITCH_CYCLES = 67;
+  localparam int QUIET_FILL_WORDS = 2 * SWITCH_CYCLES + 16;
+
+  function automatic void watch_compute(int lane, job_t item);
+    if (!quiet[lane] || total[lane] < QUIET_FILL_WORDS) begin
+      return;
+    end
+    compute_armed[item.record] = 1;
+    compute_reads[item.record] = answer_count(item) * chunks_of(item.record) * CHUNK_PASSES;
+    compute_start[item.record] = cycle;
+    compute_words[item.record] = south_words;
+    compute_low[item.record] = ready_low_cycles;
+  endfunction
+
   // First job whose time has come. Answers keep their HOP order, and a vector may pass them.
   function automatic int next_job(int lane);
     bit answer_ahead;
 
     answer_ahead = 0;
     for (int j = 0; j < lane_jobs[lane].size(); j++) begin
-      if (lane_jobs[lane][j].hop < 0 && hold_vectors) begin
+      if (lane_jobs[lane][j].hop < 0 && (hold_vectors || vector_held[lane_jobs[lane][j].record])) begin
         continue;
       end
       if (lane_jobs[lane][j].hop >= 0 && answer_ahead) begin
@@ -269,6 +286,9 @@ module bsu_fabric
                              job[i].hop, queries[job[i].record].host));
             end
 
+            quiet[i] = (open_answers(i) == 0);
+            answer_open[job[i].record] = 1;
+
             entry.record = job[i].record;
             entry.first_word = cycle;
             entry.last_word = cycle;
@@ -298,6 +318,7 @@ module bsu_fabric
               if (job[i].hop < 32 && queries[job[i].record].abort_hops[job[i].hop]) begin
                 watch_abort(i, job[i]);
               end
+              watch_compute(i, job[i]);
             end
           end
         end

@@ -34,6 +34,7 @@ module bsu_gather
   localparam int ABORT_READS = 16 * 12;
   localparam int PIPELINE_ALLOWANCE = 40;
   localparam int ABORT_BOUND = NORTH_EDGES + ABORT_READS + PIPELINE_ALLOWANCE + SOUTH_EDGES;
+  localparam int COMPUTE_ALLOWANCE = NORTH_EDGES + PIPELINE_ALLOWANCE + SOUTH_EDGES;
 
   // A last QUERY word driven after edge t is written at edge t + 5, and the seed HOP can enter the result
   // register one edge after that write at the earliest. With the south path no seed HOP is sampled before
@@ -150,6 +151,32 @@ module bsu_gather
     placement_used[partition][slot] = 1;
   endfunction
 
+  // An answer that began with no other answer of its partition in flight, counted from its last word
+  function automatic void check_compute_bound(int record, string what);
+    longint elapsed;
+    longint waits;
+    longint overhead;
+
+    answer_open[record] = 0;
+    if (!compute_armed[record]) begin
+      return;
+    end
+    compute_armed[record] = 0;
+    compute_checks++;
+    elapsed = record_start - compute_start[record];
+    waits = (record_words - compute_words[record]) + (record_low - compute_low[record]);
+    overhead = elapsed - waits - compute_reads[record];
+    if (overhead > compute_worst) begin
+      compute_worst = overhead;
+    end
+    if (overhead > COMPUTE_ALLOWANCE) begin
+      fail($sformatf("%s for host %08x came %0d cycles after an answer of %0d reads that had its partition to itself, allowed %0d (%0d + %0d + %0d words + %0d stalls)",
+                     what, queries[record].host, elapsed, compute_reads[record],
+                     compute_reads[record] + COMPUTE_ALLOWANCE + waits, compute_reads[record], COMPUTE_ALLOWANCE,
+                     record_words - compute_words[record], record_low - compute_low[record]));
+    end
+  endfunction
+
   function automatic int vector_delay();
     if (draw(STREAM_DELAY, 99) >= vector_delay_percent) begin
       return 0;
@@ -229,6 +256,9 @@ module bsu_gather
 
       previous = slot_owner[partition][slot][0];
       reused_early++;
+      if ((queries[previous].flags & FLAG_REUSE_FIRST) != 0) begin
+        reuse_ahead++;
+      end
       if (slot_owner[partition][slot].size() > 1 || answers_done[previous] != hops_seen[previous] ||
           hops_seen[previous] != queries[previous].expanding + 1) begin
         fail($sformatf("P%0d slot %0d assigned to host %08x while host %08x is live", partition, slot,
@@ -258,6 +288,7 @@ module bsu_gather
     end
     hops_checked++;
     check_abort_bound(record, "HOP");
+    check_compute_bound(record, "HOP");
     hop = int'(word[87:80]);
     if (word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
       fail($sformatf("HOP for host %08x has non-zero unused bits: %032x", queries[record].host, word));
@@ -314,6 +345,12 @@ module bsu_gather
       fail($sformatf("GRANT from P%0d is %032x, expected host %08x node %08x slot %0d hop %0d", partition, word,
                      queries[oldest.record].host, oldest.node, assigned_slot[oldest.record], oldest.hop));
     end
+    // The last GRANT of the reused query stops the south port and lets the next query's vector go, so that two
+    // of its records fill the port and skid registers ahead of the RESULT.
+    if ((queries[oldest.record].flags & FLAG_REUSE_FIRST) != 0 && oldest.hop == queries[oldest.record].expanding) begin
+      south_hold = 1;
+      release_vectors(FLAG_REUSE_LATE);
+    end
     if (state[oldest.record] == QUERY_ASSIGNED) begin
       lane_jobs[partition].push_back('{record: oldest.record, hop: oldest.hop, node: oldest.node,
                                        ready_at: ready_time(oldest), hop_to_grant: cycle - oldest.seen_at});
@@ -335,6 +372,7 @@ module bsu_gather
     results_checked++;
     placement_on = 0;
     check_abort_bound(record, "RESULT");
+    check_compute_bound(record, "RESULT");
     partition = assigned_partition[record];
     slot = assigned_slot[record];
     k = queries[record].k;
@@ -375,6 +413,9 @@ module bsu_gather
   // ready pattern
   function automatic bit next_ready();
     pattern_count++;
+    if (south_hold) begin
+      return 1'b0;
+    end
     case (ready_mode)
       1: return (draw(STREAM_READY, 99) < ready_percent);
       2: begin

@@ -12,12 +12,13 @@ module bsu_tb;
   localparam int READY_CYCLES = 300;
   localparam int IDLE_CYCLES = 1000;
   localparam logic [31:0] STATUS_IN_RESET = 32'd1;
+  localparam int SPILLED_GATHER_LATENCY = 2000;
+  localparam int REUSE_CLEAR_CYCLES = 600;
+  localparam int REUSE_ASSIGN_CYCLES = 100;
 
   // a memory lookup in the gather engine, in cycles from the HOP at the south pins
   localparam int WORKLOAD_GATHER_LATENCY = 300;
 
-  // DIST_LANES as planned; the bench cannot read the parameter, so this follows the built value by hand
-  localparam int PLANNED_LANES = 8;
   localparam real MOST_LANE_DIMENSION_CYCLES = 1.05;
 
   logic         core_clk = 1'b0;
@@ -489,6 +490,20 @@ module bsu_tb;
     end
   endtask
 
+  // Each answer of the group comes long after its HOP, so it finds its partition idle and, with three queries
+  // to two beam sets, its own beam spilled. The set is loaded during the fill, so its reads start at once.
+  task automatic run_spilled_beams(int group);
+    int first;
+
+    gather_latency = SPILLED_GATHER_LATENCY;
+    first = compute_checks;
+    run_group(group);
+    $display("answers with the partition to themselves: %0d checked in group %0d", compute_checks - first, group);
+    if (compute_checks - first < 16) begin
+      fail($sformatf("only %0d answers of group %0d found their partition idle", compute_checks - first, group));
+    end
+  endtask
+
   // QUERY words of half the queries wait up to 300 cycles after the ASSIGN, and some split vectors hold back
   // their last word
   task automatic late_vectors(int split_percent);
@@ -579,17 +594,44 @@ module bsu_tb;
     end
   endtask
 
+  // Group 0 holds every slot that the dispatcher picks ahead of P0 slot 5, with their vectors held back, and a
+  // short query in that slot. Its last GRANT stops the south port, so its RESULT waits in the merger behind two
+  // records of P0 slot 6 while the slot is cleared and given to the OPEN of group 1. P0 was served last, so round
+  // robin sends that ASSIGN first once the port runs again.
   task automatic run_slot_reuse();
-    late_vectors(0);
     ready_mode = 1;
-    ready_percent = 5;
+    ready_percent = 100;
     start_unit(32'(queries[0].step), 32'(queries[0].seed));
-    send_group(0);
-    wait_group(0);
-    $display("ASSIGNs of a slot whose RESULT was still pending: %0d", reused_early);
-    if (reused_early == 0) begin
-      fail("no slot was assigned again ahead of the RESULT that freed it");
+    for (int i = 0; i < query_count; i++) begin
+      vector_held[i] = (queries[i].group == 0);
     end
+    expect_placement();
+    send_group(0);
+    wait_assigned(0);
+    placement_on = 0;
+    release_vectors(FLAG_REUSE_FIRST);
+    while (!south_hold) begin
+      @(posedge core_clk);
+    end
+
+    // The partition is otherwise idle, so this covers the last answer, the RESULT and the clear several times.
+    repeat (REUSE_CLEAR_CYCLES) @(posedge core_clk);
+    send_group(1);
+    repeat (REUSE_ASSIGN_CYCLES) @(posedge core_clk);
+    south_hold = 0;
+    release_vectors(0);
+    wait_group(1);
+    $display("ASSIGNs ahead of the RESULT of the query that last held their slot: %0d", reuse_ahead);
+    if (reuse_ahead != 1) begin
+      fail("the OPEN of group 1 did not take P0 slot 5 ahead of the RESULT that freed it");
+    end
+
+    // every slot reused while the visited checker is busy, then a slow gather engine
+    late_vectors(0);
+    run_group(2);
+    ready_percent = 5;
+    run_group(3);
+    $display("ASSIGNs of a slot whose RESULT was still pending: %0d", reused_early);
   endtask
 
   task automatic run_core_reset();
@@ -832,6 +874,7 @@ module bsu_tb;
       "bank_switch": begin
         run_plain(100);
         report_bank_switches();
+        run_spilled_beams(1);
       end
       "slot_reuse": run_slot_reuse();
       "core_reset": run_core_reset();
@@ -874,6 +917,8 @@ module bsu_tb;
     $display("test %s: %0d ASSIGNs (%0d refused), %0d HOPs, %0d GRANTs, %0d RESULTs in %0d cycles", test,
              assigns_checked, refused_checked, hops_checked, grants_checked, results_checked, cycle);
     $display("seed HOPs: %0d checked, closest %0d cycles after the last QUERY word", seed_checks, seed_closest);
+    $display("answers with the partition to themselves: %0d checked, worst %0d cycles beyond their reads",
+             compute_checks, compute_worst);
     if (seed_checks == 0) begin
       fail("no seed HOP was checked against its query vector");
     end

@@ -22,6 +22,12 @@ package bsu_tb_pkg;
 
   localparam int FLAG_PAIR_FIRST = 1;
   localparam int FLAG_PAIR_SECOND = 2;
+  localparam int FLAG_REUSE_FIRST = 4;
+  localparam int FLAG_REUSE_LATE = 8;
+
+  // DIST_LANES as planned; the bench cannot read the parameter, so this follows the built value by hand
+  localparam int PLANNED_LANES = 8;
+  localparam int CHUNK_PASSES = 16 / PLANNED_LANES;
 
   typedef enum int {
     QUERY_WAITING,
@@ -155,8 +161,25 @@ package bsu_tb_pkg;
   int     vectors_split;
   longint vector_done_at [MAX_QUERIES];
 
-  // QUERY jobs wait on their lanes while this is set
+  // QUERY jobs wait on their lanes while this is set, or while their own query is held
   bit hold_vectors;
+  bit vector_held [MAX_QUERIES];
+
+  // s_ready stays low while this is set
+  bit south_hold;
+
+  // ASSIGNs that left ahead of the RESULT of a FLAG_REUSE_FIRST query in the same slot
+  int reuse_ahead;
+
+  // answers computed with the partition to themselves, against the read count
+  bit     compute_armed [MAX_QUERIES];
+  int     compute_reads [MAX_QUERIES];
+  longint compute_start [MAX_QUERIES];
+  longint compute_words [MAX_QUERIES];
+  longint compute_low [MAX_QUERIES];
+  bit     answer_open [MAX_QUERIES];
+  int     compute_checks;
+  longint compute_worst;
 
   // The bench draws from streams of its own, seeded by the run's name, so that a run's traffic is the same
   // under any simulator seed and start state. Each kind of choice has a stream, so the order in which
@@ -277,6 +300,10 @@ package bsu_tb_pkg;
     vectors_split = 0;
     seed_checks = 0;
     seed_closest = -1;
+    south_hold = 0;
+    reuse_ahead = 0;
+    compute_checks = 0;
+    compute_worst = 0;
     record_of_host.delete();
     for (int i = 0; i < MAX_QUERIES; i++) begin
       state[i] = QUERY_WAITING;
@@ -286,6 +313,9 @@ package bsu_tb_pkg;
       assigned_slot[i] = -1;
       abort_armed[i] = 0;
       vector_done_at[i] = -1;
+      vector_held[i] = 0;
+      compute_armed[i] = 0;
+      answer_open[i] = 0;
     end
     for (int p = 0; p < 4; p++) begin
       pair_count[p] = 0;
@@ -358,6 +388,8 @@ package bsu_tb_pkg;
     placement_on = 0;
     for (int i = 0; i < query_count; i++) begin
       abort_armed[i] = 0;
+      compute_armed[i] = 0;
+      answer_open[i] = 0;
       if (state[i] == QUERY_OPEN_SENT || state[i] == QUERY_ASSIGNED) begin
         state[i] = QUERY_DROPPED;
       end
@@ -381,6 +413,24 @@ package bsu_tb_pkg;
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 8; s++) begin
         placement_used[p][s] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int open_answers(int partition);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < query_count; i++) begin
+      count += (answer_open[i] && assigned_partition[i] == partition);
+    end
+    return count;
+  endfunction
+
+  function automatic void release_vectors(int flag);
+    for (int i = 0; i < query_count; i++) begin
+      if (flag == 0 || (queries[i].flags & flag) != 0) begin
+        vector_held[i] = 0;
       end
     end
   endfunction
