@@ -9,6 +9,7 @@ BUILD := $(CURDIR)/build
 # build/ is a cache that can come back from elsewhere with new dates. After such a copy, results
 # whose content is unchanged take back their dates before make compares them.
 $(shell python3 scripts/keep_dates.py $(BUILD) bsu_part bsu_top >&2)
+
 RTL := $(sort $(wildcard rtl/*.sv))
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -397,11 +398,8 @@ clean-part:
 clean-top:
 	rm -rf $(TOP)
 
-# Hand-off views
-handoff: gds lef liberty netlist spef sdc
-gds lef liberty netlist spef sdc:
-	@echo "make $@: the partition is not routed yet, so there is no $@ to hand off" >&2
-	@exit 1
+# Hand-off views of both levels for the chip
+include scripts/handoff.mk
 
 # Equivalence of the placed partition with its RTL
 include tools/equiv.mk
