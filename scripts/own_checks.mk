@@ -18,7 +18,7 @@ PARTITIONS := u_part0 u_part1 u_part2 u_part3
 OWN_CHECKS := $(BUILD)/own_checks
 NETLIST_LEFS := $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
-.PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing latency own-checks-faults
+.PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing port-budgets bus-plan latency own-checks-faults
 
 # Scan shift
 # The kit models only the RVT cells, and the script maps the other flavours onto them.
@@ -49,7 +49,10 @@ vt-top:
 # does not read. It is left out, so both see the same cells.
 # OpenSTA stands in here, because the router's timing engine gave the routed partition alone up to
 # 16 ps less hold slack than sign-off in func, where OpenSTA gave sign-off's figures.
-FLAT_SHELL ?= sta -no_splash -exit
+FLAT_SHELL ?= sta -no_splash -threads 4 -exit
+
+# Sessions side by side; each takes about 4 GB for the flat top
+FLAT_JOBS ?= 2
 
 # The kit's clock gates time their clock arc only while ENA or SE is not held, so in shift (SE at 1)
 # OpenSTA leaves every register behind them untimed. The sequential libraries are read from copies
@@ -65,13 +68,32 @@ $(FLAT_LIBS_DIR)/%.lib: $(ASAP7_LIB)/%.lib
 
 flat-libs: $(filter $(FLAT_LIBS_DIR)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
 
+FLAT_DESIGN = --shell "$(FLAT_SHELL)" --top bsu_top \
+  --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef FF=$(TOP_SPEF_FF) \
+  --block-netlist $(PART_NETLIST) --block-spef SS=$(PART_SPEF_SS) \
+  --block-spef FF=$(PART_SPEF_FF) $(foreach instance,$(PARTITIONS),--instance $(instance)) \
+  --sdc func=constraints/bsu_top.func.sdc --sdc shift=constraints/bsu_top.shift.sdc \
+  --libs "SS=$(FLAT_SLOW_LIBS)" --libs "FF=$(FLAT_FAST_LIBS)" --jobs $(FLAT_JOBS)
+
 flat-timing: flat-libs
-	python3 scripts/flat_timing.py --shell "$(FLAT_SHELL)" --top bsu_top \
-	  --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef FF=$(TOP_SPEF_FF) \
-	  --block-netlist $(PART_NETLIST) --block-spef SS=$(PART_SPEF_SS) \
-	  --block-spef FF=$(PART_SPEF_FF) $(foreach instance,$(PARTITIONS),--instance $(instance)) \
-	  --sdc func=constraints/bsu_top.func.sdc --sdc shift=constraints/bsu_top.shift.sdc \
-	  --libs "SS=$(FLAT_SLOW_LIBS)" --libs "FF=$(FLAT_FAST_LIBS)" --work $(OWN_CHECKS)/flat_timing
+	python3 scripts/flat_timing.py $(FLAT_DESIGN) --work $(OWN_CHECKS)/flat_timing
+
+# Partition port budgets, each side of every partition pin against its share of the cycle
+# Groups over their share are findings, which fail the target only with PORT_BUDGET_FLAGS=--strict.
+PORT_BUDGET_FLAGS ?=
+port-budgets: flat-libs
+	python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	  --mirrored u_part1 --mirrored u_part3 --work $(OWN_CHECKS)/port_budgets $(PORT_BUDGET_FLAGS)
+
+# Bus plan record of the routed top
+# Width, stations, routing layers, latency and slack of every bus, written as the table of the bus
+# plan. BUS_PLAN_RUN names the sign-off runs whose layouts were read.
+BUS_PLAN_RUN ?= top_signoff_2 / part_signoff_2
+TOP_DEF ?= $(TOP_FINAL)/layout/final.def
+PART_DEF ?= $(PART_FINAL)/layout/final.def
+bus-plan: flat-libs
+	python3 scripts/bus_plan.py $(FLAT_DESIGN) $(NETLIST_LEFS) --def $(TOP_DEF) --block-def $(PART_DEF) \
+	  --run "$(BUS_PLAN_RUN)" --table doc/bus_plan_table.rst --work $(OWN_CHECKS)/bus_plan
 
 # North and south latency at each partition tap, with the worst slack at the slow corner
 latency: flat-libs
@@ -109,6 +131,21 @@ own-checks-faults: flat-libs
 	$(call expect_failure,python3 scripts/tap_latency.py --netlist $(FAULTS)/extra_stage.v --block-netlist $(PART_NETLIST) \
 	  $(NETLIST_LEFS) $(foreach instance,$(PARTITIONS),--instance $(instance)) --work $(FAULTS)/latency,\
 	  $(FAULTS)/extra_stage.log,over the bound)
+	python3 scripts/break_spef.py $(PART_SPEF_SS) $(FAULTS)/dropped_net.spef
+	$(call expect_failure,$(call flat_part,$(FLAT_SHELL)) --sdc func=constraints/bsu_part.func.sdc --spef SS=$(FAULTS)/dropped_net.spef,\
+	  $(FAULTS)/flat_dropped_net.log,has no parasitics)
+	@test -f $(OWN_CHECKS)/port_budgets/SS_func.rpt -a -f $(OWN_CHECKS)/bus_plan/SS_func.rpt \
+	  || { echo "own-checks-faults reads the reports of port-budgets and bus-plan, so run those first"; exit 1; }
+	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	  --reports $(OWN_CHECKS)/port_budgets --budget 100 --strict --work $(FAULTS)/port_budgets_tight,\
+	  $(FAULTS)/port_budgets_tight.log,takes .* of its 100 ps share)
+	mkdir -p $(FAULTS)/port_budgets_cut
+	for report in $(OWN_CHECKS)/port_budgets/*.rpt; do head -c 3000 $$report > $(FAULTS)/port_budgets_cut/$$(basename $$report); done
+	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	  --reports $(FAULTS)/port_budgets_cut --work $(FAULTS)/port_budgets_cut,$(FAULTS)/port_budgets_cut.log,not parsed)
+	$(call expect_failure,python3 scripts/bus_plan.py $(FLAT_DESIGN) --netlist $(FAULTS)/extra_stage.v $(NETLIST_LEFS) \
+	  --def $(TOP_DEF) --block-def $(PART_DEF) --run faulty --table $(FAULTS)/bus_plan_table.rst \
+	  --reports $(OWN_CHECKS)/bus_plan --work $(FAULTS)/bus_plan,$(FAULTS)/bus_plan_extra_stage.log,6 cycles. where the plan has 5)
 	@echo "own checks: every faulty input failed for its reason"
 
 # The partition alone at the slow corner, for the faults above

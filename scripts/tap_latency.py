@@ -180,7 +180,8 @@ def main():
             status = subprocess.run(args.shell.split() + [str(Path(__file__).resolve().parent / "flat_timing.tcl")],
                                     env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
         text = report.read_text() if report.is_file() else ""
-        slacks = {name: float(value) for name, value in re.findall(r"^tap \{?(.+?)\}? slack (-?[\d.e+-]+)$", text, re.M)}
+        slacks = {name: float(value) for name, value in
+                  re.findall(r"^tap \{?(.+?)\}? slack (-?[\d.e+-]+) hold \S+$", text, re.M)}
         if status != 0:
             failures.append(f"slack session ended with status {status}, see {log}")
         if not args.spef:
