@@ -75,9 +75,9 @@ def read_settings(paths):
     return settings
 
 
-def trace_chains(components, nets, chains, chain_end, failures):
-    """Follows each chain from its scan_in pin through SI and QN, the buffers that repair put in and
-    any lockup latch, to the pin that chain_end names. Gives the chain lengths and the flops seen."""
+def trace_chains(components, nets, chains, chain_start, chain_end, failures):
+    """Follows each chain from the pin that chain_start names through SI and QN, the buffers that
+    repair put in and any lockup latch, to the pin that chain_end names. Gives the chain lengths."""
     readers = {}
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -110,7 +110,11 @@ def trace_chains(components, nets, chains, chain_end, failures):
     seen = set()
     lengths = []
     for chain in range(chains):
-        net = next((net for net, connections in nets.items() if ("PIN", f"scan_in[{chain}]") in connections), None)
+        net = next((net for net, connections in nets.items() if chain_start(chain) in connections), None)
+        if net is None:
+            failures.append(f"chain {chain} has no net at {'/'.join(chain_start(chain))}")
+            lengths.append(0)
+            continue
         length = 0
         while True:
             following, ends = reached(net)
@@ -129,6 +133,33 @@ def trace_chains(components, nets, chains, chain_end, failures):
     if flops - seen:
         failures.append(f"{len(flops - seen)} scan flops are on no chain")
     return lengths
+
+
+def check_partition_links(components, nets, chains, failures):
+    """Each chain must run from its scan_in pin into u_part0 and from each partition into the next
+    through buffers alone, as the RTL connects them."""
+    readers = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            readers.setdefault(net, []).append((instance, pin))
+    order = [("PIN", "scan_in[{}]"), ("u_part0", "scan_out[{}]"), ("u_part1", "scan_out[{}]"), ("u_part2", "scan_out[{}]")]
+    targets = ["u_part0", "u_part1", "u_part2", "u_part3"]
+    for chain in range(chains):
+        for (source, pin), target in zip(order, targets):
+            start = next((net for net, connections in nets.items() if (source, pin.format(chain)) in connections), None)
+            ends, visit, seen = [], [start], set()
+            while visit:
+                current = visit.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for instance, reader_pin in readers.get(current, []):
+                    if instance != "PIN" and components[instance][0].startswith(("BUF", "HB")) and reader_pin == "A":
+                        visit.append(next((net for net, connections in nets.items() if (instance, "Y") in connections), None))
+                    elif reader_pin not in ("Y", "Q", "QN") and (instance, reader_pin) != (source, pin.format(chain)):
+                        ends.append((instance, reader_pin))
+            if ends != [(target, f"scan_in[{chain}]")]:
+                failures.append(f"chain {chain}: {source}/{pin.format(chain)} reaches {ends}, not {target}/scan_in[{chain}] alone")
 
 
 def unscanned_flops(components, failures):
@@ -205,8 +236,12 @@ def check_top(args, sizes, die, components, pins, nets, settings, failures):
             box = boxes[f"u_part{number.group(1)}"]
             if low < box[1] - 1.0 or high > box[3] + 1.0:
                 failures.append(f"{unit} spans {low:.1f} to {high:.1f} um, beyond its partition's {box[1]:.1f} to {box[3]:.1f}")
-        elif unit in ("u_ingress", "u_router", "u_dispatch") and low < middle:
+        elif unit in ("u_ingress", "u_dispatch") and low < middle:
             failures.append(f"{unit} reaches down to {low:.1f} um, into the south half")
+        elif unit == "u_router" and low < core[1] + core_height / 3:
+            # The router's OPEN queue gathers from all four lanes and sits near mid-height, and the
+            # lanes of P2 and P3 pull their registers south, so only the lowest third is barred.
+            failures.append(f"{unit} reaches down to {low:.1f} um, into the lowest third of the core")
         elif unit == "u_apb" and (low < middle - 40.0 or high > middle + 40.0):
             failures.append(f"{unit} spans {low:.1f} to {high:.1f} um, not at mid-height ({middle:.1f})")
         elif unit == "u_merge" and high > core[1] + 60.0:
@@ -224,7 +259,7 @@ def check_top(args, sizes, die, components, pins, nets, settings, failures):
             failures.append(f"pin {name} is not placed")
             continue
         x, y = place
-        north = name.startswith(("n_", "apb_", "core_"))
+        north = name.startswith(("n_", "apb_", "core_", "scan_in"))
         edge = die[3] if north else die[1]
         if abs(y - edge) > 0.5:
             failures.append(f"pin {name} is not on the {'north' if north else 'south'} edge (y {y:.2f})")
@@ -242,7 +277,9 @@ def check_top(args, sizes, die, components, pins, nets, settings, failures):
     # The last chain also carries the APB-domain flops behind its lockup latch, so the chains may
     # differ by that many flops.
     unscanned = unscanned_flops(components, failures)
-    lengths = trace_chains(components, nets, args.chains, lambda chain: ("u_part0", f"scan_in[{chain}]"), failures)
+    check_partition_links(components, nets, args.chains, failures)
+    lengths = trace_chains(components, nets, args.chains, lambda chain: ("u_part3", f"scan_out[{chain}]"),
+                           lambda chain: ("PIN", f"scan_out[{chain}]"), failures)
     apb_flops = sum(1 for name, entry in components.items()
                     if entry[0].startswith("SDFH") and name.replace("\\", "").startswith("u_apb."))
     if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 50) + apb_flops:
@@ -357,7 +394,8 @@ def main():
 
     # Scan chains
     unscanned = unscanned_flops(components, failures)
-    lengths = trace_chains(components, nets, args.chains, lambda chain: ("PIN", f"scan_out[{chain}]"), failures)
+    lengths = trace_chains(components, nets, args.chains, lambda chain: ("PIN", f"scan_in[{chain}]"),
+                           lambda chain: ("PIN", f"scan_out[{chain}]"), failures)
     if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 50):
         failures.append(f"chain lengths {lengths} are unbalanced")
 

@@ -37,6 +37,8 @@ step layout_top make gds-top
 step signoff_top signoff run signoff/bsu_top.toml
 
 # Own checks of what the sign-off command does not measure
+step floorplan_part make check-part
+step floorplan_top make check-top
 step equivalence make equiv-part
 step four_state tools/xcheck.sh
 step scan_part make scan-part
@@ -45,6 +47,11 @@ step vt_part make vt-part
 step vt_top make vt-top
 step flat_timing make flat-timing
 step latency make latency
+step port_budgets make port-budgets
+step bus_plan make bus-plan BUS_PLAN_RUN="make signoff at $(git rev-parse --short HEAD)"
+
+# Hand-off views of both levels
+step handoff make handoff
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -89,7 +89,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$port eq "NULL" || [$port getNet] ne $tail} {
     error "scan_stitch: scan_out\[$chain\] does not follow [$last_partition getName]"
   }
+  # The tail net keeps the port's name, which the written netlist would read as the port.
   $port disconnect
+  $tail rename "scan_tail_$chain"
   set previous $tail
   set index 0
   foreach inst $ordered {
