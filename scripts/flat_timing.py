@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
+REFERENCE_SCRIPT = Path(__file__).resolve().parent / "flat_reference.tcl"
 NUMBER = r"(-?\d+(?:\.\d+)?(?:e[-+]?\d+)?)"
 TIE_CELLS = ("TIEHI", "TIELO")
 
@@ -42,6 +43,7 @@ def add_design_arguments(parser):
     parser.add_argument("--block-netlist", help="final netlist of the hardened block")
     parser.add_argument("--block-spef", action="append", default=[], help="CORNER=FILE of the block")
     parser.add_argument("--instance", action="append", default=[], help="copy of the block")
+    parser.add_argument("--block-lib", action="append", default=[], help="CORNER=FILE, the block's timing view")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=FILES")
     parser.add_argument("--work", required=True)
@@ -57,8 +59,10 @@ class Design:
         self.spefs = pairs(args.spef, "--spef")
         self.block_spefs = pairs(args.block_spef, "--block-spef")
         self.modes = pairs(args.sdc, "--sdc")
+        self.block_libs = pairs(args.block_lib, "--block-lib")
         self.work = Path(args.work)
         self.work.mkdir(parents=True, exist_ok=True)
+        self.constraints = {}
 
     def missing(self):
         args = self.args
@@ -72,8 +76,61 @@ class Design:
                 failures.append(f"no parasitics of {args.top} at {corner}")
             if args.instance and corner not in self.block_spefs:
                 failures.append(f"no parasitics of the block at {corner}")
+            if args.instance and corner not in self.block_libs:
+                failures.append(f"no timing view of the block at {corner}")
+        needed += list(self.block_libs.values())
         failures += [f"missing file {path}" for path in needed if not Path(path).is_file()]
         return failures
+
+    def referenced(self, corner, mode):
+        """The mode's constraints with each port budget's reference pin written out.
+
+        The budgets count from the mean clock arrival at the level's own registers, as the sign-off
+        times the level with its blocks as their views. In a flat session the mean would take in the
+        blocks' registers too and pick another reference pin, so the pins come from a session with
+        the views, and copies of the constraints name them."""
+        key = (corner, mode)
+        if key in self.constraints:
+            return self.constraints[key]
+        sdc = Path(self.modes[mode])
+        if not self.args.instance:
+            self.constraints[key] = str(sdc)
+            return str(sdc)
+        reference = self.work / f"{corner}_{mode}_reference.txt"
+        log = self.work / f"{corner}_{mode}_reference.log"
+        reference.unlink(missing_ok=True)
+        environment = dict(os.environ, FLAT_LIBS=self.libs[corner], FLAT_BLOCK_LIBS=self.block_libs[corner],
+                           FLAT_NETLIST=self.args.netlist, FLAT_TOP=self.args.top,
+                           FLAT_SPEF=self.spefs[corner], FLAT_SDC=str(sdc), FLAT_REFERENCE=str(reference))
+        with open(log, "w") as output:
+            status = subprocess.run(self.args.shell.split() + [str(REFERENCE_SCRIPT)], env=environment,
+                                    stdout=output, stderr=subprocess.STDOUT).returncode
+        pins = {}
+        if status == 0 and reference.is_file():
+            for line in reference.read_text().splitlines():
+                clock, _, pin = line.partition(" ")
+                if pin:
+                    pins[clock] = pin
+        if status != 0 or not pins:
+            raise SystemExit(f"flat_timing: no reference pins at {corner} in {mode}, see {log}\nFLAT FAIL")
+
+        def rewrite(path, name):
+            text = Path(path).read_text()
+            for clock, pin in pins.items():
+                escaped = pin.replace("[", "\\[").replace("]", "\\]")
+                text = text.replace(f"[at_mean_arrival {clock}]",
+                                    f"[list -clock {clock} -reference_pin [get_pins {{{escaped}}}]]")
+            for sourced in re.findall(r"^\s*source\s+(\S+)", text, re.M):
+                if sourced.startswith("constraints/"):
+                    copy = rewrite(sourced, f"{name}.{Path(sourced).stem}")
+                    text = text.replace(f"source {sourced}", f"source {copy}")
+            copy = self.work / f"{name}.sdc"
+            copy.write_text(text)
+            return copy
+
+        written = str(rewrite(sdc, f"{corner}_{mode}.referenced"))
+        self.constraints[key] = written
+        return written
 
     def environment(self, corner, mode, **extra):
         args = self.args
@@ -81,7 +138,7 @@ class Design:
         return dict(os.environ, FLAT_LIBS=self.libs[corner], FLAT_NETLISTS=" ".join(filter(None, netlists)),
                     FLAT_TOP=args.top, FLAT_SPEF=self.spefs.get(corner, ""),
                     FLAT_BLOCK_SPEF=self.block_spefs.get(corner, ""), FLAT_INSTANCES=" ".join(args.instance),
-                    FLAT_SDC=self.modes[mode], FLAT_CORNER=corner, FLAT_MODE=mode, **extra)
+                    FLAT_SDC=self.referenced(corner, mode), FLAT_CORNER=corner, FLAT_MODE=mode, **extra)
 
     def run(self, sessions):
         """Runs {name: environment} sessions, a few at a time; {name: (status, report text, log)}."""

@@ -68,10 +68,14 @@ $(FLAT_LIBS_DIR)/%.lib: $(ASAP7_LIB)/%.lib
 
 flat-libs: $(filter $(FLAT_LIBS_DIR)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
 
+# The partition's views give the top's port budgets their reference pins, as at sign-off.
+PART_VIEW_SS ?= $(PART_OUT)/bsu_part_slow.lib
+PART_VIEW_FF ?= $(PART_OUT)/bsu_part_fast.lib
 FLAT_DESIGN = --shell "$(FLAT_SHELL)" --top bsu_top \
   --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef FF=$(TOP_SPEF_FF) \
   --block-netlist $(PART_NETLIST) --block-spef SS=$(PART_SPEF_SS) \
   --block-spef FF=$(PART_SPEF_FF) $(foreach instance,$(PARTITIONS),--instance $(instance)) \
+  --block-lib SS=$(PART_VIEW_SS) --block-lib FF=$(PART_VIEW_FF) \
   --sdc func=constraints/bsu_top.func.sdc --sdc shift=constraints/bsu_top.shift.sdc \
   --libs "SS=$(FLAT_SLOW_LIBS)" --libs "FF=$(FLAT_FAST_LIBS)" --jobs $(FLAT_JOBS)
 
