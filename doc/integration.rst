@@ -11,9 +11,9 @@ the chip team what it needs to place, feed and time the block. Port formats
 and behaviour are in Wadena-BSU interface, and the reasons for the budgets in
 Wadena-BSU plan.
 
-Figures that a layout run will still change are left as placeholders in the
-form ``(figure: top_signoff_3)``, which names the run whose record gives the
-value.
+The figures below come from the release run of both levels, the full
+sign-off runs ``part_signoff_3`` and ``top_signoff_4`` and the own checks
+``own_checks_3``, whose records are in the repository's run folder.
 
 Outline
 -------
@@ -163,9 +163,9 @@ to that arrival.
    * - figure
      - value
    * - mean arrival of ``core_clk`` at the top's registers at SS
-     - ``(figure: top_signoff_3)``
+     - 487 ps (``top_signoff_4``)
    * - mean arrival of ``apb_clk`` at the top's registers at SS
-     - ``(figure: top_signoff_3)``
+     - 164 ps (``top_signoff_4``)
 
 Port budgets
 ------------
@@ -237,7 +237,7 @@ joins them, and then through the top's own core flops of one column of the
 spine. Chain 7 then takes the 82 APB-domain flops, behind the lockup latch
 ``scan_lockup_7``, which is open while ``core_clk`` is low. The synchronizer
 stages are not scanned. The project's own checks counted chains 0 to 6 at
-4,766 flops and chain 7 at 4,831 (``own_checks_2``), so a full load takes
+4,766 flops and chain 7 at 4,831 (``own_checks_3``), so a full load takes
 4,831 shift cycles.
 
 Shift is entered as follows.
@@ -285,8 +285,8 @@ The VSS grid is offset 22.4 um from the VDD grid in both directions, nearly
 half a pitch, and each rail's bumps stand over straps of their own rail.
 The analysis runs in functional mode at the typical corner (TT, 0.7 V), on the
 power that the sign-off computes from the testbench's workload. Each partition
-copy draws its own sign-off's power, 45.9 mW (``part_signoff_2``), and the top's
-total is ``(figure: top_signoff_3)``.
+copy draws its own sign-off's power, 45.9 mW (``part_signoff_3``), and the top's
+total is 192.1 mW (``top_signoff_4``).
 
 Static IR drop is shared between the levels, because a partition is fed
 through the top's grid and the two drops add. The specification allows 3% of
@@ -300,13 +300,13 @@ VDD on each rail.
      - static drop
    * - ``bsu_part``
      - 1% (7 mV)
-     - 0.57% (``part_route_4``)
+     - VDD 0.40%, VSS 0.57% (``part_signoff_3``)
    * - ``bsu_top``
      - 2% (14 mV)
-     - VDD ``(figure: top_signoff_3)``, VSS ``(figure: top_signoff_3)``
+     - VDD 0.99%, VSS 1.09% (``top_signoff_4``)
    * - sum
      - within 3% (21 mV)
-     - ``(figure: top_signoff_3)`` plus 0.57%
+     - VDD 1.40%, VSS 1.66%
 
 The top takes the larger share because its grid carries the current of all
 four partitions from the bumps.
@@ -414,20 +414,20 @@ Figures and their runs
      - ``bsu_part``
      - ``bsu_top``
    * - setup slack at SS, 1.0 GHz
-     - +37.8 ps (``part_signoff_2``)
-     - ``(figure: top_signoff_3)``
+     - +37.8 ps (``part_signoff_3``)
+     - +38.8 ps (``top_signoff_4``); +37.8 ps flat across both levels (``own_checks_3``)
    * - hold slack, worst corner
-     - +16.2 ps at FF (``part_signoff_2``)
-     - ``(figure: top_signoff_3)``
-   * - static IR drop
-     - 0.57% (``part_route_4``)
-     - ``(figure: top_signoff_3)``
+     - +16.2 ps at FF (``part_signoff_3``)
+     - +8.9 ps at FF (``top_signoff_4``); +5.9 ps flat (``own_checks_3``)
+   * - static IR drop, VDD and VSS
+     - 0.40% and 0.57% (``part_signoff_3``)
+     - 0.99% and 1.09% (``top_signoff_4``)
    * - power at TT
-     - 45.9 mW (``part_signoff_2``)
-     - ``(figure: top_signoff_3)``
+     - 45.9 mW (``part_signoff_3``)
+     - 192.1 mW with the four partitions (``top_signoff_4``)
    * - mean clock arrival at SS
-     -
-     - ``(figure: top_signoff_3)``
+     - 265 ps
+     - ``core_clk`` 487 ps, ``apb_clk`` 164 ps (``top_signoff_4``)
    * - scan chain lengths
      -
-     - 4,766 and 4,831 flops (``own_checks_2``)
+     - 4,766 flops on chains 0 to 6, 4,831 on chain 7 (``own_checks_3``)

@@ -897,8 +897,8 @@ at most 16 registers within 20 um, about a third of the spine's width, and the
 tree aims at 48 ps of slew at SS and keeps its skew within 30 ps. The
 placement regions that hold the registers in their bands are removed before the
 tree is built, because the tree builder keeps its buffers out of every region.
-In ``top_signoff_3`` the worst clock slew at TT is 29 ps and the port
-registers lie within 9 ps of their mean arrival.
+In ``top_signoff_4`` the worst clock slew at TT is 28 ps and the port
+registers lie within 12 ps of their mean arrival.
 
 Layers, power and cell mix
 --------------------------
@@ -928,8 +928,13 @@ partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
 256x128, 2 mW for each 256x64 and 1.5 mW for each 128x64 macro, which is
 15 mW of macro power in each partition and 60 mW at the top. The top gets the
 larger share because it carries the current of all four partitions from the
-bumps. Cell power will come from the activity of the ``workload`` run. IR drop
-has not been analyzed at either level yet.
+bumps. Cell power comes from the activity of the ``workload`` run. The
+partition drops 0.40% on VDD and 0.57% on VSS from ideal supplies at its pins,
+and the top 0.99% and 1.09% from the bumps to the partitions' pins
+(``top_signoff_4``), so the two levels add to 1.40% and 1.66% against the 3%
+of each rail. The top's analysis draws each partition's current at the middle
+of each of its supply pins, which is why the top's M6 pattern over a partition
+puts a strap of each rail close to that line.
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
 the repair uses SLVT on the paths that need it. The share is 4.7% in the
@@ -947,7 +952,7 @@ order, from each ``scan_in`` pin through P0, P1, P2 and P3 to the
 ``scan_out`` pin. The top's own flops go between P3 and ``scan_out``, so that
 every partition pin keeps the connection that the RTL gives it and only the
 ``scan_out`` pins change. Each top chain takes the core-domain flops of one
-column of the spine (878 in ``top_signoff_3``), climbs the column on every
+column of the spine (878 in ``top_signoff_4``), climbs the column on every
 second flop and comes back down on the others, so that it ends near the scan
 pins on the south edge. The 82 APB-domain flops end chain 7, behind a lockup
 latch on ``core_clk``, because all eight scan ports already carry a core chain.

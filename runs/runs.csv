@@ -39,3 +39,7 @@ part_signoff_1,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"full sign-off SIGNO
 part_signoff_2,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"rerun on the restreamed GDS: SIGNOFF PASS"
 top_signoff_2,bsu_top,sign-off,15.6,0,7.1,,0,4217,14221,"24 checks pass; open: clock slew 100.5 ps at TT, port skew 53.3 ps, data slew 0.393 ns, IR drop 6.07% and 6.22%, u_part0 scan inputs in equiv and rtl"
 tests_mutants_1,bsu_part,testbench,,,,,,,,"bench and mutants only: 28 of 30 caught (26 in part_signoff_2), control 19 of 20; mutants 8 and 21 caught by bank_switch and slot_reuse; 1, 5 and 105 change no output; top unchanged at 28 of 30 and 18 of 20; bench runs 5 to 6 s"
+top_closure_a,bsu_top,sign-off,-33.3,-33.9,,7,0,,,"--only run: new grid (M6 every 2.7 um over the partitions), new tree, scan after u_part3; IR 2.18% and 2.30%, clock slew 26.5 ps at TT, port skew 9.7 ps, equiv and rtl without pending rows; scan_in[7] from the south edge misses by 33 ps, partition scan outputs 0.41 ns of slew"
+top_closure_b,bsu_top,sign-off,41.1,0,7.2,5,50,,,"--only run: M6 every 0.8 um over the partitions, scan_in on the north edge, scan output buffers after placement; IR 0.96% and 1.13%, slew and slack pass; 50 M6 spacing violations from an M7 strap across the partition edge"
+top_signoff_3,bsu_top,sign-off,38.8,0,8.9,5,0,4217,14223,"27 checks pass; structure and crossings fail on the scan_out pins' old net names; IR 0.99% and 1.09%, clock slew 28.2 ps, port skew 11.6 ps, die 100,277 um2"
+top_closure_c,bsu_top,sign-off,38.8,0,8.9,5,0,,,"--only run after renaming the tail nets: structure, crossings, equiv, rtl, electrical, slack and clocks pass"

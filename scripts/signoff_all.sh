@@ -48,7 +48,7 @@ step vt_top make vt-top
 step flat_timing make flat-timing
 step latency make latency
 step port_budgets make port-budgets
-step bus_plan make bus-plan BUS_PLAN_RUN="make signoff at $(git rev-parse --short HEAD)"
+step bus_plan make bus-plan BUS_PLAN_RUN="${BUS_PLAN_RUN:-make signoff at $(git rev-parse --short HEAD)}"
 
 # Hand-off views of both levels
 step handoff make handoff
