@@ -43,3 +43,7 @@ top_closure_a,bsu_top,sign-off,-33.3,-33.9,,7,0,,,"--only run: new grid (M6 ever
 top_closure_b,bsu_top,sign-off,41.1,0,7.2,5,50,,,"--only run: M6 every 0.8 um over the partitions, scan_in on the north edge, scan output buffers after placement; IR 0.96% and 1.13%, slew and slack pass; 50 M6 spacing violations from an M7 strap across the partition edge"
 top_signoff_3,bsu_top,sign-off,38.8,0,8.9,5,0,4217,14223,"27 checks pass; structure and crossings fail on the scan_out pins' old net names; IR 0.99% and 1.09%, clock slew 28.2 ps, port skew 11.6 ps, die 100,277 um2"
 top_closure_c,bsu_top,sign-off,38.8,0,8.9,5,0,,,"--only run after renaming the tail nets: structure, crossings, equiv, rtl, electrical, slack and clocks pass"
+part_signoff_3,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29972,"release_1: clean rebuild from the RTL at ae08f11, SIGNOFF PASS and release bars PASS; mutants 28 of 30 and 19 of 20"
+top_signoff_4,bsu_top,sign-off,38.8,0,8.9,5,0,3997,14223,"release_1: clean rebuild at ae08f11, SIGNOFF PASS with nothing pending and release bars PASS; IR 0.99% and 1.09%, clock slew 28.2 ps, port skew 11.6 ps"
+own_checks_3,bsu_top,own checks,37.8,0,5.9,,,,,"release_1: floorplan and scan targets, equivalence, four-state, scan shift, SLVT 3.4% and 2.7%, flat timing, tap latency, port budgets (19 findings), bus plan, hand-off all pass"
+release_1,both,release,,,,,,,,"make signoff from a clean checkout at ae08f11: 17 passed, 0 failed; signoff run --release PASS at both levels"
