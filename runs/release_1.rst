@@ -6,9 +6,9 @@ repository into an empty folder, linked ``build/`` to an empty cache folder and
 ran ``make signoff``, which rebuilt both levels from the RTL to GDS, ran the
 sign-off command at each level, the project's own checks and the hand-off
 views. Then ``signoff run --release`` ran on each level from the same build.
-The clone has no ``../shared/lock``, so its lock check was not applicable; the
-lock check run in the working repository at the same commit passed on both
-levels (``LOCK PASS``, 2 of 2 items).
+The clone has no locked files beside it, so its lock check was not
+applicable; the lock check run in the working repository at the same commit
+passed on both levels (2 of 2 items).
 
 ``make signoff`` (``scripts/signoff_all.sh``):
 
