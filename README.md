@@ -69,8 +69,8 @@ mutants), the partition through placement with its layout, floorplan and scan
 checks, the top through synthesis, the early sign-off run on each level, the
 equivalence check of the placed partition against its RTL, and the four-state
 reset check. It ends with a line `N passed, N failed`. A run from a cold
-build folder, with an empty HOME and a bare PATH, took about 8 minutes at
-commit 2248eb0 (4 passed, 0 failed).
+build folder, with an empty HOME and a bare PATH, took about 7 minutes at
+commit af2b3c7 (4 passed, 0 failed).
 
 | target | does |
 |---|---|
