@@ -158,9 +158,10 @@ Findings and weaknesses, listed rather than closed:
 * The top's IR analysis draws each partition's current at the middle of its
   supply pins, and the top's M6 pattern over a partition is placed close to
   that line. With evenly drawn current the drop would be lower.
-* Partition mutants 1, 5 and 105 and top mutants 9, 21, 95 and 100 survive;
-  the first three change no output that a port shows (`runs/tests_mutants_1.rst`),
-  the top's were not studied. The slot clear has no specified upper bound, so
+* Partition mutants 1, 5 and 105 and top mutants 9, 21, 95 and 100 survive.
+  By the reasoning in `runs/tests_mutants_1.rst` the first three change no
+  output that a port shows, which the mutation analysis could not prove; the
+  top's were not studied. The slot clear has no specified upper bound, so
   the 600-cycle wait in `slot_reuse` is an assumption.
 * The locked cell limits (50,000 and 28,000) stand above the requirements'
   estimates (about 25,000 and 14,000); the size check passes either way.
