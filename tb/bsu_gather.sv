@@ -41,8 +41,27 @@ module bsu_gather
   // edge t + 10.
   localparam int SEED_EDGES = NORTH_EDGES + 1 + SOUTH_EDGES;
 
+  // Early grants. A waiting GRANT leaves once at most 8 reads of its bank remain: the read count is a
+  // register one cycle old, and the grant takes one more edge into the result register, so the GRANT is
+  // there 6 edges before the bank's last read. That bank's query records its next HOP or RESULT no earlier
+  // than 13 edges after the last read: the insert register at edge 10, the beam insert at 11, then the
+  // narrow and pick cycles. Both take the same path to the south pins.
+  localparam int GRANT_LEAD = 6 + 13;
+  localparam int LEAD_WAITING = 40;
+  localparam int LEAD_HISTORY = 64;
+
+  int     grant_number [4];
+  longint grant_time [4][$];
+  longint grant_hop_time [4][$];
+  int     released_by [MAX_QUERIES];
+  longint words_history [LEAD_HISTORY];
+  longint low_history [LEAD_HISTORY];
+
   initial begin
     s_ready = 1'b0;
+    for (int i = 0; i < MAX_QUERIES; i++) begin
+      released_by[i] = -1;
+    end
   end
 
   function automatic int lookup(logic [127:0] word, string what);
@@ -185,6 +204,41 @@ module bsu_gather
     return draw(STREAM_DELAY, vector_delay_most);
   endfunction
 
+  // The bank that held the query's last answer is granted again by the partition's GRANT two after the one that
+  // released that answer. If that GRANT's HOP was waiting well before this record, the GRANT must lead it by
+  // GRANT_LEAD cycles, less the words and stalls at the south port from shortly before the GRANT on.
+  function automatic void check_grant_lead(int record, string what);
+    int partition;
+    int next;
+    longint lead;
+    longint since;
+    longint waits;
+
+    partition = assigned_partition[record];
+    next = released_by[record] + 2;
+    if (!grant_lead_on || released_by[record] < 0 || next >= grant_time[partition].size()) begin
+      return;
+    end
+    if (grant_hop_time[partition][next] > record_start - LEAD_WAITING) begin
+      return;
+    end
+    lead = record_start - grant_time[partition][next];
+    if (lead >= LEAD_HISTORY - SOUTH_EDGES) begin
+      return;
+    end
+    since = grant_time[partition][next] - 2 * SOUTH_EDGES;
+    waits = (record_words - words_history[since % LEAD_HISTORY] - 1) +
+            (record_low - low_history[since % LEAD_HISTORY]);
+    grant_lead_checks++;
+    if (grant_lead_least < 0 || lead + waits < grant_lead_least) begin
+      grant_lead_least = lead + waits;
+    end
+    if (lead + waits < GRANT_LEAD) begin
+      fail($sformatf("%s for host %08x came %0d cycles after the GRANT of its bank from P%0d, at least %0d (%0d less %0d words and stalls)",
+                     what, queries[record].host, lead, partition, GRANT_LEAD - waits, GRANT_LEAD, waits));
+    end
+  endfunction
+
   // the seed HOP comes after the last QUERY word of its vector is written
   function automatic void check_seed(int record);
     longint elapsed;
@@ -289,6 +343,7 @@ module bsu_gather
     hops_checked++;
     check_abort_bound(record, "HOP");
     check_compute_bound(record, "HOP");
+    check_grant_lead(record, "HOP");
     hop = int'(word[87:80]);
     if (word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
       fail($sformatf("HOP for host %08x has non-zero unused bits: %032x", queries[record].host, word));
@@ -339,6 +394,10 @@ module bsu_gather
       return;
     end
     oldest = waiting_grant[partition].pop_front();
+    released_by[oldest.record] = grant_number[partition];
+    grant_number[partition]++;
+    grant_time[partition].push_back(record_start);
+    grant_hop_time[partition].push_back(oldest.seen_at);
     if (word[31:0] != queries[oldest.record].host || word[63:32] != oldest.node || word[87:80] != 8'(oldest.hop) ||
         word[88] != (oldest.hop == 0) || int'(word[70:68]) != assigned_slot[oldest.record] ||
         word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
@@ -373,6 +432,7 @@ module bsu_gather
     placement_on = 0;
     check_abort_bound(record, "RESULT");
     check_compute_bound(record, "RESULT");
+    check_grant_lead(record, "RESULT");
     partition = assigned_partition[record];
     slot = assigned_slot[record];
     k = queries[record].k;
@@ -439,6 +499,14 @@ module bsu_gather
       end
       words.delete();
       held = 0;
+      for (int p = 0; p < 4; p++) begin
+        grant_number[p] = 0;
+        grant_time[p].delete();
+        grant_hop_time[p].delete();
+      end
+      for (int i = 0; i < MAX_QUERIES; i++) begin
+        released_by[i] = -1;
+      end
     end else begin
       reset_edges = 0;
 
@@ -451,6 +519,8 @@ module bsu_gather
       held_last = s_last;
       held_data = s_data;
 
+      words_history[cycle % LEAD_HISTORY] = south_words;
+      low_history[cycle % LEAD_HISTORY] = ready_low_cycles;
       if (!s_ready) begin
         ready_low_cycles++;
       end

@@ -524,10 +524,21 @@ module bsu_tb;
 
   task automatic run_workload();
     $display("gather lookup %0d cycles after each HOP", gather_latency);
+    grant_lead_on = 1;
     start_unit(4, 32'(queries[0].seed));
     send_group(0);
     wait_group(0);
     report_candidate_cycles();
+    report_grant_leads();
+  endtask
+
+  task automatic report_grant_leads();
+    $display("GRANTs under the last reads of their bank: %0d checked, least lead %0d cycles of %0d", grant_lead_checks,
+             grant_lead_least, u_gather.GRANT_LEAD);
+    if (grant_lead_checks < 16) begin
+      fail($sformatf("only %0d GRANTs were checked against the next record of their bank's query",
+                     grant_lead_checks));
+    end
   endtask
 
   task automatic run_plain(int percent);

@@ -181,6 +181,11 @@ package bsu_tb_pkg;
   int     compute_checks;
   longint compute_worst;
 
+  // GRANTs of a bank under its last reads, against the next record of the bank's query
+  bit     grant_lead_on;
+  int     grant_lead_checks;
+  longint grant_lead_least;
+
   // The bench draws from streams of its own, seeded by the run's name, so that a run's traffic is the same
   // under any simulator seed and start state. Each kind of choice has a stream, so the order in which
   // processes draw does not matter.
@@ -304,6 +309,8 @@ package bsu_tb_pkg;
     reuse_ahead = 0;
     compute_checks = 0;
     compute_worst = 0;
+    grant_lead_checks = 0;
+    grant_lead_least = -1;
     record_of_host.delete();
     for (int i = 0; i < MAX_QUERIES; i++) begin
       state[i] = QUERY_WAITING;
