@@ -28,31 +28,28 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival core_clk]
 
-# Lane, descriptor and merger credit inputs
-# A spine station register of the top drives these pins from beside the partition. The top keeps
-# 450 ps of the cycle for its clock-to-output, the short wire and the skew between the levels.
-set lane_inputs [get_ports {l_valid l_head[*] l_data[*] q_valid q_slot[*] q_desc[*] r_credit}]
-set_input_delay {*}$outside -max 450 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
-
-# Configuration inputs
-# The core copy of the configuration at mid-height of the spine drives these with no station,
-# and the same 450 ps also covers the longer wire to a partition corner.
-set config_inputs [get_ports {cfg_narrow_step[*] cfg_hash_seed[*] cfg_partition[*]}]
-set_input_delay {*}$outside -max 450 $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
-
-# Record, lane credit and slot free outputs
-set record_outputs [get_ports {r_valid r_kind[*] r_last r_data[*] l_credit q_free q_free_slot[*]}]
-set_output_delay {*}$outside -max 450 $record_outputs
-set_output_delay {*}$outside -min 0 $record_outputs
-
-# Scan ports
-# They take the edge's functional budget in every mode, which is tighter than the 4 ns of shift.
-set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Port budgets
+# Every figure comes from the budget table, which the top's port budget check reads too, so the
+# two levels work to the same contract. The shift mode sets budget_mode, and every other mode
+# takes the functional rows.
+if {![info exists budget_mode]} {
+  set budget_mode func
+}
+set budget_table [open constraints/bsu_part.budgets.tsv]
+foreach line [split [read $budget_table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] group direction mode top_max min_delay judged ports
+  if {$group eq "group" || $mode ni [list all $budget_mode]} continue
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $top_max [get_ports $ports]
+    set_input_delay {*}$outside -min $min_delay [get_ports $ports]
+  } else {
+    # The partition guarantees the least clock-to-pin delay, so the minimum output delay is negative.
+    set_output_delay {*}$outside -max $top_max [get_ports $ports]
+    set_output_delay {*}$outside -min [expr {-$min_delay}] [get_ports $ports]
+  }
+}
+close $budget_table
 
 # Raw reset
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

@@ -1,6 +1,7 @@
 # bsu_part scan shift mode
 
 set core_period 10000
+set budget_mode shift
 source constraints/bsu_part.sdc
 
 # Shift mode

@@ -975,50 +975,58 @@ at 1 by case analysis.
 Partition port budgets
 ----------------------
 
-The budgets below are derived from Wadena-BSU bus plan, and the partition's
-constraints set them. The lane, descriptor, slot-free and result ports are
-driven or sampled by registers of the station beside the partition's pins, and
-the partition puts a register right behind each input and in front of each
-output. A path across the partition edge therefore has one short wire and a
-whole cycle of 1,000 - 30 = 970 ps. The ``cfg_*`` inputs have no station. They
-come from the core copy of the configuration at mid-height of the spine, at
-most about 120 um away, and change only in a configuration transfer.
+The lane, descriptor, slot-free and result ports are driven or sampled by
+registers of the station beside the partition's pins, and the partition puts
+a register right behind each input and in front of each output. A path across
+the partition edge therefore has one short wire and a whole cycle of
+1,000 - 30 = 970 ps. The ``cfg_*`` inputs have no station. They come from the
+core copy of the configuration at mid-height of the spine, at most about
+120 um away, and change only in a configuration transfer.
 
-We give the top's side the same 450 ps each way that the north edge gives the
-fabric, whose station also sits just past the pins. The far side's clock-to-output or setup and about 20 um of wire take
-about 150 ps at SS (estimate), and the rest of its share covers the difference
-in clock arrival between the top's station and the partition's clock pin. For
-``cfg_*`` the same share also covers the wire from the core copy, about
-150 ps more (estimate). The partition keeps 970 - 450 = 520 ps from its pin to
-its register and from its register to its pin. The minimum delays are 0, and
-each level closes hold on its side of the edge. The budgets count from the
-mean clock arrival at the partition's registers once the clock tree is built.
+Each side of an edge must meet its own share alone, at all four placements, so
+that the partition can be timed again against its constraints and the top
+placed again without a path that no signed-off run covers. The shares count
+from the mean clock arrival at the partition's registers once the clock tree
+is built, and they are held in one table, the partition's budget table in the
+constraints folder. The partition's constraints read it, and so does the top's
+port budget check (``make port-budgets``), so the two cannot drift apart. The
+table below is generated from it.
 
-.. list-table::
-   :header-rows: 1
+For setup, the top's share is the input or output delay of the partition's
+constraints, and the partition keeps the rest of the 970 ps. The first split
+gave each side 450 ps, the share that the north edge gives the fabric. The
+measured paths of release 1.0 (``own_checks_3``) showed the top's side of the
+north pair's lane and configuration inputs at 470 to 485 ps, while the
+partition's side of the same pins used under 270 ps of its 520 ps. We moved the
+split rather than the top's stations. The partition's side has about 250 ps to
+spare on those pins, so the new split costs only a constraint change, while
+pulling the stations toward the pins would need placement fences in the spine
+and would take the slack from the router-to-station paths instead.
 
-   * - ports
-     - mode
-     - input delay (min, max)
-     - output delay (min, max)
-   * - ``l_*``, ``r_*``, ``q_*``, ``cfg_*``
-     - ``func``
-     - 0, 450 ps
-     - 0, 450 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - every mode
-     - 0, 450 ps
-     - 0, 450 ps
-   * - ``core_rst_n``
-     - every mode
-     - asynchronous, at most one core cycle to the reset synchronizer
-     -
+For hold, each side is timed alone and pays the 8 ps of uncertainty. The top
+guarantees nothing at the partition's inputs (a minimum of 0), because both
+sides meet hold there with over 25 ps to spare. The outputs are different. The
+top's stations and credit registers are clocked up to 70 ps after the
+partition's mean arrival at FF, so the top's side needed up to 57 ps of
+clock-to-pin delay from the partition. The partition therefore guarantees a
+clock-to-pin delay of at least 80 ps on every record and credit output,
+written in its constraints as a minimum output delay of -80 ps, and the top's
+check takes 80 ps as the earliest arrival at its side. The partition's flow
+adds the hold delay on its side of the pins, where it costs setup that the
+output's 570 ps share has to spare.
+
+The scan pins switch only in shift, which runs at 10 ns, so their budget is
+drawn from the shift period in the ``shift`` constraints. In ``func``,
+``scan_en`` is held low, and the scan pins keep the functional figures, so that
+layout checks the shift paths at the functional clock, where their hold is
+repaired. The top's check does not judge them in ``func``.
+
+.. include:: port_budget_table.rst
 
 ``cfg_partition`` is tied at each instance and is constant at the top, but it
 is constrained like the other inputs in the partition, so that no endpoint is
-left unconstrained. ``scan_en`` is held at 0 in ``func``. The scan ports take
-the 450 ps of the functional ports in every mode, which is tighter than shift
-needs, so that one netlist meets both modes.
+left unconstrained. ``core_rst_n`` is asynchronous, and is bounded at one core
+cycle (1,000 ps) to the reset synchronizer in every mode, with no hold check.
 
 Verification
 ------------

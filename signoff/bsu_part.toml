@@ -49,36 +49,42 @@ sdc = ["constraints/bsu_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/bsu_part.shift.sdc"]
 
-# Partition port budgets from the bus plan (the project's own, not locked)
+# Partition port budgets
+# The figures of the partition's budget table, as bounds on its constraints in both modes: the
+# top's share at least as set there, and on every output a clock-to-pin guarantee of at least 80 ps.
 [[timing.port]]
 name = "l_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.55]
+output_ns = [-0.08, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "r_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+output_ns = [-0.08, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "q_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+output_ns = [-0.08, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
