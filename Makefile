@@ -47,7 +47,7 @@ PART := $(BUILD)/bsu_part
 PART_OUT := $(PART)/out
 
 $(PART)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) constraints/bsu_part.sdc constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
+	@$(STAMP) $@ $(RTL) constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
 
 $(PART_OUT)/synth.v: $(PART)/synth.stamp
 	mkdir -p $(PART_OUT)
@@ -109,7 +109,7 @@ place-part: $(PART_OUT)/placed.def
 # with antenna repair and fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
-	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
 
 $(PART)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
@@ -145,14 +145,15 @@ final-part: $(PART_OUT)/final.def
 gds-part: $(PART_OUT)/bsu_part.gds
 
 # Partition abstract for the top
-# Each corner's timing view is written in a session of its own, from the routed partition and its
-# extracted parasitics, and the slow session also writes the LEF.
+# Each corner's timing view is written in a session of its own, from the routed partition and the
+# parasitics of its hand-off, which are extracted as at sign-off. The slow session also writes the LEF.
+PART_SPEF := $(BUILD)/handoff/bsu_part/bsu_part.SS.spef
 $(PART)/views.stamp: FORCE
-	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc
+	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
 
-$(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART)/views.stamp
+$(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_SPEF) $(PART)/views.stamp
 	BSU_LEVEL=bsu_part BSU_CORNER=$* BSU_ODB=$< BSU_LIBS="$(call corner_libs,$(corner_$*))" \
-	  BSU_SDC=constraints/bsu_part.view.sdc BSU_SPEF=$(PART_RESULTS)/6_final.spef BSU_LIB_OUT=$@ \
+	  BSU_SDC=constraints/bsu_part.view.sdc BSU_SPEF=$(PART_SPEF) BSU_LIB_OUT=$@ \
 	  $(if $(filter slow,$*),BSU_LEF=$(PART_OUT)/bsu_part.lef) \
 	  $(LAYOUT_SHELL) scripts/write_views.tcl > $(PART)/views_$*.log 2>&1 || { tail -20 $(PART)/views_$*.log; exit 1; }
 
@@ -172,7 +173,7 @@ handoff-part: $(PART_VIEWS) $(PART_OUT)/bsu_part.gds $(PART_OUT)/final.def $(PAR
 PART_PLACED := $(PART)/placed
 
 $(PART)/placed_views.stamp: FORCE
-	@$(STAMP) $@ scripts/write_placed_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc
+	@$(STAMP) $@ scripts/write_placed_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
 
 $(PART_PLACED)/bsu_part_%.lib: $(PART_RESULTS)/3_place.odb $(PART)/placed_views.stamp
 	mkdir -p $(PART_PLACED)
@@ -377,10 +378,20 @@ early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
 early-top-synth: $(TOP_OUT)/synth.v $(PART_PLACED_VIEWS)
 	signoff run $(TOP_SIGNOFF) --early $< -D part_views=$(PART_PLACED)
 
+# Port budget table of the plan and the integration notes
+# Generated from the partition's budget table; CI fails when the committed copy differs.
+BUDGET_TABLE = python3 scripts/budget_table.py --budgets constraints/bsu_part.budgets.tsv --output doc/port_budget_table.rst
+.PHONY: budget-table check-budget-table
+budget-table:
+	$(BUDGET_TABLE)
+
+check-budget-table:
+	$(BUDGET_TABLE) --check
+
 # CI: the partition through placement with its layout, floorplan and scan checks and its early
 # run, and the top's synthesis, timed on the placed partition, with its early run. The partition
 # is never routed here.
-ci-flow: check-part early-part
+ci-flow: check-budget-table check-part early-part
 	$(MAKE) --no-print-directory early-top-synth TOP_BLOCK_VIEW=$(PART_PLACED)/bsu_part_slow.lib
 
 # The whole CI: RTL checks, the flow through placement, equivalence and the four-state check
@@ -406,3 +417,6 @@ include tools/equiv.mk
 
 # Own sign-off scripts: scan shift, SLVT share, flat timing, tap latency
 include scripts/own_checks.mk
+
+# Proofs of surviving mutants
+include tools/mutants.mk

@@ -124,6 +124,22 @@ its M5 straps, 20 of each, 0.12 um wide on a 5.4 um pitch, running from 1.06 to
 173.90 um. Each VSS strap lies 0.192 um west of its VDD strap. The top's M6
 straps cross them and drop via arrays onto them.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A team that times the partition alone against its constraints, or places the
+top again, can rely on the split below. Each side meets its share alone at all
+four placements, setup at SS and hold at FF in both modes (``make
+port-budgets``). The shares count from the mean clock arrival at the
+partition's registers. On setup, the top's share is the partition's input or
+output delay, and the partition keeps the rest of 1,000 - 30 ps. On hold, the
+minimum is the earliest arrival that the top guarantees at an input, or the
+clock-to-pin delay that the partition guarantees at an output. Both sides pay
+the 8 ps hold uncertainty. The figures come from the partition's budget table
+(``constraints/bsu_part.budgets.tsv``), which its constraints read.
+
+.. include:: port_budget_table.rst
+
 Clocks and resets
 -----------------
 
@@ -355,8 +371,8 @@ sessions that write the views are in ``build/handoff/logs``.
    * - timing model
      - ``bsu_part.SS.lib``, ``.TT.lib``, ``.FF.lib``
      -
-     - the routed partition, one corner a session, from constraints without
-       boundary drivers
+     - the routed partition with the hand-off parasitics, one corner a session,
+       from constraints without boundary drivers
    * - netlist
      - ``bsu_part.v``
      - ``bsu_top.v``
@@ -364,8 +380,8 @@ sessions that write the views are in ``build/handoff/logs``.
    * - parasitics
      - ``bsu_part.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - ``bsu_top.SS.spef``, ``.TT.spef``, ``.FF.spef``
-     - the final database, with the platform's extraction rules, one corner a
-       session
+     - the final DEF, extracted as the sign-off extracts, with the platform's
+       rules and via resistance
    * - constraints
      - ``bsu_part.func.sdc``, ``bsu_part.shift.sdc``
      - ``bsu_top.func.sdc``, ``bsu_top.shift.sdc``
@@ -375,8 +391,7 @@ sessions that write the views are in ``build/handoff/logs``.
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). Times in the Liberty and SDC files are in ps and loads in fF.
 The kit's extraction rules hold one model, so the three SPEF files of a level
-carry the same parasitics. The sign-off command extracts on its own, so its
-slack figures can differ somewhat from a timing run on these files.
+carry the same parasitics.
 
 The written-out constraints are self-contained. The port budgets in them count
 from one register's clock pin (``-reference_pin``), the one whose arrival at SS
@@ -403,6 +418,55 @@ the 10% derate on the three SRAM cells as ``bsu_part.func.sdc`` sets it.
      - the netlists, parasitics or constraints of both levels
    * - ``make gds-part``, ``make abstract-part``, ``make gds-top``
      - the layouts and partition views that the hand-off copies
+
+Timing the views alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A chip team can time each level from its hand-off folder alone: the netlist,
+the SPEF of the corner and the SDC of the mode, and for the top the
+partition's Liberty of the corner on its four copies. The cell libraries are
+the kit's, as the sign-off reads them. That is, the sequential libraries
+without the clock gates' ``when`` condition, and without the second FF
+library of the RVT simple cells. ``make handoff-timing`` does exactly this in
+OpenSTA, at SS and FF in both modes, and holds the 20 worst setup and hold
+paths of each session to the sign-off run of the same layout, path by path.
+A path more than 20 ps apart, a path without a match, or a missing or cut
+report fails it. ``make handoff-timing-flat`` also holds the top timed by the
+partition's Liberty to a flat run, on the paths that cross a partition edge.
+
+The SPEF files are extracted as at sign-off, by OpenROAD from the final DEF
+with the platform's via resistance, and are the sign-off's own. In run
+``handoff_timing_1`` on the release build, with these SPEF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS at SS, hand-off / sign-off
+     - hold WNS at FF, hand-off / sign-off
+     - largest path difference
+   * - ``bsu_part``
+     - +37.8 / +37.8 ps
+     - +13.6 / +16.2 ps
+     - 0.0 ps at SS, 4.5 ps at FF
+   * - ``bsu_top``
+     - +38.8 / +38.8 ps
+     - +9.0 / +8.9 ps
+     - 2.2 ps at SS, 6.6 ps at FF
+
+The differences that remain are in the port budgets. The SDC of a mode names
+the reference pin chosen at SS, while the sign-off chooses one at each
+corner, so at FF a port path can read a few ps apart from sign-off.
+
+The partition's Liberty agreed with the flat run within 17.7 ps on setup and
+3.3 ps on hold across the edges, after one change. ``core_rst_n`` is bounded
+with ``-ignore_clock_latency``, so its check in the Liberty is taken from a
+model with an ideal clock. With the partition's clock latency in the check,
+the Liberty was 230 ps looser than the flat design on the reset paths. The
+Liberty is pessimistic on paths between two partition copies, by up to 17.7
+ps on the scan chain links, and optimistic by up to 3.3 ps on hold out of a
+partition. Note that both come from the parasitics that the model is written
+from.
 
 Figures and their runs
 ----------------------

@@ -83,10 +83,11 @@ flat-timing: flat-libs
 	python3 scripts/flat_timing.py $(FLAT_DESIGN) --work $(OWN_CHECKS)/flat_timing
 
 # Partition port budgets, each side of every partition pin against its share of the cycle
-# Groups over their share are findings, which fail the target only with PORT_BUDGET_FLAGS=--strict.
-PORT_BUDGET_FLAGS ?=
+# Each side of every partition edge must meet its share of the budget table alone, so a finding
+# fails the target.
+PORT_BUDGET_FLAGS ?= --strict
 port-budgets: flat-libs
-	python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets constraints/bsu_part.budgets.tsv \
 	  --mirrored u_part1 --mirrored u_part3 --work $(OWN_CHECKS)/port_budgets $(PORT_BUDGET_FLAGS)
 
 # Bus plan record of the routed top
@@ -140,16 +141,34 @@ own-checks-faults: flat-libs
 	  $(FAULTS)/flat_dropped_net.log,has no parasitics)
 	@test -f $(OWN_CHECKS)/port_budgets/SS_func.rpt -a -f $(OWN_CHECKS)/bus_plan/SS_func.rpt \
 	  || { echo "own-checks-faults reads the reports of port-budgets and bus-plan, so run those first"; exit 1; }
-	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets constraints/bsu_part.budgets.tsv \
 	  --reports $(OWN_CHECKS)/port_budgets --budget 100 --strict --work $(FAULTS)/port_budgets_tight,\
 	  $(FAULTS)/port_budgets_tight.log,takes .* of its 100 ps share)
 	mkdir -p $(FAULTS)/port_budgets_cut
 	for report in $(OWN_CHECKS)/port_budgets/*.rpt; do head -c 3000 $$report > $(FAULTS)/port_budgets_cut/$$(basename $$report); done
-	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --part-sdc constraints/bsu_part.sdc \
+	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets constraints/bsu_part.budgets.tsv \
 	  --reports $(FAULTS)/port_budgets_cut --work $(FAULTS)/port_budgets_cut,$(FAULTS)/port_budgets_cut.log,not parsed)
 	$(call expect_failure,python3 scripts/bus_plan.py $(FLAT_DESIGN) --netlist $(FAULTS)/extra_stage.v $(NETLIST_LEFS) \
 	  --def $(TOP_DEF) --block-def $(PART_DEF) --run faulty --table $(FAULTS)/bus_plan_table.rst \
 	  --reports $(OWN_CHECKS)/bus_plan --work $(FAULTS)/bus_plan,$(FAULTS)/bus_plan_extra_stage.log,6 cycles. where the plan has 5)
+	mkdir -p $(FAULTS)/budgets/constraints
+	sed 's/^lane\tinput\tall\t550/lane\tinput\tall\t551/' constraints/bsu_part.budgets.tsv > $(FAULTS)/budgets/constraints/bsu_part.budgets.tsv
+	$(call expect_failure,cd $(FAULTS)/budgets && python3 $(CURDIR)/scripts/budget_table.py --budgets constraints/bsu_part.budgets.tsv \
+	  --output $(CURDIR)/doc/port_budget_table.rst --check,$(FAULTS)/budget_table_changed.log,is not the table)
+	sed 's/\tyes\t/\t/' constraints/bsu_part.budgets.tsv > $(FAULTS)/budgets/short_rows.tsv
+	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets $(FAULTS)/budgets/short_rows.tsv \
+	  --reports $(OWN_CHECKS)/port_budgets --work $(FAULTS)/port_budgets_short_rows,$(FAULTS)/port_budgets_short_rows.log,has 7 fields)
+	mkdir -p $(FAULTS)/handoff/bsu_part
+	ln -sf $(abspath $(wildcard $(HANDOFF_TIMING_VIEWS)/bsu_part/bsu_part.*)) $(FAULTS)/handoff/bsu_part/
+	rm -f $(FAULTS)/handoff/bsu_part/bsu_part.SS.spef
+	python3 scripts/break_spef.py $(HANDOFF_TIMING_VIEWS)/bsu_part/bsu_part.SS.spef $(FAULTS)/handoff/bsu_part/bsu_part.SS.spef
+	$(call expect_failure,$(HANDOFF_TIMING) --level bsu_part --mode func --handoff $(FAULTS)/handoff \
+	  --work $(FAULTS)/handoff_dropped_net,$(FAULTS)/handoff_dropped_net.log,has no parasitics)
+	mkdir -p $(FAULTS)/signoff_cut/bsu_part/timing/func/SS $(FAULTS)/signoff_cut/bsu_part/timing/func/FF
+	head -c 100000 $(HANDOFF_TIMING_SIGNOFF)/bsu_part/timing/func/SS/sta.tsv > $(FAULTS)/signoff_cut/bsu_part/timing/func/SS/sta.tsv
+	cp $(HANDOFF_TIMING_SIGNOFF)/bsu_part/timing/func/FF/sta.tsv $(FAULTS)/signoff_cut/bsu_part/timing/func/FF/
+	$(call expect_failure,$(HANDOFF_TIMING) --level bsu_part --mode func --signoff $(FAULTS)/signoff_cut \
+	  --work $(FAULTS)/handoff_cut,$(FAULTS)/handoff_cut.log,is cut short)
 	@echo "own checks: every faulty input failed for its reason"
 
 # The partition alone at the slow corner, for the faults above

@@ -1,14 +1,21 @@
-# One hand-off view of a routed level, written from its final database
-# Environment: BSU_VIEW (netlist, lef, spef or sdc), BSU_ODB, BSU_OUT; for spef BSU_CORNER and BSU_RULES;
-# for sdc BSU_LIBS, BSU_SPEF and BSU_SDC.
+# One hand-off view of a routed level, written from its final database or DEF
+# Environment: BSU_VIEW (netlist, lef, spef or sdc), BSU_OUT; BSU_ODB but for spef; for spef BSU_LEFS, BSU_DEF,
+# BSU_RC, BSU_CORNER and BSU_RULES; for sdc BSU_LIBS, BSU_SPEF and BSU_SDC.
 
 set view $::env(BSU_VIEW)
-if {$view eq "sdc"} {
-  foreach lib $::env(BSU_LIBS) {
-    read_liberty $lib
+if {$view eq "spef"} {
+  foreach lef $::env(BSU_LEFS) {
+    read_lef $lef
   }
+  read_def $::env(BSU_DEF)
+} else {
+  if {$view eq "sdc"} {
+    foreach lib $::env(BSU_LIBS) {
+      read_liberty $lib
+    }
+  }
+  read_db $::env(BSU_ODB)
 }
-read_db $::env(BSU_ODB)
 
 switch $view {
   netlist {
@@ -29,14 +36,19 @@ switch $view {
   }
 
   spef {
-    # Wire and via resistance come from the database, where the flow set them in library units.
-    # Set again here without a library loaded, they came out a thousand times too small, so a
-    # database without them is refused instead.
+    # The parasitics are extracted as at sign-off, by OpenROAD from the final DEF. The router's own
+    # extraction of the same routes gave 9% more wire capacitance and up to 25 ps less slack.
+    # Wire resistance comes from the rules. Via resistance comes from the platform's settings, which
+    # give it in kilohms, the library unit, while the database takes ohms.
+    set rc [open $::env(BSU_RC)]
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc]]
+    close $rc
+    if {![llength $vias]} {
+      error "write_handoff.tcl: $::env(BSU_RC) gives no via resistance"
+    }
     set tech [[ord::get_db] getTech]
-    foreach name {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
-      if {[[$tech findLayer $name] getResistance] <= 0} {
-        error "write_handoff.tcl: $::env(BSU_ODB) holds no resistance for $name"
-      }
+    foreach {line name kilohms} $vias {
+      [$tech findLayer $name] setResistance [expr {$kilohms * 1000}]
     }
 
     # The kit's rules hold one model, so every corner gets the same parasitics.
