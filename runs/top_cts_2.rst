@@ -69,10 +69,10 @@ adds that much behind them.
      - 0
      - 8.7 ps
      - 712
-   * - ``top_signoff_3``
-     - (figure: top_signoff_3)
+   * - ``top_signoff_4``
+     - 28.2 ps
      - 0
-     - (figure: top_signoff_3)
+     - 11.6 ps
      - 744
 
 The tree costs more buffers and the same clock power within a few percent

@@ -104,10 +104,11 @@ ended with no violation.
    * - ``top_closure_b``
      - 0.96% (6.7 mV)
      - 1.13% (7.9 mV)
-   * - ``top_signoff_3``
-     - (figure: top_signoff_3)
-     - (figure: top_signoff_3)
+   * - ``top_signoff_4``
+     - 0.99% (6.95 mV)
+     - 1.09% (7.62 mV)
 
 The bump grid is the chip's assumption and is unchanged. Both levels' drops add:
-the partition's own drop is 0.57% (``part_signoff_1``), so the sum per rail is
-(figure: top_signoff_3) against the 3% of the specification.
+with the partition's own 0.40% and 0.57% (``part_signoff_3``), the sums per rail
+are 1.40% on VDD and 1.66% on VSS (``top_signoff_4``) against the 3% of the
+specification.
