@@ -52,6 +52,7 @@ step bus_plan make bus-plan BUS_PLAN_RUN="${BUS_PLAN_RUN:-make signoff at $(git 
 
 # Hand-off views of both levels
 step handoff make handoff
+step handoff_timing make handoff-timing
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
