@@ -40,14 +40,39 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partition grid
 # The partitions route up to M5 only and all their pins face the spine, so the top has no wire
 # over a partition. There M7 takes the widest straps on a 1.35 um pitch for each rail, and M6
-# straps on a 0.8 um pitch cross each of the partition's M5 supply pins with a via array.
-# The grid analysis draws a partition's current at the middle of each supply pin, 87.48 um above
-# the partition's lower edge, so the M6 pattern puts a VSS and a VDD strap 0.2 um either side of
-# that line. With one pair every 2.7 um, 5.6 mV of the drop lay along the 0.12 um pins.
-define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells bsu_part -halo {0 0 0 0}
-add_pdn_stripe -grid partition_grid -layer M6 -width 0.288 -spacing 0.112 -pitch 0.8 -offset 0.88 \
-  -starts_with GROUND
-add_pdn_stripe -grid partition_grid -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.7
-add_pdn_connect -grid partition_grid -layers {M5 M6}
-add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partition_grid -layers {M7 M8}
+# straps cross each of the partition's M5 supply pins with a via array. The M6 straps are 0.288 um
+# wide with 0.096 um between them, as in the spine, so that a VSS and a VDD strap repeat every
+# 0.768 um, twelve M6 tracks. Each partition gets a grid of its own, because the straps are centred
+# on the die's M6 tracks (every 0.064 um from 0.016 um), and the first VSS strap is the lowest one
+# that lies wholly above the lower end of the partition's supply pins. The partitions need not sit
+# at the same offset from the tracks. The offset of a stripe counts to its centre line.
+set track_pitch 0.064
+set track_offset 0.016
+set strap_width 0.288
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "bsu_part"} continue
+  set name [$inst getName]
+  set bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  set pin_bottom ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [ord::dbu_to_microns [$box yMin]]
+        if {$pin_bottom eq "" || $low < $pin_bottom} { set pin_bottom $low }
+      }
+    }
+  }
+  set lowest_centre [expr {$bottom + $pin_bottom + $strap_width / 2}]
+  set first_strap [expr {$track_offset + ceil(($lowest_centre - $track_offset) / $track_pitch - 1e-6) * $track_pitch}]
+  set m6_offset [format %.3f [expr {$first_strap - $bottom}]]
+  puts "pdn.tcl: $name M6 straps from [format %.3f $first_strap] um, offset $m6_offset um"
+
+  define_pdn_grid -name partition_grid_$name -voltage_domains CORE -macro -instances $name -halo {0 0 0 0}
+  add_pdn_stripe -grid partition_grid_$name -layer M6 -width $strap_width -spacing 0.096 -pitch 0.768 \
+    -offset $m6_offset -starts_with GROUND
+  add_pdn_stripe -grid partition_grid_$name -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.7
+  add_pdn_connect -grid partition_grid_$name -layers {M5 M6}
+  add_pdn_connect -grid partition_grid_$name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partition_grid_$name -layers {M7 M8}
+}
