@@ -12,8 +12,8 @@ and behaviour are in Wadena-BSU interface, and the reasons for the budgets in
 Wadena-BSU plan.
 
 The figures below come from the release run of both levels, the full
-sign-off runs ``part_signoff_3`` and ``top_signoff_4`` and the own checks
-``own_checks_3``, whose records are in the repository's run folder.
+sign-off runs ``part_signoff_5`` and ``top_signoff_6`` and the own checks
+``own_checks_4`` of release 1.1, whose records are in the repository's run folder.
 
 Outline
 -------
@@ -29,17 +29,17 @@ of 1.08 um (four rows) on each side.
      - arithmetic
      - value
    * - core height
-     - 2 x 174.96 + 8.64
-     - 358.560 um
+     - 2 x 174.42 + 8.64
+     - 357.480 um
    * - core width
-     - 358.56 / 1.3, on the 0.054 um site grid
-     - 275.832 um
+     - 357.48 / 1.3, on the 0.054 um site grid
+     - 275.022 um
    * - die
      - core and 1.08 um on each side
-     - 277.992 x 360.720 um (100,277 um\ :sup:`2`)
+     - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
    * - spine
-     - 275.832 - 2 x 109.836
-     - 56.16 um wide
+     - 275.022 - 2 x 109.782
+     - 55.46 um wide
 
 P0 stands north-west and P1 north-east, P2 south-west and P3 south-east. The
 west column is placed R0 and the east column MY, so every partition has its
@@ -67,24 +67,24 @@ count from the die's lower-left corner. The exact shapes are in the abstract.
    * - north
      - ``scan_in``
      - 8
-     - 111.92 to 114.92
+     - 111.86 to 114.86
    * - north
      - ``n_valid``, ``n_head``, ``n_data``, ``n_credit``, ``n_open_credit``,
        ``core_clk``, ``core_rst_n``
      - 587
-     - 115.92 to 156.08
+     - 115.86 to 155.32
    * - north
      - ``apb_clk``, ``apb_rst_n`` and all ``apb_p*``
      - 83
-     - 157.08 to 166.08
+     - 156.32 to 165.32
    * - south
      - ``s_valid``, ``s_ready``, ``s_kind``, ``s_last``, ``s_data``
      - 133
-     - 111.92 to 156.08
+     - 111.86 to 155.32
    * - south
      - ``scan_en``, ``scan_out``
      - 9
-     - 157.08 to 166.08
+     - 156.32 to 165.32
 
 The scan inputs stand at the west end of the north edge, next to P0, whose
 chains they enter first.
@@ -99,7 +99,7 @@ Partition abstract
 ~~~~~~~~~~~~~~~~~~
 
 The chip sees the partition only inside the top, but its abstract is handed
-off too. It is 109.836 x 174.960 um, class BLOCK. All 434 signal pins are on
+off too. It is 109.782 x 174.420 um, class BLOCK. All 434 signal pins are on
 the east edge on M4, in three bands counted from the bottom edge.
 
 .. list-table::
@@ -108,20 +108,20 @@ the east edge on M4, in three bands counted from the bottom edge.
    * - band
      - ports
      - pins
-   * - 56% to 98% of the height (97.98 to 171.46 um)
+   * - 56% to 98% of the height (97.74 to 170.89 um)
      - ``l_valid``, ``l_head``, ``l_data``, ``l_credit``
      - 146
-   * - 31% to 55% (54.24 to 96.23 um)
+   * - 31% to 55% (54.16 to 95.92 um)
      - ``q_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - 155
-   * - 2% to 30% (3.50 to 52.49 um)
+   * - 2% to 30% (3.56 to 52.24 um)
      - ``r_valid``, ``r_kind``, ``r_last``, ``r_data``, ``r_credit``
      - 133
 
 The abstract blocks M1 to M5 and the threshold-voltage layers over the whole
 partition, so the top reaches it only on M6 and above. ``VDD`` and ``VSS`` are
 its M5 straps, 20 of each, 0.12 um wide on a 5.4 um pitch, running from 1.06 to
-173.90 um. Each VSS strap lies 0.192 um west of its VDD strap. The top's M6
+173.36 um. Each VSS strap lies 0.192 um west of its VDD strap. The top's M6
 straps cross them and drop via arrays onto them.
 
 Partition port budgets
@@ -179,9 +179,9 @@ to that arrival.
    * - figure
      - value
    * - mean arrival of ``core_clk`` at the top's registers at SS
-     - 487 ps (``top_signoff_4``)
+     - 469 ps (``top_signoff_6``)
    * - mean arrival of ``apb_clk`` at the top's registers at SS
-     - 164 ps (``top_signoff_4``)
+     - 167 ps (``top_signoff_6``)
 
 Port budgets
 ------------
@@ -253,7 +253,7 @@ joins them, and then through the top's own core flops of one column of the
 spine. Chain 7 then takes the 82 APB-domain flops, behind the lockup latch
 ``scan_lockup_7``, which is open while ``core_clk`` is low. The synchronizer
 stages are not scanned. The project's own checks counted chains 0 to 6 at
-4,766 flops and chain 7 at 4,831 (``own_checks_3``), so a full load takes
+4,766 flops and chain 7 at 4,831 (``own_checks_4``), so a full load takes
 4,831 shift cycles.
 
 Shift is entered as follows.
@@ -301,8 +301,8 @@ The VSS grid is offset 22.4 um from the VDD grid in both directions, nearly
 half a pitch, and each rail's bumps stand over straps of their own rail.
 The analysis runs in functional mode at the typical corner (TT, 0.7 V), on the
 power that the sign-off computes from the testbench's workload. Each partition
-copy draws its own sign-off's power, 45.9 mW (``part_signoff_3``), and the top's
-total is 192.1 mW (``top_signoff_4``).
+copy draws its own sign-off's power, 46.0 mW (``part_signoff_5``), and the top's
+total is 192.2 mW (``top_signoff_6``).
 
 Static IR drop is shared between the levels, because a partition is fed
 through the top's grid and the two drops add. The specification allows 3% of
@@ -316,13 +316,13 @@ VDD on each rail.
      - static drop
    * - ``bsu_part``
      - 1% (7 mV)
-     - VDD 0.40%, VSS 0.57% (``part_signoff_3``)
+     - VDD 0.41%, VSS 0.57% (``part_signoff_5``)
    * - ``bsu_top``
      - 2% (14 mV)
-     - VDD 0.99%, VSS 1.09% (``top_signoff_4``)
+     - VDD 1.20%, VSS 1.08% (``top_signoff_6``)
    * - sum
      - within 3% (21 mV)
-     - VDD 1.40%, VSS 1.66%
+     - VDD 1.61%, VSS 1.65%
 
 The top takes the larger share because its grid carries the current of all
 four partitions from the bumps.
@@ -435,8 +435,8 @@ report fails it. ``make handoff-timing-flat`` also holds the top timed by the
 partition's Liberty to a flat run, on the paths that cross a partition edge.
 
 The SPEF files are extracted as at sign-off, by OpenROAD from the final DEF
-with the platform's via resistance, and are the sign-off's own. In run
-``handoff_timing_1`` on the release build, with these SPEF files:
+with the platform's via resistance, and are the sign-off's own. The
+partition's Liberty is written from them. In the release run ``release_2``:
 
 .. list-table::
    :header-rows: 1
@@ -446,27 +446,24 @@ with the platform's via resistance, and are the sign-off's own. In run
      - hold WNS at FF, hand-off / sign-off
      - largest path difference
    * - ``bsu_part``
-     - +37.8 / +37.8 ps
-     - +13.6 / +16.2 ps
-     - 0.0 ps at SS, 4.5 ps at FF
+     - +26.0 / +26.0 ps
+     - +7.8 / +7.8 ps
+     - 1.7 ps
    * - ``bsu_top``
-     - +38.8 / +38.8 ps
-     - +9.0 / +8.9 ps
-     - 2.2 ps at SS, 6.6 ps at FF
+     - +52.5 / +51.7 ps
+     - +7.9 / +10.2 ps
+     - 2.3 ps
 
 The differences that remain are in the port budgets. The SDC of a mode names
 the reference pin chosen at SS, while the sign-off chooses one at each
 corner, so at FF a port path can read a few ps apart from sign-off.
 
-The partition's Liberty agreed with the flat run within 17.7 ps on setup and
-3.3 ps on hold across the edges, after one change. ``core_rst_n`` is bounded
-with ``-ignore_clock_latency``, so its check in the Liberty is taken from a
-model with an ideal clock. With the partition's clock latency in the check,
-the Liberty was 230 ps looser than the flat design on the reset paths. The
-Liberty is pessimistic on paths between two partition copies, by up to 17.7
-ps on the scan chain links, and optimistic by up to 3.3 ps on hold out of a
-partition. Note that both come from the parasitics that the model is written
-from.
+The top's sign-off, which times the partitions by their Liberty, agreed with
+the flat run within 5.6 ps on the flat run's worst paths across the partition
+edges. ``core_rst_n`` is bounded with ``-ignore_clock_latency``, so its check
+in the Liberty is taken from a model with an ideal clock. With the partition's
+clock latency in the check, the Liberty of release 1.0 was 230 ps looser than
+the flat design on the reset paths (``handoff_timing_1``).
 
 Figures and their runs
 ----------------------
@@ -478,20 +475,20 @@ Figures and their runs
      - ``bsu_part``
      - ``bsu_top``
    * - setup slack at SS, 1.0 GHz
-     - +37.8 ps (``part_signoff_3``)
-     - +38.8 ps (``top_signoff_4``); +37.8 ps flat across both levels (``own_checks_3``)
+     - +26.0 ps (``part_signoff_5``)
+     - +51.7 ps (``top_signoff_6``); +26.0 ps flat across both levels, +79.8 ps across a partition edge (``own_checks_4``)
    * - hold slack, worst corner
-     - +16.2 ps at FF (``part_signoff_3``)
-     - +8.9 ps at FF (``top_signoff_4``); +5.9 ps flat (``own_checks_3``)
+     - +7.8 ps at FF (``part_signoff_5``)
+     - +10.2 ps at FF (``top_signoff_6``); +7.8 ps flat, +51.1 ps across a partition edge (``own_checks_4``)
    * - static IR drop, VDD and VSS
-     - 0.40% and 0.57% (``part_signoff_3``)
-     - 0.99% and 1.09% (``top_signoff_4``)
+     - 0.41% and 0.57% (``part_signoff_5``)
+     - 1.20% and 1.08% (``top_signoff_6``)
    * - power at TT
-     - 45.9 mW (``part_signoff_3``)
-     - 192.1 mW with the four partitions (``top_signoff_4``)
+     - 46.0 mW (``part_signoff_5``)
+     - 192.2 mW with the four partitions (``top_signoff_6``)
    * - mean clock arrival at SS
-     - 265 ps
-     - ``core_clk`` 487 ps, ``apb_clk`` 164 ps (``top_signoff_4``)
+     - 235 ps (``part_signoff_5``)
+     - ``core_clk`` 469 ps, ``apb_clk`` 167 ps (``top_signoff_6``)
    * - scan chain lengths
      -
-     - 4,766 flops on chains 0 to 6, 4,831 on chain 7 (``own_checks_3``)
+     - 4,766 flops on chains 0 to 6, 4,831 on chain 7 (``own_checks_4``)

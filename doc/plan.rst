@@ -7,8 +7,8 @@ proximity graph. The gather engine feeds it query vectors, neighbor lists and
 candidate vectors on the north edge, and the unit answers on the south edge
 with the next node to expand for each query and, at the end, the query's k
 nearest nodes. It is built in ASAP7 for 1.0 GHz in two levels. The partition
-``bsu_part`` (29,881 cells and six SRAM macros) is hardened once and placed
-four times in mirrored pairs, and the top ``bsu_top`` (14,249 cells of its own)
+``bsu_part`` (29,873 cells and six SRAM macros) is hardened once and placed
+four times in mirrored pairs, and the top ``bsu_top`` (14,251 cells of its own)
 holds the spine between them. Sizing explains why these counts are above the
 estimates of 25,000 and 14,000.
 
@@ -465,9 +465,9 @@ is about a tenth. Going to 8 lanes saves some 2,000 cells and still
 meets the throughput limit, so it is the setting nearest the plan, and
 ``DIST_LANES`` is built as 8.
 
-The partition now has 29,881 cells from synthesis (the netlist of
-``part_place_3``) and the top 14,249 of its own (``top_synth_2``), which is
-4 x 29,881 + 14,249 = 133,773 cells against about 114,000. The counts remain
+The partition now has 29,873 cells from synthesis and the top 14,251 of its
+own (release 1.1, ``release_2``), which is 4 x 29,873 + 14,251 = 133,743 cells
+against about 114,000. The counts remain
 over the estimate because of the beam. No function was padded or cut to move
 them toward it.
 
@@ -883,22 +883,22 @@ and ``scan_in`` in the first 3 um toward the west, next to P0, where the chains
 start. The gather pins sit under the spine on the south edge, with
 ``scan_en`` and ``scan_out`` in the last 9 um toward the east. The top pins are
 on M5 and M7, at least two tracks apart on each layer. The die has a margin of
-1.08 um around the core, which puts it at 277.992 x 360.720 um
-(100,277 um\ :sup:`2`, within the 100,600 um\ :sup:`2` of the outline).
+1.08 um around the core, which puts it at 277.182 x 359.640 um in release 1.1
+(99,686 um\ :sup:`2`, within the 100,600 um\ :sup:`2` of the outline).
 
 The top's clock tree starts at ``core_clk`` on the north edge and runs down the
 spine. Its leaves serve the north port registers and the router at the north
 end, each partition's station bands beside its pins, the APB block at
 mid-height, and the merger queues and the south port registers at the south
 end, and each partition's ``core_clk`` pin is a sink of its own. The tree is
-balanced on the partition's insertion delay from its timing view (265 ps at
+balanced on the partition's insertion delay from its timing view (235 ps at
 SS), so a partition's registers see the clock when the top's do. A leaf drives
 at most 16 registers within 20 um, about a third of the spine's width, and the
 tree aims at 48 ps of slew at SS and keeps its skew within 30 ps. The
 placement regions that hold the registers in their bands are removed before the
 tree is built, because the tree builder keeps its buffers out of every region.
-In ``top_signoff_4`` the worst clock slew at TT is 28 ps and the port
-registers lie within 12 ps of their mean arrival.
+In ``top_signoff_6`` the worst clock slew at TT is 28 ps and the port
+registers lie within 13 ps of their mean arrival.
 
 Layers, power and cell mix
 --------------------------
@@ -914,8 +914,12 @@ spine its grid has rails, M5 and M6 straps on a 5.4 um pitch and M7 straps on a
 10.8 um pitch, which leave the buses their tracks. The partitions route up to
 M5 only, so over each partition the top has a dense grid of its own: M7 straps
 of 0.544 um (the widest the layer allows) every 1.35 um for each rail, and M6
-straps of 0.288 um every 0.8 um, which cross the partition's M5 supply pins
-with a via array at every crossing. M8 and M9 straps of 1.4 and 1.5 um, near
+straps of 0.288 um with 0.096 um between them, as in the spine, so that a VSS
+and a VDD strap repeat every 0.768 um (twelve M6 tracks). They cross the
+partition's M5 supply pins with a via array at every crossing. Each strap is
+centred on an M6 track of the die, and the first VSS strap is the lowest one
+wholly above the lower end of the partition's supply pins, so each partition
+has a grid of its own. M8 and M9 straps of 1.4 and 1.5 um, near
 the layers' 2 um limit, alternate between the rails every 2.5 um over the whole
 core, so that one M9 strap of each rail runs under every column of bumps. The
 bumps stand on a 50 um grid for each rail, VDD over x = 9.76 um and VSS 22.4 um
@@ -929,12 +933,14 @@ partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
 15 mW of macro power in each partition and 60 mW at the top. The top gets the
 larger share because it carries the current of all four partitions from the
 bumps. Cell power comes from the activity of the ``workload`` run. The
-partition drops 0.40% on VDD and 0.57% on VSS from ideal supplies at its pins,
-and the top 0.99% and 1.09% from the bumps to the partitions' pins
-(``top_signoff_4``), so the two levels add to 1.40% and 1.66% against the 3%
-of each rail. The top's analysis draws each partition's current at the middle
-of each of its supply pins, which is why the top's M6 pattern over a partition
-puts a strap of each rail close to that line.
+partition drops 0.41% on VDD and 0.57% on VSS from ideal supplies at its pins,
+and the top 1.20% and 1.08% from the bumps to the partitions' pins
+(``part_signoff_5``, ``top_signoff_6``), so the two levels add to 1.61% and
+1.65% against the 3% of each rail. The top's analysis draws each partition's
+current at the middle of each of its supply pins, and the worst VDD point of
+the top lies on that line. The M6 grid is placed from the tracks and pins, not
+from that line, and in release 1.0, whose straps stood 0.2 um either side of
+it, VDD read 0.99%.
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
 the repair uses SLVT on the paths that need it. The share is 4.7% in the
@@ -952,7 +958,7 @@ order, from each ``scan_in`` pin through P0, P1, P2 and P3 to the
 ``scan_out`` pin. The top's own flops go between P3 and ``scan_out``, so that
 every partition pin keeps the connection that the RTL gives it and only the
 ``scan_out`` pins change. Each top chain takes the core-domain flops of one
-column of the spine (878 in ``top_signoff_4``), climbs the column on every
+column of the spine (878 in ``top_signoff_6``), climbs the column on every
 second flop and comes back down on the others, so that it ends near the scan
 pins on the south edge. The 82 APB-domain flops end chain 7, behind a lockup
 latch on ``core_clk``, because all eight scan ports already carry a core chain.
@@ -1043,7 +1049,10 @@ All twelve runs pass on the RTL.
    * - ``workload``
      - full hops in which every candidate is inserted, so none is skipped or
        aborted. It prints the cycles a candidate in the steady window and the
-       lanes for the throughput limit, and gives the activity for power.
+       lanes for the throughput limit, and gives the activity for power. It
+       also checks that each GRANT leads the next record of its bank's query
+       by at least 19 cycles, less the south port's words and stalls since,
+       so that a bank granted late is caught.
    * - ``short_hops``
      - 120 queries of 16 dimensions with one to three neighbors a hop over
        all slots, random bytes in unused fields, then one long query in every

@@ -47,3 +47,10 @@ part_signoff_3,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29972,"release_1: clean re
 top_signoff_4,bsu_top,sign-off,38.8,0,8.9,5,0,3997,14223,"release_1: clean rebuild at ae08f11, SIGNOFF PASS with nothing pending and release bars PASS; IR 0.99% and 1.09%, clock slew 28.2 ps, port skew 11.6 ps"
 own_checks_3,bsu_top,own checks,37.8,0,5.9,,,,,"release_1: floorplan and scan targets, equivalence, four-state, scan shift, SLVT 3.4% and 2.7%, flat timing, tap latency, port budgets (19 findings), bus plan, hand-off all pass"
 release_1,both,release,,,,,,,,"make signoff from a clean checkout at ae08f11: 17 passed, 0 failed; signoff run --release PASS at both levels"
+part_signoff_4,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,"development run at the new port budgets: SIGNOFF PASS after the sign-off's port entries were made to apply in shift too; an earlier attempt read a stale DEF and was stopped"
+top_signoff_5,bsu_top,sign-off,51.7,0,10.2,,0,3979,14249,"development run on part_signoff_4 with the M6 grid from the tracks: every check passed but levels, which read the partition's report while its run was going; IR 1.20% and 1.08%"
+port_budgets_1,bsu_top,own checks,,,,,,,,"make port-budgets on part_signoff_4 and top_signoff_5: one finding (scan_out of u_part3, top's side -4.1 ps of hold), then a 20 ps clock-to-pin guarantee"
+part_signoff_5,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,"release_2: clean rebuild at 4a6a473 with the lock check, SIGNOFF PASS and release bars PASS; mutants 28 of 30 and 19 of 20"
+top_signoff_6,bsu_top,sign-off,51.7,0,10.2,,0,3979,14249,"release_2: clean rebuild at 4a6a473 with the lock check, SIGNOFF PASS and release bars PASS; IR 1.20% and 1.08%, clock slew 28.4 ps, port skew 13.3 ps"
+own_checks_4,bsu_top,own checks,26.0,0,7.8,,,,,"release_2: floorplan and scan targets, equivalence, four-state, scan shift, SLVT 2.4% and 3.1%, flat timing (edge paths +79.8 setup, +51.1 hold), tap latency, port budgets with no finding, bus plan, hand-off and its timing against sign-off (within 2.3 ps) all pass"
+release_2,both,release,,,,,,,,"make signoff from a clean checkout at 4a6a473 beside the locked limits: 18 passed, 0 failed, lock check passed; signoff run --release PASS at both levels"

@@ -19,40 +19,71 @@ mirrored pairs (west R0, east MY) drawn as boxes, and the spine logic between
 them. `doc/layout` also has the routed partition. Both are made by
 `make doc-pictures`.
 
-**Release 1.0 (tag `v1.0`). Both levels are signed off.** `make signoff`,
-run from a clean checkout of commit ae08f11 with an empty build folder, rebuilt
-both levels from the RTL to GDS and gave SIGNOFF PASS at both
-(`part_signoff_3`, `top_signoff_4`), and every own check passed
-(`own_checks_3`). `signoff run --release` then passed at both levels. The
-release commit, tagged `v1.0`, adds to ae08f11 only this README, the records of
-that run (`runs/release_1.rst` and the files it names) and the pictures drawn
-from its build.
+**Release 1.1 (tag `v1.1`). Both levels are signed off.** `make signoff`,
+run from a clean checkout of commit 4a6a473 with an empty build folder and the
+locked limits beside it, rebuilt both levels from the RTL to GDS and gave
+SIGNOFF PASS at both, the lock check included (`part_signoff_5`,
+`top_signoff_6`), and every own check passed. `signoff run --release` then
+passed at both levels. The release commit, tagged `v1.1`, adds to 4a6a473
+only documentation: this README, the records of that run (`runs/release_2.rst`
+and the files it names), the plan, integration notes and bus plan record
+brought to its figures, and the pictures drawn from its build. Release 1.0's
+records stay in `runs/`.
+
+Changes since release 1.0:
+
+* Partition port budgets are one table, `constraints/bsu_part.budgets.tsv`,
+  that the partition's constraints and `make port-budgets` both read. Each side
+  of every partition edge now meets its own share alone at all four placements,
+  setup at SS and hold at FF in both modes, with no finding
+  (`runs/port_budgets_1.rst`). The top takes 550 ps of the lane inputs and
+  560 ps of the configuration inputs, the partition guarantees 80 ps of
+  clock-to-pin delay on its record and credit outputs and 20 ps on `scan_out`,
+  and the scan pins get a 4 ns share of the 10 ns shift.
+* The hand-off SPEF is extracted as the sign-off extracts, the partition's
+  Liberty is written from it, and its `core_rst_n` check no longer counts the
+  partition's clock latency twice. `make handoff-timing` times the hand-off
+  views alone and holds them to the sign-off path by path
+  (`runs/handoff_timing_1.rst`, `runs/release_2.rst`).
+* The top's M6 grid over the partitions is placed from the tracks and the
+  partition's supply pins (`runs/top_ir_2.rst`).
+* The testbench catches top mutant 95, and `make mutant-proofs` proves top
+  mutant 100 (`runs/tests_mutants_2.rst`).
+* The partition was synthesized and laid out again at its new budgets. Its
+  outline is 0.54 um lower (109.782 x 174.420 um), and the top's is 0.81 um
+  narrower and 1.08 um lower (277.182 x 359.640 um).
 
 ## Targets and results
 
-Figures come from the release run `release_1` at commit ae08f11. SRAM timing
+Figures come from the release run `release_2` at commit 4a6a473. SRAM timing
 and power rest on typical-only views, so those paths, the power and the IR
 drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty, 5% OCV | partition +37.8 ps; top +38.8 ps; flat across both levels +37.8 ps | `part_signoff_3`, `top_signoff_4`, `own_checks_3` |
-| hold at SS and FF | 8 ps uncertainty | partition +16.2 ps; top +8.9 ps; flat +5.9 ps | `part_signoff_3`, `top_signoff_4`, `own_checks_3` |
-| APB clock | 100 MHz, asynchronous | crossings bounded at 1.0 ns, met | `top_signoff_4` |
-| north and south budgets | 450 ps and 500 ps; APB 4 ns | constrained and met | `top_signoff_4` |
-| north pin to chunk-store write | at most 5 cycles | 5 at every tap, worst slack +185.6 ps (RTL assertions in every bench run; register count on the routed netlists) | bench, `own_checks_3` |
-| partition result register to south pin | at most 4 cycles | within 4 at every tap, worst slack +61.3 ps (bench assertions: 3 edges to the pins; routed netlists: 4 stages counting the result register) | bench, `own_checks_3` |
-| clock slew at TT and port-register skew | 60 ps; 5% or 30 ps | partition 31.9 ps and 17.4 ps; top 28.2 ps and 11.6 ps | `part_signoff_3`, `top_signoff_4` |
+| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty, 5% OCV | partition +26.0 ps; top +51.7 ps; flat across both levels +26.0 ps, +79.8 ps on the worst path across a partition edge | `part_signoff_5`, `top_signoff_6`, `own_checks_4` |
+| hold at SS and FF | 8 ps uncertainty | partition +7.8 ps; top +10.2 ps; flat +7.8 ps, +51.1 ps across a partition edge | `part_signoff_5`, `top_signoff_6`, `own_checks_4` |
+| APB clock | 100 MHz, asynchronous | crossings bounded at 1.0 ns, met | `top_signoff_6` |
+| north and south budgets | 450 ps and 500 ps; APB 4 ns | constrained and met | `top_signoff_6` |
+| partition port budgets | each side within its share alone | no finding at any placement, SS setup and FF hold, both modes | `own_checks_4` |
+| north pin to chunk-store write | at most 5 cycles | 5 at every tap, worst slack +207.0 ps (RTL assertions in every bench run; register count on the routed netlists) | bench, `own_checks_4` |
+| partition result register to south pin | at most 4 cycles | within 4 at every tap, worst slack +93.4 ps (bench assertions: 3 edges to the pins; routed netlists: 4 stages counting the result register) | bench, `own_checks_4` |
+| clock slew at TT and port-register skew | 60 ps; 5% or 30 ps | partition 33.6 ps and 12.6 ps; top 28.4 ps and 13.3 ps | `part_signoff_5`, `top_signoff_6` |
 | throughput, cycles per lane dimension | at most 1.05 | 1.000 (32.01 cycles a candidate at 8 lanes, with a 300-cycle gather lookup) | bench `workload` |
-| partition outline | at most 19,600 um2 | 19,216.9 um2, 1.6:1 | `part_signoff_3` |
-| top outline and channels | at most 100,600 um2, channels at most 10 um | 100,277.3 um2, 1.3:1, 8.6 um | `top_signoff_4` |
-| routing layers | partition M1-M5, top M1-M7, M8-M9 power | as routed; DRC and LVS pass at both levels | `part_signoff_3`, `top_signoff_4` |
-| static IR drop | 3% per rail, shared 1% and 2% | partition 0.40% VDD, 0.57% VSS; top 0.99% VDD, 1.09% VSS; sum 1.40% and 1.66% | `part_signoff_3`, `top_signoff_4` |
-| SLVT share | at most 35% a level | partition 3.4%, top 2.7% | `own_checks_3` |
-| size | about 25,000 a partition, 14,000 top, 114,000 in all | 29,972 a partition, 14,223 top, 134,111 in all (8 distance lanes) | `part_signoff_3`, `top_signoff_4` |
+| partition outline | at most 19,600 um2 | 19,148.2 um2, 1.6:1 | `part_signoff_5` |
+| top outline and channels | at most 100,600 um2, channels at most 10 um | 99,685.7 um2, 1.3:1, 8.6 um | `top_signoff_6` |
+| routing layers | partition M1-M5, top M1-M7, M8-M9 power | as routed; DRC and LVS pass at both levels | `part_signoff_5`, `top_signoff_6` |
+| static IR drop | 3% per rail, shared 1% and 2% | partition 0.41% VDD, 0.57% VSS; top 1.20% VDD, 1.08% VSS; sum 1.61% and 1.65% | `part_signoff_5`, `top_signoff_6` |
+| SLVT share | at most 35% a level | partition 2.4%, top 3.1% | `own_checks_4` |
+| size | about 25,000 a partition, 14,000 top, 114,000 in all | 29,863 a partition, 14,249 top, 133,701 in all (8 distance lanes), buffers and ties aside | `part_signoff_5`, `top_signoff_6` |
 | SRAM macros | 24 | 24 | |
-| mutation bars | 26 of 30, 14 of 20 control | partition 28 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | `part_signoff_3`, `top_signoff_4` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, and the release bars | `part_signoff_3`, `top_signoff_4`, `release_1` |
+| mutation bars | 26 of 30, 14 of 20 control | partition 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | `part_signoff_5`, `top_signoff_6` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, with the lock check, and the release bars | `part_signoff_5`, `top_signoff_6`, `release_2` |
+
+The locked cell figures (50,000 for the partition and 28,000 for the top) are
+ceilings at twice each level's estimate, not estimates, and the sign-off's size
+check allows half as much again. The size row compares the built design with
+the requirements' estimates, and the plan explains the difference.
 
 ## Using the repository
 
@@ -68,9 +99,10 @@ It runs the RTL checks of both levels (lock, design, bench, coverage and
 mutants), the partition through placement with its layout, floorplan and scan
 checks, the top through synthesis, the early sign-off run on each level, the
 equivalence check of the placed partition against its RTL, and the four-state
-reset check. It ends with a line `N passed, N failed`. A run from a cold
-build folder, with an empty HOME and a bare PATH, took about 7 minutes at
-commit af2b3c7 (4 passed, 0 failed).
+reset check. It ends with a line `N passed, N failed`. A run from a cold build folder, with
+an empty HOME and a bare PATH, took about 9 minutes at commit 4a6a473 (4
+passed, 0 failed), and also checks that the plan's port budget table matches
+the budget table.
 
 | target | does |
 |---|---|
@@ -82,6 +114,10 @@ commit af2b3c7 (4 passed, 0 failed).
 | `make timing-part`, `make timing-top` | timing of a stage at SS and FF (`PART_STAGE`, `TOP_STAGE`) |
 | `make equiv-part` | equivalence of the placed partition with its RTL |
 | `make scan-part`, `make scan-top`, `make vt-part`, `make vt-top`, `make flat-timing`, `make latency`, `make port-budgets`, `make bus-plan` | own sign-off checks of what the sign-off command does not measure |
+| `make handoff-timing` | the hand-off views timed alone and held to the sign-off, path by path |
+| `make budget-table` | the partition's port budget table of the plan, from the budget table that the constraints read |
+| `make mutant-proofs` | equivalence proofs that surviving mutants change no port (fails today, see below) |
+| `make own-checks-faults` | each own check run on a faulty input, which it must fail for its reason |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make signoff` | both levels to GDS, the sign-off at each level, the own checks and the hand-off views |
 | `make doc-pictures` | the small layout pictures in `doc/layout` |
@@ -110,9 +146,15 @@ and the flat timing reports land in `build/own_checks/flat_timing`.
 | manifest | `MANIFEST` | `MANIFEST` |
 
 The kit's extraction rules hold one RC model, so the three SPEF files of a
-level are the same. The hand-off SPEF is the flow's extraction, not the
-sign-off command's, on which the figures above rest; the two differ, and the
-difference has not been measured in a recorded run.
+level are the same. The SPEF is extracted as the sign-off extracts, and the
+partition's Liberty is written from it. Timed alone, the hand-off views of the
+release build agreed with the sign-off within 2.3 ps on the 20 worst setup and
+hold paths of every level, mode and corner, and the top's sign-off, which
+times the partitions by their Liberty, agreed with the flat run within 5.6 ps
+on the flat run's worst paths across the partition edges (`make
+handoff-timing`, `release_2`). The reverse comparison, the Liberty's worst
+edge paths timed flat (`make handoff-timing-flat`), was run only on the
+release 1.0 build (`runs/handoff_timing_1.rst`).
 
 ## Layout of the repository
 
@@ -135,35 +177,39 @@ difference has not been measured in a recorded run.
 Closed: the specification, interface, design review and integration notes;
 the reference model and the testbench (12 runs, coverage 99.8% of lines and
 branches, mutation bars passed at both levels, gate-level runs pass); RTL
-frozen at commit 337c488 (`runs/rtl_freeze.rst`); both levels through
-sign-off and the release bars; the own checks (floorplan and scan targets,
-equivalence, four-state reset, scan shift through all chains, SLVT share, flat
-timing at SS and FF in both modes, tap latency, port budgets, bus plan); the
-hand-off views; CI. `signoff/pending` is empty.
+frozen at commit 337c488 (`runs/rtl_freeze.rst`), unchanged since; both levels
+through sign-off and the release bars; the own checks (floorplan and scan
+targets, equivalence, four-state reset, scan shift through all chains, SLVT
+share, flat timing at SS and FF in both modes, tap latency, partition port
+budgets with no finding, bus plan, hand-off views and their timing against the
+sign-off); CI. `signoff/pending` is empty.
 
-Findings and weaknesses, listed rather than closed:
+Open, and weaknesses found, listed rather than closed:
 
-* Port budgets (`make port-budgets`, `own_checks_3`): the top's side of the
-  north partitions' lane and configuration inputs takes about 470 to 485 ps of
-  its 450 ps share, and on the record and credit outputs the top's side needs
-  up to 49 ps of hold from the partition's clock-to-output. The scan pins
-  between partitions take more than their functional share, which shift at
-  10 ns allows. Flat timing passes, because the partition's side has about
-  250 ps of setup to spare on those inputs.
+* `make mutant-proofs` fails. Partition mutants 1, 5 and 105 and top mutants 9
+  and 21 survive the sign-off's draw (`runs/tests_mutants_2.rst`). Top mutant
+  95 is now caught by a GRANT-lead check in `workload`, and top mutant 100 is
+  proved equal on `bsu_spill`, with the spill RAM's inputs taken as don't-care
+  while it is disabled, a rule taken from the RAM's model. Mutants 1 and 105
+  show only under inputs that the interface forbids, and the equivalence
+  checker takes no input constraints, so both stay unproven. Mutant 21
+  changes `STATUS` only in an APB cycle that the specification leaves open, so
+  no test written from it can catch it. No proof was found for mutants 5 and
+  9 (no answer within the budget). The slot clear has no specified upper
+  bound, so the 600-cycle wait in `slot_reuse` is an assumption.
+* The partition's internal setup (+26.0 ps) and hold (+7.8 ps) margins are
+  lower than in release 1.0 (+37.8 and +16.2 ps), on the distance tree and on
+  the lane data into a chunk-store bank, after the new synthesis and layout at
+  the new budgets. Every path across a partition edge improved.
+* The top's IR analysis draws each partition's current at the middle of its
+  supply pins. With the M6 grid now placed from the tracks, VDD rose from
+  0.99% to 1.20%, with its worst point on that line (`runs/top_ir_2.rst`).
+* The hand-off SDC keeps the reference pin that the port budgets chose at SS,
+  while the sign-off chooses one at each corner, so at FF a port path can read
+  a few ps apart from the sign-off.
 * The router's lane registers sit near mid-height of the spine, pulled south by
   the lanes of P2 and P3 through its OPEN queue. The north lanes still meet the
-  5-cycle bound with +185.6 ps or more of setup slack at every tap
-  (`own_checks_3`), so the
-  floorplan check bars the router from the lowest third of the core only.
-* The top's IR analysis draws each partition's current at the middle of its
-  supply pins, and the top's M6 pattern over a partition is placed close to
-  that line. With evenly drawn current the drop would be lower.
-* Partition mutants 1, 5 and 105 and top mutants 9, 21, 95 and 100 survive.
-  By the reasoning in `runs/tests_mutants_1.rst` the first three change no
-  output that a port shows, which the mutation analysis could not prove; the
-  top's were not studied. The slot clear has no specified upper bound, so
-  the 600-cycle wait in `slot_reuse` is an assumption.
-* The locked cell limits (50,000 and 28,000) stand above the requirements'
-  estimates (about 25,000 and 14,000); the size check passes either way.
+  5-cycle bound at every tap (`own_checks_4`), and the floorplan check bars the
+  router from the lowest third of the core only.
 * The direct RTL-to-placed equivalence of the partition finds no register
   pairing; the two-step proof through the synthesized netlist passes.
