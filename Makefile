@@ -5,10 +5,27 @@ include tools/tools.mk
 
 BUILD := $(CURDIR)/build
 
+# Build
+# The released build has 8 distance lanes (levels bsu_part and bsu_top). VARIANT=16 builds the
+# derivative at 16 lanes (bsu_part16 and bsu_top16) from the same sources, and each target X of the
+# released build has a twin X16 for it. The lane count is the define BSU_DIST_LANES of the levels'
+# design descriptions. The modules keep their names, and the build, hand-off and sign-off folders
+# take the level's.
+VARIANT ?=
+PART_LEVEL := bsu_part$(VARIANT)
+TOP_LEVEL := bsu_top$(VARIANT)
+PART_DESIGN := designs/$(PART_LEVEL).json
+TOP_DESIGN := $(if $(VARIANT),designs/$(TOP_LEVEL).json,design.json)
+LANES := $(shell python3 scripts/lanes.py $(PART_DESIGN) $(TOP_DESIGN))
+ifeq ($(LANES),)
+$(error no lane count from $(PART_DESIGN) and $(TOP_DESIGN))
+endif
+DEFINES := BSU_DIST_LANES=$(LANES)
+
 # Dates of the results
 # build/ is a cache that can come back from elsewhere with new dates. After such a copy, results
 # whose content is unchanged take back their dates before make compares them.
-$(shell python3 scripts/keep_dates.py $(BUILD) bsu_part bsu_top >&2)
+$(shell python3 scripts/keep_dates.py $(BUILD) $(PART_LEVEL) $(TOP_LEVEL) >&2)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -43,11 +60,16 @@ STAMP = python3 scripts/stamp.py
 FORCE:
 
 # Partition synthesis
-PART := $(BUILD)/bsu_part
+PART := $(BUILD)/$(PART_LEVEL)
 PART_OUT := $(PART)/out
 
-$(PART)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
+# The defines go into a file of their own, rewritten only when they change, for the stamps.
+%/defines: FORCE
+	@mkdir -p $(@D)
+	@echo '$(DEFINES)' | cmp -s - $@ || echo '$(DEFINES)' > $@
+
+$(PART)/synth.stamp: $(PART)/defines FORCE
+	@$(STAMP) $@ $(PART)/defines $(RTL) constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
 
 $(PART_OUT)/synth.v: $(PART)/synth.stamp
 	mkdir -p $(PART_OUT)
@@ -75,7 +97,7 @@ PART_ORFS := $(PART)/orfs
 PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
-  BSU_ROOT=$(CURDIR) BSU_BUILD=$(BUILD) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
+  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
@@ -147,7 +169,7 @@ gds-part: $(PART_OUT)/bsu_part.gds
 # Partition abstract for the top
 # Each corner's timing view is written in a session of its own, from the routed partition and the
 # parasitics of its hand-off, which are extracted as at sign-off. The slow session also writes the LEF.
-PART_SPEF := $(BUILD)/handoff/bsu_part/bsu_part.SS.spef
+PART_SPEF := $(BUILD)/handoff/$(PART_LEVEL)/bsu_part.SS.spef
 $(PART)/views.stamp: FORCE
 	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
 
@@ -216,7 +238,7 @@ timing-part: $(PART_RESULTS)/$(part_odb_$(PART_STAGE))
 	  || { tail -20 $(PART)/$(PART_STAGE)_timing.rpt; exit 1; }
 	grep -E '^(setup|hold|cells|Design area)' $(PART)/$(PART_STAGE)_timing.rpt
 
-PART_SIGNOFF ?= signoff/bsu_part.toml
+PART_SIGNOFF ?= signoff/$(PART_LEVEL).toml
 
 early-part: $(PART_OUT)/placed.def
 	signoff run $(PART_SIGNOFF) --early $<
@@ -231,12 +253,12 @@ picture-part: $(PART_OUT)/final.def
 # Top synthesis, with the partition as a black box timed by its slow view
 # The view is the routed partition's, or in CI the placed one's (TOP_BLOCK_VIEW). The stamp holds the
 # view, so a change of view redoes the synthesis.
-TOP := $(BUILD)/bsu_top
+TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_OUT := $(TOP)/out
 TOP_BLOCK_VIEW ?= $(PART_OUT)/bsu_part_slow.lib
 
-$(TOP)/synth.stamp: FORCE $(TOP_BLOCK_VIEW)
-	@$(STAMP) $@ $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
+$(TOP)/synth.stamp: $(TOP)/defines FORCE $(TOP_BLOCK_VIEW)
+	@$(STAMP) $@ $(TOP)/defines $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
 
 $(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(TOP_BLOCK_VIEW)
 	mkdir -p $(TOP_OUT)
@@ -263,7 +285,7 @@ TOP_ORFS := $(TOP)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
-  BSU_ROOT=$(CURDIR) BSU_BUILD=$(BUILD) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
+  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
@@ -366,10 +388,10 @@ picture-top: $(TOP_OUT)/final.def
 # The small pictures in doc/layout are made from the routed layouts by this target
 .PHONY: doc-pictures
 doc-pictures: picture-part picture-top
-	convert $(PART)/bsu_part_routed.png -resize 420x doc/layout/bsu_part_routed.png
-	convert $(TOP)/bsu_top_routed.png -resize 420x doc/layout/bsu_top_routed.png
+	convert $(PART)/bsu_part_routed.png -resize 420x doc/layout/$(PART_LEVEL)_routed.png
+	convert $(TOP)/bsu_top_routed.png -resize 420x doc/layout/$(TOP_LEVEL)_routed.png
 
-TOP_SIGNOFF ?= signoff/bsu_top.toml
+TOP_SIGNOFF ?= signoff/$(TOP_LEVEL).toml
 
 early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
 	signoff run $(TOP_SIGNOFF) --early $<
@@ -377,6 +399,17 @@ early-top: $(TOP_OUT)/placed.def $(PART_VIEWS)
 # Early run of the top's synthesized netlist on the placed partition's views, for CI
 early-top-synth: $(TOP_OUT)/synth.v $(PART_PLACED_VIEWS)
 	signoff run $(TOP_SIGNOFF) --early $< -D part_views=$(PART_PLACED)
+
+# Bumps of the top's die for the sign-off's IR drop, generated from its outline
+# CI and make signoff fail when the committed list is not the one for the die.
+BUMPS = python3 scripts/bump_sources.py --level $(TOP_LEVEL) --floorplan $(TOP)/floorplan.mk \
+  --output signoff/$(TOP_LEVEL).bumps.toml
+.PHONY: bumps check-bumps
+bumps: $(TOP)/floorplan.mk
+	$(BUMPS)
+
+check-bumps: $(TOP)/floorplan.mk
+	$(BUMPS) --check
 
 # Port budget table of the plan and the integration notes
 # Generated from the partition's budget table; CI fails when the committed copy differs.
@@ -401,7 +434,7 @@ ci:
 # Full sign-off of both levels from their GDS, and the own checks; outside CI
 .PHONY: signoff
 signoff:
-	bash scripts/signoff_all.sh
+	VARIANT=$(VARIANT) bash scripts/signoff_all.sh
 
 clean-part:
 	rm -rf $(PART)
@@ -420,3 +453,17 @@ include scripts/own_checks.mk
 
 # Proofs of surviving mutants
 include tools/mutants.mk
+
+# Targets of the derivative
+# Each runs its released twin with VARIANT=16.
+ifeq ($(VARIANT),)
+DERIVATIVE_TARGETS := $(addsuffix 16,synth-part floorplan-part place-part check-part timing-part picture-part \
+  early-part cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top \
+  place-top cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top \
+  early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \
+  equiv-part equiv-part-synth scan-part scan-top vt-part vt-top flat-timing port-budgets bus-plan latency \
+  own-checks-faults handoff-timing bumps check-bumps)
+.PHONY: $(DERIVATIVE_TARGETS)
+$(DERIVATIVE_TARGETS): %16:
+	$(MAKE) --no-print-directory VARIANT=16 $*
+endif

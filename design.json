@@ -4,6 +4,9 @@
     "rtl/*.sv"
   ],
   "inc": [],
+  "defines": {
+    "BSU_DIST_LANES": "8"
+  },
   "clocks": [
     {
       "port": "core_clk",

@@ -22,6 +22,9 @@
     "rtl/bsu_sync.sv"
   ],
   "inc": [],
+  "defines": {
+    "BSU_DIST_LANES": "8"
+  },
   "clocks": [
     {
       "port": "core_clk",

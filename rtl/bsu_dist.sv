@@ -2,7 +2,7 @@
 // partial-sum accumulator. The accumulator is compared with the threshold of its token's set
 // in the same cycle, and that result steers the sequencer's next read.
 module bsu_dist #(
-  parameter int DIST_LANES = 16
+  parameter int DIST_LANES = `BSU_DIST_LANES
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,8 +1,9 @@
 // Wadena-BSU partition: eight query slots sharing two chunk-store banks, one distance
 // pipeline and two beam sets
-module bsu_part #(
-  parameter int DIST_LANES = 8
-) (
+// The lane count comes from the define BSU_DIST_LANES, which each level's design description
+// gives (8 for the released build, 16 for the derivative). There is no default, so a tool that
+// reads the RTL without the define stops.
+module bsu_part (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -31,6 +32,8 @@ module bsu_part #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  localparam int DIST_LANES = `BSU_DIST_LANES;
 
   logic rst_n;
 

@@ -3,7 +3,7 @@
 // other in grant order. An abort from the accumulator replaces the next read with chunk 0
 // of the next live candidate, and every read still in flight for that candidate is squashed.
 module bsu_read_seq #(
-  parameter int DIST_LANES = 16
+  parameter int DIST_LANES = `BSU_DIST_LANES
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -352,6 +352,22 @@ def main():
     if banks and abs(banks[0] - core[0]) > 1e-3:
         failures.append(f"no chunk-store bank stands at the west edge of the core (x {banks[0]:.3f})")
     side_by_side = len(banks) == 2 and abs(banks[0] - banks[1]) > 1e-3
+    if len(banks) == 2 and not side_by_side:
+        failures.append("the chunk-store banks are stacked, not side by side at the north end")
+
+    # Each bank faces the lane pins, so its centre must lie within their band on the east edge.
+    lane_heights = [place[1] for name, (layer, place, use) in pins.items() if name.startswith("l_") and place]
+    if not lane_heights:
+        failures.append("no lane pin is placed, so the banks can't be judged against the lane band")
+    else:
+        band = (min(lane_heights), max(lane_heights))
+        for name, (master, status, x, y, orient) in macros.items():
+            if master != "fakeram_256x128" or y is None:
+                continue
+            centre = y + sizes[master][1] / 2
+            if not band[0] <= centre <= band[1]:
+                failures.append(f"bank {name} is centred at y {centre:.2f}, outside the lane pin band "
+                                f"{band[0]:.2f} to {band[1]:.2f}")
     if side_by_side:
         channel = banks[1] - (banks[0] + sizes["fakeram_256x128"][0])
         if not 10.0 <= channel <= 14.0:

@@ -49,14 +49,22 @@ finish() {
   record "$name" "$status" "$seconds"
 }
 
-# RTL checks at both levels: lock, design, bench, coverage and mutants
+# RTL checks of the released build at both levels: lock, design, bench, coverage and mutants
 function_checks() {
   signoff run signoff/bsu_top.toml --only lock,design,bench,coverage,mutants --out "$LOGS/function_top" \
     && signoff run signoff/bsu_part.toml --only lock,design,bench,coverage,mutants --out "$LOGS/function_part"
 }
 
+# The same RTL checks of the derivative at 16 distance lanes
+function_checks_16() {
+  signoff run signoff/bsu_top16.toml --only design,bench,coverage,mutants --out "$LOGS/function_top16" \
+    && signoff run signoff/bsu_part16.toml --only design,bench,coverage,mutants --out "$LOGS/function_part16"
+}
+
 start function function_checks
 function_pid=$!
+start function16 function_checks_16
+function16_pid=$!
 
 # The partition through placement with its checks, and the top through synthesis, each with its early run
 start flow make ci-flow
@@ -67,11 +75,14 @@ finish flow "$flow_pid"
 start equivalence make equiv-part
 finish equivalence $!
 
-# No control output unknown after reset
+# No control output unknown after reset, at both lane counts
 start four_state tools/xcheck.sh
 finish four_state $!
+start four_state16 env XCHECK_DESIGN=designs/bsu_top16.json XCHECK_DIR=build/xcheck16 tools/xcheck.sh
+finish four_state16 $!
 
 finish function "$function_pid"
+finish function16 "$function16_pid"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

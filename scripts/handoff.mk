@@ -2,9 +2,9 @@
 # Included by the Makefile after the layout rules, whose results it copies or reads.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PART := $(HANDOFF)/bsu_part
-HANDOFF_TOP := $(HANDOFF)/bsu_top
-HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_PART := $(HANDOFF)/$(PART_LEVEL)
+HANDOFF_TOP := $(HANDOFF)/$(TOP_LEVEL)
+HANDOFF_LOGS := $(HANDOFF)/logs$(VARIANT)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -91,10 +91,10 @@ $(HANDOFF_TOP)/bsu_top.%.sdc: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/bsu_top.
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --folder $(@D)
 
 $(HANDOFF_PART)/MANIFEST: $(PART_HANDOFF) FORCE
-	$(HANDOFF_MANIFEST) --level bsu_part $(notdir $(PART_HANDOFF))
+	$(HANDOFF_MANIFEST) --level bsu_part --lanes $(LANES) $(notdir $(PART_HANDOFF))
 
 $(HANDOFF_TOP)/MANIFEST: $(TOP_HANDOFF) FORCE
-	$(HANDOFF_MANIFEST) --level bsu_top --gds-cell bsu_part $(notdir $(TOP_HANDOFF))
+	$(HANDOFF_MANIFEST) --level bsu_top --lanes $(LANES) --gds-cell bsu_part $(notdir $(TOP_HANDOFF))
 
 handoff: $(HANDOFF_PART)/MANIFEST $(HANDOFF_TOP)/MANIFEST
 
@@ -119,6 +119,7 @@ HANDOFF_TIMING_FLAGS ?=
 # Sessions side by side, one thread each
 HANDOFF_TIMING_JOBS ?= 4
 HANDOFF_TIMING = python3 scripts/handoff_timing.py --shell "sta -no_splash -threads 1 -exit" \
+  --part-folder $(PART_LEVEL) --top-folder $(TOP_LEVEL) \
   --handoff $(HANDOFF_TIMING_VIEWS) --signoff $(HANDOFF_TIMING_SIGNOFF) \
   --libs "SS=$(FLAT_SLOW_LIBS)" --libs "FF=$(FLAT_FAST_LIBS)" $(foreach instance,$(PARTITIONS),--instance $(instance)) \
   --jobs $(HANDOFF_TIMING_JOBS)

@@ -48,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True, type=Path)
+    parser.add_argument("--lanes", required=True, type=int, help="distance lanes the views were built with")
     parser.add_argument("--gds-cell", action="append", default=[], help="structure the GDS must also hold")
     parser.add_argument("views", nargs="+", help="file names expected in the folder")
     args = parser.parse_args()
@@ -77,6 +78,7 @@ def main():
 
     lines = [
         f"# {args.level} hand-off views, written by scripts/handoff_manifest.py; do not edit",
+        f"# built with {args.lanes} distance lanes (BSU_DIST_LANES); the modules are named alike at every lane count",
         "# file bytes sha256",
     ]
     for name in sorted(args.views):

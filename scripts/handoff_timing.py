@@ -230,8 +230,10 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--shell", required=True, help="command that runs a Tcl script of OpenSTA commands")
-    parser.add_argument("--handoff", required=True, help="folder of the hand-off views, with bsu_part/ and bsu_top/")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, with bsu_part/ and bsu_top/")
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off views, with one folder for each level")
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, with one folder for each level")
+    parser.add_argument("--part-folder", default=PARTITION, help="folder name of the partition level (bsu_part16 at 16 lanes)")
+    parser.add_argument("--top-folder", default=TOP, help="folder name of the top level")
     parser.add_argument("--flat", help="folder of the flat timing run, for the paths across partition edges")
     parser.add_argument("--flat-command", help="command that runs the flat timing into the folder of --flat, so that "
                         "the Liberty's worst edge paths are timed flat too")
@@ -259,11 +261,12 @@ def main():
     figures_rows = []
     liberty_top = {}
 
+    folders = {PARTITION: args.part_folder, TOP: args.top_folder}
     for level in args.level or (PARTITION, TOP):
-        views = handoff / level
+        views = handoff / folders[level]
         level_libs = dict(libs)
         if level == TOP:
-            level_libs = {corner: f"{files} {handoff / PARTITION / f'{PARTITION}.{corner}.lib'}"
+            level_libs = {corner: f"{files} {handoff / folders[PARTITION] / f'{PARTITION}.{corner}.lib'}"
                           for corner, files in libs.items()}
         design = Design(Namespace(
             shell=args.shell, top=level, netlist=str(views / f"{level}.v"),
@@ -280,7 +283,7 @@ def main():
         signoffs = {}
         for corner in libs:
             for mode in modes:
-                found, problem = read_signoff(signoff_root / level / "timing" / mode / corner / "sta.tsv")
+                found, problem = read_signoff(signoff_root / folders[level] / "timing" / mode / corner / "sta.tsv")
                 if problem:
                     failures.append(f"{level} {mode} {corner}: {problem}")
                     continue

@@ -6,8 +6,8 @@ $(error scripts/own_checks.mk needs the library lists of the Makefile, so includ
 endif
 
 # Final views of each level, as the sign-off run writes them
-PART_FINAL ?= $(BUILD)/signoff/bsu_part
-TOP_FINAL ?= $(BUILD)/signoff/bsu_top
+PART_FINAL ?= $(BUILD)/signoff/$(PART_LEVEL)
+TOP_FINAL ?= $(BUILD)/signoff/$(TOP_LEVEL)
 PART_NETLIST ?= $(PART_FINAL)/layout/final.v
 TOP_NETLIST ?= $(TOP_FINAL)/layout/final.v
 PART_SPEF_SS ?= $(PART_FINAL)/parasitics/SS.spef
@@ -15,7 +15,7 @@ PART_SPEF_FF ?= $(PART_FINAL)/parasitics/FF.spef
 TOP_SPEF_SS ?= $(TOP_FINAL)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(TOP_FINAL)/parasitics/FF.spef
 PARTITIONS := u_part0 u_part1 u_part2 u_part3
-OWN_CHECKS := $(BUILD)/own_checks
+OWN_CHECKS := $(BUILD)/own_checks$(VARIANT)
 NETLIST_LEFS := $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
 .PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing port-budgets bus-plan latency own-checks-faults
@@ -158,15 +158,15 @@ own-checks-faults: flat-libs
 	sed 's/\tyes\t/\t/' constraints/bsu_part.budgets.tsv > $(FAULTS)/budgets/short_rows.tsv
 	$(call expect_failure,python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets $(FAULTS)/budgets/short_rows.tsv \
 	  --reports $(OWN_CHECKS)/port_budgets --work $(FAULTS)/port_budgets_short_rows,$(FAULTS)/port_budgets_short_rows.log,has 7 fields)
-	mkdir -p $(FAULTS)/handoff/bsu_part
-	ln -sf $(abspath $(wildcard $(HANDOFF_TIMING_VIEWS)/bsu_part/bsu_part.*)) $(FAULTS)/handoff/bsu_part/
-	rm -f $(FAULTS)/handoff/bsu_part/bsu_part.SS.spef
-	python3 scripts/break_spef.py $(HANDOFF_TIMING_VIEWS)/bsu_part/bsu_part.SS.spef $(FAULTS)/handoff/bsu_part/bsu_part.SS.spef
+	mkdir -p $(FAULTS)/handoff/$(PART_LEVEL)
+	ln -sf $(abspath $(wildcard $(HANDOFF_TIMING_VIEWS)/$(PART_LEVEL)/bsu_part.*)) $(FAULTS)/handoff/$(PART_LEVEL)/
+	rm -f $(FAULTS)/handoff/$(PART_LEVEL)/bsu_part.SS.spef
+	python3 scripts/break_spef.py $(HANDOFF_TIMING_VIEWS)/$(PART_LEVEL)/bsu_part.SS.spef $(FAULTS)/handoff/$(PART_LEVEL)/bsu_part.SS.spef
 	$(call expect_failure,$(HANDOFF_TIMING) --level bsu_part --mode func --handoff $(FAULTS)/handoff \
 	  --work $(FAULTS)/handoff_dropped_net,$(FAULTS)/handoff_dropped_net.log,has no parasitics)
-	mkdir -p $(FAULTS)/signoff_cut/bsu_part/timing/func/SS $(FAULTS)/signoff_cut/bsu_part/timing/func/FF
-	head -c 100000 $(HANDOFF_TIMING_SIGNOFF)/bsu_part/timing/func/SS/sta.tsv > $(FAULTS)/signoff_cut/bsu_part/timing/func/SS/sta.tsv
-	cp $(HANDOFF_TIMING_SIGNOFF)/bsu_part/timing/func/FF/sta.tsv $(FAULTS)/signoff_cut/bsu_part/timing/func/FF/
+	mkdir -p $(FAULTS)/signoff_cut/$(PART_LEVEL)/timing/func/SS $(FAULTS)/signoff_cut/$(PART_LEVEL)/timing/func/FF
+	head -c 100000 $(HANDOFF_TIMING_SIGNOFF)/$(PART_LEVEL)/timing/func/SS/sta.tsv > $(FAULTS)/signoff_cut/$(PART_LEVEL)/timing/func/SS/sta.tsv
+	cp $(HANDOFF_TIMING_SIGNOFF)/$(PART_LEVEL)/timing/func/FF/sta.tsv $(FAULTS)/signoff_cut/$(PART_LEVEL)/timing/func/FF/
 	$(call expect_failure,$(HANDOFF_TIMING) --level bsu_part --mode func --signoff $(FAULTS)/signoff_cut \
 	  --work $(FAULTS)/handoff_cut,$(FAULTS)/handoff_cut.log,is cut short)
 	@echo "own checks: every faulty input failed for its reason"

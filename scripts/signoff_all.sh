@@ -3,7 +3,13 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-LOGS=build/signoff_all
+
+# VARIANT=16 signs off the derivative at 16 distance lanes (bsu_part16 and bsu_top16)
+VARIANT=${VARIANT:-}
+export VARIANT
+PART_LEVEL=bsu_part$VARIANT
+TOP_LEVEL=bsu_top$VARIANT
+LOGS=build/signoff_all$VARIANT
 mkdir -p "$LOGS"
 
 passed=0
@@ -32,9 +38,10 @@ step() {
 
 # Partition, then the top on the partition's views
 step layout_part make handoff-part
-step signoff_part signoff run signoff/bsu_part.toml
+step signoff_part signoff run "signoff/$PART_LEVEL.toml"
 step layout_top make gds-top
-step signoff_top signoff run signoff/bsu_top.toml
+step bumps make check-bumps
+step signoff_top signoff run "signoff/$TOP_LEVEL.toml"
 
 # Own checks of what the sign-off command does not measure
 step floorplan_part make check-part

@@ -1,111 +1,5 @@
-# Wadena-BSU partition, tested where it stands in the top
-include = "signoff/bsu_part.limits.toml"
-design = "designs/bsu_part.json"
+# Wadena-BSU partition at 8 distance lanes, the released build, tested where it stands in the top
+include = ["signoff/bsu_part.limits.toml", "signoff/bsu_part.base.toml"]
 
-[files]
-synth = "build/bsu_part/out/synth.v"
-def = "build/bsu_part/out/final.def"
-gds = "build/bsu_part/out/bsu_part.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# Scan is added in layout
-# The flops are swapped for scan flops after the floorplan and the chains stitched after global
-# placement, so the RTL and the synthesized netlist have the scan ports tied off.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Reset synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
-modes = ["func"]
-reason = "core_rst_n is asynchronous and reaches only the two-flop reset synchronizer"
-
-# Static IR drop in functional mode. The supplies are fed over the block pins, the M5 straps on
-# which the top's M6 straps land.
-[power]
-mode = "func"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bsu_part.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bsu_part.shift.sdc"]
-
-# Partition port budgets
-# The figures of the partition's budget table, as bounds on its constraints in both modes: the
-# top's share at least as set there, and on every output a clock-to-pin guarantee of at least 80 ps.
-[[timing.port]]
-name = "l_*"
-input_ns = [0.0, 0.55]
-output_ns = [-0.08, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "r_*"
-input_ns = [0.0, 0.45]
-output_ns = [-0.08, 0.40]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "q_*"
-input_ns = [0.0, 0.45]
-output_ns = [-0.08, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 0.56]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "core_*"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[allow]]
-what = "unread_input"
-names = ["l_head[1]", "q_desc[73]", "q_desc[74]", "q_desc[75]", "q_desc[76]", "q_desc[77]", "q_desc[78]", "q_desc[79]", "q_desc[86]", "q_desc[87]", "q_desc[94]", "q_desc[95]"]
-reason = "reserved header bit and unused descriptor bits, which the interface specification says are ignored"
+[vars]
+level = "bsu_part"

@@ -5,25 +5,30 @@ $(error tools/equiv.mk needs the partition variables of the Makefile, so include
 endif
 
 # eqcheck refuses a path through a symbolic link, and build/ may be one.
-EQUIV_DIR = $(shell readlink -m $(BUILD)/equiv)
+EQUIV_DIR = $(shell readlink -m $(BUILD)/equiv$(VARIANT))
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 300
 EQUIV_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 EQUIV_RUN = EQUIV_DIR=$(EQUIV_DIR) EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) \
   EQUIV_WALL=$(EQUIV_WALL) tools/equiv_run.sh
 
-.PHONY: equiv-part equiv-part-ref equiv-part-synth equiv-part-placed equiv-part-mutant
+.PHONY: equiv-part equiv-part-ref equiv-part-netlist equiv-part-synth equiv-part-placed equiv-part-mutant
 
 # Reference, rewritten on every call because it takes under a second
 equiv-part-ref:
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/raw
-	gatesyn ref --top bsu_part $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	gatesyn ref --top bsu_part $(foreach define,$(DEFINES),-D $(define)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 equiv-part-synth: equiv-part-ref $(PART_OUT)/synth.v
 	$(EQUIV_RUN) rtl synth $(PART_OUT)/synth.v
+
+# Another synthesized netlist of the partition against this RTL, such as a release's: EQUIV_NETLIST=FILE
+equiv-part-netlist: equiv-part-ref
+	test -f "$(EQUIV_NETLIST)"
+	$(EQUIV_RUN) rtl netlist $(EQUIV_NETLIST)
 
 # Placed netlist, with the scan flops and chains, and its mutant
 # The placed netlist is proved against the synthesized one, which the step above proved against

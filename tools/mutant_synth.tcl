@@ -22,7 +22,11 @@ foreach line [split [read [open $file_list]] "\n"] {
   set line [string trim $line]
   if {$line ne ""} { lappend sources $line }
 }
-read_rtl -top $top {*}$sources
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}$sources
 
 synthesize
 write_netlist -flat $netlist

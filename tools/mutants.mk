@@ -57,7 +57,7 @@ MUTANT_ALL := $(MUTANT_CONTROL) $(MUTANT_PROOFS) $(MUTANT_MODULE_CONTROL) $(MUTA
 # Reference of the unchanged RTL, as for the equivalence of the placed partition
 mutant-ref:
 	mkdir -p $(MUTANT_DIR)
-	gatesyn ref --top bsu_part $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	gatesyn ref --top bsu_part $(foreach define,$(DEFINES),-D $(define)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
 	  --findings $(MUTANT_DIR)/ref.findings -o $(MUTANT_DIR)/ref.v $(RTL) > $(MUTANT_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
@@ -72,7 +72,7 @@ diff rtl/$(MUTANT_$*_FILE) $(MUTANT_DIR)/$*/rtl/$(MUTANT_$*_FILE) > $(MUTANT_DIR
   || { echo "MUTANT FAIL $*: the edit did not change exactly one line of $(MUTANT_$*_FILE)"; exit 1; }
 sed -n '2,$$p' $(MUTANT_DIR)/$*/edit.diff
 ls $(MUTANT_DIR)/$*/rtl/*.sv > $(MUTANT_DIR)/$*/rtl.f
-SYNTH_THREADS=$(MUTANT_THREADS) MUTANT_LIBS="$(SLOW_LIBS)" gatesyn tools/mutant_synth.tcl $(2) \
+SYNTH_THREADS=$(MUTANT_THREADS) SYNTH_DEFINES='$(DEFINES)' MUTANT_LIBS="$(SLOW_LIBS)" gatesyn tools/mutant_synth.tcl $(2) \
   $(MUTANT_DIR)/$*/rtl.f $(MUTANT_DIR)/$*/net.v > $(MUTANT_DIR)/$*/synth.log 2>&1 \
   || { tail -20 $(MUTANT_DIR)/$*/synth.log; exit 1; }
 endef
@@ -98,7 +98,7 @@ $(addprefix mutant-proof-,$(MUTANT_MODULE_PROOFS) $(MUTANT_MODULE_CONTROL)): mut
 	sed $(MUTANT_IDLE_PINS) rtl/$(MUTANT_$*_MACRO) > $(MUTANT_DIR)/$*/ref/$(MUTANT_$*_MACRO)
 	[ "$$(diff rtl/$(MUTANT_$*_MACRO) $(MUTANT_DIR)/$*/ref/$(MUTANT_$*_MACRO) | grep -c '^>')" = 3 ] \
 	  || { echo "MUTANT FAIL $*: the idle pins of $(MUTANT_$*_MACRO) were not all edited"; exit 1; }
-	gatesyn ref --top $(MUTANT_$*_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	gatesyn ref --top $(MUTANT_$*_TOP) $(foreach define,$(DEFINES),-D $(define)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --findings $(MUTANT_DIR)/$*/ref.findings \
 	  -o $(MUTANT_DIR)/$*/in/ref.v $(MUTANT_$*_RTL) $(MUTANT_DIR)/$*/ref/$(MUTANT_$*_MACRO) \
 	  > $(MUTANT_DIR)/$*/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/ref.log; exit 1; }

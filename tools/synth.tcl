@@ -49,7 +49,12 @@ foreach line [split [read [open $file_list]] "\n"] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
-read_rtl -top $top {*}$box_options {*}$sources
+# The lane count and other build settings come as defines (SYNTH_DEFINES, NAME=VALUE words).
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$box_options {*}$define_options {*}$sources
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
@@ -59,5 +64,6 @@ report_results
 file mkdir $out_dir
 write_netlist -flat $out_dir/synth.v
 report_cell_usage -flat > $out_dir/synth_stat.txt
+report_cell_usage > $out_dir/synth_units.txt
 report_estimate > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt

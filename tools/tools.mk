@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 # Synthesis
-SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=0.2 \
+SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=0.2 SYNTH_DEFINES='$(DEFINES)' \
   ASAP7_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
   SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
   gatesyn tools/synth.tcl

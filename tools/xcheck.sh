@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state reset check of bsu_top in Poppy: after reset no control output may be unknown.
 # Usage: tools/xcheck.sh [RTL_FOLDER]   (default rtl; a copy of the RTL can be checked in its place)
+# XCHECK_DESIGN=designs/bsu_top16.json checks the derivative.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,8 +9,12 @@ rtl=${1:-rtl}
 work=${XCHECK_DIR:-build/xcheck}
 mkdir -p "$work"
 
+# The lane count is the define of the top's design description (XCHECK_DESIGN, default design.json).
+lanes=$(python3 scripts/lanes.py "${XCHECK_DESIGN:-design.json}") || exit 1
+
 list="$work/files.f"
-ls "$rtl"/*.sv > "$list"
+echo "+define+BSU_DIST_LANES=$lanes" > "$list"
+ls "$rtl"/*.sv >> "$list"
 ls models/*.sv >> "$list"
 printf '%s\n' tb/bsu_tb_pkg.sv tb/bsu_fabric.sv tb/bsu_gather.sv tb/bsu_apb_driver.sv tb/bsu_tb.sv >> "$list"
 

@@ -5,7 +5,7 @@ export DESIGN_NAME = bsu_part
 export DESIGN_NICKNAME = bsu_part
 
 flow_dir = $(BSU_ROOT)/flow/bsu_part
-part_build = $(BSU_BUILD)/bsu_part
+part_build = $(BSU_PART_BUILD)
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(part_build)/out/synth.v

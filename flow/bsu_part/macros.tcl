@@ -36,29 +36,19 @@ set halo 1.08
 set top_edge [expr {$core_top - 0.048}]
 
 # Chunk-store banks
-# Each bank's pins are on its west side, so MY turns them toward the logic. The banks are stacked
-# if the column fits the core with halos, and otherwise stand side by side with a pin channel.
+# Each bank's pins are on its west side, so MY turns them toward the logic. The banks stand side
+# by side at the north end, beside the lane pins, with a pin channel between them. Stacked in a
+# taller core, one bank would sit in the south half, below every lane pin.
 set banks [macros_of fakeram_256x128]
-set stacked [expr {2 * $bank_height + 4 * $halo <= $core_height}]
 set inner_left [expr {$core_left + $bank_width + $pin_channel}]
-if {$stacked} {
-  place_at [lindex $banks 0] $core_left [expr {$top_edge - $bank_height}] MY
-  place_at [lindex $banks 1] $core_left $core_bottom MY
-} else {
-  place_at [lindex $banks 0] $core_left [expr {$top_edge - $bank_height}] MY
-  place_at [lindex $banks 1] $inner_left [expr {$top_edge - $bank_height}] MY
-}
-puts "macros.tcl: chunk-store banks [expr {$stacked ? "stacked" : "side by side"}] in a core $core_height um tall"
+place_at [lindex $banks 0] $core_left [expr {$top_edge - $bank_height}] MY
+place_at [lindex $banks 1] $inner_left [expr {$top_edge - $bank_height}] MY
+puts "macros.tcl: chunk-store banks side by side at the north end of a core $core_height um tall"
 
 # Visited and spill arrays at the south end of the west columns, beside the beam logic
 set beam_arrays [macros_of fakeram_256x64]
-if {$stacked} {
-  place_at [lindex $beam_arrays 0] $inner_left $core_bottom MY
-  place_at [lindex $beam_arrays 1] $inner_left [expr {$core_bottom + 42.0 + 2 * $halo}] MY
-} else {
-  place_at [lindex $beam_arrays 0] $core_left $core_bottom MY
-  place_at [lindex $beam_arrays 1] $inner_left $core_bottom MY
-}
+place_at [lindex $beam_arrays 0] $core_left $core_bottom MY
+place_at [lindex $beam_arrays 1] $inner_left $core_bottom MY
 
 # Query store
 # The two arrays stand at the north edge facing the inner bank across the distance engine, so
@@ -87,31 +77,29 @@ place_at [lindex $query_arrays 1] $query_left [expr {$query_top - 2 * $query_hei
 # are cut there beside the macros and the channel is left to their wiring. A soft blockage did not
 # hold the placer back, and a hard one conflicted with the end caps under it. The rows between the
 # banks and the beam arrays stay whole, because their rails join the outer column's supply.
-if {!$stacked} {
-  set channel_left [ord::microns_to_dbu [expr {$core_left + $bank_width + $halo}]]
-  set channel_right [ord::microns_to_dbu [expr {$inner_left - $halo}]]
-  set bank_bottom [[[lindex $banks 0] getBBox] yMin]
-  set array_top [[[lindex $beam_arrays 0] getBBox] yMax]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= $channel_left || [$box xMin] >= $channel_right} continue
-    if {[$box yMin] >= $array_top && [$box yMax] <= $bank_bottom} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_left [$box xMin]
-    set row_right [$box xMax]
-    set row_bottom [$box yMin]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($channel_left - $row_left) / $site_width}]
-    if {$left_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $row_left $row_bottom $orient HORIZONTAL $left_sites $site_width
-    }
-    set right_start [expr {$row_left + (($channel_right - $row_left + $site_width - 1) / $site_width) * $site_width}]
-    set right_sites [expr {($row_right - $right_start) / $site_width}]
-    if {$right_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $right_start $row_bottom $orient HORIZONTAL $right_sites $site_width
-    }
+set channel_left [ord::microns_to_dbu [expr {$core_left + $bank_width + $halo}]]
+set channel_right [ord::microns_to_dbu [expr {$inner_left - $halo}]]
+set bank_bottom [[[lindex $banks 0] getBBox] yMin]
+set array_top [[[lindex $beam_arrays 0] getBBox] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $channel_left || [$box xMin] >= $channel_right} continue
+  if {[$box yMin] >= $array_top && [$box yMax] <= $bank_bottom} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_bottom [$box yMin]
+  odb::dbRow_destroy $row
+  set left_sites [expr {($channel_left - $row_left) / $site_width}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_bottom $orient HORIZONTAL $left_sites $site_width
+  }
+  set right_start [expr {$row_left + (($channel_right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+  set right_sites [expr {($row_right - $right_start) / $site_width}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_start $row_bottom $orient HORIZONTAL $right_sites $site_width
   }
 }

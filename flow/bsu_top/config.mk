@@ -5,8 +5,8 @@ export DESIGN_NAME = bsu_top
 export DESIGN_NICKNAME = bsu_top
 
 flow_dir = $(BSU_ROOT)/flow/bsu_top
-top_build = $(BSU_BUILD)/bsu_top
-part_out = $(BSU_BUILD)/bsu_part/out
+top_build = $(BSU_TOP_BUILD)
+part_out = $(BSU_PART_BUILD)/out
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(top_build)/out/synth.v
