@@ -80,6 +80,16 @@ $(PART_OUT)/synth.v: $(PART)/synth.stamp
 
 synth-part: $(PART_OUT)/synth.v
 
+# Cells by unit, from a sizing synthesis that keeps each unit whole; the flow's netlist is flat
+PART_UNITS := bsu_beam bsu_cand_ids bsu_chunk_store bsu_dist bsu_hop_queue bsu_lane_in bsu_query_store \
+  bsu_read_seq bsu_result bsu_slot_table bsu_spill bsu_visited
+.PHONY: unit-sizes
+unit-sizes: $(PART_OUT)/synth.v
+	mkdir -p $(PART)/units
+	SYNTH_KEEP="$(PART_UNITS)" $(SYNTHESIS) bsu_part $(PART)/rtl.f constraints/bsu_part.flow.sdc $(PART)/units \
+	  > $(PART)/units/synth.log 2>&1 || { tail -20 $(PART)/units/synth.log; exit 1; }
+	grep -E '^(=== |\s+[0-9]+\s+[0-9.]+ cells)' $(PART)/units/synth_units.txt
+
 # Partition outline
 $(PART)/outline.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/floorplan.py
@@ -457,7 +467,7 @@ include tools/mutants.mk
 # Targets of the derivative
 # Each runs its released twin with VARIANT=16.
 ifeq ($(VARIANT),)
-DERIVATIVE_TARGETS := $(addsuffix 16,synth-part floorplan-part place-part check-part timing-part picture-part \
+DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-part check-part timing-part picture-part \
   early-part cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top \
   place-top cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top \
   early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \

@@ -169,6 +169,9 @@ own-checks-faults: flat-libs
 	cp $(HANDOFF_TIMING_SIGNOFF)/$(PART_LEVEL)/timing/func/FF/sta.tsv $(FAULTS)/signoff_cut/$(PART_LEVEL)/timing/func/FF/
 	$(call expect_failure,$(HANDOFF_TIMING) --level bsu_part --mode func --signoff $(FAULTS)/signoff_cut \
 	  --work $(FAULTS)/handoff_cut,$(FAULTS)/handoff_cut.log,is cut short)
+	python3 scripts/break_def.py $(PART_OUT)/placed.def $(FAULTS)/stacked_banks.def --fault stacked_banks
+	$(call expect_failure,python3 scripts/check_floorplan.py --def $(FAULTS)/stacked_banks.def --config flow/bsu_part/config.mk \
+	  --floorplan $(PART)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)),$(FAULTS)/stacked_banks.log,banks are stacked)
 	@echo "own checks: every faulty input failed for its reason"
 
 # The partition alone at the slow corner, for the faults above

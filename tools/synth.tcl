@@ -56,6 +56,11 @@ foreach define $::env(SYNTH_DEFINES) {
 }
 read_rtl -top $top {*}$box_options {*}$define_options {*}$sources
 
+# Sizing runs keep the named units as modules of their own (SYNTH_KEEP), for a count by unit.
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 synthesize
