@@ -421,6 +421,11 @@ bumps: $(TOP)/floorplan.mk
 check-bumps: $(TOP)/floorplan.mk
 	$(BUMPS) --check
 
+# The testbench's GRANT lead at 16 lanes against a late GRANT, with the derived lead and with 8 lanes' lead
+.PHONY: bench-fault
+bench-fault:
+	bash scripts/bench_fault.sh
+
 # Port budget table of the plan and the integration notes
 # Generated from the partition's budget table; CI fails when the committed copy differs.
 BUDGET_TABLE = python3 scripts/budget_table.py --budgets constraints/bsu_part.budgets.tsv --output doc/port_budget_table.rst

@@ -5,7 +5,8 @@ The plan was reviewed before any design work against the requirements alone.
 Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Rows R1 to R12 come from the first reading of the plan, and rows S1 to S6 from
-a second one. Row H1 was found after the first partition RTL. Each fix is now
+a second one. Row H1 was found after the first partition RTL. Rows D1 to D4
+come from the review of the derivative at 16 lanes, in a section of their own. Each fix is now
 part of Wadena-BSU plan and Wadena-BSU interface. Later work that changes the
 architecture gets the same review, and its findings are added to this table.
 
@@ -220,3 +221,99 @@ built or not run yet, the row says so.
        the carries make the set of colliding ids depend on the seed.
      - ``config_writes`` (ids that collide under the seed of one group only,
        compared with the reference model, which implements the same hash)
+
+Review of the derivative at 16 lanes
+------------------------------------
+
+The plan for building the same RTL at 16 distance lanes was reviewed once, by
+reading the plan, the released specification, RTL, testbench, flow scripts
+and run records against the requirements, with the same severity classes.
+Nothing was run for the review. The reading cleared the distance tree (one
+adder level a register stage), the accumulator widths, the squash and
+abort-to-next counts (7 + L = 11 cycles at 16 lanes), the reuse of candidate
+tags across banks, the bank handover (at least four cycles from a bank's last
+read address to its next write), the spill switch (67 cycles, hidden behind a
+fill of 260 cycles) and the partition's IR drop (estimated near 0.7% of its 1%
+share). The fixes of the four findings, and of one that the first 16-lane
+testbench runs found (D5), are now part of the RTL, the testbench, the
+flow and Wadena-BSU plan, whose sections Lane setting, Throughput, Pipeline
+cycle table and Partition floorplan give the details.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At 16 lanes the core is taller than the 172.32 um that two stacked banks
+       need (the early 16-lane synthesis gave a core of 110.7 x 177.1 um), so
+       the released macro script stacks them. One bank then sits in the bottom
+       84 um, beside the result pins and below every lane pin. Its pins face a
+       gap of about 10 um that the spill and visited arrays close, and neither
+       the row cut nor the floorplan check covers that gap.
+     - serious
+     - The banks stand side by side at the north end of the outer edge, with
+       their pin channel, at every core height, and the stacked arrangement is
+       dropped. The released floorplan does not change.
+     - The floorplan check on the placed ``bsu_part16``, which fails unless
+       each bank's centre lies within the band of the lane pins and fails
+       stacked banks, and checks the pin channel and its row cut. The layout
+       picture of the placed ``bsu_part16``.
+   * - D2
+     - At 16 lanes the lane sets the rate. A stream of queries of three full
+       hops each needs 1 + 16 + 17 + 3 x 260 = 814 lane cycles for 48
+       candidates, 16.96 cycles a candidate or 1.06 against the limit of
+       1.05. The testbench passes only because its window holds no query
+       start.
+     - serious as first worded
+     - The figure is defined as the steady period of whole full hops with no
+       query start in the window. The lane cost of a query start (34 words)
+       is stated as a figure of its own.
+     - ``workload`` at 16 lanes, which prints the cycles a candidate, the
+       lanes and the lane words of a query start. The throughput section of
+       Wadena-BSU plan.
+   * - D3
+     - Figures that follow the adder depth were written for L = 3. The
+       testbench's gather model held each GRANT's lead over the next record of
+       its bank's query to a fixed 6 + 13 cycles, though at L = 4 the least
+       lead is 21 (17 + L), so a GRANT two cycles late would pass. The case
+       generator marked hops for the abort-bound check with a fixed first pass
+       of 8 lanes, which weakens that check at 16. The pipeline cycle table put
+       the insert register at edge 10.
+     - serious for the testbench
+     - Every such figure is derived from the lane setting in the testbench,
+       the case generator and the documents.
+     - ``scripts/bench_fault.sh``, a 16-lane testbench run that fails with a
+       late GRANT that the 8-lane lead would pass. The pipeline cycle table at
+       both lane counts, with the insert register at edge 10 and 11.
+   * - D4
+     - The lane count was set in three places that disagreed (the partition
+       defaulted to 8, two units to 16 and the testbench to 8 by hand), and
+       the sign-off forbids parameter overrides at a hardened instance and in
+       the testbench, so a parameter could not select the derivative.
+     - minor
+     - One define, ``BSU_DIST_LANES``, sets the lane count. It is given in
+       each level's design description and in the testbench's defines, and the
+       testbench prints the lane count the design was built with.
+     - The testbench's ``FIGURE lanes`` at both lane counts, held by the
+       derivative's sign-off goal of exactly 16.
+   * - D5
+     - Found by the first 16-lane testbench runs, not by the review. The
+       result credit loop was seven cycles for six credits, because a
+       returned credit waited a cycle in the partition's credit count before
+       it could be spent. A RESULT of 17 words stopped for a cycle after its
+       sixth and twelfth words with ``s_ready`` high, at both lane counts.
+     - serious
+     - The partition spends a credit from its credit input register in the
+       cycle it arrives, so the loop is six cycles and a record leaves at one
+       word a cycle. This changed the 8-lane build too, which was signed off
+       again.
+     - The testbench check that each word of a record follows the one before
+       it while ``s_ready`` is high, which failed in 16-lane runs
+       (``apb_reset`` and ``config_writes`` among them) before the fix, and
+       passes in every run at both lane counts since. The Credits section
+       of Wadena-BSU plan.

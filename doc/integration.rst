@@ -465,6 +465,20 @@ in the Liberty is taken from a model with an ideal clock. With the partition's
 clock latency in the check, the Liberty of release 1.0 was 230 ps looser than
 the flat design on the reset paths (``handoff_timing_1``).
 
+Builds at 8 and 16 lanes
+------------------------
+
+The block is released with 8 distance lanes in each partition, and a
+derivative builds the same RTL with 16 (Wadena-BSU plan, Lane setting). The
+views of both builds carry the same module and cell names, ``bsu_part`` and
+``bsu_top``, so one chip library cannot hold both. Each hand-off ``MANIFEST``
+records the lane count on its second line, which begins
+``# built with 16 distance lanes (BSU_DIST_LANES)`` at 16 lanes, and a chip team should
+check that line before it takes a view into its library. ``make handoff16``
+writes the derivative's views into ``build/handoff/bsu_part16`` and
+``build/handoff/bsu_top16``, with their logs in ``build/handoff/logs16``. The
+figures on this page are those of the 8-lane release.
+
 Figures and their runs
 ----------------------
 

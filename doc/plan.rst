@@ -7,10 +7,12 @@ proximity graph. The gather engine feeds it query vectors, neighbor lists and
 candidate vectors on the north edge, and the unit answers on the south edge
 with the next node to expand for each query and, at the end, the query's k
 nearest nodes. It is built in ASAP7 for 1.0 GHz in two levels. The partition
-``bsu_part`` (29,873 cells and six SRAM macros) is hardened once and placed
-four times in mirrored pairs, and the top ``bsu_top`` (14,251 cells of its own)
-holds the spine between them. Sizing explains why these counts are above the
-estimates of 25,000 and 14,000.
+``bsu_part`` (about 29,800 cells at 8 lanes and six SRAM macros) is hardened
+once and placed four times in mirrored pairs, and the top ``bsu_top`` (about
+14,300 cells of its own) holds the spine between them. Sizing explains why these counts are above the
+estimates of 25,000 and 14,000. The same RTL is also built with 16 distance
+lanes in place of 8, as the derivative levels ``bsu_part16`` and ``bsu_top16``
+(see Lane setting).
 
 Word and record formats, port lists, the search rules and the register map are
 specified in Wadena-BSU interface, and this document refers to its sections
@@ -132,13 +134,36 @@ Distance engine and abort loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read sequencer makes one read a cycle from the compute bank, together
-with the same chunk of the query from the query store. The distance engine has
-``DIST_LANES`` subtract-and-square lanes of one dimension each, an adder tree
-and a 24-bit accumulator. ``DIST_LANES`` is built as 8 (see Sizing), so each
-16-dimension chunk is read twice, once for each half, and an unaborted
-256-dimension candidate takes 32 reads. At 16 lanes it would take 16. In the
-last chunk of a vector the lanes at dimension D and above are forced to a
-difference of zero, because the sender may put any value there. The largest
+with the same chunk of the query from both query-store arrays. The distance
+engine has ``DIST_LANES`` subtract-and-square lanes of one dimension each, an
+adder tree of L = log2(``DIST_LANES``) levels and a 24-bit accumulator. The
+released build has 8 lanes and the derivative 16 (see Lane setting). At 8
+lanes each 16-dimension chunk is read twice, and the read data register takes
+the low half of the bank word and of the query chunk on the first pass and the
+high half on the second. At 16 lanes every read feeds all 16 lanes from the
+whole 128-bit words, so each chunk is read once and there is no half select.
+
+.. list-table:: Reads and adder levels
+   :header-rows: 1
+
+   * - ``DIST_LANES``
+     - L
+     - reads a chunk
+     - reads of an unaborted 256-dimension candidate
+     - reads of a full bank of 16 candidates
+   * - 8
+     - 3
+     - 2
+     - 32
+     - 512
+   * - 16
+     - 4
+     - 1
+     - 16
+     - 256
+
+In the last chunk of a vector the lanes at dimension D and above are forced
+to a difference of zero, because the sender may put any value there. The largest
 distance is 256 x 255\ :sup:`2` = 16,646,400, which fits 24 bits and stays
 below the all-ones value, so a beam that is not full never aborts.
 
@@ -148,13 +173,21 @@ candidate's beam set (``acc >= threshold``), and the result selects the next
 token into the read address register. The jump target, chunk 0 of the lowest
 pending live candidate, and the tag compare between the accumulator and the
 address register are computed from registers in parallel, so the 24-bit
-compare and the token mux are the only logic in series. On an abort every read
-of that candidate still ahead of the accumulator loses its valid bit, which is
-at most 6 + L reads (nine at 8 lanes, with L = log2(``DIST_LANES``) adder
-levels). If the address register has already moved on to another candidate,
-no jump is made. Counted from the read whose partial sum crossed the
-threshold, the next live candidate is read 7 + L cycles later (10 at 8 lanes,
-11 at 16), inside the bound of 12 in Wadena-BSU interface, Search rules.
+compare and the token mux are the only logic in series. Counted from the edge
+at which the read address register takes a read, its partial sum is in the
+accumulator at edge 6 + L and, for the last read of a candidate, the finished
+distance is in the insert register at edge 7 + L. That is edges 9 and 10 at 8
+lanes and 10 and 11 at 16 (see Pipeline cycle table).
+
+On an abort every read of that candidate still ahead of the accumulator loses
+its valid bit, which is at most 6 + L reads (9 at 8 lanes, 10 at 16). If the
+address register has already moved on to another candidate, no jump is made.
+Counted from the read whose partial sum crossed the threshold, the next live
+candidate is read 7 + L cycles later (10 at 8 lanes, 11 at 16), inside the
+bound of 12 in Wadena-BSU interface, Search rules. The extra adder level at 16
+lanes is one more register stage ahead of the accumulator, so it adds a read
+to squash and a cycle to the jump but leaves the compare and the token mux
+alone in the loop.
 
 The threshold is a register of the beam set, all ones until the set holds W
 entries and then the distance of entry W - 1. The insert register puts one
@@ -221,10 +254,12 @@ content. The switch then runs in this order:
    two cycles of latency. A new query has a saved count of 0.
 #. Loading ends, and a bank of that slot may start.
 
-Service starts at the GRANT of the bank, so a switch of two full sets
-(67 cycles) is hidden behind the 512 reads of a full bank, and a query switch costs no
-compute cycles in the sustained workload. After short hops the switch can take
-longer than the compute, and the reads of the next bank wait for it.
+Service starts once the bank is granted and a set is free, and the answer
+then takes at least 9 + 260 cycles to fill the bank. A switch of two full sets
+(67 cycles) is therefore hidden behind the fill of a full hop at both lane
+counts, and a query switch costs no compute cycles in the sustained workload.
+After short hops the switch can take longer than the compute, and the reads of
+the next bank wait for it.
 
 Visited bitmap
 ~~~~~~~~~~~~~~
@@ -279,64 +314,87 @@ Pipeline cycle table
 ~~~~~~~~~~~~~~~~~~~~
 
 This table gives the edge at which a lane word, a chunk read and an insert
-reach each stage of the partition at ``DIST_LANES`` = 8. Edges of the lane rows
+reach each stage of the partition at both lane counts. Edges of the lane rows
 count from the north port register (edge 1), and edges of the compute rows
 count from the edge at which the read address register takes the token
-(edge 0). L = log2(``DIST_LANES``) is the number of adder levels, 3 here.
+(edge 0). From the adder tree on, every edge moves with L, the number of adder
+levels (3 at 8 lanes, 4 at 16).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - edge
+     - edge at 8 lanes
+     - edge at 16 lanes
      - note
    * - partition lane register
+     - 4
      - 4
      - fixed by the north latency bound
    * - chunk-store or query-store write, credit register
      - 5
+     - 5
      - fixed by the north latency bound
    * - read address register
+     - 0
      - 0
      - drives the bank, query-store and id-table read pins
    * - SRAM read
      - 1
+     - 1
      - token and the candidate's node id registered
    * - read data register
      - 2
-     - bank select, and the half of the chunk for this pass
+     - 2
+     - bank select, and at 8 lanes the half of the chunk for this pass
    * - absolute difference
+     - 3
      - 3
      - 0 for lanes at or past D
    * - nibble products
      - 4
+     - 4
      - ``h*h``, ``h*l``, ``l*l`` of the difference, 8 bits each
    * - squares
+     - 5
      - 5
      - 16 bits
    * - adder tree
      - 6 to 8
-     - one level a stage (5 + L)
+     - 6 to 9
+     - one level a stage, the last at 5 + L
    * - accumulator
      - 9
+     - 10
      - 6 + L, cleared by the first token of a candidate. The abort compare
-       runs in the next cycle and steers the read address register at edge 10.
+       runs in the next cycle and steers the read address register at 7 + L.
    * - insert register
      - 10
-     - finished distance, node id, set and end flag
+     - 11
+     - 7 + L, finished distance, node id, set and end flag
    * - beam insert
      - 11
-     - into the set named by the token; the hop close may start
+     - 12
+     - 8 + L, into the set named by the token. The end flag of the bank's
+       last token marks the set's hop for closing.
    * - threshold register
      - 12
-     - of the same set
-   * - HOP in the result register
-     - after the hop close
-     - narrow (one cycle) and pick (one cycle), then the HOP queue, sent
-       when the result port is free between records and a credit is held
+     - 13
+     - 9 + L, of the same set
+   * - HOP queue
+     - 14
+     - 15
+     - 11 + L for the bank's last token. The hop close narrows in the cycle
+       after 9 + L and picks in the cycle after 10 + L.
+   * - HOP or RESULT header in the result register
+     - 15
+     - 16
+     - 12 + L at the earliest. A GRANT waiting ahead of it, a record being
+       sent or a missing credit delays it.
    * - GRANT in the result register
      - E
-     - the bank's last read is at edge E + 6 or earlier (see Bank
+     - E
+     - the bank's last read is at SRAM edge E + 6 or earlier (see Bank
        reservation)
 
 Bank reservation
@@ -360,26 +418,45 @@ reads of the later live candidates. It is a register and one cycle old, which
 only delays a grant, and in the first cycle of a new bank it is forced to all
 ones. The read sequencer does not stall within a bank, and an abort only ends
 the reads earlier. A GRANT in the result register at edge E therefore has its
-bank's last read at edge E + 6 or earlier. The shortest path from there to the
-answer's first write is 9 edges (4 to the gather engine, 5 back in), so the
-first word reaches the bank at least three cycles after its last read. A GRANT
-that waits in the merger only delays the answer. Grants, fills and computes
-all alternate between the banks, starting with bank 0, and answers arrive in
-HOP order, so the lane input always knows the bank of the next answer. No word
-waits, and none overwrites an unread chunk.
+bank's last read in the read address register at edge E + 5 or earlier, and
+the SRAM takes it at E + 6. The shortest path from the GRANT to the answer's
+first write is 9 edges (4 to the gather engine, 5 back in). The bank thus has
+at least four cycles from its last read address to the next write, and the
+write comes at least three edges after the SRAM read. A GRANT that waits in
+the merger only delays the answer. Grants, fills and computes all alternate
+between the banks, starting with bank 0, and answers arrive in HOP order, so
+the lane input always knows the bank of the next answer. No word waits, and
+none overwrites an unread chunk. None of this depends on the lane count.
+
+The GRANT also leads the next record of the query whose answer is still in
+that bank. When a HOP is already waiting, the GRANT leaves in the first cycle
+in which the count shows eight reads, so it is in the result register exactly
+six edges before the bank's last SRAM read. That query's next HOP or RESULT
+is in the result register 11 + L edges after the same read (edge 12 + L of the
+pipeline table), so it trails the GRANT by at least 6 + 11 + L = 17 + L
+cycles, which is 20 at 8 lanes and 21 at 16. Both records take the same path
+to the south pins, and the ``workload`` run checks this lead. A bank of fewer
+than eight reads is the exception. Its GRANT cannot leave in the bank's first
+cycle, while the count is all ones, and the lead shrinks to 9 + L plus the
+bank's reads.
 
 Throughput
 ----------
 
 A full hop of 16 candidates of 256 dimensions is 256 CANDIDATE words and 4
 NEIGHBORS words, 260 lane words in all, so the lane delivers a candidate every
-260 / 16 = 16.25 cycles. At the built 8 lanes the distance engine needs 32
-cycles a candidate, so the engine sets the sustained rate and the lane idles
-about half the time. The specification's limit is on
+260 / 16 = 16.25 cycles. The distance engine needs 256 / ``DIST_LANES``
+cycles a candidate, 32 at 8 lanes and 16 at 16. At 8 lanes the engine sets the
+rate and the lane idles about half the time. At 16 lanes the lane sets it, and
+the engine idles a quarter of a cycle a candidate (4 cycles a hop).
+
+The specification's limit is on
 ``cycles_per_lane_dimension = candidate_cycles * lanes / 256``, at most 1.05,
-so a candidate may take 1.05 x 256 / 8 = 33.6 cycles at 8 lanes. The
-``workload`` testbench run measures 32.01 cycles a candidate, which gives
-32.01 x 8 / 256 = 1.000.
+so a candidate may take 1.05 x 256 / ``DIST_LANES`` cycles, which is 33.6 at 8
+lanes and 16.8 at 16. The figure is the steady period of whole full hops,
+measured over a window that holds no query start (no OPEN, QUERY word or seed
+answer). That is what the ``workload`` run measures, and it prints the figure
+together with the lane count the design was built with.
 
 .. list-table::
    :header-rows: 1
@@ -387,28 +464,42 @@ so a candidate may take 1.05 x 256 / 8 = 33.6 cycles at 8 lanes. The
    * - ``DIST_LANES``
      - lane, cycles a candidate
      - engine, cycles a candidate
+     - ``workload``, cycles a candidate
      - figure
      - margin a hop
-   * - 8 (built)
+   * - 8
      - 16.25
      - 32
-     - 32 x 8 / 256 = 1.000
+     - 32.01
+     - 32.01 x 8 / 256 = 1.000
      - (33.6 - 32) x 16 = 25.6 cycles
    * - 16
      - 16.25
      - 16
+     - 16.25
      - 16.25 x 16 / 256 = 1.016
      - (16.8 - 16.25) x 16 = 8.8 cycles
 
 The margin is what a hop may lose to GRANT turnaround, to GRANTs waiting behind
 other records in the merger and to query switches before the limit is missed.
-At 16 lanes the lane bound of 16.25 cycles would set the rate, and the margin
-would be small. At 8 lanes it no longer binds.
+At 8 lanes it is large. At 16 lanes it is small, and Bank timing with early
+grants shows how much gather turnaround it covers.
+
+A query start is stated as a figure of its own. At D = 256 it costs the lane
+1 + 16 + 17 = 34 words: the OPEN, the 16 QUERY words, and the seed answer of
+one NEIGHBORS word and 16 CANDIDATE words. The ``workload`` run prints the
+largest start of its queries as ``query_start_words``, which is 34. At 16
+lanes these words come straight off the lane's rate. A stream of queries of
+three full hops each would need 34 + 3 x 260 = 814 lane cycles for 48
+candidates, or 16.96 cycles a candidate and 1.06 a lane dimension, which is
+why the figure leaves query starts out. At 8 lanes the engine hides them. The
+same stream keeps it busy for 49 candidates of 32 cycles (the seed and three
+hops) for every 48 counted, about 32.7 cycles a candidate or 1.02.
 
 Bank timing with early grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following example runs at the built 8 lanes with full hops and no aborts.
+The following example runs at 8 lanes with full hops and no aborts.
 Each bank is read for 512 cycles, and the next answer has long been written
 when the reads of the other bank end.
 
@@ -428,7 +519,7 @@ when the reads of the other bank end.
      - hop 1 read
      - earliest write of hop 2 at 514 (505 + 9)
    * - 1024
-     - 
+     -
      - hop 2 must be complete for the engine to stay busy
 
 Hop 2 takes 260 cycles to write, so its first word may arrive as late as cycle
@@ -437,39 +528,125 @@ turnaround after the GRANT before the engine idles, and the GRANT may also
 wait that long behind other records. Aborts end the reads earlier and leave
 less of this time.
 
-For comparison, at 16 lanes the lane binds. Bank B is read from 260 to 515
-while hop 2 is written to bank A, the GRANT for hop 3 is in the result register
-at 509 at the earliest (515 - 6), and the first word of hop 3 can be written at
-518. Hop 3 must start at 520 for the lane to stay busy, so the gather engine
-has 2 cycles of turnaround, and with the margin of 8.8 cycles a hop the limit
-still holds at a turnaround of up to 10 cycles.
+At 16 lanes the lane binds, and the reads of a bank can start only when its
+answer is in. A bank starts two edges after its last word is written, one
+edge to become full and one for its read count. In this example the gather
+engine answers every GRANT at once (read edges are SRAM edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - bank A
+     - bank B
+   * - 0 to 259
+     - hop 0 read (2 to 257)
+     - hop 1 written
+   * - 260 to 519
+     - hop 2 written
+     - hop 1 read (262 to 517)
+   * - 511
+     -
+     - GRANT for hop 3 in the result register (last read at 517 = 511 + 6)
+   * - 520 to 779
+     - hop 2 read (522 to 777)
+     - hop 3 written from 520 (511 + 9)
+   * - 771
+     - GRANT for hop 4 in the result register (777 - 6)
+     -
+
+The earliest write of hop 3 falls in the cycle after the last word of hop 2,
+so the lane stays busy with no cycle to spare. Turnaround here counts every
+cycle beyond the 9-edge loop, including cycles that the GRANT waits in the
+merger. A turnaround of t cycles delays hop 3 by t cycles, but the GRANT for
+hop 4 waits only for the reads of hop 2, which are already under way. Each
+bank therefore loses t cycles every two hops, which is t / 2 cycles a hop, and
+the margin of 8.8 cycles a hop covers a turnaround of up to 17 cycles.
 
 The gather engine's memory latency is hidden by the early HOP. A query's next
-HOP is queued about 13 cycles after its bank's last read, and its GRANT comes
-when its turn arrives. With Q queries taking turns in a partition at 8 lanes,
-GRANTs come every 512 cycles, and the gather engine has about
-512 x Q - 1,040 cycles between seeing the HOP and the GRANT. That is about
-500 cycles with three queries and about 3,000 with all eight slots busy. With
-only two queries each hop waits for the previous one to be computed, and the
-engine idles for the round trip.
+HOP is queued 10 + L cycles after its bank's last read (13 at 8 lanes, 14 at
+16), and its GRANT comes when its turn arrives. With Q queries taking turns in
+a partition at 8 lanes, GRANTs come every 512 cycles, and the gather engine
+has about 512 x Q - 1,040 cycles between seeing the HOP and the GRANT. That is
+about 500 cycles with three queries and about 3,000 with all eight slots busy.
+At 16 lanes GRANTs come every 260 cycles and the time is about
+260 x Q - 540 cycles, or about 240 with three queries and 1,540 with eight.
+With only two queries each hop waits for the previous one to be computed, and
+the lane or the engine idles for the round trip.
 
 Sizing
 ------
 
 ``DIST_LANES`` sets the size of the distance engine, and 8 to 16 lanes were
-accepted after a trial synthesis. The first synthesis at 16 lanes gave 34,901
-cells (``part_synth_1``), against 25,000 planned. The two beam sets make up
-about two thirds of the logic, because each carries 32 distance comparators,
-a three-way entry mux, the pick and the threshold mux, and the distance engine
-is about a tenth. Going to 8 lanes saves some 2,000 cells and still
-meets the throughput limit, so it is the setting nearest the plan, and
-``DIST_LANES`` is built as 8.
+accepted after a trial synthesis. The requirements' estimate of about 25,000
+cells for the partition was made for 16 lanes, and the first synthesis at 16
+lanes, with early RTL, gave 34,901 cells (``part_synth_1``). The two beam sets
+make up about two thirds of the logic, because each carries 32 distance
+comparators, a three-way entry mux, the pick and the threshold mux, and the
+distance engine is about a tenth. Going to 8 lanes saves some 2,000 cells and
+still meets the throughput limit, so it is the setting nearest the plan, and
+the released build has 8 lanes. The derivative builds the same RTL at 16.
 
 The partition now has 29,873 cells from synthesis and the top 14,251 of its
 own (release 1.1, ``release_2``), which is 4 x 29,873 + 14,251 = 133,743 cells
 against about 114,000. The counts remain
 over the estimate because of the beam. No function was padded or cut to move
 them toward it.
+
+Both lane counts were synthesized from the current RTL in ``part_synth_2``.
+The cell counts include the six macros. The locked cell ceilings are twice the
+estimates, 50,000 for the partition at either lane count.
+
+.. list-table:: Partition synthesis at both lane counts
+   :header-rows: 1
+
+   * - figure
+     - 8 lanes (``bsu_part``)
+     - 16 lanes (``bsu_part16``)
+   * - cells
+     - 29,785
+     - 32,016
+   * - registers
+     - 7,774
+     - 8,493
+   * - area
+     - 9,326 um\ :sup:`2`
+     - 9,686 um\ :sup:`2`
+   * - cells of the distance engine, synthesized as a unit
+     - 3,215
+     - 5,292
+
+Going to 16 lanes adds about 2,200 cells, of which 719 are registers, because
+only the distance engine depends on the lane count. Each of the eight extra
+lanes brings 64 bits of byte, difference, product and square registers, 512
+in all. The adder tree gains a level and a bit of width (167 bits), and the
+token pipeline one stage (42 bits). The rest is the combinational logic of
+the new lanes and tree level, less the half select that 16 lanes no longer
+need. The beam sets, the candidate id table, the slot table and the other
+units do not change, so the partition grows by under 8%. ``part_synth_2``
+gives the count of every unit at both lane counts.
+
+Lane setting
+------------
+
+The lane count is the define ``BSU_DIST_LANES``, given once for each level in
+the level's design description. ``design.json`` and ``designs/bsu_part.json``
+set 8 for the released levels, and ``designs/bsu_part16.json`` and
+``designs/bsu_top16.json`` set 16 for the derivative. The partition turns the
+define into its local parameter ``DIST_LANES``, which it passes to the read
+sequencer and the distance engine. The RTL has no default, so a tool that reads
+it without the define stops. Synthesis, the equivalence and four-state checks,
+the testbench, the case generator and the layout flow take the define from the
+same descriptions. No parameter is overridden at a hardened instance or in the
+testbench.
+
+The modules and cells are named ``bsu_part`` and ``bsu_top`` in both builds.
+The levels have names of their own, ``bsu_part`` and ``bsu_top`` at 8 lanes
+and ``bsu_part16`` and ``bsu_top16`` at 16, and the build, hand-off and
+sign-off folders and the run records take the level names. The build, check,
+hand-off and sign-off targets of the released build each have a twin with the
+suffix 16 that builds the derivative (``make synth-part16``,
+``make handoff16``).
 
 Latency
 -------
@@ -584,15 +761,65 @@ lasts thousands of cycles, and four credits keep the dispatcher supplied.
    * - 4
      - station credit register
    * - 5
-     - partition credit input register
+     - partition credit input register, whose credit can be spent in the same
+       cycle
    * - 6
-     - the credit can be spent on the next word
+     - the next word sent on that credit enters the result register
 
-The loop is 6 cycles and each queue has 6 entries. A partition can therefore
-send one word a cycle while its records win the port and ``s_ready`` stays high. The
-merger starts a record as soon as its first word is at the queue head, and a
-RESULT of up to 17 words then leaves without a gap. There is no margin in this
-loop. A stage added to it needs a seventh queue entry.
+A credit therefore carries one word every 6 cycles, and the 6 entries of a
+queue, with their 6 credits, carry one word a cycle for as long as the
+partition's records win the port and ``s_ready`` stays high. A RESULT of 17
+words leaves in 17 cycles. The merger starts a record as soon as its first
+word is at the queue head and holds the port for that source until the record
+ends.
+
+The first 16-lane bench runs found the loop one cycle longer: the returned
+credit waited in the partition's credit count for a cycle before it could be
+spent, so a long record stopped for a cycle after its sixth and twelfth words.
+The credit is now spent from the input register, and the bench checks that
+every word of a record follows the one before it while ``s_ready`` is high.
+
+Credits at full rate
+~~~~~~~~~~~~~~~~~~~~
+
+At 16 lanes a partition searches at the lane's rate, and three loops must then
+keep up with it. The table gives their slack at both lane counts. The
+testbench exercises each loop at its tightest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - what it must carry
+     - loop and credits
+     - slack at 8 lanes
+     - slack at 16 lanes
+   * - lane credits
+     - one lane word a cycle through a whole answer
+     - 10 cycles, 7 on our side and 3 in the fabric, with 16 credits
+     - 6 cycles of extra fabric delay
+     - 6 cycles of extra fabric delay
+   * - bank handover with early grants
+     - the next answer's first word in the cycle after the previous answer's
+       last one
+     - GRANT 6 edges before the bank's last read, 9 edges from the GRANT to
+       the first write
+     - about 250 cycles of gather turnaround
+     - 17 cycles of gather turnaround, each costing half a lane cycle a hop
+   * - result credits
+     - one record word a cycle
+     - 6 cycles, 6 credits
+     - none
+     - none
+
+The lane loop is the same at both lane counts. At 8 lanes the lane idles
+about half the time, but every answer still arrives at one word a cycle, so the
+loop carries the same bursts. The handover has no cycle to spare at 16 lanes
+when the gather engine answers at once (see Bank timing with early grants),
+and the figure's margin then pays for any turnaround. The result loop has no
+slack at either lane count, so any register added to it would stall the long
+RESULT records, which come once a query. HOP and GRANT records are single
+words.
 
 Clocks and modes
 ----------------
@@ -719,48 +946,66 @@ Floorplan
 ---------
 
 The layout figures in this section come from the placed partition of
-``part_place_3`` and the placed top of ``top_place_8``. They rest on placement
+``part_place_3`` and the placed top of ``top_place_8``, and the outline of the
+16-lane partition from its netlist of ``part_synth_2``. They rest on placement
 parasitics, ideal clocks and, at the top, the views of the placed partition,
 so they are estimates until both levels are routed.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The floorplan script sets the core from the synthesized netlist at 54%
-utilization, counting cells, the growth of the scan flops and the macros over
-the core, and at 1.6:1 tall, with a margin of 1.08 um to the die on each side.
-The plan's estimate of 25,000 cells at about 0.18 um\ :sup:`2` each gave
-4,400 um\ :sup:`2` of cells, 9,175 um\ :sup:`2` with the macros and an outline
-of about 103 x 165 um. The larger netlist gave a larger outline.
+The floorplan script sets the core from the level's own synthesized netlist
+at 54% utilization, counting cells, the growth of the scan flops and the
+macros over the core, and at 1.6:1 tall. The width is rounded up to the
+0.054 um site and the height to the 0.27 um row, and the die adds a margin of
+1.08 um on each side. The plan's estimate of 25,000 cells at about
+0.18 um\ :sup:`2` each gave 4,400 um\ :sup:`2` of cells, 9,175 um\ :sup:`2`
+with the macros and an outline of about 103 x 165 um. The larger netlists gave
+larger outlines.
 
 .. list-table:: Partition outline
    :header-rows: 1
 
    * - item
-     - plan
-     - ``part_place_3``
-   * - cells from synthesis
-     - about 25,000
-     - 29,881
+     - 8 lanes (``bsu_part``)
+     - 16 lanes (``bsu_part16``)
+   * - cells from synthesis, without the macros
+     - 29,873
+     - 31,864
+   * - cell area
+     - 4,659.0 um\ :sup:`2`
+     - 4,995.1 um\ :sup:`2`
+   * - growth of the scan flops
+     - 566.6 um\ :sup:`2`
+     - 619.0 um\ :sup:`2`
    * - two 256x128 banks (16.72 x 84.0 um), two 256x64 arrays
        (16.72 x 42.0 um), two 128x64 arrays (8.36 x 33.6 um)
-     - 4,775 um\ :sup:`2`
-     - 4,775 um\ :sup:`2`
-   * - core
-     - 103 x 165 um
-     - 107.6 x 172.3 um
+     - 4,775.2 um\ :sup:`2`
+     - 4,775.2 um\ :sup:`2`
+   * - core area at 54%
+     - 10,000.8 / 0.54 = 18,520 um\ :sup:`2`
+     - 10,389.3 / 0.54 = 19,239 um\ :sup:`2`
+   * - core at 1.6:1
+     - 107.622 x 172.260 um
+     - 109.674 x 175.500 um
    * - die
-     -
-     - 109.7 x 174.4 um
+     - 109.782 x 174.420 um
+     - 111.834 x 177.660 um
+   * - die area
+     - 19,148.2 um\ :sup:`2`
+     - 19,868.4 um\ :sup:`2`
 
-Stacked, the two banks with a 1.08 um halo above and below each need
-2 x (84.0 + 2 x 1.08) = 172.32 um. The macro script stacks them when the core
-is at least that tall and otherwise stands them side by side, and the outline
-is never stretched to fit them. In ``part_place_3`` the core came out
-172.26 um tall, 0.06 um short, so the banks stand side by side along the west
-(outer) edge at the north end, near the lane input, with a 12 um pin channel
-between them. The script decides this on every run, so a netlist a few cells
-larger stacks the banks and changes the whole west side of the floorplan.
+The two chunk-store banks stand side by side at the north end of the west
+(outer) edge, near the lane input, with a 12 um pin channel between them, at
+every core height. Stacked, with a 1.08 um halo above and below each, they
+would need 2 x (84.0 + 2 x 1.08) = 172.32 um. The released core is 0.06 um
+short of that, but the 16-lane core of 175.5 um is taller, and a stacked pair
+there would put one bank in the south half, beside the result pins and below
+every lane pin. The macro script therefore no longer stacks the banks, and
+the released floorplan stays as it was. In both builds the banks are centred
+about three quarters of the way up the die, in the middle of the lane pins.
+The floorplan check judges each bank's centre against the band of the lane
+pins and fails stacked banks.
 
 The macros have all their pins on one long side, on M4. The banks are placed
 MY so that their pins face east, toward the logic. The inner bank's pins face
@@ -784,8 +1029,8 @@ for the supply straps.
 All signal pins of the partition are on its east (spine-facing) edge, on M4.
 The lane pins take the band from 56% to 98% of the height, the descriptor,
 configuration, clock, reset and scan pins 31% to 55%, and the result pins 2% to
-30%. That edge carries 434 pins on 172 um, or one pin in about eight M4
-tracks.
+30%. That edge carries 434 pins on 172 um (175.5 um at 16 lanes), or one pin
+in about eight M4 tracks.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -800,33 +1045,54 @@ The outline follows from the partition's die, a plain channel of 8.64 um
 between the partitions of a column and the aspect ratio of 1.3:1, so the spine
 gets what the two columns leave.
 
-.. list-table:: Top outline in ``top_place_8``
+.. list-table:: Top outline at both lane counts (``make floorplan-top`` and ``make floorplan-top16``)
    :header-rows: 1
 
    * - quantity
-     - arithmetic
-     - value
+     - arithmetic at 8 lanes
+     - 8 lanes
+     - arithmetic at 16 lanes
+     - 16 lanes
    * - core height
      - 2 x 174.42 + 8.64
      - 357.48 um
+     - 2 x 177.66 + 8.64
+     - 363.96 um
    * - core width at 1.3:1
      - 357.48 / 1.3, on the site grid
-     - 275.02 um
+     - 275.022 um
+     - 363.96 / 1.3, on the site grid
+     - 279.990 um
    * - spine width
-     - 275.02 - 2 x 109.73
-     - 55.57 um
+     - 275.022 - 2 x 109.782
+     - 55.458 um
+     - 279.990 - 2 x 111.834
+     - 56.322 um
    * - die
-     - core and a 2.16 um margin on each side
-     - 279.34 x 361.80 um
-   * - top cells of ``top_synth_2`` and their scan growth
-     - 2,699 + 518
-     - about 3,200 um\ :sup:`2`
+     - core and a 1.08 um margin on each side
+     - 277.182 x 359.640 um
+     - core and a 1.08 um margin on each side
+     - 282.150 x 366.120 um
+   * - die area
+     -
+     - 99,685.7 um\ :sup:`2`
+     -
+     - 103,300.8 um\ :sup:`2`
+   * - top cells from synthesis and their scan growth
+     - 2,700.0 + 518.0
+     - about 3,218 um\ :sup:`2`
+     - 2,696.7 + 518.0
+     - about 3,215 um\ :sup:`2`
    * - spine utilization from synthesis
-     - 3,200 / (55.57 x 357.48)
+     - 3,218 / (55.458 x 357.48)
+     - 16%
+     - 3,215 / (56.322 x 363.96)
      - 16%
    * - vertical tracks in the spine on M3, M5 and M7
-     - 55.57 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
-     - about 3,570
+     - 55.458 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
+     - about 3,560
+     - 56.322 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
+     - about 3,620
 
 The north pair is asked for one M4 track below the core's top edge, because
 the placement of a partition snaps to the tracks of its pins, so the channel
@@ -836,6 +1102,18 @@ The buses that cross the middle of the spine (two lanes of 145 wires to the
 south pair, two result buses of 132 wires from the north pair, and the
 descriptor and configuration buses of the south pair) come to about 830 wires,
 under a quarter of its vertical tracks.
+
+Top outline at 16 lanes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's top follows the same rule from the 16-lane partition's die of
+111.834 x 177.660 um. Its core is two partition dies and the same 8.64 um
+channel tall, its width follows from 1.3:1 on the site grid, and the spine
+gets what the two wider columns leave. The table above gives the arithmetic:
+the die grows to 282.150 x 366.120 um (103,300.8 um\ :sup:`2`, 3.6% above the
+released top), and the spine widens by 0.86 um to 56.322 um. The top's own
+logic does not depend on the lane count, so its cells and the spine's
+utilization stay as they were.
 
 Rows exist only in the spine, 53.4 um wide between 1.08 um halos. The rows
 beside and between the partitions are removed, because no cell belongs in a
@@ -941,6 +1219,13 @@ current at the middle of each of its supply pins, and the worst VDD point of
 the top lies on that line. The M6 grid is placed from the tracks and pins, not
 from that line, and in release 1.0, whose straps stood 0.2 um either side of
 it, VDD read 0.99%.
+
+These power and drop figures are those of the 8-lane build. At 16 lanes the
+distance engine scores a candidate in half the cycles, so it switches about
+twice as often per unit of time, and the partition's power and IR drop rise.
+The partition keeps its 1% share, and the plan's estimate of its drop at 16
+lanes is about 0.7%. The measured figures of ``bsu_part16`` are in its run
+records.
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
 the repair uses SLVT on the paths that need it. The share is 4.7% in the
@@ -1048,10 +1333,11 @@ All twelve runs pass on the RTL.
      - what it does
    * - ``workload``
      - full hops in which every candidate is inserted, so none is skipped or
-       aborted. It prints the cycles a candidate in the steady window and the
-       lanes for the throughput limit, and gives the activity for power. It
-       also checks that each GRANT leads the next record of its bank's query
-       by at least 19 cycles, less the south port's words and stalls since,
+       aborted. It prints the cycles a candidate in the steady window, the
+       lanes the design was built with and the lane words of a query start,
+       and gives the activity for power. It also checks that each GRANT leads
+       the next record of its bank's query by at least 17 + L cycles (20 at 8
+       lanes, 21 at 16), less the cycles the GRANT waited at the south port,
        so that a bank granted late is caught.
    * - ``short_hops``
      - 120 queries of 16 dimensions with one to three neighbors a hop over

@@ -2,17 +2,22 @@
 """Writes the testbench's graphs, queries and expected records into tests/cases/."""
 
 import argparse
+import glob
 import os
 import random
 import sys
 
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 from bsu_model import Descriptor, search, visited_hash, distance, MAX_NEIGHBORS  # noqa: E402
+from lanes import lanes_of  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
 RECORD_WORDS = 19
 NODE_WORDS = 21
+MARK_FIELDS = 3
 
 FLAG_PAIR_FIRST = 1
 FLAG_PAIR_SECOND = 2
@@ -33,8 +38,9 @@ class Query:
 
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes):
         self.name = name
+        self.lanes = lanes
         self.random = random.Random(seed)
         self.graph = {}
         self.vectors = {}
@@ -124,12 +130,18 @@ def step_probe(run, host):
     return Descriptor(host, ids[0], 16, 32, 1, 255), query
 
 
-FIRST_PASS = 8
+def lane_settings():
+    """The lane counts that the design descriptions build, each of which gets its own abort marks."""
+    paths = [os.path.join(ROOT, "design.json")] + sorted(glob.glob(os.path.join(ROOT, "designs", "*.json")))
+    settings = sorted({lanes_of(path) for path in paths})
+    if not 1 <= len(settings) <= MARK_FIELDS:
+        sys.exit("gen_cases.py: {} lane settings, the case files hold at most {}".format(len(settings), MARK_FIELDS))
+    return settings
 
 
-def first_pass_crosses(query, vector, dimensions, threshold):
-    """The partial sum after the first 8 dimensions, the narrowest pass of any accepted lane count."""
-    return threshold is not None and distance(query, vector, min(dimensions, FIRST_PASS)) >= threshold
+def first_pass_crosses(query, vector, dimensions, threshold, lanes):
+    """The partial sum after the first read, which covers as many dimensions as there are distance lanes."""
+    return threshold is not None and distance(query, vector, min(dimensions, lanes)) >= threshold
 
 
 def trace_of(run, query):
@@ -138,14 +150,14 @@ def trace_of(run, query):
     return trace
 
 
-def abort_hops(run, query):
+def abort_hops(run, query, lanes):
     """Expanding hops whose candidates are all scored and all cross the threshold in their first read."""
     mask = 0
     for hop, fates in enumerate(trace_of(run, query)):
         if hop == 0 or hop > 31 or not fates:
             continue
         if all(fate != "skipped" and first_pass_crosses(query.vector, run.vectors[node],
-                                                        query.descriptor.dimensions, threshold)
+                                                        query.descriptor.dimensions, threshold, lanes)
                for node, fate, _, threshold in fates):
             mask |= 1 << hop
     return mask
@@ -224,7 +236,8 @@ def add_abort_group(run, group, step, seed):
     for _ in range(4):
         descriptor, vector = abort_query(run, run.host_id(), 5, seed)
         query = run.add_query(descriptor, vector, group=group, step=step, seed=seed)
-        assert bin(abort_hops(run, query)).count("1") >= 5, "abort query without its far hops"
+        for lanes in run.lanes:
+            assert bin(abort_hops(run, query, lanes)).count("1") >= 5, "abort query without its far hops"
 
 
 def build_workload(run):
@@ -629,7 +642,7 @@ def emit(run, directory):
 
     hop_words = []
     result_words = []
-    record_words = [len(run.queries)]
+    record_words = [len(run.queries) | sum(lanes << (32 + 8 * field) for field, lanes in enumerate(run.lanes))]
     for query in run.queries:
         descriptor = query.descriptor
         outcome = search(descriptor, query.vector, run.graph, run.vectors, query.seed, query.step)
@@ -654,8 +667,9 @@ def emit(run, directory):
         control |= query.lane << 88
         control |= query.flags << 90
         control |= query.junk << 95
-        control |= abort_hops(run, query) << 96
         config = query.step | (query.seed << 16)
+        for field, lanes in enumerate(run.lanes):
+            config |= abort_hops(run, query, lanes) << (32 + 32 * field)
 
         record_words += [payload, control, config]
         record_words += [chunk_word(query.vector, c) for c in range(16)]
@@ -668,8 +682,8 @@ def emit(run, directory):
     base = os.path.join(directory, run.name)
     write_lines(base + ".graph.hex", "node count, then per node: id and count, 4 neighbor words, 16 chunks",
                 graph_words, 32)
-    write_lines(base + ".queries.hex", "query count, then per query: OPEN payload, control, config, 16 chunks",
-                record_words, 32)
+    write_lines(base + ".queries.hex", "query count and the lane count of each field of abort marks, then per query: "
+                "OPEN payload, control, config (step, seed, abort marks), 16 chunks", record_words, 32)
     write_lines(base + ".hops.hex", "expected HOP nodes of every query, seed first", hop_words or [0], 8)
     write_lines(base + ".results.hex", "expected RESULT entries of every accepted query",
                 result_words or [0], 16)
@@ -680,16 +694,16 @@ def emit(run, directory):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
-                                                      "tests", "cases"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
+    lanes = lane_settings()
     for index, (name, builder) in enumerate(RUNS):
         if arguments.only and name not in arguments.only:
             continue
-        run = Run(name, 1000 + index)
+        run = Run(name, 1000 + index, lanes)
         builder(run)
         queries, hops, nodes = emit(run, arguments.out)
         print("{:14s} {:3d} OPENs {:5d} HOPs {:5d} nodes".format(name, queries, hops, nodes))

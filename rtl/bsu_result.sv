@@ -73,7 +73,9 @@ module bsu_result (
   logic [5:0] valid_count;
   logic       body_last;
 
-  assign can_send = (credits != 3'd0);
+  // A credit that comes back this cycle can be spent in it, which keeps the loop through the
+  // merger queue at six cycles for its six credits.
+  assign can_send = (credits != 3'd0) || credit_return;
   assign send_grant = can_send && !body && grant_waiting && grant_ok;
   assign send_hop = can_send && !body && !send_grant && hop_waiting;
   assign send_header = can_send && !body && !send_grant && !send_hop && (result_request != 2'b00);

@@ -81,6 +81,10 @@ finish four_state $!
 start four_state16 env XCHECK_DESIGN=designs/bsu_top16.json XCHECK_DIR=build/xcheck16 tools/xcheck.sh
 finish four_state16 $!
 
+# The testbench at 16 lanes fails a GRANT one cycle late, which the lead of 8 lanes would pass
+start bench_fault make bench-fault
+finish bench_fault $!
+
 finish function "$function_pid"
 finish function16 "$function16_pid"
 

@@ -20,6 +20,7 @@ module bsu_fabric
   longint last_word_at [4];
   int     reset_edges;
   longint sent_at [4][$];
+  longint held_until [4][$];
   bit     credit_since_reset;
   bit     quiet [4];
 
@@ -203,6 +204,7 @@ module bsu_fabric
         lane_credits[i] = 0;
         credits_granted[i] = 0;
         sent_at[i].delete();
+        held_until[i].delete();
         lane_jobs[i].delete();
       end
       open_credits = 0;
@@ -219,22 +221,33 @@ module bsu_fabric
         end
       end
 
-      // credit returns
+      // Credit returns. With the hold on, the fabric takes the 3 cycles that the interface allows it, so each credit
+      // is used again exactly LANE_CREDIT_LOOP cycles after the word that returned it.
       for (int i = 0; i < 4; i++) begin
         if (n_credit[i]) begin
-          lane_credits[i]++;
           credits_granted[i]++;
           if (sent_at[i].size() != 0) begin
-            longint loop_cycles;
+            longint sent;
 
-            loop_cycles = cycle - sent_at[i].pop_front();
-            if (loop_cycles > credit_loop_max) begin
-              credit_loop_max = int'(loop_cycles);
+            sent = sent_at[i].pop_front();
+            if (cycle - sent > credit_loop_max) begin
+              credit_loop_max = int'(cycle - sent);
             end
+            if (credit_hold_on) begin
+              held_until[i].push_back(sent + LANE_CREDIT_LOOP);
+            end else begin
+              lane_credits[i]++;
+            end
+          end else begin
+            lane_credits[i]++;
           end
-          if (lane_credits[i] > 16) begin
-            fail($sformatf("lane %0d returned more than 16 credits", i));
+          if (lane_credits[i] + held_until[i].size() > LANE_CREDITS) begin
+            fail($sformatf("lane %0d returned more than %0d credits", i, LANE_CREDITS));
           end
+        end
+        while (held_until[i].size() != 0 && held_until[i][0] <= cycle) begin
+          void'(held_until[i].pop_front());
+          lane_credits[i]++;
         end
       end
       if (n_open_credit) begin
@@ -255,6 +268,8 @@ module bsu_fabric
 
           record = open_queue[i].pop_front();
           open_credits--;
+          lane_words[record]++;
+          start_words[record]++;
           valid[i] = 1'b1;
           head[16 * i +: 16] = header(KIND_OPEN, 0, 0, 0, 1'b1);
           data[128 * i +: 128] = queries[record].payload;
@@ -276,6 +291,9 @@ module bsu_fabric
           if (verbose) begin
             $display("%t lane %0d starts host %08x hop %0d node %08x, %0d words", $time, i,
                      queries[job[i].record].host, job[i].hop, job[i].node, total[i]);
+          end
+          if (job[i].grant >= 0 && job[i].grant < answer_started[i].size()) begin
+            answer_started[i][job[i].grant] = cycle;
           end
           if (job[i].hop >= 0) begin
             answer_log_t entry;
@@ -300,6 +318,9 @@ module bsu_fabric
           end
         end
 
+        if (active[i] && lane_credits[i] == 0) begin
+          credit_waits++;
+        end
         if (active[i] && lane_credits[i] > 0 && !(word[i] == total[i] - 1 && cycle < last_word_at[i])) begin
           job_word(job[i], word[i], total[i], word_head, word_data);
           valid[i] = 1'b1;
@@ -307,6 +328,13 @@ module bsu_fabric
           data[128 * i +: 128] = word_data;
           lane_credits[i]--;
           sent_at[i].push_back(cycle);
+          lane_words[job[i].record]++;
+          if (job[i].hop <= 0) begin
+            start_words[job[i].record]++;
+          end
+          if (sent_at[i].size() + held_until[i].size() > credits_out_most) begin
+            credits_out_most = sent_at[i].size() + held_until[i].size();
+          end
           word[i]++;
           if (word[i] == total[i]) begin
             active[i] = 0;

@@ -25,6 +25,9 @@ module bsu_gather
   longint       record_start;
   longint       record_words;
   longint       record_low;
+  longint       busy_cycles;
+  longint       record_busy;
+  bit           record_stalled;
 
   // Abort bound from the answer's last word on the north pins to the next record at the south pins: the
   // north path, 16 candidates of at most 12 read cycles, then the compute pipeline, the pick and the HOP
@@ -43,19 +46,27 @@ module bsu_gather
 
   // Early grants. A waiting GRANT leaves once at most 8 reads of its bank remain: the read count is a
   // register one cycle old, and the grant takes one more edge into the result register, so the GRANT is
-  // there 6 edges before the bank's last read. That bank's query records its next HOP or RESULT no earlier
-  // than 13 edges after the last read: the insert register at edge 10, the beam insert at 11, then the
-  // narrow and pick cycles. Both take the same path to the south pins.
-  localparam int GRANT_LEAD = 6 + 13;
+  // there 6 edges before the SRAM read of the bank's last chunk. That chunk's token is in the insert register
+  // 6 + L edges after its SRAM read (edge 7 + L of the pipeline table), and the beam insert, narrow, pick,
+  // HOP queue and result register add one edge each, so the query's next HOP or RESULT is in the result
+  // register 11 + L edges after the read. Both records take the same path to the south pins.
+  localparam int GRANT_LEAD = 6 + 11 + ADDER_LEVELS;
   localparam int LEAD_WAITING = 40;
   localparam int LEAD_HISTORY = 64;
 
   int     grant_number [4];
   longint grant_time [4][$];
   longint grant_hop_time [4][$];
+  longint grant_busy [4][$];
   int     released_by [MAX_QUERIES];
-  longint words_history [LEAD_HISTORY];
-  longint low_history [LEAD_HISTORY];
+
+  // Inside a record the words come one a cycle while s_ready is high, because the six result credits cover their
+  // 6-cycle loop. Full rate at 16 lanes rests on it, and the same RTL is built at 8 lanes.
+
+  // records longer than the result credits with s_ready high throughout, and cycles without a word inside a record
+  int long_records;
+  int long_record_most;
+  int record_gaps;
 
   initial begin
     s_ready = 1'b0;
@@ -206,13 +217,14 @@ module bsu_gather
 
   // The bank that held the query's last answer is granted again by the partition's GRANT two after the one that
   // released that answer. If that GRANT's HOP was waiting well before this record, the GRANT must lead it by
-  // GRANT_LEAD cycles, less the words and stalls at the south port from shortly before the GRANT on.
+  // GRANT_LEAD cycles, less the cycles that the GRANT can have waited at the south port. The merger moves a word
+  // in every cycle while one waits and s_ready is high, so those are the busy cycles just ahead of the GRANT.
   function automatic void check_grant_lead(int record, string what);
     int partition;
     int next;
     longint lead;
-    longint since;
     longint waits;
+    longint turnaround;
 
     partition = assigned_partition[record];
     next = released_by[record] + 2;
@@ -226,16 +238,23 @@ module bsu_gather
     if (lead >= LEAD_HISTORY - SOUTH_EDGES) begin
       return;
     end
-    since = grant_time[partition][next] - 2 * SOUTH_EDGES;
-    waits = (record_words - words_history[since % LEAD_HISTORY] - 1) +
-            (record_low - low_history[since % LEAD_HISTORY]);
+    waits = grant_busy[partition][next];
     grant_lead_checks++;
     if (grant_lead_least < 0 || lead + waits < grant_lead_least) begin
       grant_lead_least = lead + waits;
     end
     if (lead + waits < GRANT_LEAD) begin
-      fail($sformatf("%s for host %08x came %0d cycles after the GRANT of its bank from P%0d, at least %0d (%0d less %0d words and stalls)",
+      fail($sformatf("%s for host %08x came %0d cycles after the GRANT of its bank from P%0d, at least %0d (%0d less %0d busy cycles ahead of the GRANT)",
                      what, queries[record].host, lead, partition, GRANT_LEAD - waits, GRANT_LEAD, waits));
+    end
+
+    // the answer to that GRANT, if it has started, against the earliest the interface allows
+    if (answer_started[partition][next] >= 0) begin
+      turnaround = answer_started[partition][next] - grant_time[partition][next];
+      grant_answered_at_once += (turnaround == 0);
+      if (grant_turnaround_least < 0 || turnaround < grant_turnaround_least) begin
+        grant_turnaround_least = turnaround;
+      end
     end
   endfunction
 
@@ -328,7 +347,7 @@ module bsu_gather
     assigned_partition[record] = partition;
     assigned_slot[record] = slot;
     lane_jobs[partition].push_back('{record: record, hop: -1, node: 0, ready_at: cycle + vector_delay(),
-                                     hop_to_grant: 0});
+                                     hop_to_grant: 0, grant: -1});
   endfunction
 
   function automatic void check_hop(logic [127:0] word);
@@ -395,9 +414,10 @@ module bsu_gather
     end
     oldest = waiting_grant[partition].pop_front();
     released_by[oldest.record] = grant_number[partition];
-    grant_number[partition]++;
     grant_time[partition].push_back(record_start);
     grant_hop_time[partition].push_back(oldest.seen_at);
+    grant_busy[partition].push_back(record_busy);
+    answer_started[partition].push_back(-1);
     if (word[31:0] != queries[oldest.record].host || word[63:32] != oldest.node || word[87:80] != 8'(oldest.hop) ||
         word[88] != (oldest.hop == 0) || int'(word[70:68]) != assigned_slot[oldest.record] ||
         word[127:89] != 0 || word[79:71] != 0 || word[67:66] != 0) begin
@@ -412,8 +432,10 @@ module bsu_gather
     end
     if (state[oldest.record] == QUERY_ASSIGNED) begin
       lane_jobs[partition].push_back('{record: oldest.record, hop: oldest.hop, node: oldest.node,
-                                       ready_at: ready_time(oldest), hop_to_grant: cycle - oldest.seen_at});
+                                       ready_at: ready_time(oldest), hop_to_grant: cycle - oldest.seen_at,
+                                       grant: grant_number[partition]});
     end
+    grant_number[partition]++;
   endfunction
 
   function automatic void check_result();
@@ -499,10 +521,13 @@ module bsu_gather
       end
       words.delete();
       held = 0;
+      busy_cycles = 0;
       for (int p = 0; p < 4; p++) begin
         grant_number[p] = 0;
         grant_time[p].delete();
         grant_hop_time[p].delete();
+        grant_busy[p].delete();
+        answer_started[p].delete();
       end
       for (int i = 0; i < MAX_QUERIES; i++) begin
         released_by[i] = -1;
@@ -519,16 +544,26 @@ module bsu_gather
       held_last = s_last;
       held_data = s_data;
 
-      words_history[cycle % LEAD_HISTORY] = south_words;
-      low_history[cycle % LEAD_HISTORY] = ready_low_cycles;
       if (!s_ready) begin
         ready_low_cycles++;
       end
+
+      if (words.size() != 0 && s_ready && !s_valid) begin
+        record_gaps++;
+        fail($sformatf("no word in a cycle inside a record of kind %0d after its word %0d, with s_ready high",
+                       record_kind, words.size()));
+      end
+      if (words.size() != 0 && !s_ready) begin
+        record_stalled = 1;
+      end
+
       if (s_valid && s_ready) begin
         if (words.size() == 0) begin
           record_start = cycle;
           record_words = south_words;
           record_low = ready_low_cycles;
+          record_busy = busy_cycles;
+          record_stalled = !s_ready;
           record_kind = s_kind;
           record_length = expected_length(s_kind, s_data);
         end else if (s_kind != record_kind) begin
@@ -544,9 +579,18 @@ module bsu_gather
           if (record_length != 0) begin
             check_record(record_kind);
           end
+          if (!record_stalled && words.size() > RESULT_CREDITS) begin
+            long_records++;
+            if (words.size() > long_record_most) begin
+              long_record_most = words.size();
+            end
+          end
           words.delete();
         end
       end
+
+      // cycles in a row, up to this one, with a word at the port
+      busy_cycles = s_valid ? busy_cycles + 1 : 0;
     end
 
     s_ready <= (armed && core_rst_n) ? next_ready() : 1'b0;

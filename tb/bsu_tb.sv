@@ -525,19 +525,66 @@ module bsu_tb;
   task automatic run_workload();
     $display("gather lookup %0d cycles after each HOP", gather_latency);
     grant_lead_on = 1;
+    credit_hold_on = 1;
     start_unit(4, 32'(queries[0].seed));
     send_group(0);
     wait_group(0);
     report_candidate_cycles();
+    report_query_start();
     report_grant_leads();
+    $display("lane credits used again %0d cycles after their words: at most %0d of %0d out, %0d cycles of a lane job waited for one",
+             LANE_CREDIT_LOOP, credits_out_most, LANE_CREDITS, credit_waits);
+    if (credit_waits != 0) begin
+      fail($sformatf("lane words waited %0d cycles for a credit with the credit loop at %0d cycles", credit_waits,
+                     LANE_CREDIT_LOOP));
+    end
+    if (credits_out_most < LANE_CREDIT_LOOP) begin
+      fail($sformatf("at most %0d lane credits were out, so no lane ran a whole %0d-cycle credit loop at one word a cycle",
+                     credits_out_most, LANE_CREDIT_LOOP));
+    end
   endtask
 
   task automatic report_grant_leads();
     $display("GRANTs under the last reads of their bank: %0d checked, least lead %0d cycles of %0d", grant_lead_checks,
              grant_lead_least, u_gather.GRANT_LEAD);
+    $display("their answers: %0d started in the cycle after the GRANT, least turnaround %0d cycles",
+             grant_answered_at_once, grant_turnaround_least);
     if (grant_lead_checks < 16) begin
       fail($sformatf("only %0d GRANTs were checked against the next record of their bank's query",
                      grant_lead_checks));
+    end
+    if (grant_answered_at_once == 0) begin
+      fail("no GRANT under the last reads of its bank was answered in the cycle after it");
+    end
+  endtask
+
+  // Lane words of a query's start (its OPEN, its QUERY words and the answer to its seed HOP), and of whole queries
+  // against the candidates of their expanding hops
+  task automatic report_query_start();
+    longint most;
+    longint words;
+    longint candidates;
+    real figure;
+
+    most = 0;
+    words = 0;
+    for (int i = 0; i < query_count; i++) begin
+      if (start_words[i] > most) begin
+        most = start_words[i];
+      end
+      words += lane_words[i];
+    end
+    candidates = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < answer_log[p].size(); i++) begin
+        candidates += answer_log[p][i].seed ? 0 : answer_log[p][i].candidates;
+      end
+    end
+    $display("FIGURE query_start_words %0d", most);
+    if (candidates != 0) begin
+      figure = real'(words) / real'(candidates);
+      $display("whole queries: %0d lane words for %0d candidates, %0.3f lane cycles a candidate, %0.3f a lane dimension where the lane sets the rate",
+               words, candidates, figure, figure * PLANNED_LANES / 256.0);
     end
   endtask
 
@@ -901,6 +948,9 @@ module bsu_tb;
       "empty_hops": begin
         run_plain(100);
         run_aborts(1);
+        if (u_gather.long_records == 0) begin
+          fail($sformatf("no record of more than %0d words went out with s_ready high", RESULT_CREDITS));
+        end
       end
       "contention": begin
         ready_mode = 2;
@@ -937,9 +987,14 @@ module bsu_tb;
       check_late_vectors();
     end
     $display("FIGURE credit_loop %0d", credit_loop_max);
-    if (credit_loop_max > 10) begin
-      fail($sformatf("a lane credit took %0d cycles to return, more than the 10-cycle credit loop", credit_loop_max));
+    if (credit_loop_max > UNIT_CREDIT_CYCLES + 1) begin
+      fail($sformatf("a lane credit came back %0d cycles after its word, more than the unit's %0d and the cycle that samples it",
+                     credit_loop_max, UNIT_CREDIT_CYCLES));
     end
+    $display("records of more than %0d words with s_ready high: %0d, longest %0d words; %0d cycles without a word inside a record",
+             RESULT_CREDITS, u_gather.long_records, u_gather.long_record_most, u_gather.record_gaps);
+    $display("aborting hops in the run: %0d checked, worst %0d cycles of %0d", abort_checks, abort_worst,
+             u_gather.ABORT_BOUND);
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
     end else begin

@@ -25,9 +25,21 @@ package bsu_tb_pkg;
   localparam int FLAG_REUSE_FIRST = 4;
   localparam int FLAG_REUSE_LATE = 8;
 
-  // DIST_LANES as planned; the bench cannot read the parameter, so this follows the built value by hand
-  localparam int PLANNED_LANES = 8;
+  // The lane count the design is built with: the define BSU_DIST_LANES of the level's design
+  // description, which sets the partition's DIST_LANES too
+  localparam int PLANNED_LANES = `BSU_DIST_LANES;
   localparam int CHUNK_PASSES = 16 / PLANNED_LANES;
+  localparam int ADDER_LEVELS = $clog2(PLANNED_LANES);
+
+  // Credit loops of the interface: a lane credit spends 7 cycles in the unit and up to 3 in the fabric, and a
+  // partition holds 6 result credits
+  localparam int LANE_CREDITS = 16;
+  localparam int UNIT_CREDIT_CYCLES = 7;
+  localparam int LANE_CREDIT_LOOP = 10;
+  localparam int RESULT_CREDITS = 6;
+
+  // The count word of a queries file names the lane count of each field of abort marks in the config words
+  localparam int MARK_FIELDS = 3;
 
   typedef enum int {
     QUERY_WAITING,
@@ -66,13 +78,15 @@ package bsu_tb_pkg;
     longint      seen_at;
   } hop_t;
 
-  // lane job: a query vector (hop < 0) or the answer to one HOP, not started before ready_at
+  // lane job: a query vector (hop < 0) or the answer to one HOP, not started before ready_at; grant numbers the
+  // answer's GRANT within its partition
   typedef struct {
     int          record;
     int          hop;
     int unsigned node;
     longint      ready_at;
     longint      hop_to_grant;
+    int          grant;
   } job_t;
 
   typedef struct {
@@ -135,6 +149,16 @@ package bsu_tb_pkg;
   bit verbose;
   answer_log_t answer_log [4][$];
 
+  // first word of each GRANT's answer, by grant number, -1 until it starts
+  longint answer_started [4][$];
+
+  // lane words and the fabric's credit hold
+  bit     credit_hold_on;
+  int     credit_waits;
+  int     credits_out_most;
+  longint lane_words [MAX_QUERIES];
+  longint start_words [MAX_QUERIES];
+
   // south traffic, for the waits that the latency rule allows
   longint south_words;
   longint ready_low_cycles;
@@ -181,10 +205,13 @@ package bsu_tb_pkg;
   int     compute_checks;
   longint compute_worst;
 
-  // GRANTs of a bank under its last reads, against the next record of the bank's query
+  // GRANTs of a bank under its last reads, against the next record of the bank's query, and how soon their
+  // answers started
   bit     grant_lead_on;
   int     grant_lead_checks;
   longint grant_lead_least;
+  int     grant_answered_at_once;
+  longint grant_turnaround_least;
 
   // The bench draws from streams of its own, seeded by the run's name, so that a run's traffic is the same
   // under any simulator seed and start state. Each kind of choice has a stream, so the order in which
@@ -246,6 +273,7 @@ package bsu_tb_pkg;
 
   function automatic void decode_cases();
     int word;
+    int field;
 
     node_count = int'(graph_memory[0]);
     node_index.delete();
@@ -253,7 +281,17 @@ package bsu_tb_pkg;
       node_index[graph_memory[1 + i * NODE_WORDS][31:0]] = i;
     end
 
-    query_count = int'(query_memory[0]);
+    query_count = int'(query_memory[0][31:0]);
+    field = -1;
+    for (int f = 0; f < MARK_FIELDS; f++) begin
+      if (int'(query_memory[0][32 + 8 * f +: 8]) == PLANNED_LANES) begin
+        field = f;
+      end
+    end
+    if (field < 0 && query_count != 0) begin
+      fail($sformatf("case file has no abort marks for %0d lanes", PLANNED_LANES));
+      field = 0;
+    end
     for (int i = 0; i < query_count; i++) begin
       logic [127:0] payload;
       logic [127:0] control;
@@ -281,7 +319,7 @@ package bsu_tb_pkg;
       queries[i].junk = control[95];
       queries[i].step = int'(config_word[5:0]);
       queries[i].seed = int'(config_word[31:16]);
-      queries[i].abort_hops = control[127:96];
+      queries[i].abort_hops = config_word[32 + 32 * field +: 32];
       if (control[31:0] != payload[31:0]) begin
         fail($sformatf("case record %0d is inconsistent", i));
       end
@@ -311,6 +349,10 @@ package bsu_tb_pkg;
     compute_worst = 0;
     grant_lead_checks = 0;
     grant_lead_least = -1;
+    grant_answered_at_once = 0;
+    grant_turnaround_least = -1;
+    credit_waits = 0;
+    credits_out_most = 0;
     record_of_host.delete();
     for (int i = 0; i < MAX_QUERIES; i++) begin
       state[i] = QUERY_WAITING;
@@ -323,9 +365,12 @@ package bsu_tb_pkg;
       vector_held[i] = 0;
       compute_armed[i] = 0;
       answer_open[i] = 0;
+      lane_words[i] = 0;
+      start_words[i] = 0;
     end
     for (int p = 0; p < 4; p++) begin
       pair_count[p] = 0;
+      answer_started[p].delete();
       for (int s = 0; s < 8; s++) begin
         assigns_to_slot[p][s] = 0;
       end
