@@ -970,11 +970,11 @@ larger outlines.
      - 8 lanes (``bsu_part``)
      - 16 lanes (``bsu_part16``)
    * - cells from synthesis, without the macros
-     - 29,873
-     - 31,864
+     - 29,779
+     - 32,010
    * - cell area
-     - 4,659.0 um\ :sup:`2`
-     - 4,995.1 um\ :sup:`2`
+     - 4,648.3 um\ :sup:`2`
+     - 5,007.5 um\ :sup:`2`
    * - growth of the scan flops
      - 566.6 um\ :sup:`2`
      - 619.0 um\ :sup:`2`
@@ -983,17 +983,17 @@ larger outlines.
      - 4,775.2 um\ :sup:`2`
      - 4,775.2 um\ :sup:`2`
    * - core area at 54%
-     - 10,000.8 / 0.54 = 18,520 um\ :sup:`2`
-     - 10,389.3 / 0.54 = 19,239 um\ :sup:`2`
+     - 9,990.1 / 0.54 = 18,500 um\ :sup:`2`
+     - 10,401.7 / 0.54 = 19,262 um\ :sup:`2`
    * - core at 1.6:1
-     - 107.622 x 172.260 um
-     - 109.674 x 175.500 um
+     - 107.568 x 172.260 um
+     - 109.728 x 176.040 um
    * - die
-     - 109.782 x 174.420 um
-     - 111.834 x 177.660 um
+     - 109.728 x 174.420 um
+     - 111.888 x 178.200 um
    * - die area
-     - 19,148.2 um\ :sup:`2`
-     - 19,868.4 um\ :sup:`2`
+     - 19,138.8 um\ :sup:`2`
+     - 19,938.4 um\ :sup:`2`
 
 The two chunk-store banks stand side by side at the north end of the west
 (outer) edge, near the lane input, with a 12 um pin channel between them, at
@@ -1056,43 +1056,43 @@ gets what the two columns leave.
    * - core height
      - 2 x 174.42 + 8.64
      - 357.48 um
-     - 2 x 177.66 + 8.64
-     - 363.96 um
+     - 2 x 178.20 + 8.64
+     - 365.04 um
    * - core width at 1.3:1
      - 357.48 / 1.3, on the site grid
      - 275.022 um
-     - 363.96 / 1.3, on the site grid
-     - 279.990 um
+     - 365.04 / 1.3, on the site grid
+     - 280.800 um
    * - spine width
-     - 275.022 - 2 x 109.782
-     - 55.458 um
-     - 279.990 - 2 x 111.834
-     - 56.322 um
+     - 275.022 - 2 x 109.728
+     - 55.566 um
+     - 280.800 - 2 x 111.888
+     - 57.024 um
    * - die
      - core and a 1.08 um margin on each side
      - 277.182 x 359.640 um
      - core and a 1.08 um margin on each side
-     - 282.150 x 366.120 um
+     - 282.960 x 367.200 um
    * - die area
      -
      - 99,685.7 um\ :sup:`2`
      -
-     - 103,300.8 um\ :sup:`2`
+     - 103,902.9 um\ :sup:`2`
    * - top cells from synthesis and their scan growth
-     - 2,700.0 + 518.0
+     - 2,699.8 + 518.0
      - about 3,218 um\ :sup:`2`
-     - 2,696.7 + 518.0
-     - about 3,215 um\ :sup:`2`
+     - 2,700.4 + 518.0
+     - about 3,218 um\ :sup:`2`
    * - spine utilization from synthesis
-     - 3,218 / (55.458 x 357.48)
+     - 3,218 / (55.566 x 357.48)
      - 16%
-     - 3,215 / (56.322 x 363.96)
-     - 16%
+     - 3,218 / (57.024 x 365.04)
+     - 15%
    * - vertical tracks in the spine on M3, M5 and M7
-     - 55.458 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
-     - about 3,560
-     - 56.322 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
-     - about 3,620
+     - 55.566 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
+     - about 3,570
+     - 57.024 x (1 / 0.036 + 1 / 0.048 + 1 / 0.064)
+     - about 3,660
 
 The north pair is asked for one M4 track below the core's top edge, because
 the placement of a partition snaps to the tracks of its pins, so the channel
@@ -1107,11 +1107,11 @@ Top outline at 16 lanes
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The derivative's top follows the same rule from the 16-lane partition's die of
-111.834 x 177.660 um. Its core is two partition dies and the same 8.64 um
+111.888 x 178.200 um. Its core is two partition dies and the same 8.64 um
 channel tall, its width follows from 1.3:1 on the site grid, and the spine
 gets what the two wider columns leave. The table above gives the arithmetic:
-the die grows to 282.150 x 366.120 um (103,300.8 um\ :sup:`2`, 3.6% above the
-released top), and the spine widens by 0.86 um to 56.322 um. The top's own
+the die grows to 282.960 x 367.200 um (103,902.9 um\ :sup:`2`, 4.2% above the
+8-lane top), and the spine widens by 1.46 um to 57.024 um. The top's own
 logic does not depend on the lane count, so its cells and the spine's
 utilization stay as they were.
 
@@ -1350,7 +1350,14 @@ All twelve runs pass on the RTL.
      - queries with full and empty beams on consecutive banks of every
        partition. It fails below eight such switches. A second group sends
        three queries with full 256-dimension beams whose answers come 2,000
-       cycles after each HOP, and fails below 16 checked answers.
+       cycles after each HOP, and fails below 16 checked answers. A third
+       group fills all 32 slots, most with their vectors held back. Three
+       long queries of P0 switch full beams at every bank while the queries
+       in P0 slots 4 and 5 end, and two queued OPENs can only take those
+       slots. Their beams are spilled to words that must already be cleared,
+       so a slot reported free before its spill clear ends gives a wrong HOP
+       or RESULT. The run fails unless both land in P0 and finish while the
+       long queries still run.
    * - ``slot_reuse``
      - an ASSIGN of a reused slot that leaves ahead of the RESULT that freed
        the slot, reached by construction: the south port is held while one
@@ -1387,7 +1394,12 @@ All twelve runs pass on the RTL.
 
 Every run also checks an APB access in the first cycle after each reset, the
 time to ready after each core reset, the credit counts (16 a lane, four OPEN
-credits) and the lane credit loop of at most 10 cycles. An answer of at least
+credits), that the unit returns each lane credit within 8 cycles of its word
+(its 7 cycles of the loop and the cycle that samples it), and that every word
+of a record follows the one before it while ``s_ready`` is high. In
+``workload`` the fabric model also holds each credit for the whole 10-cycle
+loop, and the run fails if a lane word ever waits for one, and an early GRANT
+must be answered in the next cycle at least once. An answer of at least
 150 words that starts while no other answer of its partition is in flight
 must be followed by its query's next HOP or RESULT within its reads and
 49 cycles (5 north edges, a 40-cycle pipeline allowance and 4 south edges),

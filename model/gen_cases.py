@@ -23,6 +23,7 @@ FLAG_PAIR_FIRST = 1
 FLAG_PAIR_SECOND = 2
 FLAG_REUSE_FIRST = 4
 FLAG_REUSE_LATE = 8
+FLAG_HELD = 16
 
 
 class Query:
@@ -90,10 +91,10 @@ class Run:
 
 # case construction
 
-def chain_query(run, host, dimensions, width, k, hops, seed, spread_top=40):
+def chain_query(run, host, dimensions, width, k, hops, seed, spread_top=40, fanout=MAX_NEIGHBORS):
     """A query whose every candidate is closer than all before it, so no candidate can abort."""
     query = [run.random.randint(-50, 50) for _ in range(256)]
-    count = 1 + MAX_NEIGHBORS * hops
+    count = 1 + fanout * hops
     candidates = []
     for i in range(count):
         scale = spread_top - (spread_top - 2) * i // count
@@ -107,7 +108,7 @@ def chain_query(run, host, dimensions, width, k, hops, seed, spread_top=40):
     for node, vector in zip(ids, candidates):
         run.add_node(node, vector)
 
-    groups = [ids[0:1]] + [ids[1 + MAX_NEIGHBORS * h:1 + MAX_NEIGHBORS * (h + 1)] for h in range(hops)]
+    groups = [ids[0:1]] + [ids[1 + fanout * h:1 + fanout * (h + 1)] for h in range(hops)]
     parent = ids[0]
     for h in range(hops):
         run.graph[parent] = groups[h + 1]
@@ -326,6 +327,31 @@ def build_bank_switch(run):
     for _ in range(12):
         descriptor, vector = chain_query(run, run.host_id(), 256, 32, 8, 6, seed)
         run.add_query(descriptor, vector, group=1, step=1, seed=seed)
+
+    # Group 2 takes every slot in dispatch order, all on lane 0. P0 slots 0 to 2 hold long queries with four
+    # neighbors a hop, so their banks compute in less time than a switch of full beams takes and the spill array
+    # idles about one cycle a switch. The queries in P0 slots 4 and 5 end first, one bank apart, and the others wait
+    # with their vectors held. The last two OPENs can only take those two slots, and they walk a chain of full hops,
+    # so their beams are spilled at every switch while the partition goes on switching.
+    busy, vector = chain_query(run, run.host_id(), 16, 32, 32, 60, seed, fanout=4)
+    for position in range(32):
+        slot, partition = divmod(position, 4)
+        if partition == 0 and slot < 3:
+            hops, width, flags = 60, 32, 0
+        elif partition == 0 and slot in (4, 5):
+            hops, width, flags = 3, 32, 0
+        else:
+            hops, width, flags = 0, 1, FLAG_HELD
+        descriptor = Descriptor(run.host_id(), busy.entry, 16, width, width, hops)
+        run.add_query(descriptor, vector, group=2, step=1, seed=seed, lane=0, flags=flags)
+    full, vector = chain_query(run, run.host_id(), 16, 32, 32, 12, seed)
+    for _ in range(2):
+        descriptor = Descriptor(run.host_id(), full.entry, 16, 32, 32, 12)
+        run.add_query(descriptor, vector, group=2, step=1, seed=seed, lane=0)
+    for query in run.queries[-34:]:
+        fates = trace_of(run, query)
+        assert len(fates) == query.descriptor.hop_limit + 1, "chain query ended early"
+        assert all(fate == "inserted" for hop in fates for _, fate, _, _ in hop), "chain candidate not inserted"
 
 
 def build_slot_reuse(run):

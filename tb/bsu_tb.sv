@@ -504,6 +504,59 @@ module bsu_tb;
     end
   endtask
 
+  // Every slot is taken, most of them by queries whose vectors are held back. Three long queries of P0 switch
+  // full beams at every bank, so its spill array is seldom idle, and the queries in P0 slots 4 and 5 end first. A
+  // slot is reported free only once its spill words are cleared, so the OPENs queued behind the first 32, which can
+  // only land in those slots, must get back exactly the beams they spill while the partition goes on switching.
+  task automatic run_reuse_while_switching(int group);
+    int first;
+    int position;
+    int tails;
+    int tails_done;
+    int others_done;
+    bit tail [MAX_QUERIES];
+
+    gather_latency = 0;
+    repeat (IDLE_CYCLES) @(posedge core_clk);
+    position = 0;
+    tails = 0;
+    for (int i = 0; i < query_count; i++) begin
+      vector_held[i] = (queries[i].group == group && (queries[i].flags & FLAG_HELD) != 0);
+      tail[i] = (queries[i].group == group && position >= 32);
+      tails += tail[i];
+      position += (queries[i].group == group);
+    end
+    first = placement_checked;
+    expect_placement();
+    send_group(group);
+
+    do begin
+      @(posedge core_clk);
+      tails_done = 0;
+      for (int i = 0; i < query_count; i++) begin
+        tails_done += (tail[i] && state[i] == QUERY_DONE);
+      end
+    end while (tails_done < tails);
+
+    others_done = 0;
+    for (int i = 0; i < query_count; i++) begin
+      if (tail[i] && assigned_partition[i] != 0) begin
+        fail($sformatf("OPEN for host %08x behind the full unit went to P%0d", queries[i].host, assigned_partition[i]));
+      end
+      others_done += (queries[i].group == group && !tail[i] && state[i] == QUERY_DONE);
+    end
+    $display("%0d queries behind the full unit finished while %0d other queries of group %0d were done", tails,
+             others_done, group);
+    if (others_done != tails) begin
+      fail("the long queries of P0 did not outlast the queries that reused its slots");
+    end
+    if (placement_checked - first != 32) begin
+      fail($sformatf("%0d of 32 ASSIGNs checked against the slot choice", placement_checked - first));
+    end
+    release_vectors(FLAG_HELD);
+    wait_group(group);
+  endtask
+
   // QUERY words of half the queries wait up to 300 cycles after the ASSIGN, and some split vectors hold back
   // their last word
   task automatic late_vectors(int split_percent);
@@ -933,6 +986,7 @@ module bsu_tb;
         run_plain(100);
         report_bank_switches();
         run_spilled_beams(1);
+        run_reuse_while_switching(2);
       end
       "slot_reuse": run_slot_reuse();
       "core_reset": run_core_reset();

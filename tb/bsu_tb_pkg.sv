@@ -24,6 +24,7 @@ package bsu_tb_pkg;
   localparam int FLAG_PAIR_SECOND = 2;
   localparam int FLAG_REUSE_FIRST = 4;
   localparam int FLAG_REUSE_LATE = 8;
+  localparam int FLAG_HELD = 16;
 
   // The lane count the design is built with: the define BSU_DIST_LANES of the level's design
   // description, which sets the partition's DIST_LANES too
