@@ -38,8 +38,8 @@ of 1.08 um (four rows) on each side.
      - core and 1.08 um on each side
      - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
    * - spine
-     - 275.022 - 2 x 109.782
-     - 55.46 um wide
+     - 275.022 - 2 x 109.728
+     - 55.57 um wide
 
 P0 stands north-west and P1 north-east, P2 south-west and P3 south-east. The
 west column is placed R0 and the east column MY, so every partition has its
@@ -99,7 +99,7 @@ Partition abstract
 ~~~~~~~~~~~~~~~~~~
 
 The chip sees the partition only inside the top, but its abstract is handed
-off too. It is 109.782 x 174.420 um, class BLOCK. All 434 signal pins are on
+off too. It is 109.728 x 174.420 um at 8 lanes, class BLOCK. All 434 signal pins are on
 the east edge on M4, in three bands counted from the bottom edge.
 
 .. list-table::
@@ -477,7 +477,10 @@ records the lane count on its second line, which begins
 check that line before it takes a view into its library. ``make handoff16``
 writes the derivative's views into ``build/handoff/bsu_part16`` and
 ``build/handoff/bsu_top16``, with their logs in ``build/handoff/logs16``. The
-figures on this page are those of the 8-lane release.
+figures on this page are those of release 1.1 (tag ``v1.1``). The 8-lane
+build was signed off again after a fix to the result credit loop (Wadena-BSU
+design review, D5), and the README gives the figures of that run and of the
+16-lane build.
 
 Figures and their runs
 ----------------------

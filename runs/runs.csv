@@ -54,3 +54,12 @@ part_signoff_5,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,"release_2: clean reb
 top_signoff_6,bsu_top,sign-off,51.7,0,10.2,,0,3979,14249,"release_2: clean rebuild at 4a6a473 with the lock check, SIGNOFF PASS and release bars PASS; IR 1.20% and 1.08%, clock slew 28.4 ps, port skew 13.3 ps"
 own_checks_4,bsu_top,own checks,26.0,0,7.8,,,,,"release_2: floorplan and scan targets, equivalence, four-state, scan shift, SLVT 2.4% and 3.1%, flat timing (edge paths +79.8 setup, +51.1 hold), tap latency, port budgets with no finding, bus plan, hand-off and its timing against sign-off (within 2.3 ps) all pass"
 release_2,both,release,,,,,,,,"make signoff from a clean checkout at 4a6a473 beside the locked limits: 18 passed, 0 failed, lock check passed; signoff run --release PASS at both levels"
+part_synth_2,bsu_part,synthesis,-39,,,,,9326,29785,"both lane counts from one define; at 4f13381 byte for byte release 1.1 and proved equal; after the credit fix 29785 cells at 8 lanes and 32016 at 16 (9686 um2, -32.8 ps)"
+part16_signoff_1,bsu_part16,sign-off,37.8,0,14.0,0,0,,31864,"4f13381: layout, timing and power pass; bench, coverage, mutants and gatesim failed with the bench mid-change; IR 0.46% and 0.41%"
+top16_signoff_1,bsu_top16,sign-off,71.6,0,10.8,,0,,14208,"4f13381: as part16_signoff_1, and ir failed on a VSS bump point above the core, levels on the partition's FAIL"
+part16_signoff_2,bsu_part16,sign-off,29.3,0,14.5,0,0,6330,32000,"ef2da61: SIGNOFF PASS with the lock check; IR 0.47% and 0.57%; 48.7 mW; mutants 28 of 30 and 19 of 20"
+top16_signoff_2,bsu_top16,sign-off,61.2,0,3.6,,0,3898,14258,"ef2da61: SIGNOFF PASS with the lock check; IR 0.91% and 1.38%; 205.3 mW; 1.0156 cycles a lane dimension at 16 lanes"
+own_checks16_1,bsu_top16,own checks,29.3,0,3.7,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4% and 0.9%, flat (edge +74.7/+54.5), latency (+192.9/+87.1), port budgets 0 findings, bus plan, hand-off within 3.4 ps, faults all pass"
+part_signoff_6,bsu_part,sign-off,29.7,0,9.0,0,0,5980,29769,"ef2da61, after the result credit fix: SIGNOFF PASS with the lock check; IR 0.47% and 0.48%; mutants 28 of 30 and 19 of 20"
+top_signoff_7,bsu_top,sign-off,52.9,0,8.2,,0,3963,14264,"ef2da61: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; mutants 27 of 30 (26 caught since by 5c6420e)"
+own_checks_5,bsu_top,own checks,29.7,0,8.2,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4%, flat (edge +95.6/+70.1), latency (+212.0/+52.9), port budgets 0 findings, bus plan, hand-off within 3.5 ps, faults"

@@ -98,7 +98,7 @@ TOP_DEF ?= $(TOP_FINAL)/layout/final.def
 PART_DEF ?= $(PART_FINAL)/layout/final.def
 bus-plan: flat-libs
 	python3 scripts/bus_plan.py $(FLAT_DESIGN) $(NETLIST_LEFS) --def $(TOP_DEF) --block-def $(PART_DEF) \
-	  --run "$(BUS_PLAN_RUN)" --table doc/bus_plan_table.rst --work $(OWN_CHECKS)/bus_plan
+	  --run "$(BUS_PLAN_RUN)" --table doc/bus_plan_table$(VARIANT).rst --work $(OWN_CHECKS)/bus_plan
 
 # North and south latency at each partition tap, with the worst slack at the slow corner
 latency: flat-libs

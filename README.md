@@ -30,6 +30,19 @@ and the files it names), the plan, integration notes and bus plan record
 brought to its figures, and the pictures drawn from its build. Release 1.0's
 records stay in `runs/`.
 
+**Since release 1.1: one RTL at 8 and 16 lanes, both signed off.** The lane
+count is the define `BSU_DIST_LANES` of each level's design description, and
+the same sources build the released levels `bsu_part` and `bsu_top` at 8
+lanes and the derivative `bsu_part16` and `bsu_top16` at 16 (`make X16` for
+any target `X`). The first 16-lane bench runs found the result credit loop one
+cycle long, which stalled long records at both lane counts. The fix (commit
+ef2da61, design review D5) changes the 8-lane build, so the released levels
+were rebuilt and signed off again with the lock check: SIGNOFF PASS at both
+(`part_signoff_6`, `top_signoff_7`, `runs/part_signoff_6.rst`). The table
+below keeps release 1.1's figures, which its tag stands for. The derivative's
+RTL is frozen at ef2da61 (`runs/rtl_freeze_16.rst`), and its first full pass
+gives SIGNOFF PASS at both levels (see 16-lane derivative).
+
 Changes since release 1.0:
 
 * Partition port budgets are one table, `constraints/bsu_part.budgets.tsv`,
@@ -85,6 +98,47 @@ ceilings at twice each level's estimate, not estimates, and the sign-off's size
 check allows half as much again. The size row compares the built design with
 the requirements' estimates, and the plan explains the difference.
 
+## 16-lane derivative
+
+`bsu_part16` and `bsu_top16` are the same RTL, scripts and constraints built
+with `BSU_DIST_LANES` = 16, so a candidate takes 16 cycles, and a partition
+searches about twice as fast. Their RTL is frozen at ef2da61
+(`runs/rtl_freeze_16.rst`), and the testbench at that point is locked for
+their closure. The first full pass took both levels from synthesis through
+routing, GDS, sign-off in both modes and every own check
+(`runs/derivative_pass_1.rst`). Both levels give SIGNOFF PASS with the lock
+check. The figures below come from that pass at ef2da61 (`part16_signoff_2`,
+`top16_signoff_2`, own checks `own_checks16_1`).
+
+<img src="doc/layout/bsu_top16_routed.png" width="300" alt="bsu_top16 routed">
+
+| target | specification | measured at 16 lanes | run |
+|---|---|---|---|
+| setup at SS, 1.0 GHz | 30 ps uncertainty, 5% OCV | partition +29.3 ps (distance tree); top +61.2 ps; flat +29.3 ps, +74.7 ps across a partition edge | `part16_signoff_2`, `top16_signoff_2`, `own_checks16_1` |
+| hold | 8 ps uncertainty | partition +14.5 ps; top +3.6 ps at FF (north input registers); flat +3.7 ps, +54.5 ps across a partition edge | same |
+| north and south latency | 5 and 4 cycles at every tap | 5 and 4, worst slack +192.9 ps north, +87.1 ps south | `own_checks16_1` |
+| partition port budgets | each side alone, every placement | no finding, both modes, SS setup and FF hold | `own_checks16_1` |
+| throughput | at most 1.05 cycles a lane dimension, exactly 16 lanes | 1.0156 (16.25 cycles a candidate); a query start costs 34 lane words, printed apart | bench `workload` |
+| partition outline | 54% at 1.6:1 from its own netlist | 111.888 x 178.200 um, 19,938.4 um2 | `part16_signoff_2` |
+| top outline and channels | 1.3:1, channels at most 10 um | 282.960 x 367.200 um, 103,902.9 um2, 8.6 um | `top16_signoff_2` |
+| static IR drop | 3% a rail over both levels | partition 0.47% and 0.57%; top 0.91% and 1.38%; sums 1.38% and 1.94% | same |
+| clock slew, port skew | 60 ps; 5% or 30 ps | partition 29.5 ps, 17.1 ps; top 27.7 ps, 15.8 ps | same |
+| power at TT, workload | | partition 48.7 mW, top with four partitions 205.3 mW | same |
+| SLVT share | at most 35% | partition 2.4%, top 0.9% | `own_checks16_1` |
+| size | 50,000 and 28,000 ceilings | 32,000 a partition, 14,258 top | same |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% at the partition, 99.8% at the top; 28 of 30 and 19 of 20 at both | same |
+| hand-off views against sign-off | | within 3.4 ps on the 20 worst paths of every level, mode and corner | `own_checks16_1` |
+
+The 16-lane views carry the same module and cell names as the released ones,
+so a chip library holds one build or the other; each `MANIFEST` names its lane
+count. `make handoff16` writes them to `build/handoff/bsu_part16` and
+`bsu_top16`.
+
+Open at 16 lanes: the outline goals on `die_area_um2` are not set yet (the
+plan gives the arithmetic), and the top's hold margin at its north input
+registers (+3.6 ps at FF) is the thinnest figure of the pass. The derivative
+has no release of its own.
+
 ## Using the repository
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -96,10 +150,13 @@ are listed in `tools/`. The test command is:
     make ci
 
 It runs the RTL checks of both levels (lock, design, bench, coverage and
-mutants), the partition through placement with its layout, floorplan and scan
+mutants) at 8 lanes and the same checks of the derivative's levels at 16
+lanes, the partition through placement with its layout, floorplan and scan
 checks, the top through synthesis, the early sign-off run on each level, the
-equivalence check of the placed partition against its RTL, and the four-state
-reset check. It ends with a line `N passed, N failed`. A run from a cold build folder, with
+equivalence check of the placed partition against its RTL, the four-state
+reset check at both lane counts, and `make bench-fault`, which shows the
+16-lane testbench failing a GRANT one cycle late that the 8-lane lead would
+pass. It ends with a line `N passed, N failed`. A run from a cold build folder, with
 an empty HOME and a bare PATH, took about 9 minutes at commit 4a6a473 (4
 passed, 0 failed), and also checks that the plan's port budget table matches
 the budget table.
@@ -120,6 +177,10 @@ the budget table.
 | `make own-checks-faults` | each own check run on a faulty input, which it must fail for its reason |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make signoff` | both levels to GDS, the sign-off at each level, the own checks and the hand-off views |
+| `make X16`, such as `make place-part16` or `make signoff16` | the same target for the 16-lane derivative (`VARIANT=16`), in `build/bsu_part16` and `build/bsu_top16` |
+| `make unit-sizes`, `make unit-sizes16` | cells by unit, from a synthesis that keeps each unit whole |
+| `make bumps`, `make check-bumps` | the top's bump list for the sign-off's IR drop, written from its die (`signoff/bsu_top.bumps.toml`, `signoff/bsu_top16.bumps.toml`) |
+| `make bench-fault` | the testbench's GRANT lead at 16 lanes against a late GRANT |
 | `make doc-pictures` | the small layout pictures in `doc/layout` |
 
 `build/` holds every result and is never committed. It is best made a link to
@@ -174,15 +235,24 @@ release 1.0 build (`runs/handoff_timing_1.rst`).
 
 ## Closed and open
 
-Closed: the specification, interface, design review and integration notes;
-the reference model and the testbench (12 runs, coverage 99.8% of lines and
-branches, mutation bars passed at both levels, gate-level runs pass); RTL
-frozen at commit 337c488 (`runs/rtl_freeze.rst`), unchanged since; both levels
-through sign-off and the release bars; the own checks (floorplan and scan
-targets, equivalence, four-state reset, scan shift through all chains, SLVT
-share, flat timing at SS and FF in both modes, tap latency, partition port
-budgets with no finding, bus plan, hand-off views and their timing against the
-sign-off); CI. `signoff/pending` is empty.
+Closed: the specification, interface, design review and integration notes,
+at both lane counts; the reference model and the testbench (12 runs at each
+lane count, coverage 99.7% to 99.8% of lines and branches, mutation bars
+passed at all four levels, gate-level runs pass); the RTL, frozen for both
+builds at commit ef2da61 (`runs/rtl_freeze_16.rst`); both released levels
+signed off again on it with the lock check (`part_signoff_6`,
+`top_signoff_7`), and both derivative levels through their first full pass
+with SIGNOFF PASS (`part16_signoff_2`, `top16_signoff_2`); the own checks at
+both lane counts (floorplan and scan targets, equivalence, four-state reset,
+scan shift through all chains, SLVT share, flat timing at SS and FF in both
+modes, tap latency, partition port budgets with no finding, bus plan, hand-off
+views and their timing against the sign-off, and every check failing on its
+faulty input); CI. `signoff/pending` is empty.
+
+Since those sign-off runs the testbench gained one stimulus group in
+`bank_switch` (commit 5c6420e), which catches top mutant 26, a new survivor of
+the released top's draw after the credit fix. CI runs the function checks of
+all four levels on the current bench.
 
 Open, and weaknesses found, listed rather than closed:
 
@@ -197,10 +267,15 @@ Open, and weaknesses found, listed rather than closed:
   no test written from it can catch it. No proof was found for mutants 5 and
   9 (no answer within the budget). The slot clear has no specified upper
   bound, so the 600-cycle wait in `slot_reuse` is an assumption.
-* The partition's internal setup (+26.0 ps) and hold (+7.8 ps) margins are
-  lower than in release 1.0 (+37.8 and +16.2 ps), on the distance tree and on
-  the lane data into a chunk-store bank, after the new synthesis and layout at
-  the new budgets. Every path across a partition edge improved.
+* The partition's internal margins stay below release 1.0's (+37.8 ps setup,
+  +16.2 ps hold): +29.7 ps and +9.0 ps at 8 lanes, +29.3 ps and +14.5 ps at 16,
+  on the distance tree and on the lane data into a chunk-store bank. The
+  top's hold at its north input registers is +8.2 ps at 8 lanes and +3.6 ps
+  at 16.
+* The 16-lane levels have no outline goals yet, and no release.
+* The result credit fix changed the released 8-lane build, so the current
+  8-lane netlist is no longer the one that release 1.1 shipped; the tag keeps
+  that one, and `runs/part_synth_2.rst` records the change and its reason.
 * The top's IR analysis draws each partition's current at the middle of its
   supply pins. With the M6 grid now placed from the tracks, VDD rose from
   0.99% to 1.20%, with its worst point on that line (`runs/top_ir_2.rst`).
