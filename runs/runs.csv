@@ -63,3 +63,4 @@ own_checks16_1,bsu_top16,own checks,29.3,0,3.7,,,,,"ef2da61: floorplan, equivale
 part_signoff_6,bsu_part,sign-off,29.7,0,9.0,0,0,5980,29769,"ef2da61, after the result credit fix: SIGNOFF PASS with the lock check; IR 0.47% and 0.48%; mutants 28 of 30 and 19 of 20"
 top_signoff_7,bsu_top,sign-off,52.9,0,8.2,,0,3963,14264,"ef2da61: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; mutants 27 of 30 (26 caught since by 5c6420e)"
 own_checks_5,bsu_top,own checks,29.7,0,8.2,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4%, flat (edge +95.6/+70.1), latency (+212.0/+52.9), port budgets 0 findings, bus plan, hand-off within 3.5 ps, faults"
+ci_1,both,CI,,,,,,,,"clean clone of 45eb031, empty HOME, bare PATH: 7 passed, 0 failed in 9.5 min; function checks at all four levels (mutants 28 of 30 and 19 of 20 each), flow, equivalence, four-state at both lane counts, bench fault"

@@ -156,10 +156,11 @@ checks, the top through synthesis, the early sign-off run on each level, the
 equivalence check of the placed partition against its RTL, the four-state
 reset check at both lane counts, and `make bench-fault`, which shows the
 16-lane testbench failing a GRANT one cycle late that the 8-lane lead would
-pass. It ends with a line `N passed, N failed`. A run from a cold build folder, with
-an empty HOME and a bare PATH, took about 9 minutes at commit 4a6a473 (4
-passed, 0 failed), and also checks that the plan's port budget table matches
-the budget table.
+pass. It ends with a line `N passed, N failed`. A run from a clean clone of commit
+45eb031 with a cold build folder, an empty HOME and a bare PATH took 9.5
+minutes (7 passed, 0 failed; mutants 28 of 30 and 19 of 20 at all four
+levels), and also checks that the plan's port budget table matches the budget
+table.
 
 | target | does |
 |---|---|
