@@ -29,3 +29,9 @@ top_supply_layer = "M5"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 1.5
+
+# Outline at the derivative's RTL freeze: the core at 54% starting utilization of the
+# synthesized 16-lane netlist with its scan flops and macros, 1.6:1 tall, and its die margin
+[[goal]]
+figure = "die_area_um2"
+max = 20300

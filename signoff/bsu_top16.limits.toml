@@ -66,3 +66,9 @@ max = 1.05
 figure = "bench_lanes"
 min = 16
 max = 16
+
+# Outline at the derivative's RTL freeze: two 16-lane partition columns with channels of
+# at most 10 um, the spine between them, 1.3:1 tall, and its die margin
+[[goal]]
+figure = "die_area_um2"
+max = 105900
