@@ -389,6 +389,24 @@ timing-top: $(TOP_RESULTS)/$(part_odb_$(TOP_STAGE))
 	  || { tail -20 $(TOP)/$(TOP_STAGE)_timing.rpt; exit 1; }
 	grep -E '^(setup|hold|cells|Design area)' $(TOP)/$(TOP_STAGE)_timing.rpt
 
+# Hold of the north inputs at FF in func mode: as the flow's repair after the tree sees it
+# (placement parasitics) and on the routed level with the FF parasitics of its sign-off, with the distance
+# of each input register from its pin. Reports in $(TOP)/port_hold_cts.rpt and port_hold_final.rpt.
+# The libraries are the sign-off's, and the routed level is read from the flow's database with the
+# parasitics that the sign-off extracted from it.
+PORT_HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
+PORT_HOLD_LIBS = $(FLAT_FAST_LIBS) $(PART_OUT)/bsu_part_fast.lib
+.PHONY: port-hold
+port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
+	BSU_ODB=$< BSU_LIBS="$(PORT_HOLD_LIBS)" BSU_SDC=constraints/bsu_top.func.sdc BSU_RC=$(RC_TCL) \
+	  BSU_PARASITICS=placement $(LAYOUT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_cts.rpt 2>&1 \
+	  || { tail -20 $(TOP)/port_hold_cts.rpt; exit 1; }
+	BSU_ODB=$(TOP_RESULTS)/6_final.odb BSU_LIBS="$(PORT_HOLD_LIBS)" \
+	  BSU_SDC=constraints/bsu_top.func.sdc BSU_RC=$(RC_TCL) BSU_PARASITICS=$(PORT_HOLD_SIGNOFF)/parasitics/FF.spef \
+	  $(LAYOUT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_final.rpt 2>&1 \
+	  || { tail -20 $(TOP)/port_hold_final.rpt; exit 1; }
+	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
+
 picture-top: $(TOP_OUT)/final.def
 	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
@@ -477,7 +495,7 @@ DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-
   place-top cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top \
   early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \
   equiv-part equiv-part-synth scan-part scan-top vt-part vt-top flat-timing port-budgets bus-plan latency \
-  own-checks-faults handoff-timing bumps check-bumps)
+  own-checks-faults handoff-timing handoff-timing-flat mutant-proofs port-hold bumps check-bumps)
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %16:
 	$(MAKE) --no-print-directory VARIANT=16 $*

@@ -60,6 +60,8 @@ step bus_plan make bus-plan BUS_PLAN_RUN="${BUS_PLAN_RUN:-make signoff at $(git 
 # Hand-off views of both levels
 step handoff make handoff
 step handoff_timing make handoff-timing
+# The same with a flat run of its own, which also times the Liberty's worst edge paths flat
+step handoff_timing_flat make handoff-timing-flat HANDOFF_TIMING_WORK="build/own_checks$VARIANT/handoff_timing_flat"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

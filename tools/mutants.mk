@@ -13,13 +13,15 @@ ifndef EQUIV_DIR
 $(error tools/mutants.mk needs tools/equiv.mk, so include it after that file)
 endif
 
-MUTANT_DIR = $(shell readlink -m $(BUILD)/mutant_proofs)
+MUTANT_DIR = $(shell readlink -m $(BUILD)/mutant_proofs$(VARIANT))
 MUTANT_WALL ?= 180
 MUTANT_THREADS ?= 2
 
 # Mutants: the file, and a sed edit of one line
-# part_N and top_N name the draw of the partition's and the top's configuration. The top's draws sit
-# in one partition instance, so each is proved on the partition or on the module that it edits.
+# part_N and top_N name the draw of the partition's and the top's configuration at 8 lanes. The top's
+# draws sit in one partition instance, so each is proved on the partition or on the module that it
+# edits. The 16-lane draws hold the same survivors, top_9 under the number 10, and make mutant-proofs16
+# proves the same edits with BSU_DIST_LANES at 16, in build/mutant_proofs16.
 MUTANT_PROOFS := part_1 part_5 part_105 top_9
 MUTANT_CONTROL := part_14
 MUTANT_MODULE_PROOFS := top_100
