@@ -47,7 +47,11 @@ step signoff_top signoff run "signoff/$TOP_LEVEL.toml"
 step floorplan_part make check-part
 step floorplan_top make check-top
 step equivalence make equiv-part
-step four_state tools/xcheck.sh
+if [ -n "$VARIANT" ]; then
+  step four_state env XCHECK_DESIGN="designs/$TOP_LEVEL.json" XCHECK_DIR="build/xcheck$VARIANT" tools/xcheck.sh
+else
+  step four_state tools/xcheck.sh
+fi
 step scan_part make scan-part
 step scan_top make scan-top
 step vt_part make vt-part

@@ -34,7 +34,7 @@ MUTANT_part_5_EDIT := 62s/if (!rst_n) begin/if (1'b0) begin/
 MUTANT_part_105_FILE := bsu_visited.sv
 MUTANT_part_105_EDIT := 154s/state <= VISITED_WRITE;/hash <= next_hash; state <= VISITED_WRITE;/
 MUTANT_top_9_FILE := bsu_part.sv
-MUTANT_top_9_EDIT := 297s/visited_ready \&\& spill_ready;/visited_ready;/
+MUTANT_top_9_EDIT := 300s/visited_ready \&\& spill_ready;/visited_ready;/
 MUTANT_top_100_FILE := bsu_spill.sv
 MUTANT_top_100_EDIT := 249s/clear_index <= '0;/clear_index <= 5'd4;/
 MUTANT_part_14_FILE := bsu_sram_256x128.sv
