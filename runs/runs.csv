@@ -64,3 +64,6 @@ part_signoff_6,bsu_part,sign-off,29.7,0,9.0,0,0,5980,29769,"ef2da61, after the r
 top_signoff_7,bsu_top,sign-off,52.9,0,8.2,,0,3963,14264,"ef2da61: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; mutants 27 of 30 (26 caught since by 5c6420e)"
 own_checks_5,bsu_top,own checks,29.7,0,8.2,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4%, flat (edge +95.6/+70.1), latency (+212.0/+52.9), port budgets 0 findings, bus plan, hand-off within 3.5 ps, faults"
 ci_1,both,CI,,,,,,,,"clean clone of 45eb031, empty HOME, bare PATH: 7 passed, 0 failed in 9.5 min; function checks at all four levels (mutants 28 of 30 and 19 of 20 each), flow, equivalence, four-state at both lane counts, bench fault"
+top_signoff_8,bsu_top,sign-off,33.9,0,12.7,,0,4018,14264,"f82a481 (north inputs with 20 ps more hold in layout): SIGNOFF PASS with the lock check, recorded; IR 1.18%; 192.7 mW; mutants 28 of 30 (26 caught by the locked bench)"
+top16_signoff_3,bsu_top16,sign-off,77.1,0,14.3,,0,3986,14258,"f82a481: SIGNOFF PASS with the lock check, recorded; IR 1.38%; 205.9 mW; north inputs +22.7 ps hold (was +3.6)"
+mutant_proofs_3,both,proofs,,,,,,,,"afcf3c0: make mutant-proofs and make mutant-proofs16 fail as listed: part 1, 5, top 9 undecided; part 105 different; top 100 proved; controls found different"

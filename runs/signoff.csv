@@ -37,35 +37,35 @@ bsu_top,bench_candidate_cycles,32.011
 bsu_top,bench_credit_loop,8
 bsu_top,bench_lanes,8
 bsu_top,bench_query_start_words,34
-bsu_top,cell_area_um2,3963.47
+bsu_top,cell_area_um2,4017.81
 bsu_top,core_area_um2,19091.6
 bsu_top,cycles_per_lane_dimension,1.00034
 bsu_top,die_area_um2,99685.7
 bsu_top,excepted_endpoints,144
 bsu_top,exceptions,8
-bsu_top,hold_slack_ns,0.00825
+bsu_top,hold_slack_ns,0.012655
 bsu_top,max_delays_ns,1
 bsu_top,period_ns,1
-bsu_top,power_mw,192.532
-bsu_top,setup_slack_ns,0.052891
+bsu_top,power_mw,192.735
+bsu_top,setup_slack_ns,0.033936
 bsu_top,synth_cells,14266
 bsu_top,timed_endpoints,31086
-bsu_top,wire_length_um,654142
+bsu_top,wire_length_um,665863
 bsu_top16,bench_candidate_cycles,16.25
 bsu_top16,bench_credit_loop,8
 bsu_top16,bench_lanes,16
 bsu_top16,bench_query_start_words,34
-bsu_top16,cell_area_um2,3898.33
+bsu_top16,cell_area_um2,3985.97
 bsu_top16,core_area_um2,20027.6
 bsu_top16,cycles_per_lane_dimension,1.01562
 bsu_top16,die_area_um2,103903
 bsu_top16,excepted_endpoints,144
 bsu_top16,exceptions,8
-bsu_top16,hold_slack_ns,0.003641
+bsu_top16,hold_slack_ns,0.014294
 bsu_top16,max_delays_ns,1
 bsu_top16,period_ns,1
-bsu_top16,power_mw,205.257
-bsu_top16,setup_slack_ns,0.061215
+bsu_top16,power_mw,205.88
+bsu_top16,setup_slack_ns,0.077079
 bsu_top16,synth_cells,14260
 bsu_top16,timed_endpoints,31086
-bsu_top16,wire_length_um,628619
+bsu_top16,wire_length_um,629016

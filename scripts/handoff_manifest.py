@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -44,6 +45,21 @@ def check_view(path, level, gds_cells):
     return [f"no check for a {path.suffix or 'bare'} file"]
 
 
+def source_commit():
+    """The commit the views were built from, and whether tracked files differed from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                                 check=True).stdout.splitlines()
+    except (OSError, subprocess.CalledProcessError) as error:
+        return None, f"the commit of the sources is unknown ({error})"
+    if not re.fullmatch(r"[0-9a-f]{40}", commit):
+        return None, f"git gave no commit ({commit!r})"
+    if changed:
+        return f"{commit}, with uncommitted changes to {len(changed)} tracked files", None
+    return commit, None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -64,6 +80,10 @@ def main():
         else:
             problems.extend(f"{name}: {problem}" for problem in check_view(path, args.level, args.gds_cell))
 
+    commit, problem = source_commit()
+    if problem:
+        problems.append(problem)
+
     # A file left from an older set of views would reach the chip team unlisted.
     if args.folder.is_dir():
         expected = set(args.views) | {manifest.name}
@@ -79,6 +99,7 @@ def main():
     lines = [
         f"# {args.level} hand-off views, written by scripts/handoff_manifest.py; do not edit",
         f"# built with {args.lanes} distance lanes (BSU_DIST_LANES); the modules are named alike at every lane count",
+        f"# built from commit {commit}",
         "# file bytes sha256",
     ]
     for name in sorted(args.views):
