@@ -11,35 +11,143 @@ the chip team what it needs to place, feed and time the block. Port formats
 and behaviour are in Wadena-BSU interface, and the reasons for the budgets in
 Wadena-BSU plan.
 
-The figures below come from the release run of both levels, the full
-sign-off runs ``part_signoff_5`` and ``top_signoff_6`` and the own checks
-``own_checks_4`` of release 1.1, whose records are in the repository's run folder.
+The block comes in two builds of the same RTL: the released build with 8
+distance lanes in each partition, and the derivative with 16 (Wadena-BSU plan,
+Lane setting). Release 1.2 gives both. Its figures come from one release run,
+``release_3``, which rebuilt all four levels from a clean checkout of commit
+916b4f9: the full sign-off runs ``part_signoff_7`` and ``top_signoff_9`` and
+the own checks ``own_checks_6`` at 8 lanes, and ``part16_signoff_3``,
+``top16_signoff_4`` and ``own_checks16_2`` at 16. Their records are in the
+repository's run folder. Where this page gives one figure, it holds for both
+builds.
+
+Choosing a build
+----------------
+
+Both builds have the same ports, port formats, protocol, configuration
+registers, port budgets, clocks, resets, scan chain order and bump pitch.
+They differ in the distance engine, which scores a candidate of 256
+dimensions in 256 / L cycles with L lanes, and so in search rate, size and
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8 lanes (``bsu_top``)
+     - 16 lanes (``bsu_top16``)
+   * - cycles a candidate, full hops (``workload``)
+     - 32.01, set by the distance engine
+     - 16.25, set by the lane (260 lane words a hop of 16 candidates)
+   * - cycles a lane dimension, limit 1.05
+     - 1.000
+     - 1.016
+   * - lane words of a query start
+     - 34, hidden behind the engine
+     - 34, taken from the lane's rate
+   * - die
+     - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
+     - 282.960 x 367.200 um (103,903 um\ :sup:`2`), 4.2% more
+   * - power at TT, ``workload``
+     - 192.7 mW
+     - 205.9 mW, 6.8% more
+   * - setup and hold slack, worst level
+     - +29.7 ps setup (partition), +9.0 ps hold (partition)
+     - +29.3 ps setup (partition), +14.3 ps hold (top)
+
+Take the 16-lane build where the chip's search rate per column is bound by the
+distance engine, that is where the fabric can feed a lane a word every cycle
+for long stretches. It scores candidates about twice as fast for 4% more
+die area and 7% more power. Take the 8-lane build where the fabric delivers a
+lane at about half rate or less on average, since the lane then sets the rate
+and the derivative gains nothing.
+
+The query-start cost matters only at 16 lanes. A query start costs its lane
+1 + 16 + 17 = 34 words (the OPEN, 16 QUERY words and the seed answer). At 8
+lanes the distance engine hides them; at 16 they come straight off the lane's
+rate. A stream of queries of three full hops each then takes
+34 + 3 x 260 = 814 lane cycles for 48 candidates, 16.96 cycles a candidate,
+against 16.25 for whole hops alone. The throughput figure of the
+specification is measured over whole hops with no query start in the window
+(Wadena-BSU plan, Throughput), and the ``workload`` run prints the query
+start's 34 lane words as a figure of its own (``query_start_words``). A chip
+that runs short queries at 16 lanes should plan on the longer figure.
+
+One chip library holds one build or the other, never both. The two builds'
+views carry the same module and cell names, ``bsu_part`` and ``bsu_top``, so a
+library that held both would bind whichever it read last. Each hand-off folder's
+``MANIFEST`` names the lane count on its second line, for example
+``# built with 16 distance lanes (BSU_DIST_LANES)``, and on its third the
+commit of the sources (``# built from commit 916b4f9...``). Check both lines
+before taking a view into the library, and take the abstract, GDS, netlists,
+Liberty, SPEF and SDC of one level from the same folder.
+
+Changes for integrators of release 1.1
+---------------------------------------
+
+Release 1.1 (tag ``v1.1``) shipped the 8-lane build only. Release 1.2 changes
+it in one place that an integrator sees, the result stream (Wadena-BSU design
+review, D5).
+
+* In 1.1 the partition's result credit loop was one cycle longer than its six
+  credits cover. A record of more than six words, such as a RESULT of 17
+  words at k = 32, stopped for one cycle after its sixth and its twelfth word
+  even with ``s_ready`` high: ``s_valid`` fell inside the record, and the
+  record took 19 cycles instead of 17.
+* In 1.2 the partition spends a returned credit in the cycle it arrives, so
+  every record leaves at one word a cycle while ``s_ready`` is high. The words
+  of one record are still never mixed with another record's. A gather engine
+  that accepts a word in every cycle it raises ``s_ready`` needs no change. One
+  that relied on the gaps to drain a buffer must throttle with ``s_ready``,
+  which the interface has always allowed.
+* Ports, port budgets, clocks, resets, scan order and the bump pattern are
+  unchanged, and the pins moved only as the last item says. The partition's netlist, layout and Liberty changed,
+  so the 1.1 views of ``bsu_part`` and ``bsu_top`` must be replaced together,
+  never mixed with 1.2 views.
+* The top's die is unchanged at 8 lanes (277.182 x 359.640 um). The
+  partition's outline is 0.054 um narrower than 1.1's (109.728 um), and the
+  spine 0.108 um wider, so each edge of the pin regions below moved outward
+  by 0.054 um, and the pins were placed again within them.
+
+Hand-off views of 1.1 are still rebuilt from the tag ``v1.1``. Their figures
+are in that tag's documents.
 
 Outline
 -------
 
-The top's core is set by the two stacked partitions and the 8.64 um channel
-between them, and its width by the 1.3:1 aspect ratio. The die adds a margin
-of 1.08 um (four rows) on each side.
+The top's core height is set by the two stacked partitions and the 8.64 um
+channel between them, and its width by the 1.3:1 aspect ratio. The die adds a
+margin of 1.08 um (four rows) on each side. The partition's outline follows
+from its own netlist in each build (Wadena-BSU plan, Partition floorplan), so
+the 16-lane die is a little larger.
 
 .. list-table:: Top outline
    :header-rows: 1
 
    * - item
      - arithmetic
-     - value
+     - 8 lanes
+     - 16 lanes
+   * - partition
+     - from its netlist, 1.6:1
+     - 109.728 x 174.420 um
+     - 111.888 x 178.200 um
    * - core height
-     - 2 x 174.42 + 8.64
+     - 2 x partition height + 8.64
      - 357.480 um
+     - 365.040 um
    * - core width
-     - 357.48 / 1.3, on the 0.054 um site grid
+     - core height / 1.3, on the 0.054 um site grid
      - 275.022 um
+     - 280.800 um
    * - die
      - core and 1.08 um on each side
      - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
+     - 282.960 x 367.200 um (103,903 um\ :sup:`2`)
    * - spine
-     - 275.022 - 2 x 109.728
+     - core width - 2 x partition width
      - 55.57 um wide
+     - 57.02 um wide
 
 P0 stands north-west and P1 north-east, P2 south-west and P3 south-east. The
 west column is placed R0 and the east column MY, so every partition has its
@@ -54,8 +162,11 @@ Top pins
 
 All signal pins are on the north and south edges over the spine, on M5 and
 M7, at least two tracks apart on each layer. The east and west edges have
-none. The spans below follow from the pin script for the 1.08 um margin and
-count from the die's lower-left corner. The exact shapes are in the abstract.
+none. Each group of ports has a region, set by the pin script from the
+spine's edges (1 um inside them, with 1 um between groups), and the pin placer
+puts the pins within it. The table gives each region and, in brackets, the
+span of the pins' centres in the release run's layouts, counted from the die's
+lower-left corner. The exact shapes are in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -63,28 +174,34 @@ count from the die's lower-left corner. The exact shapes are in the abstract.
    * - edge
      - ports
      - pins
-     - x span (um)
+     - region at 8 lanes (pins), um
+     - region at 16 lanes (pins), um
    * - north
      - ``scan_in``
      - 8
-     - 111.86 to 114.86
+     - 111.81 to 114.81 (111.82 to 112.21)
+     - 113.97 to 116.97 (114.00 to 114.38)
    * - north
      - ``n_valid``, ``n_head``, ``n_data``, ``n_credit``, ``n_open_credit``,
        ``core_clk``, ``core_rst_n``
      - 587
-     - 115.86 to 155.32
+     - 115.81 to 155.37 (117.20 to 155.34)
+     - 117.97 to 158.99 (119.68 to 158.94)
    * - north
      - ``apb_clk``, ``apb_rst_n`` and all ``apb_p*``
      - 83
-     - 156.32 to 165.32
+     - 156.37 to 165.37 (156.44 to 165.33)
+     - 159.99 to 168.99 (160.00 to 168.92)
    * - south
      - ``s_valid``, ``s_ready``, ``s_kind``, ``s_last``, ``s_data``
      - 133
-     - 111.86 to 155.32
+     - 111.81 to 155.37 (129.76 to 147.13)
+     - 113.97 to 158.99 (133.88 to 151.45)
    * - south
      - ``scan_en``, ``scan_out``
      - 9
-     - 156.32 to 165.32
+     - 156.37 to 165.37 (156.44 to 161.44)
+     - 159.99 to 168.99 (160.00 to 160.46)
 
 The scan inputs stand at the west end of the north edge, next to P0, whose
 chains they enter first.
@@ -99,30 +216,35 @@ Partition abstract
 ~~~~~~~~~~~~~~~~~~
 
 The chip sees the partition only inside the top, but its abstract is handed
-off too. It is 109.728 x 174.420 um at 8 lanes, class BLOCK. All 434 signal pins are on
-the east edge on M4, in three bands counted from the bottom edge.
+off too. It is class BLOCK. All 434 signal pins are on the east edge on M4, in
+three bands counted from the bottom edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - band
-     - ports
+   * - ports
      - pins
-   * - 56% to 98% of the height (97.74 to 170.89 um)
-     - ``l_valid``, ``l_head``, ``l_data``, ``l_credit``
+     - band at 8 lanes (um)
+     - band at 16 lanes (um)
+   * - ``l_valid``, ``l_head``, ``l_data``, ``l_credit``
      - 146
-   * - 31% to 55% (54.16 to 95.92 um)
-     - ``q_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 97.74 to 170.89 (56% to 98% of the height)
+     - 99.85 to 174.64 (56% to 98%)
+   * - ``q_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - 155
-   * - 2% to 30% (3.56 to 52.24 um)
-     - ``r_valid``, ``r_kind``, ``r_last``, ``r_data``, ``r_credit``
+     - 54.16 to 95.92 (31% to 55%)
+     - 55.31 to 97.93 (31% to 55%)
+   * - ``r_valid``, ``r_kind``, ``r_last``, ``r_data``, ``r_credit``
      - 133
+     - 3.56 to 52.24 (2% to 30%)
+     - 3.56 to 53.39 (2% to 30%)
 
 The abstract blocks M1 to M5 and the threshold-voltage layers over the whole
 partition, so the top reaches it only on M6 and above. ``VDD`` and ``VSS`` are
-its M5 straps, 20 of each, 0.12 um wide on a 5.4 um pitch, running from 1.06 to
-173.36 um. Each VSS strap lies 0.192 um west of its VDD strap. The top's M6
-straps cross them and drop via arrays onto them.
+its M5 straps, 0.12 um wide on a 5.4 um pitch: 20 of each from 1.06 to
+173.36 um at 8 lanes, and 21 of each from 1.06 to 177.14 um at 16. Each VSS strap lies
+0.192 um west of its VDD strap. The top's M6 straps cross them and drop via
+arrays onto them.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,8 +260,21 @@ clock-to-pin delay that the partition guarantees at an output. Both sides pay
 the 8 ps hold uncertainty. The figures come from the partition's budget table
 (``constraints/bsu_part.budgets.tsv``), which its constraints read.
 
-.. include:: port_budget_table.rst
+The same table serves both builds. The lane count changes only the distance
+engine, deep inside the partition, while the pins, their bands, the registers
+behind each input and in front of each output, and the top's stations stay as
+they are. In the release run the port budget check found no path beyond its
+share at either lane count (0 findings in ``own_checks_6`` and
+``own_checks16_2``, as in the derivative's first full pass,
+``own_checks16_1``). The smallest margins in
+the release run were, at 16 lanes, 14.2 ps left of the top's 550 ps share on
+P1's lane inputs at SS and 8.0 ps of hold on a partition's scan outputs at FF;
+at 8 lanes the same two were 29.5 ps and 7.6 ps (the latter on P0's scan
+inputs). The top's share of the lane inputs is the tightest setup figure at
+both lane counts; the cause of its 15 ps difference between the builds was not
+traced.
 
+.. include:: port_budget_table.rst
 Clocks and resets
 -----------------
 
@@ -177,11 +312,14 @@ to that arrival.
    :header-rows: 1
 
    * - figure
-     - value
+     - 8 lanes (``top_signoff_9``)
+     - 16 lanes (``top16_signoff_4``)
    * - mean arrival of ``core_clk`` at the top's registers at SS
-     - 469 ps (``top_signoff_6``)
+     - 547 ps
+     - 523 ps
    * - mean arrival of ``apb_clk`` at the top's registers at SS
-     - 167 ps (``top_signoff_6``)
+     - 167 ps
+     - 165 ps
 
 Port budgets
 ------------
@@ -252,9 +390,11 @@ The unit has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
 joins them, and then through the top's own core flops of one column of the
 spine. Chain 7 then takes the 82 APB-domain flops, behind the lockup latch
 ``scan_lockup_7``, which is open while ``core_clk`` is low. The synchronizer
-stages are not scanned. The project's own checks counted chains 0 to 6 at
-4,766 flops and chain 7 at 4,831 (``own_checks_4``), so a full load takes
-4,831 shift cycles.
+stages are not scanned. The project's own checks counted the chains on
+the routed netlists of the release run: at 8 lanes chains 0 to 6 hold 4,766
+flops and chain 7 holds 4,831 (``own_checks_6``), and at 16 lanes 5,126 and
+5,187 (``own_checks16_2``), since the wider distance engine adds 89 or 90 flops to
+each partition chain. A full load takes 4,831 or 5,187 shift cycles.
 
 Shift is entered as follows.
 
@@ -274,7 +414,9 @@ Power
 -----
 
 The unit is fed from bumps on a 50 um grid for each rail, over the top's M9
-straps. The IR analysis takes each bump as a 16 um pad that feeds its strap at
+straps. ``make bumps`` writes each build's bump list from its die
+(``signoff/bsu_top.bumps.toml`` and ``signoff/bsu_top16.bumps.toml``), and
+the sign-off's IR analysis reads it. The IR analysis takes each bump as a 16 um pad that feeds its strap at
 five points 4 um apart along the strap, from 8 um below to 8 um above the
 pad's centre. Positions count from the die's lower-left corner.
 
@@ -285,24 +427,28 @@ pad's centre. Positions count from the die's lower-left corner.
      - layer
      - first pad centre (x, y)
      - pitch (x, y)
-     - columns x rows
+     - columns x rows, 8 lanes
+     - columns x rows, 16 lanes
    * - ``VDD``
      - M9
      - 9.76, 34.76 um
      - 50, 50 um
+     - 6 x 7
      - 6 x 7
    * - ``VSS``
      - M9
      - 32.16, 57.16 um
      - 50, 50 um
      - 5 x 6
+     - 5 x 7
 
 The VSS grid is offset 22.4 um from the VDD grid in both directions, nearly
 half a pitch, and each rail's bumps stand over straps of their own rail.
 The analysis runs in functional mode at the typical corner (TT, 0.7 V), on the
 power that the sign-off computes from the testbench's workload. Each partition
-copy draws its own sign-off's power, 46.0 mW (``part_signoff_5``), and the top's
-total is 192.2 mW (``top_signoff_6``).
+copy draws its own sign-off's power, 46.1 mW at 8 lanes (``part_signoff_7``)
+and 48.7 mW at 16 (``part16_signoff_3``), and the top's total is
+192.7 mW (``top_signoff_9``) and 205.9 mW (``top16_signoff_4``).
 
 Static IR drop is shared between the levels, because a partition is fed
 through the top's grid and the two drops add. The specification allows 3% of
@@ -313,16 +459,20 @@ VDD on each rail.
 
    * - level
      - share of VDD
-     - static drop
-   * - ``bsu_part``
+     - static drop, 8 lanes
+     - static drop, 16 lanes
+   * - partition
      - 1% (7 mV)
-     - VDD 0.41%, VSS 0.57% (``part_signoff_5``)
-   * - ``bsu_top``
+     - VDD 0.47%, VSS 0.48% (``part_signoff_7``)
+     - VDD 0.47%, VSS 0.57% (``part16_signoff_3``)
+   * - top
      - 2% (14 mV)
-     - VDD 1.20%, VSS 1.08% (``top_signoff_6``)
+     - VDD 1.18%, VSS 1.09% (``top_signoff_9``)
+     - VDD 0.91%, VSS 1.38% (``top16_signoff_4``)
    * - sum
      - within 3% (21 mV)
-     - VDD 1.61%, VSS 1.65%
+     - VDD 1.65%, VSS 1.57%
+     - VDD 1.38%, VSS 1.94%
 
 The top takes the larger share because its grid carries the current of all
 four partitions from the bumps.
@@ -346,12 +496,24 @@ therefore estimates.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels through their layout and writes the views
-below into ``build/handoff/bsu_part`` and ``build/handoff/bsu_top``. Each folder
-also holds a ``MANIFEST`` with the size and SHA-256 of every view. The script
-that writes it fails, and writes no manifest, if a view is missing, empty, not
-of its format, or if the folder holds a file that is not a view. The logs of the
-sessions that write the views are in ``build/handoff/logs``.
+``make handoff`` builds the 8-lane levels through their layout and writes the
+views below into ``build/handoff/bsu_part`` and ``build/handoff/bsu_top``;
+``make handoff16`` does the same for the 16-lane levels into
+``build/handoff/bsu_part16`` and ``build/handoff/bsu_top16``. The file names
+are the same in both builds. Each folder also holds a ``MANIFEST`` with the
+lane count, the commit of the sources, and the size and SHA-256 of every view.
+The script that writes it fails, and writes no manifest, if a view is missing,
+empty, not of its format, if the folder holds a file that is not a view, or if
+the commit cannot be read; a build from a checkout with uncommitted changes
+says so on the commit line. The logs of the sessions that write the views are
+in ``build/handoff/logs`` and ``build/handoff/logs16``.
+
+In the release run the commit line reads ``916b4f9...``, followed by ``with
+uncommitted changes to 1 tracked files`` in the 8-lane folders and ``2`` in
+the 16-lane ones. Those files are the bus plan tables in ``doc/``
+(``bus_plan_table.rst`` and ``bus_plan_table16.rst``), which each build's own
+bus plan step rewrote with its run names before the views were written; no
+source, script or constraint differed from 916b4f9.
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +572,16 @@ the 10% derate on the three SRAM cells as ``bsu_part.func.sdc`` sets it.
 
    * - target
      - builds
-   * - ``make handoff``
-     - every view of both levels and the two manifests
+   * - ``make handoff``, ``make handoff16``
+     - every view of both levels of a build and the two manifests
    * - ``make gds``, ``make lef``, ``make liberty``
      - the GDS, abstracts or Liberty views of both levels
    * - ``make netlist``, ``make spef``, ``make sdc``
      - the netlists, parasitics or constraints of both levels
    * - ``make gds-part``, ``make abstract-part``, ``make gds-top``
      - the layouts and partition views that the hand-off copies
+
+Each target has a twin with the suffix 16 for the 16-lane build.
 
 Timing the views alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +600,11 @@ partition's Liberty to a flat run, on the paths that cross a partition edge.
 
 The SPEF files are extracted as at sign-off, by OpenROAD from the final DEF
 with the platform's via resistance, and are the sign-off's own. The
-partition's Liberty is written from them. In the release run ``release_2``:
+partition's Liberty is written from them, one corner in a session of its own,
+since with several corners loaded the fast view took the slow clock-to-output
+and would hide hold misses at the top. Each build's views are timed alone and
+held to that build's own sign-off (``make handoff-timing`` and ``make
+handoff-timing16``). In the release run ``release_3``:
 
 .. list-table::
    :header-rows: 1
@@ -445,67 +613,81 @@ partition's Liberty is written from them. In the release run ``release_2``:
      - setup WNS at SS, hand-off / sign-off
      - hold WNS at FF, hand-off / sign-off
      - largest path difference
-   * - ``bsu_part``
-     - +26.0 / +26.0 ps
-     - +7.8 / +7.8 ps
-     - 1.7 ps
-   * - ``bsu_top``
-     - +52.5 / +51.7 ps
-     - +7.9 / +10.2 ps
-     - 2.3 ps
+   * - ``bsu_part``, 8 lanes
+     - +29.7 / +29.7 ps
+     - +9.0 / +9.0 ps
+     - 3.5 ps
+   * - ``bsu_top``, 8 lanes
+     - +32.8 / +33.9 ps
+     - +12.7 / +12.7 ps
+     - 7.3 ps
+   * - ``bsu_part``, 16 lanes
+     - +29.3 / +29.3 ps
+     - +14.5 / +14.5 ps
+     - 3.1 ps
+   * - ``bsu_top``, 16 lanes
+     - +77.1 / +77.1 ps
+     - +14.3 / +14.3 ps
+     - 3.7 ps
 
 The differences that remain are in the port budgets. The SDC of a mode names
 the reference pin chosen at SS, while the sign-off chooses one at each
-corner, so at FF a port path can read a few ps apart from sign-off.
+corner, so at FF a port path can read a few ps apart from sign-off. The
+largest, 7.3 ps at 8 lanes, are the top's setup paths at FF from its input
+ports, such as ``scan_in`` into P0: each reads 7.3 ps more slack than at
+sign-off, the same shift on every such path, as a reference pin of another
+arrival gives. The cause was read from the reports, not traced further.
 
 The top's sign-off, which times the partitions by their Liberty, agreed with
-the flat run within 5.6 ps on the flat run's worst paths across the partition
-edges. ``core_rst_n`` is bounded with ``-ignore_clock_latency``, so its check
-in the Liberty is taken from a model with an ideal clock. With the partition's
-clock latency in the check, the Liberty of release 1.0 was 230 ps looser than
-the flat design on the reset paths (``handoff_timing_1``).
-
-Builds at 8 and 16 lanes
-------------------------
-
-The block is released with 8 distance lanes in each partition, and a
-derivative builds the same RTL with 16 (Wadena-BSU plan, Lane setting). The
-views of both builds carry the same module and cell names, ``bsu_part`` and
-``bsu_top``, so one chip library cannot hold both. Each hand-off ``MANIFEST``
-records the lane count on its second line, which begins
-``# built with 16 distance lanes (BSU_DIST_LANES)`` at 16 lanes, and a chip team should
-check that line before it takes a view into its library. ``make handoff16``
-writes the derivative's views into ``build/handoff/bsu_part16`` and
-``build/handoff/bsu_top16``, with their logs in ``build/handoff/logs16``. The
-figures on this page are those of release 1.1 (tag ``v1.1``). The 8-lane
-build was signed off again after a fix to the result credit loop (Wadena-BSU
-design review, D5), and the README gives the figures of that run and of the
-16-lane build.
+the flat run within 6.7 ps at 8 lanes and 6.8 ps at 16 on the
+flat run's worst paths across the partition edges. The reverse comparison,
+``make handoff-timing-flat`` (and its twin), times the Liberty's worst edge
+paths flat in a run of its own: in the release run the 20 worst Liberty
+paths of each corner, mode and check agreed with their flat timing within
+7.0 ps at 8 lanes and 6.8 ps at 16. ``core_rst_n`` is bounded with
+``-ignore_clock_latency``, so its check in the Liberty is taken from a model
+with an ideal clock. With the partition's clock latency in the check, the
+Liberty of release 1.0 was 230 ps looser than the flat design on the reset
+paths (``handoff_timing_1``).
 
 Figures and their runs
 ----------------------
+
+All figures come from the release run ``release_3`` at commit 916b4f9.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``bsu_part``
-     - ``bsu_top``
+     - 8 lanes
+     - 16 lanes
    * - setup slack at SS, 1.0 GHz
-     - +26.0 ps (``part_signoff_5``)
-     - +51.7 ps (``top_signoff_6``); +26.0 ps flat across both levels, +79.8 ps across a partition edge (``own_checks_4``)
-   * - hold slack, worst corner
-     - +7.8 ps at FF (``part_signoff_5``)
-     - +10.2 ps at FF (``top_signoff_6``); +7.8 ps flat, +51.1 ps across a partition edge (``own_checks_4``)
+     - partition +29.7 ps (``part_signoff_7``); top +33.9 ps (``top_signoff_9``); flat +29.7 ps, +88.1 ps across a partition edge (``own_checks_6``)
+     - partition +29.3 ps (``part16_signoff_3``); top +77.1 ps (``top16_signoff_4``); flat +29.3 ps, +80.2 ps across an edge (``own_checks16_2``)
+   * - hold slack at FF
+     - partition +9.0 ps; top +12.7 ps; flat +9.0 ps, +72.6 ps across an edge
+     - partition +14.5 ps; top +14.3 ps; flat +14.3 ps, +53.8 ps across an edge
    * - static IR drop, VDD and VSS
-     - 0.41% and 0.57% (``part_signoff_5``)
-     - 1.20% and 1.08% (``top_signoff_6``)
-   * - power at TT
-     - 46.0 mW (``part_signoff_5``)
-     - 192.2 mW with the four partitions (``top_signoff_6``)
+     - partition 0.47% and 0.48%; top 1.18% and 1.09%
+     - partition 0.47% and 0.57%; top 0.91% and 1.38%
+   * - power at TT, ``workload``
+     - partition 46.1 mW; top with four partitions 192.7 mW
+     - partition 48.7 mW; top 205.9 mW
    * - mean clock arrival at SS
-     - 235 ps (``part_signoff_5``)
-     - ``core_clk`` 469 ps, ``apb_clk`` 167 ps (``top_signoff_6``)
+     - partition 244 ps; top ``core_clk`` 547 ps, ``apb_clk`` 167 ps
+     - partition 237 ps; top ``core_clk`` 523 ps, ``apb_clk`` 165 ps
+   * - die
+     - partition 109.728 x 174.420 um; top 277.182 x 359.640 um
+     - partition 111.888 x 178.200 um; top 282.960 x 367.200 um
    * - scan chain lengths
-     -
-     - 4,766 flops on chains 0 to 6, 4,831 on chain 7 (``own_checks_4``)
+     - 4,766 flops on chains 0 to 6, 4,831 on chain 7
+     - 5,126 and 5,187
+   * - cycles a lane dimension
+     - 1.000 (32.01 cycles a candidate)
+     - 1.016 (16.25 cycles a candidate); query start 34 lane words
+   * - tap latency, worst slack
+     - north 5 cycles, +169.1 ps; south 4 cycles, +56.9 ps
+     - north +210.1 ps; south +93.9 ps
+   * - hand-off views against sign-off
+     - within 7.3 ps
+     - within 3.7 ps

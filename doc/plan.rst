@@ -587,9 +587,10 @@ distance engine is about a tenth. Going to 8 lanes saves some 2,000 cells and
 still meets the throughput limit, so it is the setting nearest the plan, and
 the released build has 8 lanes. The derivative builds the same RTL at 16.
 
-The partition now has 29,873 cells from synthesis and the top 14,251 of its
-own (release 1.1, ``release_2``), which is 4 x 29,873 + 14,251 = 133,743 cells
-against about 114,000. The counts remain
+In the release run of 1.2 (``release_3``) the 8-lane partition has 29,779
+cells from synthesis and the top 14,266 of its own, which is 4 x 29,779 +
+14,266 = 133,382 cells against about 114,000. At 16 lanes they are 32,010
+and 14,260, 142,300 in all. The counts remain
 over the estimate because of the beam. No function was padded or cut to move
 them toward it.
 
@@ -1115,6 +1116,12 @@ the die grows to 282.960 x 367.200 um (103,902.9 um\ :sup:`2`, 4.2% above the
 logic does not depend on the lane count, so its cells and the spine's
 utilization stay as they were.
 
+The derivative's outline goals are at most 20,300 um\ :sup:`2` for the
+partition and 105,900 um\ :sup:`2` for the top, from these outlines with room
+for rounding to the site and row grid. In the release run of 1.2 both levels
+came out at the outlines above, 19,938.4 and 103,902.9 um\ :sup:`2`, and
+passed their goals (``part16_signoff_3``, ``top16_signoff_4``).
+
 Rows exist only in the spine, 53.4 um wide between 1.08 um halos. The rows
 beside and between the partitions are removed, because no cell belongs in a
 plain channel. The spine is a placement region along its whole length, divided
@@ -1161,8 +1168,10 @@ and ``scan_in`` in the first 3 um toward the west, next to P0, where the chains
 start. The gather pins sit under the spine on the south edge, with
 ``scan_en`` and ``scan_out`` in the last 9 um toward the east. The top pins are
 on M5 and M7, at least two tracks apart on each layer. The die has a margin of
-1.08 um around the core, which puts it at 277.182 x 359.640 um in release 1.1
-(99,686 um\ :sup:`2`, within the 100,600 um\ :sup:`2` of the outline).
+1.08 um around the core, which puts it at 277.182 x 359.640 um at 8 lanes in
+releases 1.1 and 1.2 (99,686 um\ :sup:`2`, within the 100,600 um\ :sup:`2` of
+the outline), and at 282.960 x 367.200 um at 16 (103,903 um\ :sup:`2`, within
+the derivative's goal of 105,900 um\ :sup:`2`).
 
 The top's clock tree starts at ``core_clk`` on the north edge and runs down the
 spine. Its leaves serve the north port registers and the router at the north
@@ -1175,8 +1184,9 @@ at most 16 registers within 20 um, about a third of the spine's width, and the
 tree aims at 48 ps of slew at SS and keeps its skew within 30 ps. The
 placement regions that hold the registers in their bands are removed before the
 tree is built, because the tree builder keeps its buffers out of every region.
-In ``top_signoff_6`` the worst clock slew at TT is 28 ps and the port
-registers lie within 13 ps of their mean arrival.
+In the release run of 1.2 the worst clock slew at TT is 29.2 ps at 8 lanes
+and 25.4 ps at 16, and the port registers lie within 10.4 ps of their mean
+arrival in both (``top_signoff_9``, ``top16_signoff_4``).
 
 Layers, power and cell mix
 --------------------------
@@ -1210,26 +1220,28 @@ partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
 256x128, 2 mW for each 256x64 and 1.5 mW for each 128x64 macro, which is
 15 mW of macro power in each partition and 60 mW at the top. The top gets the
 larger share because it carries the current of all four partitions from the
-bumps. Cell power comes from the activity of the ``workload`` run. The
-partition drops 0.41% on VDD and 0.57% on VSS from ideal supplies at its pins,
-and the top 1.20% and 1.08% from the bumps to the partitions' pins
-(``part_signoff_5``, ``top_signoff_6``), so the two levels add to 1.61% and
-1.65% against the 3% of each rail. The top's analysis draws each partition's
+bumps. Cell power comes from the activity of the ``workload`` run. In the
+release run of 1.2 the 8-lane partition drops 0.47% on VDD and 0.48% on VSS
+from ideal supplies at its pins, and its top 1.18% and 1.09% from the bumps to
+the partitions' pins (``part_signoff_7``, ``top_signoff_9``), so the two
+levels add to 1.65% and 1.57% against the 3% of each rail. The top's analysis draws each partition's
 current at the middle of each of its supply pins, and the worst VDD point of
 the top lies on that line. The M6 grid is placed from the tracks and pins, not
 from that line, and in release 1.0, whose straps stood 0.2 um either side of
 it, VDD read 0.99%.
 
-These power and drop figures are those of the 8-lane build. At 16 lanes the
-distance engine scores a candidate in half the cycles, so it switches about
-twice as often per unit of time, and the partition's power and IR drop rise.
-The partition keeps its 1% share, and the plan's estimate of its drop at 16
-lanes is about 0.7%. The measured figures of ``bsu_part16`` are in its run
-records.
+At 16 lanes the distance engine scores a candidate in half the cycles, so it
+switches about twice as often per unit of time, and the partition's power and
+IR drop rise. The partition keeps its 1% share, and the plan's estimate of its
+drop at 16 lanes was about 0.7%. Measured in the same release run, the 16-lane
+partition draws 48.7 mW against 46.1 mW and drops 0.47% on VDD and 0.57% on
+VSS, and its top 0.91% and 1.38%, so the levels add to 1.38% and 1.94%
+(``part16_signoff_3``, ``top16_signoff_4``).
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
-the repair uses SLVT on the paths that need it. The share is 4.7% in the
-partition (``part_place_3``) and 3.4% at the top (``top_place_8``).
+the repair uses SLVT on the paths that need it. In the release run of 1.2 the
+share is 2.4% in the partition and 0.7% at the top at 8 lanes, and 2.4% and
+0.8% at 16 (``own_checks_6``, ``own_checks16_2``).
 
 Scan
 ----
@@ -1282,6 +1294,20 @@ is built, and they are held in one table, the partition's budget table in the
 constraints folder. The partition's constraints read it, and so does the top's
 port budget check (``make port-budgets``), so the two cannot drift apart. The
 table below is generated from it.
+
+The same table serves both lane counts. The lane count changes only the
+distance engine, deep inside the partition, while the pins, their bands, the
+registers behind each input and in front of each output, and the top's
+stations stay as they are. The derivative's port budget check found no path
+beyond its share at any placement in either mode, at its first full pass
+(``own_checks16_1``) and in the release run of 1.2 (``own_checks16_2``), so
+the derivative has no table of its own. The smallest margins in
+the release run were, at 16 lanes, 14.2 ps left of the top's 550 ps share on
+P1's lane inputs at SS and 8.0 ps of hold on a partition's scan outputs at FF;
+at 8 lanes the same two were 29.5 ps and 7.6 ps (the latter on P0's scan
+inputs). The top's share of the lane inputs is the tightest setup figure at
+both lane counts; the cause of its 15 ps difference between the builds was not
+traced.
 
 For setup, the top's share is the input or output delay of the partition's
 constraints, and the partition keeps the rest of the 970 ps. The first split

@@ -67,3 +67,11 @@ ci_1,both,CI,,,,,,,,"clean clone of 45eb031, empty HOME, bare PATH: 7 passed, 0 
 top_signoff_8,bsu_top,sign-off,33.9,0,12.7,,0,4018,14264,"f82a481 (north inputs with 20 ps more hold in layout): SIGNOFF PASS with the lock check, recorded; IR 1.18%; 192.7 mW; mutants 28 of 30 (26 caught by the locked bench)"
 top16_signoff_3,bsu_top16,sign-off,77.1,0,14.3,,0,3986,14258,"f82a481: SIGNOFF PASS with the lock check, recorded; IR 1.38%; 205.9 mW; north inputs +22.7 ps hold (was +3.6)"
 mutant_proofs_3,both,proofs,,,,,,,,"afcf3c0: make mutant-proofs and make mutant-proofs16 fail as listed: part 1, 5, top 9 undecided; part 105 different; top 100 proved; controls found different"
+part_signoff_7,bsu_part,sign-off,29.7,0,9.0,0,0,5980,29769,"916b4f9, release run release_3 from a clean clone: SIGNOFF PASS with the lock check; IR 0.47% and 0.48%; 46.1 mW; mutants 28 of 30 and 19 of 20"
+top_signoff_9,bsu_top,sign-off,33.9,0,12.7,,0,4018,14264,"916b4f9, release_3: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; 192.7 mW; 1.0003 cycles a lane dimension; mutants 28 of 30 and 19 of 20"
+own_checks_6,bsu_top,own checks,29.7,0,9.0,,,,,"916b4f9, release_3: floorplan, equivalence, four-state, scan, SLVT 2.4% and 0.7%, flat (edge +88.1/+72.6), latency (+169.1/+56.9), port budgets 0 findings, bus plan, hand-off within 7.3 ps, flat hand-off within 7.0 ps: 20 passed"
+part16_signoff_3,bsu_part16,sign-off,29.3,0,14.5,0,0,6330,32000,"916b4f9, release_3: SIGNOFF PASS with the lock check and the outline goal (19,938 of 20,300 um2); IR 0.47% and 0.57%; 48.7 mW; mutants 28 of 30 and 19 of 20"
+top16_signoff_4,bsu_top16,sign-off,77.1,0,14.3,,0,3986,14258,"916b4f9, release_3: SIGNOFF PASS with the lock check and the outline goal (103,903 of 105,900 um2); IR 0.91% and 1.38%; 205.9 mW; 1.0156 cycles a lane dimension"
+own_checks16_2,bsu_top16,own checks,29.3,0,14.3,,,,,"916b4f9, release_3: floorplan, equivalence, four-state, scan, SLVT 2.4% and 0.8%, flat (edge +80.2/+53.8), latency (+210.1/+93.9), port budgets 0 findings, bus plan, hand-off within 3.7 ps, flat hand-off within 6.8 ps: 20 passed"
+release_3,all four,release,,,,,,,,"916b4f9 from a clean clone, make signoff and make signoff16 side by side (92 min each, 20 passed each), then signoff run --release at bsu_part, bsu_part16, bsu_top, bsu_top16: SIGNOFF PASS at all four"
+ci_2,both,CI,,,,,,,,"clean clone of 916b4f9, empty HOME, bare PATH: 7 passed, 0 failed in 9.9 min; mutants 28 of 30 and 19 of 20 at all four levels"
