@@ -505,7 +505,8 @@ lane count, the commit of the sources, and the size and SHA-256 of every view.
 The script that writes it fails, and writes no manifest, if a view is missing,
 empty, not of its format, if the folder holds a file that is not a view, or if
 the commit cannot be read; a build from a checkout with uncommitted changes
-says so on the commit line. The logs of the sessions that write the views are
+says so on the commit line. Since the tag ``v1.2`` it leaves out changes under
+``doc/`` and ``runs/``, which no view is built from. The logs of the sessions that write the views are
 in ``build/handoff/logs`` and ``build/handoff/logs16``.
 
 In the release run the commit line reads ``916b4f9...``, followed by ``with

@@ -45,18 +45,25 @@ def check_view(path, level, gds_cells):
     return [f"no check for a {path.suffix or 'bare'} file"]
 
 
+# Documents and run records that no view is built from. make signoff rewrites the bus plan tables in doc/
+# before the views are written, and those would otherwise mark every release build as changed.
+NOT_SOURCES = ("doc/", "runs/")
+
+
 def source_commit():
-    """The commit the views were built from, and whether tracked files differed from it."""
+    """The commit the views were built from, and whether tracked sources differed from it."""
     try:
         commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
-                                 check=True).stdout.splitlines()
+        status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                                check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as error:
         return None, f"the commit of the sources is unknown ({error})"
     if not re.fullmatch(r"[0-9a-f]{40}", commit):
         return None, f"git gave no commit ({commit!r})"
+    # Each line is two status letters, a space and the path (for a rename, the old and the new path).
+    changed = [line for line in status if not all(path.startswith(NOT_SOURCES) for path in line[3:].split(" -> "))]
     if changed:
-        return f"{commit}, with uncommitted changes to {len(changed)} tracked files", None
+        return f"{commit}, with uncommitted changes to {len(changed)} tracked files outside doc/ and runs/", None
     return commit, None
 
 

@@ -274,10 +274,10 @@ Open, and weaknesses found, listed rather than closed:
 * The hand-off `MANIFEST` of the release run says "with uncommitted changes"
   (to 1 tracked file at 8 lanes, 2 at 16): the bus plan step of `make
   signoff` rewrites `doc/bus_plan_table.rst` and its twin with the run names
-  before the views are written, and the manifest script counts every tracked
-  file. No source differed from 916b4f9 (`runs/release_3.rst`). Writing the
-  tables under `build/` and copying them into `doc/` by hand would remove the
-  note; it is left for after 1.2, since the release commit adds no script.
+  before the views are written, and the manifest script counted every tracked
+  file. No source differed from 916b4f9 (`runs/release_3.rst`). Since the tag
+  `v1.2` the script leaves out changes under `doc/` and `runs/`
+  (`runs/handoff_manifest_1.rst`); the 1.2 views keep the old line.
 * Two earlier attempts at the release run were stopped by the machine running
   out of memory, because release runs had been started beside both tops'
   sign-off; a third was cut off with its session. None gave a verdict, and
