@@ -75,3 +75,4 @@ top16_signoff_4,bsu_top16,sign-off,77.1,0,14.3,,0,3986,14258,"916b4f9, release_3
 own_checks16_2,bsu_top16,own checks,29.3,0,14.3,,,,,"916b4f9, release_3: floorplan, equivalence, four-state, scan, SLVT 2.4% and 0.8%, flat (edge +80.2/+53.8), latency (+210.1/+93.9), port budgets 0 findings, bus plan, hand-off within 3.7 ps, flat hand-off within 6.8 ps: 20 passed"
 release_3,all four,release,,,,,,,,"916b4f9 from a clean clone, make signoff and make signoff16 side by side (92 min each, 20 passed each), then signoff run --release at bsu_part, bsu_part16, bsu_top, bsu_top16: SIGNOFF PASS at all four"
 ci_2,both,CI,,,,,,,,"clean clone of 916b4f9, empty HOME, bare PATH: 7 passed, 0 failed in 9.9 min; mutants 28 of 30 and 19 of 20 at all four levels"
+ci_3,both,CI,,,,,,,,"clean clone of 65b7145 (manifest script change after v1.2), empty HOME, bare PATH: 7 passed, 0 failed in 9.3 min"

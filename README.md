@@ -127,7 +127,9 @@ pass. It also checks that the plan's port budget table matches the budget table,
 and ends with a line `N passed, N failed`. `.ci/run` from a clean clone of
 916b4f9, the signed-off commit of release 1.2, with a cold build folder, an
 empty HOME and a bare PATH took 9.9 minutes (7 passed, 0 failed; mutants 28 of
-30 and 19 of 20 at all four levels; `runs/release_3.rst`).
+30 and 19 of 20 at all four levels; `runs/release_3.rst`). The same run from
+a clean clone of 65b7145, which changes only the hand-off manifest script,
+took 9.3 minutes (7 passed, 0 failed).
 
 | target | does |
 |---|---|
@@ -216,8 +218,8 @@ release 1.0.
 
 Closed, in release 1.2 at both lane counts: the specification, interface,
 design review and integration notes; the reference model and the testbench,
-locked for this release (12 runs at each lane count, coverage 99.7% to 99.8% of lines
-and branches, mutation bars passed at all four levels, gate-level runs pass);
+locked for this release (12 runs at each lane count, coverage 99.7% to 99.8%
+of lines and branches, mutation bars passed at all four levels, gate-level runs pass);
 the RTL, frozen for both builds at commit ef2da61 (`runs/rtl_freeze_16.rst`);
 all four levels signed off with the lock check and passing `signoff run
 --release`, the 16-lane outline goals included; the own checks at both lane
@@ -229,8 +231,8 @@ on its faulty input); CI. `signoff/pending` is empty.
 
 Open, and weaknesses found, listed rather than closed:
 
-* `make mutant-proofs` and `make mutant-proofs16` fail (`runs/tests_mutants_3.rst`).
-  Partition mutants 1, 5 and 105 and top mutants 9 (10 in the 16-lane draw)
+* `make mutant-proofs` and `make mutant-proofs16` fail
+  (`runs/tests_mutants_3.rst`). Partition mutants 1, 5 and 105 and top mutants 9 (10 in the 16-lane draw)
   and 21 survive the sign-off's draws; top mutant 100 is proved equal on
   `bsu_spill`, and top mutant 26 is caught by the locked bench. The bench is
   locked for this release, so no test was added, and each survivor stays
@@ -247,8 +249,10 @@ Open, and weaknesses found, listed rather than closed:
   specified upper bound, so the 600-cycle wait in `slot_reuse` is an
   assumption.
 * The partition's internal margins stay below release 1.0's (+37.8 ps setup,
-  +16.2 ps hold): +29.7 ps and +9.0 ps at 8 lanes, +29.3 ps and +14.5 ps at 16, on the distance tree and on the lane data into a
-  chunk-store bank. Flat timing inside a block can read a few ps worse than
+  +16.2 ps hold): +29.7 ps and +9.0 ps at 8 lanes, +29.3 ps and +14.5 ps at
+  16, on the distance tree and, for hold, on the lane data into a chunk-store
+  bank (8 lanes) and a distance-stage node into the candidate id table (16
+  lanes). Flat timing inside a block can read a few ps worse than
   the block alone; the flat runs of both builds read no hold worse than the
   levels alone (+9.0 ps and +14.3 ps).
 * The top's IR analysis draws each partition's current at the middle of its
@@ -257,7 +261,8 @@ Open, and weaknesses found, listed rather than closed:
   partition's current.
 * The hand-off SDC keeps the reference pin that the port budgets chose at SS,
   while the sign-off chooses one at each corner, so at FF a port path can read
-  a few ps apart from the sign-off.
+  apart from the sign-off: up to 7.3 ps, on the 8-lane top's input port paths,
+  in the release run.
 * The router's lane registers sit near mid-height of the spine, pulled south by
   the lanes of P2 and P3 through its OPEN queue. The north lanes still meet the
   5-cycle bound at every tap at both lane counts, and the floorplan check bars
