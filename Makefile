@@ -46,8 +46,8 @@ RC_TCL := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all ci ci-flow synth-part floorplan-part place-part check-part timing-part picture-part early-part \
-        cts-part grt-part route-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top \
-        cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top early-top-synth handoff gds lef liberty netlist spef sdc \
+        cts-part grt-part route-part eco-part fill-part final-part gds-part handoff-part abstract-part synth-top floorplan-top place-top \
+        cts-top grt-top route-top eco-top fill-top final-top gds-top check-top timing-top picture-top early-top early-top-synth handoff gds lef liberty netlist spef sdc \
         clean-part clean-top
 
 all: place-top
@@ -138,7 +138,7 @@ place-part: $(PART_OUT)/placed.def
 
 # Partition clock tree, routing and finish
 # Each step is redone from its own stamp: the tree with its repair, global routing, detailed routing
-# with antenna repair and fill, and the final database with its GDS.
+# with antenna repair, the post-route ECO stage, fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
 	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
@@ -154,9 +154,14 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(PART)/route.stamp
 	$(PART_FLOW) clean_route > /dev/null
 	$(PART_FLOW) do-5_1_grt > $(PART)/grt.log 2>&1 || { tail -20 $(PART)/grt.log; exit 1; }
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
-	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(PART)/route.log 2>&1 \
-	  || { tail -20 $(PART)/route.log; exit 1; }
+$(PART_RESULTS)/5_2_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(PART_FLOW) do-5_2_route > $(PART)/route.log 2>&1 || { tail -20 $(PART)/route.log; exit 1; }
+
+# The post-route ECO stage (scripts/eco.mk) writes 5_2_eco.odb; fill follows it, as the flow lays it.
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_2_eco.odb
+	BSU_ODB_IN=$< BSU_ODB_OUT=$(PART_RESULTS)/5_3_fillcell.odb BSU_FILL_CELLS="$$($(PART_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(LAYOUT_SHELL) scripts/eco_fill.tcl > $(PART)/fill.log 2>&1 || { tail -20 $(PART)/fill.log; exit 1; }
+	$(PART_FLOW) do-5_route do-5_route.sdc > $(PART)/route_copy.log 2>&1 || { tail -20 $(PART)/route_copy.log; exit 1; }
 
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
 	$(PART_FLOW) clean_finish > /dev/null
@@ -172,7 +177,8 @@ $(PART_OUT)/bsu_part.gds: $(PART_RESULTS)/6_final.odb
 
 cts-part: $(PART_RESULTS)/4_cts.odb
 grt-part: $(PART_RESULTS)/5_1_grt.odb
-route-part: $(PART_RESULTS)/5_route.odb
+route-part: $(PART_RESULTS)/5_2_route.odb
+fill-part: $(PART_RESULTS)/5_route.odb
 final-part: $(PART_OUT)/final.def
 gds-part: $(PART_OUT)/bsu_part.gds
 
@@ -261,11 +267,12 @@ picture-part: $(PART_OUT)/final.def
 	@echo "picture: $(PART)/bsu_part_routed.png"
 
 # Top synthesis, with the partition as a black box timed by its slow view
-# The view is the routed partition's, or in CI the placed one's (TOP_BLOCK_VIEW). The stamp holds the
-# view, so a change of view redoes the synthesis.
+# The view is the placed partition's (TOP_BLOCK_VIEW), which the partition's post-route ECO stage
+# does not change, so that a partition ECO does not redo the top's netlist; CI synthesizes the top
+# with the same view. The stamp holds the view, so a change of view redoes the synthesis.
 TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_OUT := $(TOP)/out
-TOP_BLOCK_VIEW ?= $(PART_OUT)/bsu_part_slow.lib
+TOP_BLOCK_VIEW ?= $(PART_PLACED)/bsu_part_slow.lib
 
 $(TOP)/synth.stamp: $(TOP)/defines FORCE $(TOP_BLOCK_VIEW)
 	@$(STAMP) $@ $(TOP)/defines $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
@@ -284,7 +291,12 @@ synth-top: $(TOP_OUT)/synth.v
 $(TOP)/outline.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/floorplan.py
 
-$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(PART_OUT)/bsu_part.lef $(TOP)/outline.stamp
+# The partition's abstract counts by its content: an ECO that moves no pin and keeps its layers leaves
+# it as it was, and the top's floorplan and layout with it.
+$(TOP)/part_lef.stamp: FORCE $(PART_OUT)/bsu_part.lef
+	@$(STAMP) $@ $(PART_OUT)/bsu_part.lef
+
+$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_lef.stamp $(TOP)/outline.stamp
 	python3 flow/bsu_top/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef)) \
 	  --aspect 1.3 --channel 8.64 --output $@
 
@@ -303,7 +315,7 @@ $(TOP)/config.stamp: FORCE
 $(TOP)/floorplan.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/macros.tcl flow/bsu_top/pins.tcl flow/bsu_top/pdn.tcl flow/bsu_part/scan_swap.tcl
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(PART_VIEWS) $(TOP)/config.stamp
+$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(TOP)/part_lef.stamp $(TOP)/config.stamp
 	rm -rf $(TOP_ORFS)
 	$(TOP_FLOW) synth > $(TOP)/import.log 2>&1 || { tail -20 $(TOP)/import.log; exit 1; }
 
@@ -340,9 +352,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP)/route.stamp
 	$(TOP_FLOW) clean_route > /dev/null
 	$(TOP_FLOW) do-5_1_grt > $(TOP)/grt.log 2>&1 || { tail -20 $(TOP)/grt.log; exit 1; }
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP)/route.log 2>&1 \
-	  || { tail -20 $(TOP)/route.log; exit 1; }
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_eco.odb
+	BSU_ODB_IN=$< BSU_ODB_OUT=$(TOP_RESULTS)/5_3_fillcell.odb BSU_FILL_CELLS="$$($(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(LAYOUT_SHELL) scripts/eco_fill.tcl > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; exit 1; }
+	$(TOP_FLOW) do-5_route do-5_route.sdc > $(TOP)/route_copy.log 2>&1 || { tail -20 $(TOP)/route_copy.log; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) clean_finish > /dev/null
@@ -358,7 +374,8 @@ $(TOP_OUT)/final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.def $(PART_OUT
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
-route-top: $(TOP_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_2_route.odb
+fill-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_OUT)/final.def
 gds-top: $(TOP_OUT)/final.gds
 
@@ -392,6 +409,9 @@ timing-top: $(TOP_RESULTS)/$(part_odb_$(TOP_STAGE))
 # Hold of the north inputs at FF in func mode: as the flow's repair after the tree sees it
 # (placement parasitics) and on the routed level with the FF parasitics of its sign-off, with the distance
 # of each input register from its pin. Reports in $(TOP)/port_hold_cts.rpt and port_hold_final.rpt.
+# The routed hold must meet the flow's hold repair margin (HOLD_SLACK_MARGIN, 20 ps), which the
+# post-route ECO stage repairs to; below it the target fails.
+PORT_HOLD_BAR ?= 20
 # The libraries are the sign-off's, and the routed level is read from the flow's database with the
 # parasitics that the sign-off extracted from it.
 PORT_HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
@@ -403,9 +423,11 @@ port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
 	  || { tail -20 $(TOP)/port_hold_cts.rpt; exit 1; }
 	BSU_ODB=$(TOP_RESULTS)/6_final.odb BSU_LIBS="$(PORT_HOLD_LIBS)" \
 	  BSU_SDC=constraints/bsu_top.func.sdc BSU_RC=$(RC_TCL) BSU_PARASITICS=$(PORT_HOLD_SIGNOFF)/parasitics/FF.spef \
+	  BSU_HOLD_BAR=$(PORT_HOLD_BAR) \
 	  $(LAYOUT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_final.rpt 2>&1 \
 	  || { tail -20 $(TOP)/port_hold_final.rpt; exit 1; }
 	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
+	@echo "north input hold bar: $(PORT_HOLD_BAR) ps, met on the routed level"
 
 picture-top: $(TOP_OUT)/final.def
 	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
@@ -487,6 +509,9 @@ include scripts/own_checks.mk
 # Proofs of surviving mutants
 include tools/mutants.mk
 
+# Post-route ECO stage of both levels
+include scripts/eco.mk
+
 # Targets of the derivative
 # Each runs its released twin with VARIANT=16.
 ifeq ($(VARIANT),)
@@ -495,7 +520,8 @@ DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-
   place-top cts-top grt-top route-top final-top gds-top check-top timing-top picture-top early-top \
   early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \
   equiv-part equiv-part-synth scan-part scan-top vt-part vt-top flat-timing port-budgets bus-plan latency \
-  own-checks-faults handoff-timing handoff-timing-flat mutant-proofs port-hold bumps check-bumps)
+  own-checks-faults handoff-timing handoff-timing-flat mutant-proofs port-hold bumps check-bumps \
+  eco-part eco-top fill-part fill-top)
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %16:
 	$(MAKE) --no-print-directory VARIANT=16 $*

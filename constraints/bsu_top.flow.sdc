@@ -4,16 +4,15 @@ set core_period 1000
 set apb_period 10000
 source constraints/bsu_top.sdc
 
-# Hold margin of the north inputs in layout
+# Hold of the north inputs
 # The north port registers settle at the lower edge of the north region, 90 to 100 um below their
-# pins, so each north input crosses a long wire ahead of its register. The flow repairs hold once,
-# after the tree, on placement parasitics, which take that wire at the platform's mean signal RC.
-# Routed on the upper layers it is 14 to 19 ps faster, and the clock at those registers moved up
-# to 4 ps later, so the 20 ps that the repair kept in hand fell to +3.6 ps at sign-off at 16 lanes
-# and +8.2 ps at 8 (the run record top_hold_1). Layout therefore repairs these inputs against a
-# least input delay 20 ps earlier than the budget's; sign-off and the hand-off SDC time them at
-# the budget's 0 ps. Setup is unchanged.
-set_input_delay {*}$core_outside -min -20 $north_inputs
+# pins, so each north input crosses a long wire ahead of its register. The flow's hold repair after
+# the tree sees that wire at the platform's mean signal RC; routed on the upper layers it is 14 to
+# 19 ps faster (run record top_hold_1). Release 1.2 therefore repaired these inputs in layout against
+# a least input delay 20 ps earlier than the budget's. The post-route ECO stage now repairs their hold
+# on the routed layout with the sign-off's parasitics, up to the same 20 ps margin, so layout times
+# them at the budget's 0 ps, as sign-off and the hand-off SDC do; make port-hold reports their routed
+# hold against that margin.
 
 # scan_en is left free here so that layout buffers it at the functional clock and repairs hold on
 # the shift paths. The sign-off modes hold it by case analysis.

@@ -1345,6 +1345,106 @@ is constrained like the other inputs in the partition, so that no endpoint is
 left unconstrained. ``core_rst_n`` is asynchronous, and is bounded at one core
 cycle (1,000 ps) to the reset synchronizer in every mode, with no hold check.
 
+Post-route ECO stage
+--------------------
+
+Before tape-out a block's last timing repairs are made on its routed database,
+so that a repair disturbs only the cells and nets that it touches. Each level's
+flow therefore runs a post-route ECO stage after detailed routing and before
+fill: detailed routing writes ``5_2_route.odb``, the stage writes
+``5_2_eco.odb`` (``make eco-part``, ``make eco-top`` and their 16-lane twins),
+and fill is laid after it (``make fill-part``, ``make fill-top``), as the flow's
+own fill step lays it. The final database, GDS, views and sign-off follow from
+there. The stage is written in ``scripts/eco.py`` (the passes),
+``scripts/eco_timing.tcl`` (timing) and ``scripts/eco_edit.tcl`` (the edits),
+and each level's settings are in its ``flow`` folder's ``eco.mk``.
+
+**Timing.** Each pass writes the layout's DEF, extracts it as the sign-off
+does (OpenROAD's extraction with the kit's rules, the platform's via
+resistance, one model for every corner), and times SS setup and FF hold in
+``func`` and ``shift``, one corner and mode a session, with the sign-off's
+libraries (the sequential libraries without the clock gate's condition that
+would leave registers untimed) and the sign-off's mode constraints. The router's
+own timer read the partition 8 to 16 ps worse than the sign-off on hold
+(``own_checks_1``), so it chooses nothing; its figures appear in the stage's
+log only. On the unchanged routed partition the stage's timing gave the
+sign-off's worst setup and hold slacks to 0.1 ps (+29.7 ps and +9.0 ps against
+``part_signoff_7``), and its run records compare it with each level's sign-off
+on the same layout.
+
+**Repairs.** Hold comes first. Every endpoint whose hold slack at FF is below
+the hold target, in either mode, gets one hold buffer in front of its pin,
+worst endpoint first, unless its setup slack at SS, less what the buffer costs
+there, would fall below the setup goal. Then setup: every cell on the worst path
+to an endpoint below the setup target becomes the SLVT cell of the same
+footprint and pins, while the SLVT share stays within 35%. No other repair runs,
+so nothing is buffered against crosstalk and no cell is sized by the router.
+The router places each new cell in a free site beside its pin with every other
+cell held in place, routes only the nets whose pins changed, and reports the
+overflow and violations of that route; the stage then checks that no cell that
+it did not add or change has moved. A pass's log lists every changed instance
+and net (``changes.tsv`` in the stage's folder).
+
+**Figures.** The hold target is the flow's hold repair margin,
+``HOLD_SLACK_MARGIN`` of 20 ps, which the flow's own repair after the tree
+already aims at: it covers the 4 to 6 ps by which hold inside a block reads
+worse in flat timing than alone, and the up to 7.3 ps by which the hand-off
+SDC's reference pin reads a port path apart from the sign-off at FF, with room
+left. The setup target, which is also the goal below which no hold buffer may
+take an endpoint, is release 1.0's partition margin of +37.8 ps rounded up to
+40 ps, at both levels: the top's own margins were at or above it in release
+1.2 but for one input path (+33.9 ps at 8 lanes). The hold buffer is the
+slowest plain buffer the flow may use, ``BUFx2_ASAP7_75t_R`` (the delay cells
+are barred by the platform): at FF it adds 13 to 15 ps at a light load, so an
+endpoint at 0 ps needs two passes, and at SS it costs up to 30 ps, which is
+what a buffered endpoint's setup must have to spare above the goal. A pass adds
+at most 250 cells and swaps at most 100, about 1% of the cells of a level: the
+routed levels of release 1.2 had 113 to 164 endpoints below the hold target,
+and the top's repair on global-route parasitics once buffered 54,621 nets into
+1.26 million tracks of overflow (``top_route_1``). The stage runs at most four
+passes: one for most endpoints, one for those that a single buffer leaves
+short, one for what the first two uncover, and one in reserve.
+
+**Stopping and failing.** The stage stops when a pass finds nothing that it may
+change, when a pass improves nothing (fewer endpoints below their targets, or
+less shortfall), or after the fourth pass, and keeps the best timed state. It
+fails on any router violation after a pass and on any gcell edge left with no
+free track. The flow's own global route ends with a few tracks over the
+adjusted capacity, the share of each layer held back for detailed routing (10
+tracks on 10 edges in the 8-lane partition, all with free tracks), so an edge
+over the adjusted capacity with tracks still free is reported, not failed; the
+detailed route that follows must end clean. The stage also fails when a step
+fails or its output cannot be read (a timing table cut short, a missing
+routing result); ``make own-checks-faults`` shows these failures on faulty
+inputs.
+
+**North inputs.** The top's north input registers sit 90 to 100 um below their
+pins. Release 1.2 repaired their hold in layout against a least input delay
+20 ps earlier than the budget's, because the flow's only hold repair ran on
+placement parasitics (``top_hold_1``). The ECO stage times them on the routed
+layout with the sign-off's parasitics and repairs them to the 20 ps target, so
+the layout constraints now keep the budget's 0 ps. ``make port-hold`` reports
+their routed hold against the 20 ps margin and fails below it, and ``make
+signoff`` runs it.
+
+**Hierarchy.** A partition ECO must not rebuild the top. The top's synthesis
+reads the placed partition's slow view, which the partition's ECO stage does
+not change (CI synthesizes the top with the same view), and the top's
+floorplan and netlist import read the partition's abstract by its content.
+The abstract covers each routing layer that the partition uses, so an ECO that
+moves no pin leaves it as it was (the LEF written before and after the 8-lane
+partition's stage is the same file). The top's ECO stage and its sign-off read
+the partition's latest Liberty and abstract, so a partition ECO costs the top
+its ECO stage, fill, final database and sign-off, not a new netlist or layout
+(``runs/hierarchy_eco_1.rst``). Release 1.3's top netlist differs from 1.2's
+because its synthesis now reads the placed view, not the routed one.
+
+**Spare cells.** None are added. The requirements ask that every cell serve
+the function, and spare flops with a tied clock would be registers with no
+clock (design review E1). A later functional fix is made as a functional ECO on
+the routed database, with new cells in free sites placed and routed by the
+same stage's steps.
+
 Verification
 ------------
 

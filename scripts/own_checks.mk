@@ -172,6 +172,13 @@ own-checks-faults: flat-libs
 	python3 scripts/break_def.py $(PART_OUT)/placed.def $(FAULTS)/stacked_banks.def --fault stacked_banks
 	$(call expect_failure,python3 scripts/check_floorplan.py --def $(FAULTS)/stacked_banks.def --config flow/bsu_part/config.mk \
 	  --floorplan $(PART)/floorplan.mk $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)),$(FAULTS)/stacked_banks.log,banks are stacked)
+	$(call expect_failure,python3 scripts/eco.py --judge-route tests/cases/eco_route_full.log,$(FAULTS)/eco_route_full.log,no free track)
+	$(call expect_failure,python3 scripts/eco.py --judge-route tests/cases/eco_route_violations.log,\
+	  $(FAULTS)/eco_route_violations.log,router violations)
+	python3 scripts/eco.py --judge-route tests/cases/eco_route_clean.log
+	head -c 100000 $(PART)/eco/pass_0/SS_func.tsv > $(FAULTS)/eco_cut.tsv
+	$(call expect_failure,python3 scripts/eco.py --read-table $(FAULTS)/eco_cut.tsv,$(FAULTS)/eco_cut.log,cut off|unread line)
+	$(call expect_failure,$(MAKE) --no-print-directory port-hold PORT_HOLD_BAR=1000,$(FAULTS)/port_hold_bar.log,below the bar)
 	@echo "own checks: every faulty input failed for its reason"
 
 # The partition alone at the slow corner, for the faults above

@@ -1,7 +1,8 @@
 # Hold of the north inputs at FF, func mode, one corner loaded, at the tree stage or on the routed
 # level, for the run record of the north input registers' hold margin.
 # Environment: BSU_ODB, BSU_LIBS (the FF libraries with the partition's fast view), BSU_SDC, BSU_RC,
-# BSU_PARASITICS (placement, as the flow's repair after the tree sees them, or a SPEF file).
+# BSU_PARASITICS (placement, as the flow's repair after the tree sees them, or a SPEF file), and
+# BSU_HOLD_BAR (ps, optional): the report fails when the north inputs' worst hold is below it.
 
 foreach lib $::env(BSU_LIBS) {
   read_liberty $lib
@@ -20,7 +21,11 @@ if {$::env(BSU_PARASITICS) eq "placement"} {
 
 set north [get_ports {n_valid[*] n_head[*] n_data[*]}]
 set worst [lindex [find_timing_paths -path_delay min -from $north] 0]
-puts "hold WNS north inputs [format %.1f [sta::time_sta_ui [$worst slack]]] ps"
+if {$worst eq ""} {
+  error "port_hold.tcl: no hold path from the north inputs"
+}
+set wns [sta::time_sta_ui [$worst slack]]
+puts "hold WNS north inputs [format %.1f $wns] ps"
 report_checks -path_delay min -from $north -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -from $north -group_path_count 3 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
 
@@ -40,3 +45,9 @@ foreach path [find_timing_paths -path_delay min -from $north -group_path_count 1
   incr count
 }
 puts "north input registers: $count, farthest [format %.1f $far] um below its pin"
+if {[info exists ::env(BSU_HOLD_BAR)] && $::env(BSU_HOLD_BAR) ne ""} {
+  if {$wns < $::env(BSU_HOLD_BAR)} {
+    error "port_hold.tcl: north input hold [format %.1f $wns] ps is below the bar of $::env(BSU_HOLD_BAR) ps"
+  }
+  puts "north input hold [format %.1f $wns] ps meets the bar of $::env(BSU_HOLD_BAR) ps"
+}

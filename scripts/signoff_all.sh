@@ -42,6 +42,8 @@ step signoff_part signoff run "signoff/$PART_LEVEL.toml"
 step layout_top make gds-top
 step bumps make check-bumps
 step signoff_top signoff run "signoff/$TOP_LEVEL.toml"
+# Routed hold of the north inputs, with the sign-off's FF parasitics, against the repair margin
+step port_hold make port-hold
 
 # Own checks of what the sign-off command does not measure
 step floorplan_part make check-part

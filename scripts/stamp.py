@@ -2,6 +2,7 @@
 """Content stamp of a stage's inputs: rewrites STAMP only when the hash of the files' names and contents changes."""
 
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -11,7 +12,12 @@ def main():
         sys.exit("usage: stamp.py STAMP FILE...")
     stamp = Path(sys.argv[1])
     digest = hashlib.sha256()
-    for name in sorted(set(sys.argv[2:])):
+    # Names inside the checkout count from its root, so that a checkout laid elsewhere keeps the stamps.
+    names = set()
+    for name in sys.argv[2:]:
+        relative = os.path.relpath(name)
+        names.add(name if relative.startswith("..") else relative)
+    for name in sorted(names):
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stamp.py: {name} is missing, so {stamp} can't be made")
