@@ -82,6 +82,32 @@ commit of the sources (``# built from commit 916b4f9...``). Check both lines
 before taking a view into the library, and take the abstract, GDS, netlists,
 Liberty, SPEF and SDC of one level from the same folder.
 
+Changes for integrators of release 1.2
+---------------------------------------
+
+Release 1.3 adds a post-route ECO stage to the layout of every level
+(Wadena-BSU plan, Post-route ECO stage) and changes nothing that an integrator
+places or wires.
+
+* Unchanged: the RTL (frozen at ef2da61), ports, port budgets, clocks, resets,
+  modes, scan order, the bump pattern, both builds' die and partition
+  outlines, and the pin regions below. The pins were placed again by the same
+  rules, since the top's layout was redone.
+* Changed: the netlists, layouts, SPEF and Liberty of both levels of both
+  builds. The ECO stage adds hold buffers (``BUFx2_ASAP7_75t_R``, named
+  ``eco<pass>_hold_<n>``) in front of the endpoints whose hold at FF was below
+  20 ps, and gives the cells of the few setup paths below their target SLVT
+  cells of the same footprint. The top's netlist also changed because its
+  synthesis now reads the placed partition's timing view. The 1.2 views must be
+  replaced together, never mixed with 1.3 views.
+* Timing: the partition's internal hold and setup margins rise to at least
+  release 1.0's, and the top's north input registers now hold 20 ps at FF on
+  the routed layout with the sign-off's parasitics, with the budget's least
+  input delay of 0 ps in layout as at sign-off. The figures are in Figures and
+  their runs below.
+* The partition's timing views changed with its layout: the top's sign-off,
+  the hand-off timing and any chip-level timing must read the 1.3 Liberty.
+
 Changes for integrators of release 1.1
 ---------------------------------------
 

@@ -27,9 +27,9 @@ ECO_INPUTS := scripts/eco.py scripts/eco_timing.tcl scripts/eco_edit.tcl scripts
 ECO = python3 scripts/eco.py --router "$(LAYOUT_SHELL)" --timer "$(ECO_SHELL)" --threads $(THREADS) \
   --rc $(RC_TCL) --rules $(RCX_RULES) --hold-buffer $(ECO_HOLD_BUFFER) --hold-buffer-setup $(ECO_HOLD_BUFFER_SETUP) \
   --slvt-share 0.35
-PART_ECO_LIMITS = --setup-target $(PART_ECO_SETUP_TARGET) --hold-target $(PART_ECO_HOLD_TARGET) \
+PART_ECO_LIMITS = --setup-target $(PART_ECO_SETUP_TARGET) --setup-goal $(PART_ECO_SETUP_GOAL) --hold-target $(PART_ECO_HOLD_TARGET) \
   --max-cells $(PART_ECO_MAX_CELLS) --max-swaps $(PART_ECO_MAX_SWAPS) --passes $(PART_ECO_PASSES)
-TOP_ECO_LIMITS = --setup-target $(TOP_ECO_SETUP_TARGET) --hold-target $(TOP_ECO_HOLD_TARGET) \
+TOP_ECO_LIMITS = --setup-target $(TOP_ECO_SETUP_TARGET) --setup-goal $(TOP_ECO_SETUP_GOAL) --hold-target $(TOP_ECO_HOLD_TARGET) \
   --max-cells $(TOP_ECO_MAX_CELLS) --max-swaps $(TOP_ECO_MAX_SWAPS) --passes $(TOP_ECO_PASSES)
 
 .PHONY: eco-part eco-top

@@ -129,7 +129,9 @@ def main():
     parser.add_argument("--rc", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--grt-tcl", required=True)
-    parser.add_argument("--setup-target", type=float, required=True, help="ns; thin below it, and the goal")
+    parser.add_argument("--setup-target", type=float, required=True, help="ns; thin below it")
+    parser.add_argument("--setup-goal", type=float, required=True,
+                        help="ns; no hold buffer takes an endpoint's setup below it")
     parser.add_argument("--hold-target", type=float, required=True, help="ns")
     parser.add_argument("--hold-buffer", required=True)
     parser.add_argument("--hold-buffer-setup", type=float, required=True,
@@ -214,7 +216,7 @@ def main():
                 notes.append(f"hold {pin} {slack * 1000:+.1f} ps: an output port, no cell to put before it")
                 continue
             setup = state.setup.get(pin)
-            if setup is not None and setup - args.hold_buffer_setup < args.setup_target:
+            if setup is not None and setup - args.hold_buffer_setup < args.setup_goal:
                 notes.append(f"hold {pin} {slack * 1000:+.1f} ps: setup {setup * 1000:+.1f} ps leaves no room")
                 continue
             if len(edits) >= args.max_cells:
@@ -314,7 +316,8 @@ def main():
         report(f"held back: {note}")
     with open(f"{args.work}/eco.rpt", "w") as text:
         text.write(f"# Post-route ECO stage of {args.level} (scripts/eco.py); targets setup "
-                   f"{args.setup_target * 1000:.0f} ps at SS, hold {args.hold_target * 1000:.0f} ps at FF\n")
+                   f"{args.setup_target * 1000:.0f} ps at SS (goal {args.setup_goal * 1000:.0f} ps), "
+                   f"hold {args.hold_target * 1000:.0f} ps at FF\n")
         text.write("".join(line + "\n" for line in report_lines))
 
 

@@ -4,8 +4,11 @@
 # Hold target: the flow's hold repair margin, HOLD_SLACK_MARGIN in config.mk (20 ps); the north
 # inputs are held to it here, since layout times them at the budget's least input delay.
 TOP_ECO_HOLD_TARGET := 0.020
-# Setup target: the partition's, which also keeps the top at or above release 1.2's margins
-TOP_ECO_SETUP_TARGET := 0.040
+# Setup target: the partition's 40 ps, or at 16 lanes 80 ps, so that the top keeps at least
+# release 1.2's margin at each lane count (+33.9 ps at 8 lanes, +77.1 ps at 16)
+TOP_ECO_SETUP_TARGET := $(if $(VARIANT),0.080,0.040)
+# Setup goal, below which no hold buffer takes an endpoint: the partition's 40 ps
+TOP_ECO_SETUP_GOAL := 0.040
 # New cells and Vt swaps a pass, and passes
 TOP_ECO_MAX_CELLS := 250
 TOP_ECO_MAX_SWAPS := 100
