@@ -1436,7 +1436,7 @@ moves no pin leaves it as it was (the LEF written before and after the 8-lane
 partition's stage is the same file). The top's ECO stage and its sign-off read
 the partition's latest Liberty and abstract, so a partition ECO costs the top
 its ECO stage, fill, final database and sign-off, not a new netlist or layout
-(``runs/hierarchy_eco_1.rst``). Release 1.3's top netlist differs from 1.2's
+(run record ``hierarchy_eco_1``). Release 1.3's top netlist differs from 1.2's
 because its synthesis now reads the placed view, not the routed one.
 
 **Spare cells.** None are added. The requirements ask that every cell serve
@@ -1558,10 +1558,108 @@ chains and routing layers, and the layout check (``check_layout``) looks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies in every mode.
 
-Not run yet: a scan shift simulation through the whole chain of the stitched
-netlist, flat timing across both levels with extracted parasitics at both
-corners, the latency script on the routed netlist (the top is not routed), IR
-drop at either level, and the sign-off command beyond its early checks.
+Outside CI, ``make signoff`` and its twin run on the routed levels the scan
+shift simulation through every chain, the SLVT share, flat timing of the top
+with the four partitions at SS and FF in both modes, the tap latency, the
+partition port budgets, the bus plan record, the north inputs' routed hold,
+the hand-off views and their timing against the sign-off, and the sign-off
+command at every level; each release run's record in ``runs/`` gives what ran
+and its figures.
 
 The findings of the plan's review and the tests that cover them are listed in
 Wadena-BSU design review.
+
+Build targets
+-------------
+
+``build/`` holds every result and is never committed. It is best made a link
+to a cache folder, because stages rerun only when the content of their inputs
+changes, and a cache copied back from elsewhere gets its results' dates back.
+Every target ``X`` of the 8-lane build has a twin ``X16`` for the 16-lane
+build (``VARIANT=16``), in ``build/bsu_part16`` and ``build/bsu_top16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make ci``
+     - the test command: RTL checks of all four levels (lock, design, bench,
+       coverage, mutants), the partition through placement with its layout,
+       floorplan and scan checks, the top's synthesis, the early sign-off run
+       of each level, equivalence of the placed partition, the four-state reset
+       check, the bench fault and the port budget table
+   * - ``make synth-part``, ``make synth-top``
+     - synthesis of a level
+   * - ``make place-part``, ``make place-top``
+     - floorplan, power grid, scan and placement
+   * - ``make cts-part``, ``make route-part``, ``make eco-part``,
+       ``make fill-part``, ``make gds-part``, ``make handoff-part``
+     - the partition's clock tree, detailed routing, post-route ECO stage,
+       fill, GDS, LEF and per-corner Liberty
+   * - ``make cts-top``, ``make route-top``, ``make eco-top``,
+       ``make fill-top``, ``make gds-top``
+     - the same for the top, with the four partitions merged into its GDS
+   * - ``make check-part``, ``make check-top``
+     - layout checks and the floorplan and scan target check
+   * - ``make timing-part``, ``make timing-top``
+     - timing of a stage at SS and FF (``PART_STAGE``, ``TOP_STAGE``)
+   * - ``make equiv-part``
+     - equivalence of the placed partition with its RTL
+   * - ``make scan-part``, ``make scan-top``, ``make vt-part``,
+       ``make vt-top``, ``make flat-timing``, ``make latency``,
+       ``make port-budgets``, ``make bus-plan``
+     - own sign-off checks of what the sign-off command does not measure
+   * - ``make port-hold``
+     - hold at FF of the top's north inputs, as the flow's repair after the
+       tree saw it and as routed with the sign-off's parasitics; fails below
+       the 20 ps repair margin
+   * - ``make handoff``, ``make handoff-timing``, ``make handoff-timing-flat``
+     - the hand-off views of both levels, and their timing alone and flat
+       against the sign-off
+   * - ``make budget-table``
+     - the port budget table of this plan, from the constraints' budget table
+   * - ``make mutant-proofs``
+     - equivalence proofs that surviving mutants change no port
+   * - ``make own-checks-faults``
+     - each own check run on a faulty input, which it must fail for its reason
+   * - ``make signoff``
+     - both levels to GDS, the sign-off at each level, the own checks, the
+       hand-off views and their timing
+   * - ``make unit-sizes``
+     - cells by unit, from a synthesis that keeps each unit whole
+   * - ``make bumps``, ``make check-bumps``
+     - the top's bump list for the sign-off's IR drop, written from its die
+   * - ``make bench-fault``
+     - the testbench's GRANT lead at 16 lanes against a late GRANT
+   * - ``make doc-pictures``
+     - the small layout pictures in ``doc/layout``
+
+.. list-table:: Folders
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file
+   * - ``models/``
+     - behavioural models of the SRAM macros and the clock gate
+   * - ``tb/``, ``tests/cases/``
+     - the top-level testbench, its generated inputs and the project's test inputs
+   * - ``model/``
+     - the Python reference model and the case generator
+   * - ``constraints/``
+     - SDC by level and mode, and the partition's budget table
+   * - ``flow/``
+     - floorplan, pins, power grid, scan, clock tree, routing and ECO settings by level
+   * - ``scripts/``
+     - own checks, CI and sign-off drivers, the ECO stage, hand-off, flow utilities
+   * - ``tools/``
+     - everything that names the synthesis, layout, simulation and equivalence tools
+   * - ``signoff/``
+     - sign-off configurations, locked limits and open items
+   * - ``doc/``
+     - this plan, the interface, the design review, the bus plan record, the
+       integration notes, layout pictures
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
