@@ -46,11 +46,11 @@ bsu_top,exceptions,8
 bsu_top,hold_slack_ns,0.012655
 bsu_top,max_delays_ns,1
 bsu_top,period_ns,1
-bsu_top,power_mw,192.735
+bsu_top,power_mw,192.744
 bsu_top,setup_slack_ns,0.033936
 bsu_top,synth_cells,14266
 bsu_top,timed_endpoints,31086
-bsu_top,wire_length_um,665863
+bsu_top,wire_length_um,690750
 bsu_top16,bench_candidate_cycles,16.25
 bsu_top16,bench_credit_loop,8
 bsu_top16,bench_lanes,16
@@ -64,8 +64,8 @@ bsu_top16,exceptions,8
 bsu_top16,hold_slack_ns,0.014294
 bsu_top16,max_delays_ns,1
 bsu_top16,period_ns,1
-bsu_top16,power_mw,205.88
+bsu_top16,power_mw,205.91
 bsu_top16,setup_slack_ns,0.077079
 bsu_top16,synth_cells,14260
 bsu_top16,timed_endpoints,31086
-bsu_top16,wire_length_um,629016
+bsu_top16,wire_length_um,668691
