@@ -407,12 +407,13 @@ timing-top: $(TOP_RESULTS)/$(part_odb_$(TOP_STAGE))
 	grep -E '^(setup|hold|cells|Design area)' $(TOP)/$(TOP_STAGE)_timing.rpt
 
 # Hold of the north inputs at FF in func mode: as the flow's repair after the tree sees it
-# (placement parasitics) and on the routed level with the FF parasitics of its sign-off, with the distance
+# (placement parasitics, in the router) and on the routed level with the FF parasitics of its sign-off,
+# timed from the final DEF in OpenROAD as the sign-off times it, with the distance
 # of each input register from its pin. Reports in $(TOP)/port_hold_cts.rpt and port_hold_final.rpt.
 # The routed hold must meet the flow's hold repair margin (HOLD_SLACK_MARGIN, 20 ps), which the
 # post-route ECO stage repairs to; below it the target fails.
 PORT_HOLD_BAR ?= 20
-# The libraries are the sign-off's, and the routed level is read from the flow's database with the
+# The libraries are the sign-off's, and the routed level is read from its final DEF with the
 # parasitics that the sign-off extracted from it.
 PORT_HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
 PORT_HOLD_LIBS = $(FLAT_FAST_LIBS) $(PART_OUT)/bsu_part_fast.lib
@@ -421,10 +422,10 @@ port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
 	BSU_ODB=$< BSU_LIBS="$(PORT_HOLD_LIBS)" BSU_SDC=constraints/bsu_top.func.sdc BSU_RC=$(RC_TCL) \
 	  BSU_PARASITICS=placement $(LAYOUT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_cts.rpt 2>&1 \
 	  || { tail -20 $(TOP)/port_hold_cts.rpt; exit 1; }
-	BSU_ODB=$(TOP_RESULTS)/6_final.odb BSU_LIBS="$(PORT_HOLD_LIBS)" \
+	BSU_DEF=$(TOP_OUT)/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" BSU_LIBS="$(PORT_HOLD_LIBS)" \
 	  BSU_SDC=constraints/bsu_top.func.sdc BSU_RC=$(RC_TCL) BSU_PARASITICS=$(PORT_HOLD_SIGNOFF)/parasitics/FF.spef \
 	  BSU_HOLD_BAR=$(PORT_HOLD_BAR) \
-	  $(LAYOUT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_final.rpt 2>&1 \
+	  $(EXTRACT_SHELL) scripts/port_hold.tcl > $(TOP)/port_hold_final.rpt 2>&1 \
 	  || { tail -20 $(TOP)/port_hold_final.rpt; exit 1; }
 	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
 	@echo "north input hold bar: $(PORT_HOLD_BAR) ps, met on the routed level"

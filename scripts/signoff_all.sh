@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 # VARIANT=16 signs off the derivative at 16 distance lanes (bsu_part16 and bsu_top16)
 VARIANT=${VARIANT:-}
 export VARIANT
+# SIGNOFF_ARGS goes to each sign-off run; SIGNOFF_ARGS=--release applies the release bars there.
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 PART_LEVEL=bsu_part$VARIANT
 TOP_LEVEL=bsu_top$VARIANT
 LOGS=build/signoff_all$VARIANT
@@ -38,10 +40,10 @@ step() {
 
 # Partition, then the top on the partition's views
 step layout_part make handoff-part
-step signoff_part signoff run "signoff/$PART_LEVEL.toml"
+step signoff_part signoff run "${signoff_args[@]}" "signoff/$PART_LEVEL.toml"
 step layout_top make gds-top
 step bumps make check-bumps
-step signoff_top signoff run "signoff/$TOP_LEVEL.toml"
+step signoff_top signoff run "${signoff_args[@]}" "signoff/$TOP_LEVEL.toml"
 # Routed hold of the north inputs, with the sign-off's FF parasitics, against the repair margin
 step port_hold make port-hold
 
