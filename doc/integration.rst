@@ -13,11 +13,12 @@ Wadena-BSU plan.
 
 The block comes in two builds of the same RTL: the released build with 8
 distance lanes in each partition, and the derivative with 16 (Wadena-BSU plan,
-Lane setting). Release 1.2 gives both. Its figures come from one release run,
-``release_3``, which rebuilt all four levels from a clean checkout of commit
-916b4f9: the full sign-off runs ``part_signoff_7`` and ``top_signoff_9`` and
-the own checks ``own_checks_6`` at 8 lanes, and ``part16_signoff_3``,
-``top16_signoff_4`` and ``own_checks16_2`` at 16. Their records are in the
+Lane setting). Release 1.3 gives both. Its figures come from one release run,
+``release_5``, which rebuilt all four levels from a clean checkout of commit
+f6dc185, with a post-route ECO stage in each level's flow: the full sign-off
+runs ``part_signoff_9`` and ``top_signoff_11`` and the own checks
+``own_checks_8`` at 8 lanes, and ``part16_signoff_5``, ``top16_signoff_6`` and
+``own_checks16_4`` at 16. Their records are in the
 repository's run folder. Where this page gives one figure, it holds for both
 builds.
 
@@ -290,14 +291,15 @@ The same table serves both builds. The lane count changes only the distance
 engine, deep inside the partition, while the pins, their bands, the registers
 behind each input and in front of each output, and the top's stations stay as
 they are. In the release run the port budget check found no path beyond its
-share at either lane count (0 findings in ``own_checks_6`` and
-``own_checks16_2``, as in the derivative's first full pass,
+share at either lane count (0 findings in ``own_checks_8`` and
+``own_checks16_4``, as in the derivative's first full pass,
 ``own_checks16_1``). The smallest margins in
-the release run were, at 16 lanes, 14.2 ps left of the top's 550 ps share on
-P1's lane inputs at SS and 8.0 ps of hold on a partition's scan outputs at FF;
-at 8 lanes the same two were 29.5 ps and 7.6 ps (the latter on P0's scan
-inputs). The top's share of the lane inputs is the tightest setup figure at
-both lane counts; the cause of its 15 ps difference between the builds was not
+the release run were, at 8 lanes, 20.4 ps left of the top's share on P0's
+configuration inputs at SS and 17.2 ps of hold on the partition's side of P0's
+scan inputs in shift; at 16 lanes 24.5 ps on the same configuration inputs and
+8.1 ps of hold on the partition's side of P2's scan outputs. In release 1.2 the
+tightest setup figure was the top's share of the lane inputs, 14.2 ps at 16
+lanes and 29.5 ps at 8; the cause of that difference between the builds was not
 traced.
 
 .. include:: port_budget_table.rst
@@ -338,14 +340,14 @@ to that arrival.
    :header-rows: 1
 
    * - figure
-     - 8 lanes (``top_signoff_9``)
-     - 16 lanes (``top16_signoff_4``)
+     - 8 lanes (``top_signoff_11``)
+     - 16 lanes (``top16_signoff_6``)
    * - mean arrival of ``core_clk`` at the top's registers at SS
-     - 547 ps
-     - 523 ps
+     - 551 ps
+     - 476 ps
    * - mean arrival of ``apb_clk`` at the top's registers at SS
-     - 167 ps
-     - 165 ps
+     - 172 ps
+     - 174 ps
 
 Port budgets
 ------------
@@ -418,8 +420,8 @@ spine. Chain 7 then takes the 82 APB-domain flops, behind the lockup latch
 ``scan_lockup_7``, which is open while ``core_clk`` is low. The synchronizer
 stages are not scanned. The project's own checks counted the chains on
 the routed netlists of the release run: at 8 lanes chains 0 to 6 hold 4,766
-flops and chain 7 holds 4,831 (``own_checks_6``), and at 16 lanes 5,126 and
-5,187 (``own_checks16_2``), since the wider distance engine adds 89 or 90 flops to
+flops and chain 7 holds 4,831 (``own_checks_8``), and at 16 lanes 5,126 and
+5,187 (``own_checks16_4``), since the wider distance engine adds 89 or 90 flops to
 each partition chain. A full load takes 4,831 or 5,187 shift cycles.
 
 Shift is entered as follows.
@@ -472,9 +474,10 @@ The VSS grid is offset 22.4 um from the VDD grid in both directions, nearly
 half a pitch, and each rail's bumps stand over straps of their own rail.
 The analysis runs in functional mode at the typical corner (TT, 0.7 V), on the
 power that the sign-off computes from the testbench's workload. Each partition
-copy draws its own sign-off's power, 46.1 mW at 8 lanes (``part_signoff_7``)
-and 48.7 mW at 16 (``part16_signoff_3``), and the top's total is
-192.7 mW (``top_signoff_9``) and 205.9 mW (``top16_signoff_4``).
+copy draws its own sign-off's power, 46.1 mW at 8 lanes (``part_signoff_9``)
+and 48.7 mW at 16 (``part16_signoff_5``), and the top's total is
+192.7 mW (``top_signoff_11``) and 205.9 mW (``top16_signoff_6``), as in release
+1.2 to 0.1 mW: the ECO stage's buffers and swaps add little.
 
 Static IR drop is shared between the levels, because a partition is fed
 through the top's grid and the two drops add. The specification allows 3% of
@@ -489,12 +492,12 @@ VDD on each rail.
      - static drop, 16 lanes
    * - partition
      - 1% (7 mV)
-     - VDD 0.47%, VSS 0.48% (``part_signoff_7``)
-     - VDD 0.47%, VSS 0.57% (``part16_signoff_3``)
+     - VDD 0.47%, VSS 0.48% (``part_signoff_9``)
+     - VDD 0.47%, VSS 0.57% (``part16_signoff_5``)
    * - top
      - 2% (14 mV)
-     - VDD 1.18%, VSS 1.09% (``top_signoff_9``)
-     - VDD 0.91%, VSS 1.38% (``top16_signoff_4``)
+     - VDD 1.18%, VSS 1.09% (``top_signoff_11``)
+     - VDD 0.91%, VSS 1.38% (``top16_signoff_6``)
    * - sum
      - within 3% (21 mV)
      - VDD 1.65%, VSS 1.57%
@@ -535,12 +538,11 @@ says so on the commit line. Since the tag ``v1.2`` it leaves out changes under
 ``doc/`` and ``runs/``, which no view is built from. The logs of the sessions that write the views are
 in ``build/handoff/logs`` and ``build/handoff/logs16``.
 
-In the release run the commit line reads ``916b4f9...``, followed by ``with
-uncommitted changes to 1 tracked files`` in the 8-lane folders and ``2`` in
-the 16-lane ones. Those files are the bus plan tables in ``doc/``
-(``bus_plan_table.rst`` and ``bus_plan_table16.rst``), which each build's own
-bus plan step rewrote with its run names before the views were written; no
-source, script or constraint differed from 916b4f9.
+In release 1.2's run the commit line read ``916b4f9...`` followed by ``with
+uncommitted changes``: those were the bus plan tables in ``doc/``, which each
+build's bus plan step rewrites before the views are written. Since then the
+line leaves out ``doc/`` and ``runs/``, and in the release run of 1.3 it names
+f6dc185 alone.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +633,7 @@ partition's Liberty is written from them, one corner in a session of its own,
 since with several corners loaded the fast view took the slow clock-to-output
 and would hide hold misses at the top. Each build's views are timed alone and
 held to that build's own sign-off (``make handoff-timing`` and ``make
-handoff-timing16``). In the release run ``release_3``:
+handoff-timing16``). In the release run ``release_5``:
 
 .. list-table::
    :header-rows: 1
@@ -641,37 +643,37 @@ handoff-timing16``). In the release run ``release_3``:
      - hold WNS at FF, hand-off / sign-off
      - largest path difference
    * - ``bsu_part``, 8 lanes
-     - +29.7 / +29.7 ps
-     - +9.0 / +9.0 ps
-     - 3.5 ps
+     - +44.3 / +44.3 ps
+     - +20.0 / +20.0 ps
+     - 2.9 ps
    * - ``bsu_top``, 8 lanes
-     - +32.8 / +33.9 ps
-     - +12.7 / +12.7 ps
-     - 7.3 ps
+     - +43.0 / +43.0 ps
+     - +20.0 / +20.0 ps
+     - 1.5 ps
    * - ``bsu_part``, 16 lanes
-     - +29.3 / +29.3 ps
-     - +14.5 / +14.5 ps
-     - 3.1 ps
+     - +45.5 / +45.5 ps
+     - +19.7 / +20.0 ps
+     - 3.2 ps
    * - ``bsu_top``, 16 lanes
-     - +77.1 / +77.1 ps
-     - +14.3 / +14.3 ps
-     - 3.7 ps
+     - +82.8 / +82.3 ps
+     - +19.7 / +20.0 ps
+     - 0.6 ps
 
 The differences that remain are in the port budgets. The SDC of a mode names
 the reference pin chosen at SS, while the sign-off chooses one at each
 corner, so at FF a port path can read a few ps apart from sign-off. The
-largest, 7.3 ps at 8 lanes, are the top's setup paths at FF from its input
-ports, such as ``scan_in`` into P0: each reads 7.3 ps more slack than at
-sign-off, the same shift on every such path, as a reference pin of another
-arrival gives. The cause was read from the reports, not traced further.
+largest at 8 lanes, 2.9 ps, are the partition's setup paths at FF from its
+input ports, such as the lane data into ``u_lane_in``: each reads 2.9 ps less
+slack than at sign-off, the same shift on every such path, as a reference pin
+of another arrival gives; at 16 lanes the largest, 3.2 ps, are the scan outputs
+in shift. In release 1.2 the largest was 7.3 ps, on the top's input ports. The
+cause was read from the reports, not traced further.
 
-The top's sign-off, which times the partitions by their Liberty, agreed with
-the flat run within 6.7 ps at 8 lanes and 6.8 ps at 16 on the
-flat run's worst paths across the partition edges. The reverse comparison,
-``make handoff-timing-flat`` (and its twin), times the Liberty's worst edge
-paths flat in a run of its own: in the release run the 20 worst Liberty
-paths of each corner, mode and check agreed with their flat timing within
-7.0 ps at 8 lanes and 6.8 ps at 16. ``core_rst_n`` is bounded with
+The top's sign-off, which times the partitions by their Liberty, was held to
+a flat run on the paths that cross a partition edge (``make
+handoff-timing-flat`` and its twin, which also time the Liberty's 20 worst
+edge paths of each corner, mode and check flat in a run of their own): in the
+release run they agreed within 7.0 ps at 8 lanes and 6.8 ps at 16. ``core_rst_n`` is bounded with
 ``-ignore_clock_latency``, so its check in the Liberty is taken from a model
 with an ideal clock. With the partition's clock latency in the check, the
 Liberty of release 1.0 was 230 ps looser than the flat design on the reset
@@ -680,7 +682,7 @@ paths (``handoff_timing_1``).
 Figures and their runs
 ----------------------
 
-All figures come from the release run ``release_3`` at commit 916b4f9.
+All figures come from the release run ``release_5`` at commit f6dc185.
 
 .. list-table::
    :header-rows: 1
@@ -689,11 +691,14 @@ All figures come from the release run ``release_3`` at commit 916b4f9.
      - 8 lanes
      - 16 lanes
    * - setup slack at SS, 1.0 GHz
-     - partition +29.7 ps (``part_signoff_7``); top +33.9 ps (``top_signoff_9``); flat +29.7 ps, +88.1 ps across a partition edge (``own_checks_6``)
-     - partition +29.3 ps (``part16_signoff_3``); top +77.1 ps (``top16_signoff_4``); flat +29.3 ps, +80.2 ps across an edge (``own_checks16_2``)
+     - partition +44.3 ps (``part_signoff_9``); top +43.0 ps (``top_signoff_11``); flat +43.0 ps, +77.2 ps across a partition edge (``own_checks_8``)
+     - partition +45.5 ps (``part16_signoff_5``); top +82.3 ps (``top16_signoff_6``); flat +45.5 ps, +106.2 ps across an edge (``own_checks16_4``)
    * - hold slack at FF
-     - partition +9.0 ps; top +12.7 ps; flat +9.0 ps, +72.6 ps across an edge
-     - partition +14.5 ps; top +14.3 ps; flat +14.3 ps, +53.8 ps across an edge
+     - partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +65.6 ps across an edge
+     - partition +20.0 ps; top +20.0 ps; flat +19.6 ps, +46.8 ps across an edge
+   * - north inputs, routed hold at FF (``make port-hold``)
+     - +20.0 ps
+     - +20.2 ps
    * - static IR drop, VDD and VSS
      - partition 0.47% and 0.48%; top 1.18% and 1.09%
      - partition 0.47% and 0.57%; top 0.91% and 1.38%
@@ -701,8 +706,8 @@ All figures come from the release run ``release_3`` at commit 916b4f9.
      - partition 46.1 mW; top with four partitions 192.7 mW
      - partition 48.7 mW; top 205.9 mW
    * - mean clock arrival at SS
-     - partition 244 ps; top ``core_clk`` 547 ps, ``apb_clk`` 167 ps
-     - partition 237 ps; top ``core_clk`` 523 ps, ``apb_clk`` 165 ps
+     - partition 244 ps; top ``core_clk`` 551 ps, ``apb_clk`` 172 ps
+     - partition 237 ps; top ``core_clk`` 476 ps, ``apb_clk`` 174 ps
    * - die
      - partition 109.728 x 174.420 um; top 277.182 x 359.640 um
      - partition 111.888 x 178.200 um; top 282.960 x 367.200 um
@@ -713,8 +718,8 @@ All figures come from the release run ``release_3`` at commit 916b4f9.
      - 1.000 (32.01 cycles a candidate)
      - 1.016 (16.25 cycles a candidate); query start 34 lane words
    * - tap latency, worst slack
-     - north 5 cycles, +169.1 ps; south 4 cycles, +56.9 ps
-     - north +210.1 ps; south +93.9 ps
+     - north 5 cycles, +237.7 ps; south 4 cycles, +43.0 ps
+     - north +201.2 ps; south +86.8 ps
    * - hand-off views against sign-off
-     - within 7.3 ps
-     - within 3.7 ps
+     - within 2.9 ps; flat within 7.0 ps
+     - within 3.2 ps; flat within 6.8 ps

@@ -587,10 +587,12 @@ distance engine is about a tenth. Going to 8 lanes saves some 2,000 cells and
 still meets the throughput limit, so it is the setting nearest the plan, and
 the released build has 8 lanes. The derivative builds the same RTL at 16.
 
-In the release run of 1.2 (``release_3``) the 8-lane partition has 29,779
-cells from synthesis and the top 14,266 of its own, which is 4 x 29,779 +
-14,266 = 133,382 cells against about 114,000. At 16 lanes they are 32,010
-and 14,260, 142,300 in all. The counts remain
+In the release run of 1.3 (``release_5``) the 8-lane partition has 29,779
+cells from synthesis and the top 14,231 of its own, which is 4 x 29,779 +
+14,231 = 133,347 cells against about 114,000. At 16 lanes they are 32,010
+and 14,258, 142,298 in all. The ECO stage's hold buffers (118 to 155 a
+partition, 246 a top) come on top of these counts; the sign-off counts buffers
+and ties apart. The counts remain
 over the estimate because of the beam. No function was padded or cut to move
 them toward it.
 
@@ -1118,9 +1120,9 @@ utilization stay as they were.
 
 The derivative's outline goals are at most 20,300 um\ :sup:`2` for the
 partition and 105,900 um\ :sup:`2` for the top, from these outlines with room
-for rounding to the site and row grid. In the release run of 1.2 both levels
+for rounding to the site and row grid. In the release run of 1.3 both levels
 came out at the outlines above, 19,938.4 and 103,902.9 um\ :sup:`2`, and
-passed their goals (``part16_signoff_3``, ``top16_signoff_4``).
+passed their goals (``part16_signoff_5``, ``top16_signoff_6``).
 
 Rows exist only in the spine, 53.4 um wide between 1.08 um halos. The rows
 beside and between the partitions are removed, because no cell belongs in a
@@ -1184,9 +1186,9 @@ at most 16 registers within 20 um, about a third of the spine's width, and the
 tree aims at 48 ps of slew at SS and keeps its skew within 30 ps. The
 placement regions that hold the registers in their bands are removed before the
 tree is built, because the tree builder keeps its buffers out of every region.
-In the release run of 1.2 the worst clock slew at TT is 29.2 ps at 8 lanes
-and 25.4 ps at 16, and the port registers lie within 10.4 ps of their mean
-arrival in both (``top_signoff_9``, ``top16_signoff_4``).
+In the release run of 1.3 the worst clock slew at TT is 27.3 ps at 8 lanes
+and 27.5 ps at 16, and the port registers lie within 11.4 ps and 11.2 ps of
+their mean arrival (``top_signoff_11``, ``top16_signoff_6``).
 
 Layers, power and cell mix
 --------------------------
@@ -1221,9 +1223,9 @@ partition gets 1% and the top 2% of the 3% per rail, using 4 mW for each
 15 mW of macro power in each partition and 60 mW at the top. The top gets the
 larger share because it carries the current of all four partitions from the
 bumps. Cell power comes from the activity of the ``workload`` run. In the
-release run of 1.2 the 8-lane partition drops 0.47% on VDD and 0.48% on VSS
+release run of 1.3 the 8-lane partition drops 0.47% on VDD and 0.48% on VSS
 from ideal supplies at its pins, and its top 1.18% and 1.09% from the bumps to
-the partitions' pins (``part_signoff_7``, ``top_signoff_9``), so the two
+the partitions' pins (``part_signoff_9``, ``top_signoff_11``), as in 1.2, so the two
 levels add to 1.65% and 1.57% against the 3% of each rail. The top's analysis draws each partition's
 current at the middle of each of its supply pins, and the worst VDD point of
 the top lies on that line. The M6 grid is placed from the tracks and pins, not
@@ -1236,12 +1238,16 @@ IR drop rise. The partition keeps its 1% share, and the plan's estimate of its
 drop at 16 lanes was about 0.7%. Measured in the same release run, the 16-lane
 partition draws 48.7 mW against 46.1 mW and drops 0.47% on VDD and 0.57% on
 VSS, and its top 0.91% and 1.38%, so the levels add to 1.38% and 1.94%
-(``part16_signoff_3``, ``top16_signoff_4``).
+(``part16_signoff_5``, ``top16_signoff_6``).
 
 SLVT cells are at most 35% of the cells at each level. RVT is the default, and
-the repair uses SLVT on the paths that need it. In the release run of 1.2 the
-share is 2.4% in the partition and 0.7% at the top at 8 lanes, and 2.4% and
-0.8% at 16 (``own_checks_6``, ``own_checks16_2``).
+the repair uses SLVT on the paths that need it. In the release run of 1.3 the
+share is 2.4% in the partition and 2.7% at the top at 8 lanes, and 2.6% and
+1.9% at 16 (``own_checks_8``, ``own_checks16_4``); in 1.2 it was 2.4% and 0.7%,
+and 2.4% and 0.8%. The partitions' rise is the ECO stage's swaps (19 and 90
+cells); the tops' rise comes with their new synthesis and layout, since the 8-lane
+top's stage swapped none and the 16-lane top's six. Leakage at TT is 0.79 mW
+a partition at either lane count.
 
 Scan
 ----
@@ -1300,14 +1306,15 @@ distance engine, deep inside the partition, while the pins, their bands, the
 registers behind each input and in front of each output, and the top's
 stations stay as they are. The derivative's port budget check found no path
 beyond its share at any placement in either mode, at its first full pass
-(``own_checks16_1``) and in the release run of 1.2 (``own_checks16_2``), so
-the derivative has no table of its own. The smallest margins in
-the release run were, at 16 lanes, 14.2 ps left of the top's 550 ps share on
-P1's lane inputs at SS and 8.0 ps of hold on a partition's scan outputs at FF;
-at 8 lanes the same two were 29.5 ps and 7.6 ps (the latter on P0's scan
-inputs). The top's share of the lane inputs is the tightest setup figure at
-both lane counts; the cause of its 15 ps difference between the builds was not
-traced.
+(``own_checks16_1``) and in the release runs of 1.2 and 1.3
+(``own_checks16_2``, ``own_checks16_4``), so the derivative has no table of
+its own. The smallest margins in the release run of 1.3 were, at 8 lanes,
+20.4 ps left of the top's share on P0's configuration inputs at SS and 17.2 ps
+of hold on the partition's side of P0's scan inputs; at 16 lanes 24.5 ps on
+the same inputs and 8.1 ps of hold on the partition's side of P2's scan
+outputs. In 1.2 the top's share of the lane inputs was the tightest setup
+figure (14.2 ps at 16 lanes, 29.5 ps at 8); the cause of that difference
+between the builds was not traced.
 
 For setup, the top's share is the input or output delay of the partition's
 constraints, and the partition keeps the rest of the 970 ps. The first split
@@ -1411,7 +1418,8 @@ less shortfall), or after the fourth pass, and keeps the best timed state. It
 fails on any router violation after a pass and on any gcell edge left with no
 free track. The flow's own global route ends with a few tracks over the
 adjusted capacity, the share of each layer held back for detailed routing (10
-tracks on 10 edges in the 8-lane partition, all with free tracks), so an edge
+tracks in the 8-lane partition's final congestion report, 0 to 3 at the other
+levels, all with free tracks, in ``release_4``), so an edge
 over the adjusted capacity with tracks still free is reported, not failed; the
 detailed route that follows must end clean. The stage also fails when a step
 fails or its output cannot be read (a timing table cut short, a missing

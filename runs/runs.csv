@@ -76,3 +76,20 @@ own_checks16_2,bsu_top16,own checks,29.3,0,14.3,,,,,"916b4f9, release_3: floorpl
 release_3,all four,release,,,,,,,,"916b4f9 from a clean clone, make signoff and make signoff16 side by side (92 min each, 20 passed each), then signoff run --release at bsu_part, bsu_part16, bsu_top, bsu_top16: SIGNOFF PASS at all four"
 ci_2,both,CI,,,,,,,,"clean clone of 916b4f9, empty HOME, bare PATH: 7 passed, 0 failed in 9.9 min; mutants 28 of 30 and 19 of 20 at all four levels"
 ci_3,both,CI,,,,,,,,"clean clone of 65b7145 (manifest script change after v1.2), empty HOME, bare PATH: 7 passed, 0 failed in 9.3 min"
+eco_dev_1,all four,ECO stage,,,,0,0,,,"development build of 1b86af2: bsu_part +29.7/+9.0 to +44.3/+20.0 ps, bsu_part16 +29.3/+14.5 to +45.5/+20.0, bsu_top +43.0/+8.8 to +43.0/+20.0, bsu_top16 +61.8/+13.9 to +61.3/+20.0 (setup target 40 ps, later 80 ps at 16 lanes); bsu_part signed off with it"
+hierarchy_eco_1,bsu_part/bsu_top,ECO stage,,,,0,0,,,"scratch checkout of 1b86af2, partition-only change (hold target 22 ps): the partition from its ECO stage and the top from its ECO stage reran; no top synthesis, floorplan, placement, tree or routing"
+part_signoff_8,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29769,"4b8b600, release_4: SIGNOFF PASS with the lock check, and with --release; ECO stage 118 buffers, 19 swaps; IR 0.47% and 0.48%; 46.1 mW"
+top_signoff_10,bsu_top,sign-off,43.0,0,20.0,,0,4017,14229,"cdd8e1e, release_4: SIGNOFF PASS with the lock check; ECO stage 246 buffers; IR 1.18% and 1.09%; 192.7 mW"
+part16_signoff_4,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32000,"4b8b600, release_4: SIGNOFF PASS with the lock check; ECO stage 155 buffers, 90 swaps; IR 0.47% and 0.57%; 48.7 mW"
+top16_signoff_5,bsu_top16,sign-off,82.3,0,20.0,,0,,14256,"cdd8e1e, release_4: SIGNOFF PASS with the lock check; ECO stage 246 buffers, 6 swaps; IR 0.91% and 1.38%; 205.9 mW"
+own_checks_7,bsu_top,own checks,43.0,0,20.0,,,,,"release_4: 21 passed; port-hold +26.2 ps read with the SDC before the SPEF (the fault fixed in f6dc185)"
+own_checks16_3,bsu_top16,own checks,45.5,0,19.6,,,,,"release_4: 20 passed, 1 failed: port_hold read the north inputs at 15.2 ps where the sign-off reads +20.2 ps (SDC read before the SPEF); fixed in f6dc185"
+release_4,all four,release,,,,,,,,"first attempt at release 1.3 from a clean clone of 4b8b600 (tops at cdd8e1e): all four levels SIGNOFF PASS; make signoff16's port_hold failed on a fault of the script; replaced by release_5"
+ci_4,both,CI,,,,,,,,"clean clone of cdd8e1e, empty HOME, bare PATH, beside release_4: 7 passed, 0 failed in 18.7 min"
+part_signoff_9,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29769,"f6dc185, release run release_5 from a clean clone: SIGNOFF PASS with the lock check and --release; IR 0.47% and 0.48%; 46.1 mW; mutants 28 of 30 and 19 of 20"
+top_signoff_11,bsu_top,sign-off,43.0,0,20.0,,0,4017,14229,"f6dc185, release_5: SIGNOFF PASS with the lock check and --release; IR 1.18% and 1.09%; 192.7 mW; north inputs +20.0 ps routed (make port-hold)"
+own_checks_8,bsu_top,own checks,43.0,0,20.0,,,,,"f6dc185, release_5: 21 passed; SLVT 2.4% and 2.7%, flat (edge +77.2/+65.6), latency (+237.7/+43.0), port budgets 0 findings, hand-off within 2.9 ps, flat 7.0 ps; own-checks-faults pass"
+part16_signoff_5,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32000,"f6dc185, release_5: SIGNOFF PASS with the lock check, --release and the outline goal; IR 0.47% and 0.57%; 48.7 mW"
+top16_signoff_6,bsu_top16,sign-off,82.3,0,20.0,,0,,14256,"f6dc185, release_5: SIGNOFF PASS with the lock check, --release and the outline goal; IR 0.91% and 1.38%; 205.9 mW; north inputs +20.2 ps routed"
+own_checks16_4,bsu_top16,own checks,45.5,0,19.6,,,,,"f6dc185, release_5: 21 passed; SLVT 2.6% and 1.9%, flat (edge +106.2/+46.8), latency (+201.2/+86.8), port budgets 0 findings, hand-off within 3.2 ps, flat 6.8 ps; own-checks-faults16 pass"
+release_5,all four,release,,,,,,,,"f6dc185 from a clean clone: SIGNOFF_ARGS=--release make signoff and make signoff16 side by side (94 and 97 min, 21 passed each): SIGNOFF PASS with the lock check and the release bars at all four levels"
