@@ -93,3 +93,4 @@ part16_signoff_5,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32000,"f6dc185, releas
 top16_signoff_6,bsu_top16,sign-off,82.3,0,20.0,,0,,14256,"f6dc185, release_5: SIGNOFF PASS with the lock check, --release and the outline goal; IR 0.91% and 1.38%; 205.9 mW; north inputs +20.2 ps routed"
 own_checks16_4,bsu_top16,own checks,45.5,0,19.6,,,,,"f6dc185, release_5: 21 passed; SLVT 2.6% and 1.9%, flat (edge +106.2/+46.8), latency (+201.2/+86.8), port budgets 0 findings, hand-off within 3.2 ps, flat 6.8 ps; own-checks-faults16 pass"
 release_5,all four,release,,,,,,,,"f6dc185 from a clean clone: SIGNOFF_ARGS=--release make signoff and make signoff16 side by side (94 and 97 min, 21 passed each): SIGNOFF PASS with the lock check and the release bars at all four levels"
+ci_5,both,CI,,,,,,,,"clean clone of 28b30e4 (tag v1.3), empty HOME, bare PATH: 7 passed, 0 failed in 8.9 min; mutants 28 of 30 and 19 of 20 at all four levels"

@@ -60,9 +60,9 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff      # 8 lanes to GDS (ECO stage included), sign-off at both levels, own checks, hand-off views
     make signoff16    # the same at 16 lanes; every target X has a twin X16
 
-`.ci/run` from a clean clone of cdd8e1e (whose sources are those of the
-release), with an empty HOME and a bare PATH, passed in 18.7 minutes beside the
-release run (7 passed, 0 failed). Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
+`.ci/run` from a clean clone of 28b30e4 (tag `v1.3`) with a cold build
+folder, an empty HOME and a bare PATH: 7 passed, 0 failed in 8.9 minutes
+(`ci_5`). Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
 integration describes the hand-off views; `runs/` holds a record of each run
 that decided something.
 
