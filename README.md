@@ -87,8 +87,9 @@ Open, and weaknesses found:
   in its next pass: at 16 lanes the partition met its hold target in the last
   of its four passes (`runs/eco_stage_1.rst`). Its bar on global routing lets
   an edge go over the adjusted capacity while tracks are free, as the flow's
-  own route does; no pass of this release did (Wadena-BSU plan, Post-route ECO
-  stage).
+  own route does; no pass of this release did. A hold buffer's setup cost at SS
+  is taken as 30 ps from the library, not timed before the edit; the next pass
+  re-times it (Wadena-BSU plan, Post-route ECO stage).
 * `make port-hold` read the 16-lane north inputs 5 ps low in the first release
   attempt, because it read the SDC before the parasitics; fixed in f6dc185
   (`runs/release_4.rst`). The figures above are from the rerun.
