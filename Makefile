@@ -12,8 +12,24 @@ BUILD := $(CURDIR)/build
 # design descriptions. The modules keep their names, and the build, hand-off and sign-off folders
 # take the level's.
 VARIANT ?=
-PART_LEVEL := bsu_part$(VARIANT)
-TOP_LEVEL := bsu_top$(VARIANT)
+
+# Speed grade
+# GRADE=1100 builds the 16-lane design at a core period of 0.909 ns (levels bsu_part16_1100 and
+# bsu_top16_1100), a drop-in for the 16-lane tile, and each target X16 has a twin X16-1100 for it.
+# The core period is the grade's one setting: the grade's design descriptions are the 16-lane ones
+# with that period (make grade-designs writes them, CI checks them), and the build, the constraints
+# (constraints/bsu_period.tcl, through BSU_DESIGN) and the sign-off read it from there.
+GRADE ?=
+GRADE_PERIOD_NS_1100 := 0.909
+ifneq ($(GRADE),)
+ifneq ($(VARIANT)_$(GRADE),16_1100)
+$(error GRADE=$(GRADE) is a grade of the 16-lane build only: use VARIANT=16 GRADE=1100)
+endif
+endif
+# SUFFIX names a level's folders: 16 for the 16-lane build, 16_1100 for its grade.
+SUFFIX := $(VARIANT)$(if $(GRADE),_$(GRADE))
+PART_LEVEL := bsu_part$(SUFFIX)
+TOP_LEVEL := bsu_top$(SUFFIX)
 PART_DESIGN := designs/$(PART_LEVEL).json
 TOP_DESIGN := $(if $(VARIANT),designs/$(TOP_LEVEL).json,design.json)
 LANES := $(shell python3 scripts/lanes.py $(PART_DESIGN) $(TOP_DESIGN))
@@ -21,6 +37,16 @@ ifeq ($(LANES),)
 $(error no lane count from $(PART_DESIGN) and $(TOP_DESIGN))
 endif
 DEFINES := BSU_DIST_LANES=$(LANES)
+# Every tool that reads the constraints finds the core period in the level's design description.
+CORE_PERIOD_PS := $(shell python3 scripts/lanes.py --period $(PART_DESIGN) $(TOP_DESIGN))
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core period from $(PART_DESIGN) and $(TOP_DESIGN))
+endif
+export BSU_DESIGN := $(CURDIR)/$(PART_DESIGN)
+PERIOD_INPUTS := constraints/bsu_period.tcl $(PART_DESIGN) $(TOP_DESIGN)
+# The partition's port budget table is keyed by level: constraints/LEVEL.budgets.tsv where the level
+# has one (the grade), else the 1.0 GHz levels' table, as the partition's constraints choose it.
+PART_BUDGETS := $(firstword $(wildcard constraints/$(PART_LEVEL).budgets.tsv) constraints/bsu_part.budgets.tsv)
 
 # Dates of the results
 # build/ is a cache that can come back from elsewhere with new dates. After such a copy, results
@@ -59,6 +85,10 @@ STAMP = python3 scripts/stamp.py
 .PHONY: FORCE
 FORCE:
 
+# gatesyn takes an SDC line that it can't run as a warning (SDC-002), which would leave the clock
+# or a budget out of the netlist's timing, so a synthesis log with one fails.
+SDC_READ_CHECK = python3 scripts/sdc_read_check.py
+
 # Partition synthesis
 PART := $(BUILD)/$(PART_LEVEL)
 PART_OUT := $(PART)/out
@@ -69,13 +99,14 @@ PART_OUT := $(PART)/out
 	@echo '$(DEFINES)' | cmp -s - $@ || echo '$(DEFINES)' > $@
 
 $(PART)/synth.stamp: $(PART)/defines FORCE
-	@$(STAMP) $@ $(PART)/defines $(RTL) constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
+	@$(STAMP) $@ $(PART)/defines $(RTL) constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) constraints/bsu_part.flow.sdc tools/synth.tcl tools/tools.mk
 
 $(PART_OUT)/synth.v: $(PART)/synth.stamp
 	mkdir -p $(PART_OUT)
 	printf '%s\n' $(RTL) > $(PART)/rtl.f
 	$(SYNTHESIS) bsu_part $(PART)/rtl.f constraints/bsu_part.flow.sdc $(PART_OUT) > $(PART)/synth.log 2>&1 \
 	  || { tail -20 $(PART)/synth.log; exit 1; }
+	$(SDC_READ_CHECK) $(PART)/synth.log
 	grep -E '^(cells|registers|area|worst slack)' $(PART)/synth.log
 
 synth-part: $(PART_OUT)/synth.v
@@ -94,9 +125,12 @@ unit-sizes: $(PART_OUT)/synth.v
 $(PART)/outline.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/floorplan.py
 
-$(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp
+# A speed grade takes its lane build's tile (flow/bsu_part/tile16.mk) as it is, and fails when its
+# netlist fills that core above 54%.
+PART_TILE := $(if $(GRADE),flow/bsu_part/tile$(VARIANT).mk)
+$(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp $(PART_TILE)
 	python3 flow/bsu_part/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
-	  --utilization 0.54 --aspect 1.6 --output $@
+	  --utilization 0.54 --aspect 1.6 $(if $(PART_TILE),--tile $(PART_TILE)) --output $@
 
 floorplan-part: $(PART)/floorplan.mk
 
@@ -141,7 +175,7 @@ place-part: $(PART_OUT)/placed.def
 # with antenna repair, the post-route ECO stage, fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
-	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
 
 $(PART)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
@@ -187,7 +221,7 @@ gds-part: $(PART_OUT)/bsu_part.gds
 # parasitics of its hand-off, which are extracted as at sign-off. The slow session also writes the LEF.
 PART_SPEF := $(BUILD)/handoff/$(PART_LEVEL)/bsu_part.SS.spef
 $(PART)/views.stamp: FORCE
-	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
+	@$(STAMP) $@ scripts/write_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
 
 $(PART_OUT)/bsu_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_SPEF) $(PART)/views.stamp
 	BSU_LEVEL=bsu_part BSU_CORNER=$* BSU_ODB=$< BSU_LIBS="$(call corner_libs,$(corner_$*))" \
@@ -211,7 +245,7 @@ handoff-part: $(PART_VIEWS) $(PART_OUT)/bsu_part.gds $(PART_OUT)/final.def $(PAR
 PART_PLACED := $(PART)/placed
 
 $(PART)/placed_views.stamp: FORCE
-	@$(STAMP) $@ scripts/write_placed_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv
+	@$(STAMP) $@ scripts/write_placed_views.tcl constraints/bsu_part.view.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
 
 $(PART_PLACED)/bsu_part_%.lib: $(PART_RESULTS)/3_place.odb $(PART)/placed_views.stamp
 	mkdir -p $(PART_PLACED)
@@ -275,7 +309,7 @@ TOP_OUT := $(TOP)/out
 TOP_BLOCK_VIEW ?= $(PART_PLACED)/bsu_part_slow.lib
 
 $(TOP)/synth.stamp: $(TOP)/defines FORCE $(TOP_BLOCK_VIEW)
-	@$(STAMP) $@ $(TOP)/defines $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
+	@$(STAMP) $@ $(TOP)/defines $(RTL) constraints/bsu_top.sdc constraints/bsu_top.flow.sdc $(PERIOD_INPUTS) tools/synth.tcl tools/tools.mk $(TOP_BLOCK_VIEW)
 
 $(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(TOP_BLOCK_VIEW)
 	mkdir -p $(TOP_OUT)
@@ -283,6 +317,7 @@ $(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(TOP_BLOCK_VIEW)
 	SYNTH_BLOCKS="bsu_part $(TOP_BLOCK_VIEW)" \
 	  $(SYNTHESIS) bsu_top $(TOP)/rtl.f constraints/bsu_top.flow.sdc $(TOP_OUT) > $(TOP)/synth.log 2>&1 \
 	  || { tail -20 $(TOP)/synth.log; exit 1; }
+	$(SDC_READ_CHECK) $(TOP)/synth.log
 	grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth.log
 
 synth-top: $(TOP_OUT)/synth.v
@@ -296,9 +331,10 @@ $(TOP)/outline.stamp: FORCE
 $(TOP)/part_lef.stamp: FORCE $(PART_OUT)/bsu_part.lef
 	@$(STAMP) $@ $(PART_OUT)/bsu_part.lef
 
-$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_lef.stamp $(TOP)/outline.stamp
+TOP_TILE := $(if $(GRADE),flow/bsu_top/tile$(VARIANT).mk)
+$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_lef.stamp $(TOP)/outline.stamp $(TOP_TILE)
 	python3 flow/bsu_top/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef)) \
-	  --aspect 1.3 --channel 8.64 --output $@
+	  --aspect 1.3 --channel 8.64 $(if $(TOP_TILE),--tile $(TOP_TILE)) --output $@
 
 floorplan-top: $(TOP)/floorplan.mk
 
@@ -315,7 +351,9 @@ $(TOP)/config.stamp: FORCE
 $(TOP)/floorplan.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/macros.tcl flow/bsu_top/pins.tcl flow/bsu_top/pdn.tcl flow/bsu_part/scan_swap.tcl
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(TOP)/part_lef.stamp $(TOP)/config.stamp
+# The flow reads the partition's timing views from the import on; their content counts only from the
+# ECO stage (scripts/eco.mk), so here they need only exist.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(TOP)/part_lef.stamp $(TOP)/config.stamp | $(PART_VIEWS)
 	rm -rf $(TOP_ORFS)
 	$(TOP_FLOW) synth > $(TOP)/import.log 2>&1 || { tail -20 $(TOP)/import.log; exit 1; }
 
@@ -339,7 +377,7 @@ place-top: $(TOP_OUT)/placed.def
 # Top clock tree, routing and finish, each redone from its own stamp as in the partition
 $(TOP)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/cts.mk flow/bsu_top/cts_pre.tcl flow/bsu_top/cts_post.tcl \
-	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc
+	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS)
 
 $(TOP)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/route.mk flow/bsu_top/grt_pre.tcl flow/bsu_top/final_pre.tcl
@@ -453,8 +491,10 @@ early-top-synth: $(TOP_OUT)/synth.v $(PART_PLACED_VIEWS)
 
 # Bumps of the top's die for the sign-off's IR drop, generated from its outline
 # CI and make signoff fail when the committed list is not the one for the die.
-BUMPS = python3 scripts/bump_sources.py --level $(TOP_LEVEL) --floorplan $(TOP)/floorplan.mk \
-  --output signoff/$(TOP_LEVEL).bumps.toml
+# A speed grade keeps its lane build's bumps, so its die is checked against that list.
+BUMPS_LEVEL := bsu_top$(VARIANT)
+BUMPS = python3 scripts/bump_sources.py --level $(BUMPS_LEVEL) --floorplan $(TOP)/floorplan.mk \
+  --output signoff/$(BUMPS_LEVEL).bumps.toml
 .PHONY: bumps check-bumps
 bumps: $(TOP)/floorplan.mk
 	$(BUMPS)
@@ -490,7 +530,7 @@ ci:
 # Full sign-off of both levels from their GDS, and the own checks; outside CI
 .PHONY: signoff
 signoff:
-	VARIANT=$(VARIANT) bash scripts/signoff_all.sh
+	VARIANT=$(VARIANT) GRADE=$(GRADE) bash scripts/signoff_all.sh
 
 clean-part:
 	rm -rf $(PART)
@@ -526,4 +566,47 @@ DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %16:
 	$(MAKE) --no-print-directory VARIANT=16 $*
+
+# Targets of the 1.1 GHz grade of the 16-lane build
+# Each X16-1100 runs X with VARIANT=16 GRADE=1100.
+GRADE_TARGETS := $(addsuffix -1100,$(DERIVATIVE_TARGETS))
+.PHONY: $(GRADE_TARGETS)
+$(GRADE_TARGETS): %16-1100:
+	$(MAKE) --no-print-directory VARIANT=16 GRADE=1100 $*
 endif
+
+# The grade's design descriptions: the 16-lane ones at the grade's core period
+GRADE_DESIGNS = for level in part top; do \
+	  python3 scripts/grade_design.py --source designs/bsu_$${level}16.json --period-ns $(GRADE_PERIOD_NS_1100) \
+	    --output designs/bsu_$${level}16_1100.json $(1) || exit 1; done
+.PHONY: grade-designs check-grade-designs check-tile16-1100 dropin16-1100 grade-checks-faults
+grade-designs:
+	$(call GRADE_DESIGNS)
+
+check-grade-designs:
+	$(call GRADE_DESIGNS,--check)
+
+# The grade's tile against the 16-lane build: the committed outlines (flow/bsu_*/tile16.mk) against the
+# 16-lane floorplans, and the grade's routed partition abstract and top placement against the 16-lane
+# level's (outline, pins, partition placements and die). Needs both builds routed.
+check-tile16-1100:
+	python3 scripts/check_dropin.py --tile flow/bsu_part/tile16.mk --floorplan $(BUILD)/bsu_part16/floorplan.mk
+	python3 scripts/check_dropin.py --tile flow/bsu_top/tile16.mk --floorplan $(BUILD)/bsu_top16/floorplan.mk
+
+# The grade's own checks on faulty inputs, each of which must fail for its reason (run in CI)
+GRADE_FAULTS = $(BUILD)/grade_faults
+grade-checks-faults:
+	mkdir -p $(GRADE_FAULTS)
+	$(call expect_failure,python3 scripts/sdc_read_check.py tests/cases/synth_sdc_unread.log,$(GRADE_FAULTS)/sdc_unread.log,constraint problems)
+	$(call expect_failure,python3 scripts/check_dropin.py --tile flow/bsu_part/tile16.mk --floorplan tests/cases/tile_moved.mk,\
+	  $(GRADE_FAULTS)/tile_moved.log,not a drop-in)
+	sed 's/"period_ns": 0.909/"period_ns": 0.9/' designs/bsu_part16_1100.json > $(GRADE_FAULTS)/bsu_part16_1100.json
+	$(call expect_failure,python3 scripts/grade_design.py --source designs/bsu_part16.json --period-ns $(GRADE_PERIOD_NS_1100) \
+	  --output $(GRADE_FAULTS)/bsu_part16_1100.json --check,$(GRADE_FAULTS)/grade_design.log,is not)
+	$(call expect_failure,python3 scripts/lanes.py --period designs/bsu_part16_1100.json designs/bsu_top16.json,\
+	  $(GRADE_FAULTS)/period_disagree.log,disagree on the core period)
+	@echo "grade checks: every faulty input failed for its reason"
+
+dropin16-1100: check-tile16-1100
+	python3 scripts/check_dropin.py --lef $(BUILD)/bsu_part16_1100/out/bsu_part.lef --reference-lef $(BUILD)/bsu_part16/out/bsu_part.lef
+	python3 scripts/check_dropin.py --def $(BUILD)/bsu_top16_1100/out/final.def --reference-def $(BUILD)/bsu_top16/out/final.def

@@ -1,6 +1,7 @@
 # bsu_part constraints for synthesis and layout
 
-set core_period 1000
+source constraints/bsu_period.tcl
+set core_period $core_cycle
 source constraints/bsu_part.sdc
 
 # scan_en is left free here so that layout buffers it at the functional clock and repairs hold on

@@ -1,6 +1,7 @@
 # bsu_part functional mode
 
-set core_period 1000
+source constraints/bsu_period.tcl
+set core_period $core_cycle
 source constraints/bsu_part.sdc
 
 # Functional mode

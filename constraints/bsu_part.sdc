@@ -1,4 +1,5 @@
 # bsu_part clocks, port budgets and exceptions, read by each mode after it sets core_period
+# (constraints/bsu_period.tcl gives core_cycle, the functional core period, and the level's name)
 
 source /opt/signoff/sdc.tcl
 
@@ -35,7 +36,13 @@ set outside [at_mean_arrival core_clk]
 if {![info exists budget_mode]} {
   set budget_mode func
 }
-set budget_table [open constraints/bsu_part.budgets.tsv]
+# The table is keyed by level: a level with a table named after it (constraints/LEVEL.budgets.tsv,
+# the 1.1 GHz grade's) reads that one, and the 1.0 GHz levels read bsu_part's.
+set budget_file constraints/$bsu_level.budgets.tsv
+if {![file exists $budget_file]} {
+  set budget_file constraints/bsu_part.budgets.tsv
+}
+set budget_table [open $budget_file]
 foreach line [split [read $budget_table] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign [split $line "\t"] group direction mode top_max min_delay judged ports
@@ -54,6 +61,6 @@ close $budget_table
 # Raw reset
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous and only reaches the reset synchronizer, so it gets a bound of one
-# core cycle in place of a budget, and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# core cycle (the functional period, in shift mode too) in place of a budget, and no hold check.
+set_max_delay $core_cycle -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -1,5 +1,6 @@
 # bsu_part scan shift mode
 
+source constraints/bsu_period.tcl
 set core_period 10000
 set budget_mode shift
 source constraints/bsu_part.sdc

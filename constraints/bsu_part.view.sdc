@@ -1,5 +1,6 @@
 # bsu_part timing views for the top, as the flow constraints but without boundary drivers
 
-set core_period 1000
+source constraints/bsu_period.tcl
+set core_period $core_cycle
 set timing_view 1
 source constraints/bsu_part.sdc

@@ -1,6 +1,7 @@
 # bsu_top functional mode
 
-set core_period 1000
+source constraints/bsu_period.tcl
+set core_period $core_cycle
 set apb_period 10000
 source constraints/bsu_top.sdc
 

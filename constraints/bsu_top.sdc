@@ -1,4 +1,5 @@
 # bsu_top clocks, port budgets and exceptions, read by each mode after it sets both periods
+# (constraints/bsu_period.tcl gives core_cycle, the functional core period)
 
 source /opt/signoff/sdc.tcl
 
@@ -65,14 +66,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 # Both resets are asynchronous and reach only the reset synchronizers of their own domain, so
-# each gets a bound of one core cycle in place of a budget, and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# each gets a bound of one core cycle (the functional period, in shift mode too) in place of a
+# budget, and no hold check.
+set_max_delay $core_cycle -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Crossings between core_clk and apb_clk
 # The clocks are asynchronous and every crossing goes through the APB handshake and its
 # synchronizers, so the data path to the first stage is bounded by one core cycle and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -1,5 +1,6 @@
 # bsu_top scan shift mode
 
+source constraints/bsu_period.tcl
 set core_period 10000
 set apb_period 10000
 source constraints/bsu_top.sdc

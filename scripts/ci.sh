@@ -71,6 +71,10 @@ start flow make ci-flow
 flow_pid=$!
 finish flow "$flow_pid"
 
+# The grade's design descriptions, and its own checks on faulty inputs
+start grade make check-grade-designs grade-checks-faults
+finish grade $!
+
 # The placed partition netlist against the RTL
 start equivalence make equiv-part
 finish equivalence $!

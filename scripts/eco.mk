@@ -37,7 +37,7 @@ TOP_ECO_LIMITS = --setup-target $(TOP_ECO_SETUP_TARGET) --setup-goal $(TOP_ECO_S
 # Partition
 $(PART)/eco.stamp: FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) constraints/bsu_part.func.sdc constraints/bsu_part.shift.sdc \
-	  constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv constraints/bsu_part.flow.sdc flow/bsu_part/grt_pre.tcl flow/bsu_part/eco.mk
+	  constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) constraints/bsu_part.flow.sdc flow/bsu_part/grt_pre.tcl flow/bsu_part/eco.mk
 
 $(PART_RESULTS)/5_2_eco.odb: $(PART_RESULTS)/5_2_route.odb $(PART)/eco.stamp | $(ECO_FLAT_LIBS)
 	$(ECO) $(PART_ECO_LIMITS) --level $(PART_LEVEL) --odb-in $< --odb-out $@ --work $(PART)/eco \
@@ -54,7 +54,7 @@ TOP_ECO_PART_VIEWS := $(PART_OUT)/bsu_part.lef $(PART_OUT)/bsu_part_slow.lib $(P
 
 $(TOP)/eco.stamp: FORCE $(TOP_ECO_PART_VIEWS)
 	@$(STAMP) $@ $(ECO_INPUTS) constraints/bsu_top.func.sdc constraints/bsu_top.shift.sdc \
-	  constraints/bsu_top.sdc constraints/bsu_top.flow.sdc flow/bsu_top/grt_pre.tcl flow/bsu_top/eco.mk $(TOP_ECO_PART_VIEWS)
+	  constraints/bsu_top.sdc constraints/bsu_top.flow.sdc $(PERIOD_INPUTS) flow/bsu_top/grt_pre.tcl flow/bsu_top/eco.mk $(TOP_ECO_PART_VIEWS)
 
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP)/eco.stamp | $(ECO_FLAT_LIBS)
 	$(ECO) $(TOP_ECO_LIMITS) --level $(TOP_LEVEL) --odb-in $< --odb-out $@ --work $(TOP)/eco \

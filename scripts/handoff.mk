@@ -4,7 +4,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(HANDOFF)/$(PART_LEVEL)
 HANDOFF_TOP := $(HANDOFF)/$(TOP_LEVEL)
-HANDOFF_LOGS := $(HANDOFF)/logs$(VARIANT)
+HANDOFF_LOGS := $(HANDOFF)/logs$(SUFFIX)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -18,10 +18,10 @@ $(HANDOFF)/script.stamp: FORCE
 	@$(STAMP) $@ scripts/write_handoff.tcl
 
 $(HANDOFF)/bsu_part.sdc.stamp: FORCE
-	@$(STAMP) $@ constraints/bsu_part.sdc constraints/bsu_part.budgets.tsv $(foreach mode,$(HANDOFF_MODES),constraints/bsu_part.$(mode).sdc)
+	@$(STAMP) $@ constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) $(foreach mode,$(HANDOFF_MODES),constraints/bsu_part.$(mode).sdc)
 
 $(HANDOFF)/bsu_top.sdc.stamp: FORCE
-	@$(STAMP) $@ constraints/bsu_top.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bsu_top.$(mode).sdc)
+	@$(STAMP) $@ constraints/bsu_top.sdc $(PERIOD_INPUTS) $(foreach mode,$(HANDOFF_MODES),constraints/bsu_top.$(mode).sdc)
 
 write_handoff = $(1) scripts/write_handoff.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
   || { rm -f $@; tail -20 $(HANDOFF_LOGS)/$(notdir $@).log; exit 1; }
@@ -88,7 +88,7 @@ $(HANDOFF_TOP)/bsu_top.%.sdc: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/bsu_top.
 
 # Manifests
 # They are written on every call, so that a view emptied or added by hand since is caught too.
-HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --folder $(@D)
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --folder $(@D) --period-ps $(CORE_PERIOD_PS)
 
 $(HANDOFF_PART)/MANIFEST: $(PART_HANDOFF) FORCE
 	$(HANDOFF_MANIFEST) --level bsu_part --lanes $(LANES) $(notdir $(PART_HANDOFF))

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--lanes", required=True, type=int, help="distance lanes the views were built with")
+    parser.add_argument("--period-ps", required=True, type=int, help="core period the views were built and timed at")
     parser.add_argument("--gds-cell", action="append", default=[], help="structure the GDS must also hold")
     parser.add_argument("views", nargs="+", help="file names expected in the folder")
     args = parser.parse_args()
@@ -106,6 +107,8 @@ def main():
     lines = [
         f"# {args.level} hand-off views, written by scripts/handoff_manifest.py; do not edit",
         f"# built with {args.lanes} distance lanes (BSU_DIST_LANES); the modules are named alike at every lane count",
+        f"# core period {args.period_ps} ps (core_clk, {1e6 / args.period_ps:.0f} MHz): these views are one set, "
+        "used together from this folder and with no view of another level or period",
         f"# built from commit {commit}",
         "# file bytes sha256",
     ]

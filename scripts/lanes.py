@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Prints the lane count that the given design descriptions set with the define BSU_DIST_LANES."""
+"""Prints the lane count that the given design descriptions set with the define BSU_DIST_LANES.
+
+With --period it prints their core_clk period in ps instead, the speed grade's setting."""
 
 import json
 import sys
@@ -20,12 +22,24 @@ def lanes_of(path):
     return int(value)
 
 
+def period_of(path):
+    with open(path) as stream:
+        clocks = [clock for clock in json.load(stream).get("clocks") or [] if clock.get("port") == "core_clk"]
+    if len(clocks) != 1 or not isinstance(clocks[0].get("period_ns"), (int, float)):
+        sys.exit(f"lanes.py: {path} gives no single core_clk period")
+    return round(clocks[0]["period_ns"] * 1000)
+
+
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: lanes.py DESIGN.json...")
-    counts = {path: lanes_of(path) for path in sys.argv[1:]}
+    arguments = sys.argv[1:]
+    what, of = "lane count", lanes_of
+    if arguments[:1] == ["--period"]:
+        arguments, what, of = arguments[1:], "core period", period_of
+    if not arguments:
+        sys.exit("usage: lanes.py [--period] DESIGN.json...")
+    counts = {path: of(path) for path in arguments}
     if len(set(counts.values())) != 1:
-        sys.exit("lanes.py: the design descriptions disagree: "
+        sys.exit(f"lanes.py: the design descriptions disagree on the {what}: "
                  + ", ".join(f"{path} {count}" for path, count in counts.items()))
     print(next(iter(counts.values())))
 

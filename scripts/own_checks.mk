@@ -15,7 +15,7 @@ PART_SPEF_FF ?= $(PART_FINAL)/parasitics/FF.spef
 TOP_SPEF_SS ?= $(TOP_FINAL)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(TOP_FINAL)/parasitics/FF.spef
 PARTITIONS := u_part0 u_part1 u_part2 u_part3
-OWN_CHECKS := $(BUILD)/own_checks$(VARIANT)
+OWN_CHECKS := $(BUILD)/own_checks$(SUFFIX)
 NETLIST_LEFS := $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
 .PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing port-budgets bus-plan latency own-checks-faults
@@ -87,7 +87,7 @@ flat-timing: flat-libs
 # fails the target.
 PORT_BUDGET_FLAGS ?= --strict
 port-budgets: flat-libs
-	python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets constraints/bsu_part.budgets.tsv \
+	python3 scripts/port_budgets.py $(FLAT_DESIGN) --budgets $(PART_BUDGETS) \
 	  --mirrored u_part1 --mirrored u_part3 --work $(OWN_CHECKS)/port_budgets $(PORT_BUDGET_FLAGS)
 
 # Bus plan record of the routed top
@@ -98,7 +98,7 @@ TOP_DEF ?= $(TOP_FINAL)/layout/final.def
 PART_DEF ?= $(PART_FINAL)/layout/final.def
 bus-plan: flat-libs
 	python3 scripts/bus_plan.py $(FLAT_DESIGN) $(NETLIST_LEFS) --def $(TOP_DEF) --block-def $(PART_DEF) \
-	  --run "$(BUS_PLAN_RUN)" --table doc/bus_plan_table$(VARIANT).rst --work $(OWN_CHECKS)/bus_plan
+	  --run "$(BUS_PLAN_RUN)" --table doc/bus_plan_table$(SUFFIX).rst --work $(OWN_CHECKS)/bus_plan
 
 # North and south latency at each partition tap, with the worst slack at the slow corner
 latency: flat-libs

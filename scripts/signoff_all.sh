@@ -7,11 +7,15 @@ cd "$(dirname "$0")/.."
 # VARIANT=16 signs off the derivative at 16 distance lanes (bsu_part16 and bsu_top16)
 VARIANT=${VARIANT:-}
 export VARIANT
+# GRADE=1100 with VARIANT=16 signs off the 16-lane build at 1.1 GHz (bsu_part16_1100 and bsu_top16_1100)
+GRADE=${GRADE:-}
+export GRADE
+SUFFIX=$VARIANT${GRADE:+_$GRADE}
 # SIGNOFF_ARGS goes to each sign-off run; SIGNOFF_ARGS=--release applies the release bars there.
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
-PART_LEVEL=bsu_part$VARIANT
-TOP_LEVEL=bsu_top$VARIANT
-LOGS=build/signoff_all$VARIANT
+PART_LEVEL=bsu_part$SUFFIX
+TOP_LEVEL=bsu_top$SUFFIX
+LOGS=build/signoff_all$SUFFIX
 mkdir -p "$LOGS"
 
 passed=0
@@ -52,7 +56,7 @@ step floorplan_part make check-part
 step floorplan_top make check-top
 step equivalence make equiv-part
 if [ -n "$VARIANT" ]; then
-  step four_state env XCHECK_DESIGN="designs/$TOP_LEVEL.json" XCHECK_DIR="build/xcheck$VARIANT" tools/xcheck.sh
+  step four_state env XCHECK_DESIGN="designs/$TOP_LEVEL.json" XCHECK_DIR="build/xcheck$SUFFIX" tools/xcheck.sh
 else
   step four_state tools/xcheck.sh
 fi
@@ -69,7 +73,7 @@ step bus_plan make bus-plan BUS_PLAN_RUN="${BUS_PLAN_RUN:-make signoff at $(git 
 step handoff make handoff
 step handoff_timing make handoff-timing
 # The same with a flat run of its own, which also times the Liberty's worst edge paths flat
-step handoff_timing_flat make handoff-timing-flat HANDOFF_TIMING_WORK="build/own_checks$VARIANT/handoff_timing_flat"
+step handoff_timing_flat make handoff-timing-flat HANDOFF_TIMING_WORK="build/own_checks$SUFFIX/handoff_timing_flat"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

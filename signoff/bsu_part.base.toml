@@ -1,6 +1,7 @@
 # Wadena-BSU partition: the sign-off settings of both builds
-# Included by signoff/bsu_part.toml (8 distance lanes, the released build) and signoff/bsu_part16.toml
-# (16 lanes, the derivative), which set $level to their own name. The lane count is the define of the
+# Included by signoff/bsu_part.toml (8 distance lanes, the released build), signoff/bsu_part16.toml
+# (16 lanes, the derivative) and signoff/bsu_part16_1100.toml (16 lanes at 1.1 GHz), which set $level
+# to their own name. The lane count is the define of the
 # level's design description; the build, layout and hand-off folders carry the level's name.
 design = "designs/$level.json"
 
@@ -43,69 +44,19 @@ reason = "core_rst_n is asynchronous and reaches only the two-flop reset synchro
 [power]
 mode = "func"
 
+# Each mode reads the core period from the level's design description (constraints/bsu_period.tcl).
 [[mode]]
 name = "func"
 sdc = ["constraints/bsu_part.func.sdc"]
+vars = { BSU_DESIGN = "designs/$level.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bsu_part.shift.sdc"]
+vars = { BSU_DESIGN = "designs/$level.json" }
 
-# Partition port budgets
-# The figures of the partition's budget table, as bounds on its constraints in both modes: the
-# top's share at least as set there, and on every output a clock-to-pin guarantee of at least 80 ps.
-[[timing.port]]
-name = "l_*"
-input_ns = [0.0, 0.55]
-output_ns = [-0.08, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "r_*"
-input_ns = [0.0, 0.45]
-output_ns = [-0.08, 0.40]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "q_*"
-input_ns = [0.0, 0.45]
-output_ns = [-0.08, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 0.56]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "core_*"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
+# The partition's port budgets are bounds keyed by level: signoff/bsu_part.ports.toml for the 1.0 GHz
+# levels and signoff/bsu_part16_1100.ports.toml for the 1.1 GHz grade, included by each level.
 
 [[allow]]
 what = "unread_input"

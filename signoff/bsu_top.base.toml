@@ -92,13 +92,17 @@ from = ["u_apb.transfer_narrow_step", "u_apb.transfer_hash_seed"]
 to = ["u_apb.cfg_narrow_step", "u_apb.cfg_hash_seed"]
 reason = "the snapshot is held for the whole handshake and the core copy loads on the synchronized request"
 
+# Each mode reads the core period from the partition level's design description, whose period the
+# top's equals (constraints/bsu_period.tcl).
 [[mode]]
 name = "func"
 sdc = ["constraints/bsu_top.func.sdc"]
+vars = { BSU_DESIGN = "designs/$part.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bsu_top.shift.sdc"]
+vars = { BSU_DESIGN = "designs/$part.json" }
 
 # Port budgets that the specification leaves to the project
 [[timing.port]]

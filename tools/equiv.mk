@@ -5,7 +5,7 @@ $(error tools/equiv.mk needs the partition variables of the Makefile, so include
 endif
 
 # eqcheck refuses a path through a symbolic link, and build/ may be one.
-EQUIV_DIR = $(shell readlink -m $(BUILD)/equiv$(VARIANT))
+EQUIV_DIR = $(shell readlink -m $(BUILD)/equiv$(SUFFIX))
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 300
 EQUIV_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64

@@ -13,7 +13,7 @@ ifndef EQUIV_DIR
 $(error tools/mutants.mk needs tools/equiv.mk, so include it after that file)
 endif
 
-MUTANT_DIR = $(shell readlink -m $(BUILD)/mutant_proofs$(VARIANT))
+MUTANT_DIR = $(shell readlink -m $(BUILD)/mutant_proofs$(SUFFIX))
 MUTANT_WALL ?= 180
 MUTANT_THREADS ?= 2
 

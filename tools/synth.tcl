@@ -61,9 +61,15 @@ if {[info exists ::env(SYNTH_KEEP)]} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
 
-read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
+# The constraints read the core period from the level's design description (constraints/bsu_period.tcl).
+read_sdc -read_dir /opt/signoff -read_dir constraints -read_dir designs -read_dir [file dirname $::env(BSU_DESIGN)] $sdc
 
-synthesize
+# A speed grade may set the effort (SYNTH_EFFORT); the 1.0 GHz levels take the default.
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT)
+} else {
+  synthesize
+}
 report_results
 
 file mkdir $out_dir

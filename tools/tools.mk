@@ -3,7 +3,12 @@
 THREADS ?= 8
 
 # Synthesis
-SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=0.2 SYNTH_DEFINES='$(DEFINES)' \
+# The 1.1 GHz grade must fit the 16-lane tile at 54% (Wadena-BSU plan, Faster speed grade): at the
+# default effort and SLVT price its netlist filled 54.2%, so it is built at high effort with SLVT
+# priced lower, which spends threshold in place of area (53.75%). The 1.0 GHz levels keep the defaults.
+SYNTH_LEAK_PRICE = $(if $(GRADE),0.05,0.2)
+SYNTH_EFFORT = $(if $(GRADE),high)
+SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES='$(DEFINES)' \
   ASAP7_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
   SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
   gatesyn tools/synth.tcl
