@@ -141,13 +141,18 @@ PART_ORFS := $(PART)/orfs
 PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
-  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
+  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  BSU_PINS=$(PART_PINS)
+
+# A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
+# the flow's I/O placement, so that its abstract has the tile's pins.
+PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl)
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
 
 $(PART)/floorplan.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_part/macros.tcl flow/bsu_part/pins.tcl flow/bsu_part/pdn.tcl flow/bsu_part/scan_swap.tcl
+	@$(STAMP) $@ flow/bsu_part/macros.tcl flow/bsu_part/pins.tcl flow/bsu_part/pdn.tcl flow/bsu_part/scan_swap.tcl $(PART_PINS)
 
 $(PART)/place.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/scan_stitch.tcl
@@ -343,13 +348,15 @@ TOP_ORFS := $(TOP)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
-  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)'
+  BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  BSU_PINS=$(TOP_PINS)
+TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl)
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
 
 $(TOP)/floorplan.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_top/macros.tcl flow/bsu_top/pins.tcl flow/bsu_top/pdn.tcl flow/bsu_part/scan_swap.tcl
+	@$(STAMP) $@ flow/bsu_top/macros.tcl flow/bsu_top/pins.tcl flow/bsu_top/pdn.tcl flow/bsu_part/scan_swap.tcl $(TOP_PINS)
 
 # The flow reads the partition's timing views from the import on; their content counts only from the
 # ECO stage (scripts/eco.mk), so here they need only exist.
@@ -592,6 +599,8 @@ check-grade-designs:
 check-tile16-1100:
 	python3 scripts/check_dropin.py --tile flow/bsu_part/tile16.mk --floorplan $(BUILD)/bsu_part16/floorplan.mk
 	python3 scripts/check_dropin.py --tile flow/bsu_top/tile16.mk --floorplan $(BUILD)/bsu_top16/floorplan.mk
+	python3 scripts/check_dropin.py --pins flow/bsu_part/pins16.tcl --reference-pins $(BUILD)/bsu_part16/orfs/results/asap7/bsu_part/base/3_2_place_iop.tcl
+	python3 scripts/check_dropin.py --pins flow/bsu_top/pins16.tcl --reference-pins $(BUILD)/bsu_top16/orfs/results/asap7/bsu_top/base/3_2_place_iop.tcl
 
 # The grade's own checks on faulty inputs, each of which must fail for its reason (run in CI)
 GRADE_FAULTS = $(BUILD)/grade_faults

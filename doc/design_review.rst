@@ -6,7 +6,8 @@ Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Rows R1 to R12 come from the first reading of the plan, and rows S1 to S6 from
 a second one. Row H1 was found after the first partition RTL. Rows D1 to D4
-come from the review of the derivative at 16 lanes, in a section of their own. Each fix is now
+come from the review of the derivative at 16 lanes, and rows G1 to G4 from the
+review of the faster speed grade, each in a section of their own. Each fix is now
 part of Wadena-BSU plan and Wadena-BSU interface. Later work that changes the
 architecture gets the same review, and its findings are added to this table.
 
@@ -317,3 +318,82 @@ cycle table and Partition floorplan give the details.
        (``apb_reset`` and ``config_writes`` among them) before the fix, and
        passes in every run at both lane counts since. The Credits section
        of Wadena-BSU plan.
+
+Review of the faster speed grade (release 1.4)
+----------------------------------------------
+
+The plan for the 16-lane build at 1.1 GHz (Wadena-BSU plan, Faster speed
+grade) was reviewed by reading it against the requirements, the released
+flow, constraints and sign-off settings, with the same severity classes. In
+the review of the plan its four findings are rows S1 to S4 of the grade's
+section; here they are G1 to G4, since S1 to S6 name the second reading's rows
+above. The last column names the check or run that covers each, and what of it
+was run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - One more distance tree level in the one RTL changes the released
+       netlists at both lane counts, and the locked bench derives the adder
+       depth from the lane count, so its HOP-to-GRANT lead stays 21 while the
+       least real lead becomes 22: a GRANT one cycle late would pass (D3's
+       failing case again).
+     - serious
+     - No cycle count changes. An RTL change keeps every cycle count, is
+       selected by the grade's setting and is off in the 1.0 GHz builds, whose
+       synthesized netlists are shown unchanged. The grade closed with no RTL
+       change.
+     - The locked bench on the grade's RTL (its sign-off's bench check);
+       ``scripts/released_unchanged.sh``, which found the four released
+       levels' synthesized netlists byte-identical to release 1.3's
+       (``grade_trial_1``).
+   * - G2
+     - A shared flow sizes each core from its own netlist, so a netlist
+       synthesized at 909 ps would move the die, pins, top outline and bumps;
+       forcing the 16-lane outline instead would start above 54%, which the
+       floorplan check (0.50 to 0.62) does not catch.
+     - serious
+     - Outline, pins, partition placements and bumps are taken from the
+       16-lane levels explicitly (``flow/bsu_*/tile16.mk``,
+       ``flow/bsu_*/pins16.tcl``, the 16-lane bump list). The grade's floorplan step fails above 54%; the grade is
+       synthesized at high effort with SLVT priced lower to fit (53.75%).
+     - The floorplan step's utilization bar (it failed the first grade
+       netlist at 54.16%); ``make dropin16-1100`` on the routed abstract and
+       top against the 16-lane levels', which failed the first full pass on
+       its own pin order and passes with the 16-lane pin placement
+       (``grade_trial_1``).
+   * - G3
+     - Netlist, GDS, DEF, SPEF, Liberty and SDC all change, and with cell
+       names unchanged an integrator could pair the 1.1 GHz Liberty with the
+       1.0 GHz GDS. The grade's new clock tree moves the mean arrival at the
+       top's registers (476 ps at SS for ``bsu_top16``), from which the I/O
+       budgets count.
+     - serious
+     - Only the abstract is shared; the other views come as one set from the
+       grade's hand-off folder, whose ``MANIFEST`` records the lane count and
+       the period. The grade publishes its mean arrival and holds it within
+       10 ps of ``bsu_top16``'s, or the integration notes say the chip must
+       rebalance.
+     - The grade's hand-off ``MANIFEST`` and Wadena-BSU integration, Choosing
+       a build; the mean arrival in the grade's top sign-off against
+       ``bsu_top16``'s.
+   * - G4
+     - The partition budget table had no period key and every partition
+       level's sign-off configuration bounded its port constraints from it.
+       Budgets derived at 909 ps written into it would change the released
+       partitions' SDCs and layouts.
+     - serious
+     - The budget table and the port-constraint bounds are keyed by level
+       (``constraints/bsu_part16_1100.budgets.tsv``,
+       ``signoff/bsu_part16_1100.ports.toml``); the 1.0 GHz rows are
+       unchanged.
+     - ``make port-budgets16-1100`` with 0 findings; the released levels'
+       written func and shift SDCs byte-identical to release 1.3's
+       (``scripts/released_unchanged.sh``).

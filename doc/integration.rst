@@ -83,6 +83,46 @@ commit of the sources (``# built from commit 916b4f9...``). Check both lines
 before taking a view into the library, and take the abstract, GDS, netlists,
 Liberty, SPEF and SDC of one level from the same folder.
 
+The faster speed grade at 1.1 GHz
+---------------------------------
+
+The 16-lane build also comes in a faster grade, timed at a core period of
+909 ps (1.1 GHz), as a drop-in for the 16-lane tile (Wadena-BSU plan, Faster
+speed grade). Its levels are ``bsu_part16_1100`` and ``bsu_top16_1100``;
+``make handoff16-1100`` writes their views into
+``build/handoff/bsu_part16_1100`` and ``build/handoff/bsu_top16_1100``, and
+``make signoff16-1100`` signs them off. The grade is not yet part of a release:
+its figures below come from development runs at commit 89d1306 and later
+(run record ``grade_trial_1``), not from a release run.
+
+What stays as in the 16-lane build, so that a chip floorplan takes either
+grade unchanged:
+
+* The die (282.960 x 367.200 um), the partition outline (111.888 x
+  178.200 um), every pin of the top and of the partition abstract (layer,
+  shape and place), the partition placements and the bump pattern. ``make
+  dropin16-1100`` compares them with the 16-lane levels and fails on any
+  difference.
+* The ports, protocol, every cycle count, the APB clock, scan shift at
+  100 MHz, and the north input and south output delays in ps (450 and
+  500 ps), which the chip's fabric stations keep.
+
+What changes, so that the views are used only as one set:
+
+* The netlists, layouts, GDS, SPEF, Liberty and SDC of both levels. The module
+  and cell names stay ``bsu_part`` and ``bsu_top``, so a 1.1 GHz Liberty would
+  bind to a 1.0 GHz GDS without a warning. Take every view of a level from its
+  grade's hand-off folder, and check the ``MANIFEST``: its second line gives
+  the lane count and its third the core period, for example
+  ``# core period 909 ps (core_clk, 1100 MHz)``.
+* The partition's port budgets are the grade's own: the top's share of the
+  lane inputs is 540 ps in place of 550 ps, and the partition keeps 879 ps
+  less the top's share at every port (Wadena-BSU plan, Faster speed grade).
+* Inside the top the north inputs have 429 ps and the south outputs 379 ps
+  after the fabric's 450 and 500 ps, 91 ps less than at 1.0 GHz.
+* The mean clock arrival at the top's registers, from which the I/O budgets
+  count, is given with the sign-off figures below against ``bsu_top16``'s.
+
 Changes for integrators of release 1.2
 ---------------------------------------
 

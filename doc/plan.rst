@@ -1453,6 +1453,117 @@ clock (design review E1). A later functional fix is made as a functional ECO on
 the routed database, with new cells in free sites placed and routed by the
 same stage's steps.
 
+Faster speed grade: 16 lanes at 1.1 GHz
+---------------------------------------
+
+The chip's faster grade runs the core clock at 1.1 GHz, a core period of
+909 ps. Its unit is the 16-lane build at that period, in two levels of its own,
+``bsu_part16_1100`` and ``bsu_top16_1100``, with their own build, hand-off and
+sign-off folders (``build/bsu_part16_1100``, ``build/handoff/bsu_part16_1100``
+and so on) and the limits of the specification for this grade. Every other
+requirement holds unchanged: the APB clock and scan shift at 100 MHz, the
+uncertainty, corners and derates, the north and south port delays in ps, APB
+4 ns, every cycle count of the interface, the layers, the IR drop shares, the
+SLVT share, the starting utilization and the throughput.
+
+**The setting.** The core period is the grade's one setting, as the define
+``BSU_DIST_LANES`` is the lane build's. It is the ``core_clk`` period of the
+level's design description: ``designs/bsu_part16_1100.json`` and
+``designs/bsu_top16_1100.json`` are the 16-lane descriptions at 0.909 ns,
+written by ``scripts/grade_design.py`` (``make grade-designs``; CI fails when
+they differ from what it would write). ``constraints/bsu_period.tcl`` reads the
+period from the description that ``BSU_DESIGN`` names, which the build exports
+and each sign-off mode sets, and every mode SDC takes its clock period and its
+one-cycle bounds (the raw resets and the APB crossings) from it. ``make
+X16-1100`` runs ``make X`` with ``VARIANT=16 GRADE=1100``; ``scripts/lanes.py
+--period`` fails when the partition's and the top's periods disagree. Nothing
+else is copied: the RTL, flow scripts, own checks and sign-off settings are the
+16-lane build's.
+
+**Released levels unchanged.** With the period read from the descriptions, the
+four released levels' synthesized netlists and written mode SDCs (func and
+shift, as the hand-off script writes them from the final database) are
+byte-identical to release 1.3's build (``scripts/released_unchanged.sh``, run
+record ``grade_trial_1``). This is the check of review rows S1 and S4 for the
+released levels.
+
+**What the grade shares.** The grade keeps ``bsu_part16``'s and
+``bsu_top16``'s outlines, pins, partition placements and bumps, taken
+explicitly: ``flow/bsu_part/tile16.mk`` and ``flow/bsu_top/tile16.mk`` hold the
+16-lane floorplans' die and core as release 1.3 built them, the grade's
+floorplans take them with ``--tile`` instead of sizing a core, and the top's
+sign-off includes ``signoff/bsu_top16.bumps.toml``. ``flow/bsu_part/pins16.tcl``
+and ``flow/bsu_top/pins16.tcl`` are the 16-lane levels' pin placements as the
+flow's I/O placement step wrote them in release 1.3; the grade's flow places its
+pins from them (``FOOTPRINT_TCL``) and runs no I/O placement of its own. The
+first full pass of the grade had placed its own pins in the same bands, in
+another order, which ``make dropin16-1100`` caught at 411 of the partition's
+436 pins and 730 of the top's 822 (``grade_trial_1``). The blockages and
+partition placements follow from the same outline by the same scripts.
+``make check-tile16-1100`` compares the tile and pin files with the 16-lane
+build's floorplans and pin placements, and ``make dropin16-1100`` compares the grade's routed partition
+abstract with ``bsu_part16``'s (outline and every pin's layer and shapes) and
+the grade's routed top with ``bsu_top16``'s (die, pins and partition
+placements); both fail on any difference (review row S2). The module and cell
+names stay ``bsu_part`` and ``bsu_top``, so the grade's views are used only as
+one set from its hand-off folder, whose ``MANIFEST`` records the lane count and
+the period (Wadena-BSU integration, Choosing a build).
+
+**Fitting the tile.** The floorplan step fails when the grade's synthesized
+netlist, with its flops counted as scan flops and its macros, fills the 16-lane
+core above 54%. Synthesized at 909 ps with the 16-lane settings it filled
+54.16% (cell area 5,068 um\ :sup:`2` against 5,007.5 at 1.0 GHz), so the grade
+is synthesized at ``high`` effort with SLVT priced at 0.05 in place of 0.2
+(``tools/tools.mk``): threshold in place of area, since the Vt flavours share
+footprints. Its netlist fills 53.75% (4,989 um\ :sup:`2`), with 867 SLVT cells
+of 31,493; the 1.0 GHz levels keep the defaults. At the default effort with
+SLVT at 0.1 or 0.05 it filled 54.29% and 54.06%, and at ``high`` with 0.2,
+53.88% with 55 ps of estimated slack missing.
+
+**Port budgets at 909 ps.** The budget table is keyed by level: a level with a
+table named after it reads that one (``constraints/bsu_part16_1100.budgets.tsv``),
+the 1.0 GHz levels read ``constraints/bsu_part.budgets.tsv``, whose rows are
+unchanged. Likewise the sign-off bounds on the partition's port constraints
+moved from the shared settings into ``signoff/bsu_part.ports.toml`` (1.0 GHz)
+and ``signoff/bsu_part16_1100.ports.toml``. At 909 ps 879 ps remain after
+uncertainty. The lane inputs, whose two sides took 471 and 268 ps, are split
+evenly again: the top 540 ps and the partition 339 ps (from 550 and 420). The
+descriptor, credit and configuration inputs keep the top's 450, 450 and 560 ps,
+which leave both sides at least 75 ps over their measured needs, and the outputs
+keep the top's 400 and 450 ps and the 80 ps clock-to-pin guarantee, so the
+partition keeps 479 and 429 ps. The north input of 450 ps and south output of
+500 ps are the fabric's, fixed in time, so the top's own budgets shrink by the
+91 ps.
+
+**Classes and fixes.** The run record ``grade_trial_1`` gives the worst paths by
+class at placement, after routing and after the ECO stage. At placement (ideal
+clocks) the partition missed by 29 ps on the distance tree's adder levels
+(``u_dist.tree``) and by 22 ps on the result port's output budget; the flow's
+repair after the tree and its routing closed both, and the routed partition
+had +43.8 ps before the ECO stage, against +29.3 ps for ``bsu_part16`` at
+1.0 GHz: the netlist synthesized at 909 ps with more SLVT is faster. By class
+after routing: distance tree +43.8 ps, abort loop (accumulator compare into
+the read sequencer's candidate and chunk registers) +101.9 ps, beam insert
+and the threshold's fan-out into the entries' clock gate enables +50.5 ps,
+visited filter +47.4 ps. At the top the routed layout had +2.7 ps before the
+ECO stage, on ``n_valid`` into lane 1's clock gate enable at the north port
+registers, then the merger's port data (+8.9 ps) and the scan inputs of
+partition 0 at the functional clock (+9.2 ps); the spine stations had +178 ps.
+The ECO stage's SLVT swaps took the gate enables and the merger to +40 ps and
+over; the partition-0 scan inputs stayed at +10.9 ps (in the functional mode
+their flops never take scan data, but sign-off times them). No RTL change was
+needed, so none was made, and every cycle count is the 16-lane build's (review
+row S1).
+
+**ECO targets.** The partition keeps its 40 ps setup target and goal and its
+20 ps hold target: routed at 909 ps it already had +43.8 ps. The top takes
+the partition's 40 ps in place of the 16-lane top's 80 ps, whose margin the
+grade's shorter cycle does not have.
+
+**Power.** The IR analysis takes the macro powers scaled by 1.1 (4.4, 2.2 and
+1.65 mW), from the grade's locked limits. The SLVT share, leakage and hold
+repair are reported against the 16-lane build in the run record.
+
 Verification
 ------------
 
@@ -1584,7 +1695,13 @@ Build targets
 to a cache folder, because stages rerun only when the content of their inputs
 changes, and a cache copied back from elsewhere gets its results' dates back.
 Every target ``X`` of the 8-lane build has a twin ``X16`` for the 16-lane
-build (``VARIANT=16``), in ``build/bsu_part16`` and ``build/bsu_top16``.
+build (``VARIANT=16``), in ``build/bsu_part16`` and ``build/bsu_top16``, and a
+twin ``X16-1100`` for the 16-lane build at 1.1 GHz (``VARIANT=16 GRADE=1100``),
+in ``build/bsu_part16_1100`` and ``build/bsu_top16_1100``; ``make
+signoff16-1100`` signs off the grade. ``make grade-designs`` writes the grade's
+design descriptions, ``make check-tile16-1100`` and ``make dropin16-1100``
+compare its tile with the 16-lane build's, and ``make grade-checks-faults`` runs
+the grade's own checks on faulty inputs (in CI).
 
 .. list-table::
    :header-rows: 1

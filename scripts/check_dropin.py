@@ -6,6 +6,7 @@
                                     (name, direction, layer and shapes); obstructions may differ
   --def D --reference-def R         the tops have the same die, the same pins and the same partition
                                     placements (instance, location and orientation)
+  --pins P --reference-pins R       two pin placement scripts place the same pins alike
 Any difference, or a file without the figures it compares, fails.
 """
 
@@ -78,6 +79,18 @@ def def_placement(path):
     return " ".join(die.group(1).split()), parts, top_pins
 
 
+def pin_script(path):
+    pins = {}
+    for line in read(path).splitlines():
+        words = line.split()
+        if words[:1] == ["place_pin"]:
+            name = words[words.index("-pin_name") + 1]
+            pins[name] = " ".join(words)
+    if not pins:
+        fail(f"{path} places no pins")
+    return pins
+
+
 def compare(what, ours, theirs):
     if ours == theirs:
         return 0
@@ -97,6 +110,8 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--lef")
     parser.add_argument("--reference-lef")
+    parser.add_argument("--pins")
+    parser.add_argument("--reference-pins")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--reference-def")
     args = parser.parse_args()
@@ -114,6 +129,12 @@ def main():
         failures += compare("abstract outlines", size, reference_size)
         failures += compare("abstract pins", pins, reference_pins)
         checked.append(f"abstract {args.lef} ({len(pins)} pins) against {args.reference_lef}")
+    if args.pins or args.reference_pins:
+        if not (args.pins and args.reference_pins):
+            fail("--pins and --reference-pins go together")
+        pins, reference_pins = pin_script(args.pins), pin_script(args.reference_pins)
+        failures += compare("pin placements", pins, reference_pins)
+        checked.append(f"pin placement {args.pins} ({len(pins)} pins) against {args.reference_pins}")
     if args.def_file or args.reference_def:
         if not (args.def_file and args.reference_def):
             fail("--def and --reference-def go together")

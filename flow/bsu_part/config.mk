@@ -28,6 +28,11 @@ export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
+# A speed grade keeps its lane build's pin placement (BSU_PINS, from the Makefile); the flow then
+# places no pins of its own.
+ifneq ($(BSU_PINS),)
+export FOOTPRINT_TCL = $(BSU_PINS)
+endif
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PDN_TCL = $(flow_dir)/pdn.tcl
