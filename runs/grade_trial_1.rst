@@ -177,3 +177,17 @@ Second full pass, with the 16-lane pins
 The partition routed at +34.1 / +13.1 ps before the ECO stage. By class:
 distance tree +34.1, abort loop +116.6, accumulator +71.9, beam and gate
 enables +48.8, visited filter +46.9, outputs +60.7 ps.
+The ECO stage took it to +42.0 / +20.0 ps in three passes (132, 7 and 4 hold
+buffers, 49 Vt swaps; SLVT 5.8%).
+
+The top, synthesized again on the new placed partition view, routed at
++20.7 / +3.1 ps. By class before the stage: ``n_valid`` into the lane clock
+gate enables +60.8 ps, the merger +20.7 ps, the dispatcher +28.9 ps, the scan
+inputs of partition 0 at the functional clock +26.6 ps, the other partition
+pins +166.8 ps, the router +129.4 ps, the south outputs +161.5 ps, the spine
+stations +220.1 ps. With the 16-lane pin order the north lane registers sit
+where the 16-lane top has them, and the gate enable class, the plan's
+expected limit (about -9 ps), had 61 ps to spare. The stage (two passes: 250
+and 94 hold buffers, 81 Vt swaps; SLVT 2.6%) left +26.6 / +19.8 ps: the scan
+inputs of partition 0 stayed below the 40 ps target, and one merger endpoint
+stayed at +19.8 ps hold, held back by the setup goal.
