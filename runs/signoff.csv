@@ -33,6 +33,23 @@ bsu_part16,setup_slack_ns,0.029307
 bsu_part16,synth_cells,32010
 bsu_part16,timed_endpoints,35442
 bsu_part16,wire_length_um,299717
+bsu_part16_1100,bench_candidate_cycles,16.25
+bsu_part16_1100,bench_credit_loop,8
+bsu_part16_1100,bench_lanes,16
+bsu_part16_1100,bench_query_start_words,34
+bsu_part16_1100,cell_area_um2,6359.58
+bsu_part16_1100,core_area_um2,19316.5
+bsu_part16_1100,die_area_um2,19938.4
+bsu_part16_1100,excepted_endpoints,8
+bsu_part16_1100,exceptions,4
+bsu_part16_1100,hold_slack_ns,0.020019
+bsu_part16_1100,max_delays_ns,0.909
+bsu_part16_1100,period_ns,0.909
+bsu_part16_1100,power_mw,53.6845
+bsu_part16_1100,setup_slack_ns,0.04196
+bsu_part16_1100,synth_cells,31493
+bsu_part16_1100,timed_endpoints,35442
+bsu_part16_1100,wire_length_um,313800
 bsu_top,bench_candidate_cycles,32.011
 bsu_top,bench_credit_loop,8
 bsu_top,bench_lanes,8
