@@ -121,7 +121,50 @@ What changes, so that the views are used only as one set:
 * Inside the top the north inputs have 429 ps and the south outputs 379 ps
   after the fabric's 450 and 500 ps, 91 ps less than at 1.0 GHz.
 * The mean clock arrival at the top's registers, from which the I/O budgets
-  count, is given with the sign-off figures below against ``bsu_top16``'s.
+  count, is 543.8 ps at SS for ``core_clk`` (``top16_1100_signoff_1``), against
+  476.3 ps for ``bsu_top16`` (``top16_signoff_6``): 67.5 ps later, outside the
+  10 ps that the plan allows. **A chip that takes this grade must rebalance its
+  fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at
+  TT, 320.2 ps at FF), since every north, south and APB budget counts from it.
+  The grade's tree was not changed to hold the 16-lane figure; the cause of the
+  later arrival is not traced yet (the partition's own mean arrival moved only
+  from 236.8 to 248.8 ps).
+
+Development figures of the grade (not a release run), against the 16-lane
+build of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16 lanes at 1.1 GHz
+     - 16 lanes at 1.0 GHz (``release_5``)
+   * - setup slack at SS
+     - partition +42.0 ps (``part16_1100_signoff_2``); top +26.6 ps
+       (``top16_1100_signoff_1``)
+     - partition +45.5 ps; top +82.3 ps
+   * - hold slack at FF
+     - partition +20.0 ps; top +19.8 ps; north inputs routed +20.0 ps
+     - partition +20.0 ps; top +20.0 ps; north inputs +20.2 ps
+   * - static IR drop, worst rail
+     - partition 0.44%; top 1.52% (macro powers x1.1)
+     - partition 0.57%; top 1.38%
+   * - power at TT, ``workload``
+     - partition 53.7 mW; top 227.2 mW
+     - partition 48.7 mW; top 205.9 mW
+   * - partition leakage at TT
+     - 0.822 mW
+     - 0.796 mW
+   * - SLVT share
+     - partition 5.8%; top 2.6%
+     - partition 2.6%; top 1.9%
+   * - hold buffers (flow after the tree; ECO stage)
+     - partition 4,119 and 143; top 1,689 and 344
+     - partition 4,208 and 155; top 2,511 and 246
+   * - mean clock arrival at SS
+     - partition 248.8 ps; top ``core_clk`` 543.8 ps
+     - partition 236.8 ps; top ``core_clk`` 476.3 ps
+
 
 Changes for integrators of release 1.2
 ---------------------------------------

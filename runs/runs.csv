@@ -94,3 +94,7 @@ top16_signoff_6,bsu_top16,sign-off,82.3,0,20.0,,0,,14256,"f6dc185, release_5: SI
 own_checks16_4,bsu_top16,own checks,45.5,0,19.6,,,,,"f6dc185, release_5: 21 passed; SLVT 2.6% and 1.9%, flat (edge +106.2/+46.8), latency (+201.2/+86.8), port budgets 0 findings, hand-off within 3.2 ps, flat 6.8 ps; own-checks-faults16 pass"
 release_5,all four,release,,,,,,,,"f6dc185 from a clean clone: SIGNOFF_ARGS=--release make signoff and make signoff16 side by side (94 and 97 min, 21 passed each): SIGNOFF PASS with the lock check and the release bars at all four levels"
 ci_5,both,CI,,,,,,,,"clean clone of 28b30e4 (tag v1.3), empty HOME, bare PATH: 7 passed, 0 failed in 8.9 min; mutants 28 of 30 and 19 of 20 at all four levels"
+grade_trial_1,bsu_part16_1100,trial,-29.3,-130.5,-21.8,,,,37019,"89d1306: placement at 909 ps in the 16-lane tile (ideal clocks): distance tree and result outputs worst; netlist fills 53.75% (high effort, SLVT price 0.05; 54.16% at the defaults)"
+part16_1100_signoff_1,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106, second full pass (16-lane pins): 28 passed, failed only record (no row for a new level); IR 0.44%; 53.7 mW"
+part16_1100_signoff_2,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106, same layout with --record: SIGNOFF PASS; row written to runs/signoff.csv"
+top16_1100_signoff_1,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106: 28 passed, failed record (new level) and levels (read part16_1100_signoff_1's FAIL); IR 1.52%; 227.2 mW; mean core_clk arrival 543.8 ps at SS (bsu_top16 476.3)"
