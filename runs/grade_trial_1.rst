@@ -191,3 +191,45 @@ expected limit (about -9 ps), had 61 ps to spare. The stage (two passes: 250
 and 94 hold buffers, 81 Vt swaps; SLVT 2.6%) left +26.6 / +19.8 ps: the scan
 inputs of partition 0 stayed below the 40 ps target, and one merger endpoint
 stayed at +19.8 ps hold, held back by the setup goal.
+
+Sign-off of the second pass
+---------------------------
+
+``make signoff16-1100`` (``SIGNOFF_ARGS`` empty) at 96fd106 rebuilt both
+grade levels in this folder and ran their sign-off and the own checks:
+
+* ``part16_1100_signoff_1``: 28 passed; ``record`` failed, since
+  ``runs/signoff.csv`` had no row for a new level. Setup +42.0 ps, hold
+  +20.0 ps, IR drop 0.44%, power 53.7 mW at TT, 31,493 cells.
+* ``part16_1100_signoff_2``: the same layout with ``--record`` (own ``--out``):
+  SIGNOFF PASS; the row is committed.
+* ``part16_1100_signoff_3``: the same layout with the lock check and
+  ``--release`` (own ``--out``): SIGNOFF PASS, 29 passed.
+* ``top16_1100_signoff_1``: 28 passed (slack, clocks, IR, DRC and LVS among
+  them); ``record`` failed for the new level, and ``levels`` failed because it
+  read ``part16_1100_signoff_1``'s report, which says FAIL for its record
+  alone. Setup +26.6 ps, hold +19.8 ps, IR drop 1.52%, power 227.2 mW, clock
+  slew 27.1 ps, port-register skew 12.4 ps, mean ``core_clk`` arrival at SS
+  543.8 ps (``bsu_top16``: 476.3 ps).
+* ``top16_1100_signoff_2``: the top with ``--record`` (own ``--out``), started
+  while the own checks still read the partition's first sign-off folder, so
+  its ``levels`` check reads that report again.
+* Own checks (``own_checks16_1100_1``) that had passed when this record was
+  written: north input hold 20.0 ps at FF (``make port-hold``, bar 20 ps),
+  both floorplan checks (partition utilization 0.554 after scan and
+  repair), equivalence of the routed partition with its RTL, four-state
+  reset, scan shift of every chain at both levels, SLVT share 5.8% and 2.6%,
+  and flat timing of both levels with their extracted parasitics: setup
+  +28.3 ps at SS (the worst path crosses into partition 0's scan input at the
+  functional clock), hold +19.3 ps at FF, worst edge hold +53.3 ps.
+
+``make dropin16-1100`` on the second pass: the tile outlines and pin
+placement files equal the 16-lane build's, the grade's partition abstract
+equals ``bsu_part16``'s (outline and all 436 pins), and the top has the same
+die, partition placements and pin places; 351 of its M7 pins are drawn 70 nm
+long where the 16-lane top's are 69 nm, from the same die edge (place_pin
+against the I/O placer), which the check notes and allows.
+
+Not done here: a top sign-off after a passing partition run, the top's
+release bars, the hand-off timing and bus plan at the grade if the own checks
+above had not reached them, and the release run of all six levels.

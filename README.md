@@ -37,8 +37,8 @@ mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
 
 | target | specification | 8 lanes | 16 lanes | 16 lanes at 1.1 GHz (development runs) | runs |
 |---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty | partition +44.3 ps; top +43.0 ps; flat +43.0 ps, +77.2 ps across a partition edge | partition +45.5 ps; top +82.3 ps; flat +45.5 ps, +106.2 ps across an edge | partition +42.0 ps; top +26.6 ps, at 909 ps | sign-off runs, own checks |
-| hold at SS and FF | 8 ps uncertainty | partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +65.6 ps across an edge | partition +20.0 ps; top +20.0 ps; flat +19.6 ps, +46.8 ps across an edge | partition +20.0 ps; top +19.8 ps | same |
+| setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty | partition +44.3 ps; top +43.0 ps; flat +43.0 ps, +77.2 ps across a partition edge | partition +45.5 ps; top +82.3 ps; flat +45.5 ps, +106.2 ps across an edge | partition +42.0 ps; top +26.6 ps; flat +28.3 ps, at 909 ps | sign-off runs, own checks |
+| hold at SS and FF | 8 ps uncertainty | partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +65.6 ps across an edge | partition +20.0 ps; top +20.0 ps; flat +19.6 ps, +46.8 ps across an edge | partition +20.0 ps; top +19.8 ps; flat +19.3 ps, +53.3 ps across an edge | same |
 | partition margins, goal of this release | release 1.0's +37.8 ps setup, +16.2 ps hold | +44.3 ps, +20.0 ps (from +29.7 ps, +9.0 ps routed) | +45.5 ps, +20.0 ps (from +29.3 ps, +14.5 ps) | +42.0 ps, +20.0 ps (from +34.1 ps, +13.1 ps routed) | ECO stage reports, `runs/eco_stage_1.rst` |
 | top margins, goal | at least release 1.2's (+33.9 / +12.7 ps at 8 lanes, +77.1 / +14.3 ps at 16) | +43.0 ps, +20.0 ps | +82.3 ps, +20.0 ps | +26.6 ps, +19.8 ps (16-lane top at 1.0 GHz: +82.3 ps) | top sign-off runs |
 | top north inputs, hold at FF, routed | 20 ps repair margin, no layout-only input delay | +20.0 ps | +20.2 ps | +20.0 ps | `make port-hold`, `make port-hold16` |
