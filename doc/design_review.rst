@@ -381,9 +381,11 @@ was run so far.
        the period. The grade publishes its mean arrival and holds it within
        10 ps of ``bsu_top16``'s, or the integration notes say the chip must
        rebalance.
-     - The grade's hand-off ``MANIFEST`` and Wadena-BSU integration, Choosing
-       a build; the mean arrival in the grade's top sign-off against
-       ``bsu_top16``'s.
+     - The grade's hand-off ``MANIFEST`` (third line: the core period) and
+       Wadena-BSU integration, The faster speed grade at 1.1 GHz; the mean
+       arrival in the grade's top sign-off, 543.8 ps at SS against
+       ``bsu_top16``'s 476.3 ps: 67.5 ps later, so the notes say that the
+       chip must rebalance (``top16_1100_signoff_1``).
    * - G4
      - The partition budget table had no period key and every partition
        level's sign-off configuration bounded its port constraints from it.
@@ -394,6 +396,7 @@ was run so far.
        (``constraints/bsu_part16_1100.budgets.tsv``,
        ``signoff/bsu_part16_1100.ports.toml``); the 1.0 GHz rows are
        unchanged.
-     - ``make port-budgets16-1100`` with 0 findings; the released levels'
+     - ``make port-budgets16-1100``: 0 findings at the grade
+       (``own_checks16_1100_1``); the released levels'
        written func and shift SDCs byte-identical to release 1.3's
        (``scripts/released_unchanged.sh``).

@@ -78,10 +78,12 @@ One chip library holds one build or the other, never both. The two builds'
 views carry the same module and cell names, ``bsu_part`` and ``bsu_top``, so a
 library that held both would bind whichever it read last. Each hand-off folder's
 ``MANIFEST`` names the lane count on its second line, for example
-``# built with 16 distance lanes (BSU_DIST_LANES)``, and on its third the
-commit of the sources (``# built from commit 916b4f9...``). Check both lines
-before taking a view into the library, and take the abstract, GDS, netlists,
-Liberty, SPEF and SDC of one level from the same folder.
+``# built with 16 distance lanes (BSU_DIST_LANES)``, the core period on its
+third (``# core period 1000 ps (core_clk, 1000 MHz)``, since the 1.1 GHz
+grade), and on its fourth the commit of the sources (``# built from commit
+916b4f9...``). Check these lines before taking a view into the library, and
+take the abstract, GDS, netlists, Liberty, SPEF and SDC of one level from the
+same folder.
 
 The faster speed grade at 1.1 GHz
 ---------------------------------

@@ -221,7 +221,11 @@ grade levels in this folder and ran their sign-off and the own checks:
   reset, scan shift of every chain at both levels, SLVT share 5.8% and 2.6%,
   and flat timing of both levels with their extracted parasitics: setup
   +28.3 ps at SS (the worst path crosses into partition 0's scan input at the
-  functional clock), hold +19.3 ps at FF, worst edge hold +53.3 ps.
+  functional clock), hold +19.3 ps at FF, worst edge hold +53.3 ps; tap
+  latency on the routed netlists 5 cycles north and 4 south at all four taps,
+  worst slack +149.1 and +41.5 ps; port budgets against the grade's own
+  table, 0 findings, least margins 61.6 ps setup on the top's side, 32.1 ps
+  on the partition's (the credit outputs), and 25.2 and 14.9 ps hold.
 
 ``make dropin16-1100`` on the second pass: the tile outlines and pin
 placement files equal the 16-lane build's, the grade's partition abstract

@@ -43,8 +43,8 @@ mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
 | top margins, goal | at least release 1.2's (+33.9 / +12.7 ps at 8 lanes, +77.1 / +14.3 ps at 16) | +43.0 ps, +20.0 ps | +82.3 ps, +20.0 ps | +26.6 ps, +19.8 ps (16-lane top at 1.0 GHz: +82.3 ps) | top sign-off runs |
 | top north inputs, hold at FF, routed | 20 ps repair margin, no layout-only input delay | +20.0 ps | +20.2 ps | +20.0 ps | `make port-hold`, `make port-hold16` |
 | APB clock; north and south budgets | 100 MHz asynchronous; 450 and 500 ps, APB 4 ns | crossings bounded at 1.0 ns; budgets constrained and met | same | crossings bounded at 909 ps; top shares 429 and 379 ps | top sign-off runs |
-| partition port budgets | each side within its share alone | 0 findings; least margins 20.4 ps setup, 17.2 ps hold | 0 findings; 24.5 ps, 8.1 ps | own table at 909 ps (lane inputs 540 ps); see own checks | own checks |
-| north pin to chunk store; partition result to south pin | at most 5 and 4 cycles | 5 and 4 at every tap, worst slack +237.7 and +43.0 ps | 5 and 4, +201.2 and +86.8 ps | bench and top sign-off pass; tap latency see own checks | bench, own checks |
+| partition port budgets | each side within its share alone | 0 findings; least margins 20.4 ps setup, 17.2 ps hold | 0 findings; 24.5 ps, 8.1 ps | own table at 909 ps (lane inputs 540 ps): 0 findings; least margins 32.1 ps setup, 14.9 ps hold | own checks |
+| north pin to chunk store; partition result to south pin | at most 5 and 4 cycles | 5 and 4 at every tap, worst slack +237.7 and +43.0 ps | 5 and 4, +201.2 and +86.8 ps | 5 and 4 at every tap, worst slack +149.1 and +41.5 ps | bench, own checks |
 | clock slew at TT; port-register skew | 60 ps; 5% or 30 ps | partition 26.5 and 9.1 ps; top 27.3 and 11.4 ps | partition 29.5 and 17.1 ps; top 27.5 and 11.2 ps | partition 27.1 and 9.1 ps; top 27.1 and 12.4 ps | sign-off runs |
 | throughput, cycles a lane dimension | at most 1.05 | 1.000 (32.01 cycles a candidate) | 1.016 (16.25); a query start costs 34 lane words | 1.016 | bench `workload` |
 | partition outline | at most 19,600 um2 (8 lanes), 20,300 um2 (16) | 109.728 x 174.420 um, 19,138.8 um2 | 111.888 x 178.200 um, 19,938.4 um2 | the 16-lane tile: 111.888 x 178.200 um; netlist fills 53.75% of its core | partition sign-off runs |
