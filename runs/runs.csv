@@ -98,3 +98,6 @@ grade_trial_1,bsu_part16_1100,trial,-29.3,-130.5,-21.8,,,,37019,"89d1306: placem
 part16_1100_signoff_1,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106, second full pass (16-lane pins): 28 passed, failed only record (no row for a new level); IR 0.44%; 53.7 mW"
 part16_1100_signoff_2,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106, same layout with --record: SIGNOFF PASS; row written to runs/signoff.csv"
 top16_1100_signoff_1,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106: 28 passed, failed record (new level) and levels (read part16_1100_signoff_1's FAIL); IR 1.52%; 227.2 mW; mean core_clk arrival 543.8 ps at SS (bsu_top16 476.3)"
+ci_6,all,CI,,,,,,,,"clean clone of dd6fcd8, empty HOME, bare PATH: 8 passed, 0 failed in about 17.5 min beside the grade's sign-off runs; new step grade (grade designs and their faulty inputs)"
+part16_1100_signoff_3,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106 layout, lock check and --release: SIGNOFF PASS, 29 passed"
+own_checks16_1100_1,bsu_top16_1100,own checks,28.3,0,19.3,,,,,"96fd106 layouts in make signoff16-1100: port-hold 20.0 ps, floorplans, equivalence, four-state, scan, SLVT 5.8% and 2.6%, flat (+28.3/+19.3, edge hold +53.3), latency 5/4 (+149.1/+41.5), port budgets 0 findings, bus plan, hand-off"

@@ -73,9 +73,11 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 16-lane build at 1.1 GHz; every X16 has a twin X16-1100
     make dropin16-1100    # the grade's tile, abstract and top pins against the 16-lane build's
 
-`.ci/run` from a clean clone of 28b30e4 (tag `v1.3`) with a cold build
-folder, an empty HOME and a bare PATH: 7 passed, 0 failed in 8.9 minutes
-(`ci_5`). Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
+`.ci/run` from a clean clone of dd6fcd8 with a cold build folder, an empty
+HOME and a bare PATH: 8 passed, 0 failed in about 17.5 minutes (`ci_6`; the
+machine also ran the grade's sign-off and own checks; 7 passed in 8.9 minutes
+at `v1.3` alone, `ci_5`). The new step checks the grade's design descriptions
+and runs its own checks on faulty inputs. Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
 integration describes the hand-off views; `runs/` holds a record of each run
 that decided something.
 
