@@ -1539,21 +1539,23 @@ partition keeps 479 and 429 ps. The north input of 450 ps and south output of
 class at placement, after routing and after the ECO stage. At placement (ideal
 clocks) the partition missed by 29 ps on the distance tree's adder levels
 (``u_dist.tree``) and by 22 ps on the result port's output budget; the flow's
-repair after the tree and its routing closed both, and the routed partition
-had +43.8 ps before the ECO stage, against +29.3 ps for ``bsu_part16`` at
-1.0 GHz: the netlist synthesized at 909 ps with more SLVT is faster. By class
-after routing: distance tree +43.8 ps, abort loop (accumulator compare into
-the read sequencer's candidate and chunk registers) +101.9 ps, beam insert
-and the threshold's fan-out into the entries' clock gate enables +50.5 ps,
-visited filter +47.4 ps. At the top the routed layout had +2.7 ps before the
-ECO stage, on ``n_valid`` into lane 1's clock gate enable at the north port
-registers, then the merger's port data (+8.9 ps) and the scan inputs of
-partition 0 at the functional clock (+9.2 ps); the spine stations had +178 ps.
-The ECO stage's SLVT swaps took the gate enables and the merger to +40 ps and
-over; the partition-0 scan inputs stayed at +10.9 ps (in the functional mode
-their flops never take scan data, but sign-off times them). No RTL change was
-needed, so none was made, and every cycle count is the 16-lane build's (review
-row S1).
+repair after the tree and its routing closed both. In the pass with the 16-lane
+pins the routed partition had +34.1 ps before the ECO stage (``bsu_part16`` at
+1.0 GHz: +29.3 ps), since the netlist synthesized at 909 ps with more SLVT is
+faster. By class after routing: distance tree +34.1 ps, abort loop (the
+accumulator compare into the read sequencer's candidate and chunk registers)
++116.6 ps, accumulator +71.9 ps, beam insert and the threshold's fan-out into
+the entries' clock gate enables +48.8 ps, visited filter +46.9 ps. The top
+routed at +20.7 ps: the merger's port data +20.7 ps, the scan inputs of
+partition 0 at the functional clock +26.6 ps, the dispatcher +28.9 ps,
+``n_valid`` into the north lane clock gate enables +60.8 ps (the plan had
+expected about -9 ps; with the 16-lane pin order the north registers sit
+where the 16-lane top has them), the spine stations +220 ps. The ECO stage
+took the partition to +42.0 / +20.0 ps and the top to +26.6 / +19.8 ps, where
+the scan inputs of partition 0 stayed below its 40 ps target (in the
+functional mode their flops never take scan data, but sign-off times them).
+No RTL change was needed, so none was made, and every cycle count is the
+16-lane build's (review row G1).
 
 **ECO targets.** The partition keeps its 40 ps setup target and goal and its
 20 ps hold target: routed at 909 ps it already had +43.8 ps. The top takes
