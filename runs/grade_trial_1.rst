@@ -212,8 +212,9 @@ grade levels in this folder and ran their sign-off and the own checks:
   slew 27.1 ps, port-register skew 12.4 ps, mean ``core_clk`` arrival at SS
   543.8 ps (``bsu_top16``: 476.3 ps).
 * ``top16_1100_signoff_2``: the top with ``--record`` (own ``--out``), started
-  while the own checks still read the partition's first sign-off folder, so
-  its ``levels`` check reads that report again.
+  while the own checks still read the partition's first sign-off folder:
+  28 passed, ``levels`` failed again on that report; the top's row is
+  committed.
 * Own checks (``own_checks16_1100_1``) that had passed when this record was
   written: north input hold 20.0 ps at FF (``make port-hold``, bar 20 ps),
   both floorplan checks (partition utilization 0.554 after scan and
@@ -225,7 +226,10 @@ grade levels in this folder and ran their sign-off and the own checks:
   latency on the routed netlists 5 cycles north and 4 south at all four taps,
   worst slack +149.1 and +41.5 ps; port budgets against the grade's own
   table, 0 findings, least margins 61.6 ps setup on the top's side, 32.1 ps
-  on the partition's (the credit outputs), and 25.2 and 14.9 ps hold.
+  on the partition's (the credit outputs), and 25.2 and 14.9 ps hold; the
+  hand-off MANIFESTs carry the period line (``# core period 909 ps``); the
+  hand-off views timed alone agree with the sign-off within 3.9 ps (bound
+  20 ps).
 
 ``make dropin16-1100`` on the second pass: the tile outlines and pin
 placement files equal the 16-lane build's, the grade's partition abstract

@@ -101,3 +101,4 @@ top16_1100_signoff_1,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106:
 ci_6,all,CI,,,,,,,,"clean clone of dd6fcd8, empty HOME, bare PATH: 8 passed, 0 failed in about 17.5 min beside the grade's sign-off runs; new step grade (grade designs and their faulty inputs)"
 part16_1100_signoff_3,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106 layout, lock check and --release: SIGNOFF PASS, 29 passed"
 own_checks16_1100_1,bsu_top16_1100,own checks,28.3,0,19.3,,,,,"96fd106 layouts in make signoff16-1100: port-hold 20.0 ps, floorplans, equivalence, four-state, scan, SLVT 5.8% and 2.6%, flat (+28.3/+19.3, edge hold +53.3), latency 5/4 (+149.1/+41.5), port budgets 0 findings, bus plan, hand-off"
+top16_1100_signoff_2,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106 layout with --record: 28 passed, levels failed (read part16_1100_signoff_1's FAIL); row written to runs/signoff.csv"

@@ -86,3 +86,21 @@ bsu_top16,setup_slack_ns,0.077079
 bsu_top16,synth_cells,14260
 bsu_top16,timed_endpoints,31086
 bsu_top16,wire_length_um,668691
+bsu_top16_1100,bench_candidate_cycles,16.25
+bsu_top16_1100,bench_credit_loop,8
+bsu_top16_1100,bench_lanes,16
+bsu_top16_1100,bench_query_start_words,34
+bsu_top16_1100,cell_area_um2,3957.2
+bsu_top16_1100,core_area_um2,20027.6
+bsu_top16_1100,cycles_per_lane_dimension,1.01562
+bsu_top16_1100,die_area_um2,103903
+bsu_top16_1100,excepted_endpoints,144
+bsu_top16_1100,exceptions,8
+bsu_top16_1100,hold_slack_ns,0.019824
+bsu_top16_1100,max_delays_ns,0.909
+bsu_top16_1100,period_ns,0.909
+bsu_top16_1100,power_mw,227.2
+bsu_top16_1100,setup_slack_ns,0.026616
+bsu_top16_1100,synth_cells,14150
+bsu_top16_1100,timed_endpoints,31086
+bsu_top16_1100,wire_length_um,687276

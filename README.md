@@ -56,8 +56,8 @@ mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
 | cells | about 25,000 a partition, 14,000 top | 29,769 a partition, 14,229 top, 133,305 in all | 32,000, 14,256, 142,256 | 31,493 a partition, 14,150 top | sign-off runs |
 | SRAM macros | 24 | 24 | 24 | 24 | |
 | coverage; mutation bars | 90%; 26 of 30, 14 of 20 control | 99.7 to 99.8%; 28 of 30 and 19 of 20 at both levels | same | bench, coverage and mutants pass at both levels | sign-off runs |
-| hand-off views against sign-off | within 20 ps | within 2.9 ps; flat 7.0 ps | within 3.2 ps; flat 6.8 ps | see own checks | `make handoff-timing`, `-flat` |
-| sign-off | SIGNOFF PASS at every level | PASS with the lock check and the release bars | PASS, with the outline goals | partition PASS (lock check; record written); top: every check but `levels` and `record` passed, see open list | sign-off runs |
+| hand-off views against sign-off | within 20 ps | within 2.9 ps; flat 7.0 ps | within 3.2 ps; flat 6.8 ps | within 3.9 ps (flat run: see record) | `make handoff-timing`, `-flat` |
+| sign-off | SIGNOFF PASS at every level | PASS with the lock check and the release bars | PASS, with the outline goals | partition PASS, also with `--release`; top: every check but `levels` passed, see open list | sign-off runs |
 
 ## Build and test
 
@@ -98,9 +98,13 @@ Open, and weaknesses found:
   `--release`) has not been run, and `v1.4` is not tagged. The grade's
   partition passed its sign-off (`part16_1100_signoff_2`, with `--record`); its
   top passed every check but two in `top16_1100_signoff_1`: `record` (no row
-  yet for a new level, written by a `--record` run since) and `levels`, which
-  read the partition's first run, failed only on its own `record`. A top run
-  after the partition's passing run is still to be made.
+  yet for a new level) and `levels`, which read the partition's first run,
+  failed only on its own `record`. The `--record` run `top16_1100_signoff_2`
+  wrote the top's row and passed every check but `levels`, for the same
+  reason: the partition's passing runs went to folders of their own while the
+  own checks still read its first. A top run after a passing partition run in
+  the partition's sign-off folder, and the top's release bars, are still to be
+  made.
 * The grade's mean `core_clk` arrival at the top's registers is 543.8 ps at SS,
   67.5 ps after `bsu_top16`'s 476.3 ps, outside the plan's 10 ps: a chip taking
   the grade must rebalance its fabric stations (Wadena-BSU integration, The
