@@ -229,7 +229,11 @@ grade levels in this folder and ran their sign-off and the own checks:
   on the partition's (the credit outputs), and 25.2 and 14.9 ps hold; the
   hand-off MANIFESTs carry the period line (``# core period 909 ps``); the
   hand-off views timed alone agree with the sign-off within 3.9 ps (bound
-  20 ps).
+  20 ps), and ``make handoff-timing-flat`` passed too.
+
+``make signoff16-1100`` ended with 19 steps passed and 2 failed, the two
+sign-off steps above (``record`` at both levels, and ``levels`` at the top
+behind the partition's ``record``); every own check passed.
 
 ``make dropin16-1100`` on the second pass: the tile outlines and pin
 placement files equal the 16-lane build's, the grade's partition abstract
@@ -238,6 +242,6 @@ die, partition placements and pin places; 351 of its M7 pins are drawn 70 nm
 long where the 16-lane top's are 69 nm, from the same die edge (place_pin
 against the I/O placer), which the check notes and allows.
 
-Not done here: a top sign-off after a passing partition run, the top's
-release bars, the hand-off timing and bus plan at the grade if the own checks
-above had not reached them, and the release run of all six levels.
+Not done here: a top sign-off after a passing partition run in the
+partition's own sign-off folder, the top's release bars, and the release run
+of all six levels from one clean checkout.

@@ -56,7 +56,7 @@ mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
 | cells | about 25,000 a partition, 14,000 top | 29,769 a partition, 14,229 top, 133,305 in all | 32,000, 14,256, 142,256 | 31,493 a partition, 14,150 top | sign-off runs |
 | SRAM macros | 24 | 24 | 24 | 24 | |
 | coverage; mutation bars | 90%; 26 of 30, 14 of 20 control | 99.7 to 99.8%; 28 of 30 and 19 of 20 at both levels | same | bench, coverage and mutants pass at both levels | sign-off runs |
-| hand-off views against sign-off | within 20 ps | within 2.9 ps; flat 7.0 ps | within 3.2 ps; flat 6.8 ps | within 3.9 ps (flat run: see record) | `make handoff-timing`, `-flat` |
+| hand-off views against sign-off | within 20 ps | within 2.9 ps; flat 7.0 ps | within 3.2 ps; flat 6.8 ps | within 3.9 ps; the flat run passes too | `make handoff-timing`, `-flat` |
 | sign-off | SIGNOFF PASS at every level | PASS with the lock check and the release bars | PASS, with the outline goals | partition PASS, also with `--release`; top: every check but `levels` passed, see open list | sign-off runs |
 
 ## Build and test
