@@ -475,6 +475,24 @@ port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
 	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
 	@echo "north input hold bar: $(PORT_HOLD_BAR) ps, met on the routed level"
 
+# Mean clock arrival at the top's registers, from which the port budgets count, at SS in func mode
+# Lists every register's rising arrival and each partition's clock pin from the routed DEF with the
+# sign-off's parasitics (as port-hold reads the routed level), and prints the mean and each unit's
+# mean late arrival; with CLOCK_ARRIVALS_REF (the list of another build) it prints the changes. The
+# launch clock path of the register nearest the mean, stage by stage, is in the log.
+CLOCK_ARRIVALS_REF ?=
+.PHONY: clock-arrivals
+clock-arrivals: flat-libs
+	BSU_DEF=$(TOP_OUT)/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" \
+	  BSU_LIBS="$(FLAT_SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc \
+	  BSU_SPEF=$(PORT_HOLD_SIGNOFF)/parasitics/SS.spef BSU_CLOCK=core_clk \
+	  BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)" \
+	  BSU_ARRIVALS_OUT=$(TOP)/clock_arrivals_SS.txt \
+	  $(EXTRACT_SHELL) scripts/clock_arrivals.tcl > $(TOP)/clock_arrivals_SS.log 2>&1 \
+	  || { tail -20 $(TOP)/clock_arrivals_SS.log; exit 1; }
+	python3 scripts/clock_arrivals.py $(TOP)/clock_arrivals_SS.txt \
+	  $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF)) | tee $(TOP)/clock_arrivals_SS.rpt
+
 picture-top: $(TOP_OUT)/final.def
 	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
@@ -614,6 +632,10 @@ grade-checks-faults:
 	  --output $(GRADE_FAULTS)/bsu_part16_1100.json --check,$(GRADE_FAULTS)/grade_design.log,is not)
 	$(call expect_failure,python3 scripts/lanes.py --period designs/bsu_part16_1100.json designs/bsu_top16.json,\
 	  $(GRADE_FAULTS)/period_disagree.log,disagree on the core period)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_cut.txt,\
+	  $(GRADE_FAULTS)/arrivals_cut.log,line not understood)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt \
+	  --reference tests/cases/clock_arrivals_other.txt,$(GRADE_FAULTS)/arrivals_other.log,hold different registers)
 	@echo "grade checks: every faulty input failed for its reason"
 
 dropin16-1100: check-tile16-1100

@@ -385,7 +385,9 @@ was run so far.
        Wadena-BSU integration, The faster speed grade at 1.1 GHz; the mean
        arrival in the grade's top sign-off, 543.8 ps at SS against
        ``bsu_top16``'s 476.3 ps: 67.5 ps later, so the notes say that the
-       chip must rebalance (``top16_1100_signoff_1``).
+       chip must rebalance (``top16_1100_signoff_1``). Cause traced by
+       ``make clock-arrivals`` (``clock_arrival_1``): trunk stages +40.1 ps,
+       partition insertion +17.4 ps; not fixed.
    * - G4
      - The partition budget table had no period key and every partition
        level's sign-off configuration bounded its port constraints from it.

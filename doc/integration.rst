@@ -128,9 +128,11 @@ What changes, so that the views are used only as one set:
   10 ps that the plan allows. **A chip that takes this grade must rebalance its
   fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at
   TT, 320.2 ps at FF), since every north, south and APB budget counts from it.
-  The grade's tree was not changed to hold the 16-lane figure; the cause of the
-  later arrival is not traced yet (the partition's own mean arrival moved only
-  from 236.8 to 248.8 ps).
+  The grade's tree was not changed to hold the 16-lane figure. Every unit of
+  the top arrives 65 to 81 ps later: the tree builder sized the trunk's first
+  three stages smaller (+40.1 ps to the split that feeds the partitions), and
+  the partition's own clock insertion grew by 17.4 ps, on which the top's
+  registers are balanced (``clock_arrival_1``, ``make clock-arrivals``).
 
 Development figures of the grade (not a release run), against the 16-lane
 build of release 1.3:

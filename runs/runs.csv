@@ -102,3 +102,4 @@ ci_6,all,CI,,,,,,,,"clean clone of dd6fcd8, empty HOME, bare PATH: 8 passed, 0 f
 part16_1100_signoff_3,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd106 layout, lock check and --release: SIGNOFF PASS, 29 passed"
 own_checks16_1100_1,bsu_top16_1100,own checks,28.3,0,19.3,,,,,"96fd106 layouts in make signoff16-1100: port-hold 20.0 ps, floorplans, equivalence, four-state, scan, SLVT 5.8% and 2.6%, flat (+28.3/+19.3, edge hold +53.3), latency 5/4 (+149.1/+41.5), port budgets 0 findings, bus plan, hand-off"
 top16_1100_signoff_2,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106 layout with --record: 28 passed, levels failed (read part16_1100_signoff_1's FAIL); row written to runs/signoff.csv"
+clock_arrival_1,bsu_top16_1100,analysis,,,,,,,,"96fd106 grade top against release 1.3 bsu_top16, make clock-arrivals at SS: mean 543.6 vs 476.1 ps (+67.5); every unit +65..81; trunk first three stages +40.1 ps (BUFx8/BUFx4/BUFx8 vs BUFx6f/BUFx6f/BUFx12); partition insertion +17.4 ps"

@@ -108,7 +108,9 @@ Open, and weaknesses found:
 * The grade's mean `core_clk` arrival at the top's registers is 543.8 ps at SS,
   67.5 ps after `bsu_top16`'s 476.3 ps, outside the plan's 10 ps: a chip taking
   the grade must rebalance its fabric stations (Wadena-BSU integration, The
-  faster speed grade at 1.1 GHz). The cause is not traced.
+  faster speed grade at 1.1 GHz). Traced (`runs/clock_arrival_1.rst`): the
+  tree builder sized the trunk's first three stages smaller (+40.1 ps) and the
+  partition's clock insertion grew 17.4 ps; the tree was not changed.
 * The grade's top pins are placed from the 16-lane placement; 351 of its M7
   pins come out 1 nm longer at their inner end than the 16-lane top's
   (same layer, place and die edge), which `make dropin16-1100` notes and
