@@ -401,4 +401,5 @@ was run so far.
      - ``make port-budgets16-1100``: 0 findings at the grade
        (``own_checks16_1100_1``); the released levels'
        written func and shift SDCs byte-identical to release 1.3's
-       (``scripts/released_unchanged.sh``).
+       (``scripts/released_unchanged.sh``), and again in the release run
+       ``release_6``, with the final DEFs.

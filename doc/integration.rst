@@ -123,7 +123,7 @@ What changes, so that the views are used only as one set:
 * Inside the top the north inputs have 429 ps and the south outputs 379 ps
   after the fabric's 450 and 500 ps, 91 ps less than at 1.0 GHz.
 * The mean clock arrival at the top's registers, from which the I/O budgets
-  count, is 543.8 ps at SS for ``core_clk`` (``top16_1100_signoff_1``), against
+  count, is 543.8 ps at SS for ``core_clk`` (``top16_1100_signoff_3``), against
   476.3 ps for ``bsu_top16`` (``top16_signoff_6``): 67.5 ps later, outside the
   10 ps that the plan allows. **A chip that takes this grade must rebalance its
   fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at
@@ -134,7 +134,7 @@ What changes, so that the views are used only as one set:
   the partition's own clock insertion grew by 17.4 ps, on which the top's
   registers are balanced (``clock_arrival_1``, ``make clock-arrivals``).
 
-Development figures of the grade (not a release run), against the 16-lane
+Figures of the grade from the release run ``release_6``, against the 16-lane
 build of release 1.3:
 
 .. list-table::
@@ -144,8 +144,8 @@ build of release 1.3:
      - 16 lanes at 1.1 GHz
      - 16 lanes at 1.0 GHz (``release_5``)
    * - setup slack at SS
-     - partition +42.0 ps (``part16_1100_signoff_2``); top +26.6 ps
-       (``top16_1100_signoff_1``)
+     - partition +42.0 ps (``part16_1100_signoff_4``); top +26.6 ps
+       (``top16_1100_signoff_3``)
      - partition +45.5 ps; top +82.3 ps
    * - hold slack at FF
      - partition +20.0 ps; top +19.8 ps; north inputs routed +20.0 ps

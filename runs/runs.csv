@@ -103,3 +103,18 @@ part16_1100_signoff_3,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"96fd1
 own_checks16_1100_1,bsu_top16_1100,own checks,28.3,0,19.3,,,,,"96fd106 layouts in make signoff16-1100: port-hold 20.0 ps, floorplans, equivalence, four-state, scan, SLVT 5.8% and 2.6%, flat (+28.3/+19.3, edge hold +53.3), latency 5/4 (+149.1/+41.5), port budgets 0 findings, bus plan, hand-off"
 top16_1100_signoff_2,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"96fd106 layout with --record: 28 passed, levels failed (read part16_1100_signoff_1's FAIL); row written to runs/signoff.csv"
 clock_arrival_1,bsu_top16_1100,analysis,,,,,,,,"96fd106 grade top against release 1.3 bsu_top16, make clock-arrivals at SS: mean 543.6 vs 476.1 ps (+67.5); every unit +65..81; trunk first three stages +40.1 ps (BUFx8/BUFx4/BUFx8 vs BUFx6f/BUFx6f/BUFx12); partition insertion +17.4 ps"
+part_signoff_10,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29779,"f2faaf7, release run release_6 from a clean clone: SIGNOFF PASS with the lock check and --release; IR 0.48%; 46.1 mW; figures as release_5"
+top_signoff_12,bsu_top,sign-off,43.0,0,20.0,,0,4017,14231,"f2faaf7, release_6: SIGNOFF PASS with the lock check and --release; IR 1.18%; 192.7 mW; north inputs +20.0 ps routed"
+own_checks_9,bsu_top,own checks,43.0,0,20.0,,,,,"f2faaf7, release_6: 21 passed; SLVT 2.4% and 2.7%, flat +43.0/+20.0 (edge +77.2), latency (+237.7/+43.0), port budgets 0 findings, hand-off within 2.9 ps, flat 7.0 ps"
+part16_signoff_6,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"f2faaf7, release_6: SIGNOFF PASS with the lock check and --release; IR 0.57%; 48.7 mW"
+top16_signoff_7,bsu_top16,sign-off,82.3,0,20.0,,0,4020,14258,"f2faaf7, release_6: SIGNOFF PASS with the lock check and --release; IR 1.38%; 205.9 mW; north inputs +20.2 ps routed"
+own_checks16_5,bsu_top16,own checks,45.5,0,19.6,,,,,"f2faaf7, release_6: 21 passed; SLVT 2.6% and 1.9%, latency (+201.2/+86.8), port budgets 0 findings, hand-off within 3.2 ps, flat 6.8 ps"
+part16_1100_signoff_4,bsu_part16_1100,sign-off,42.0,0,20.0,0,0,6360,31493,"f2faaf7, release_6 (second pass of make signoff16-1100): SIGNOFF PASS with the lock check and --release; IR 0.44%; 53.7 mW"
+top16_1100_signoff_3,bsu_top16_1100,sign-off,26.6,0,19.8,,0,3957,14150,"f2faaf7, release_6 (second pass; the first was ended by the out-of-memory killer): SIGNOFF PASS with the lock check and --release; IR 1.52%; 227.2 mW; north inputs +20.0 ps routed; mean core_clk arrival 543.8 ps at SS"
+own_checks16_1100_2,bsu_top16_1100,own checks,28.3,0,19.3,,,,,"f2faaf7, release_6: 21 passed; SLVT 5.8% and 2.6%, flat +28.3/+19.3 (edge hold +53.3), latency 5/4 (+149.1/+41.5), port budgets 0 findings at 909 ps, hand-off within 3.9 ps, flat 6.8 ps; make dropin16-1100 passed"
+release_6,all six,release,,,,,,,,"f2faaf7 from a clean clone: SIGNOFF_ARGS=--release make signoff, signoff16 and signoff16-1100 (grade's target run twice after an out-of-memory kill of its top sign-off): SIGNOFF PASS with the lock check and the release bars at all six levels; released levels' netlists, DEFs and SDCs byte-identical to release_5"
+part_signoff_11,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29779,"release_6 build (f2faaf7) with --record, own --out: SIGNOFF PASS; bsu_part rows of runs/signoff.csv rewritten (release 1.2's figures until then)"
+part16_signoff_7,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build with --record beside CI: SIGNOFF FAIL on routing alone, its session ended by the out-of-memory killer (exit -9); rerun as part16_signoff_8"
+part16_signoff_8,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_part16 rows rewritten"
+top_signoff_13,bsu_top,sign-off,43.0,0,20.0,,0,4017,14231,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top rows rewritten"
+top16_signoff_8,bsu_top16,sign-off,82.3,0,20.0,,0,4020,14258,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top16 rows rewritten"

@@ -3,36 +3,36 @@ bsu_part,bench_candidate_cycles,32.011
 bsu_part,bench_credit_loop,8
 bsu_part,bench_lanes,8
 bsu_part,bench_query_start_words,34
-bsu_part,cell_area_um2,5979.62
+bsu_part,cell_area_um2,5988.22
 bsu_part,core_area_um2,18529.7
 bsu_part,die_area_um2,19138.8
 bsu_part,excepted_endpoints,8
 bsu_part,exceptions,4
-bsu_part,hold_slack_ns,0.009004
+bsu_part,hold_slack_ns,0.020013
 bsu_part,max_delays_ns,1
 bsu_part,period_ns,1
-bsu_part,power_mw,46.1056
-bsu_part,setup_slack_ns,0.029697
+bsu_part,power_mw,46.1143
+bsu_part,setup_slack_ns,0.044291
 bsu_part,synth_cells,29779
 bsu_part,timed_endpoints,32626
-bsu_part,wire_length_um,292196
+bsu_part,wire_length_um,292419
 bsu_part16,bench_candidate_cycles,16.25
 bsu_part16,bench_credit_loop,8
 bsu_part16,bench_lanes,16
 bsu_part16,bench_query_start_words,34
-bsu_part16,cell_area_um2,6329.57
+bsu_part16,cell_area_um2,6340.87
 bsu_part16,core_area_um2,19316.5
 bsu_part16,die_area_um2,19938.4
 bsu_part16,excepted_endpoints,8
 bsu_part16,exceptions,4
-bsu_part16,hold_slack_ns,0.014478
+bsu_part16,hold_slack_ns,0.020005
 bsu_part16,max_delays_ns,1
 bsu_part16,period_ns,1
-bsu_part16,power_mw,48.7246
-bsu_part16,setup_slack_ns,0.029307
+bsu_part16,power_mw,48.7478
+bsu_part16,setup_slack_ns,0.045485
 bsu_part16,synth_cells,32010
 bsu_part16,timed_endpoints,35442
-bsu_part16,wire_length_um,299717
+bsu_part16,wire_length_um,300238
 bsu_part16_1100,bench_candidate_cycles,16.25
 bsu_part16_1100,bench_credit_loop,8
 bsu_part16_1100,bench_lanes,16
@@ -54,38 +54,38 @@ bsu_top,bench_candidate_cycles,32.011
 bsu_top,bench_credit_loop,8
 bsu_top,bench_lanes,8
 bsu_top,bench_query_start_words,34
-bsu_top,cell_area_um2,4017.81
+bsu_top,cell_area_um2,4017.42
 bsu_top,core_area_um2,19091.6
 bsu_top,cycles_per_lane_dimension,1.00034
 bsu_top,die_area_um2,99685.7
 bsu_top,excepted_endpoints,144
 bsu_top,exceptions,8
-bsu_top,hold_slack_ns,0.012655
+bsu_top,hold_slack_ns,0.020025
 bsu_top,max_delays_ns,1
 bsu_top,period_ns,1
 bsu_top,power_mw,192.744
-bsu_top,setup_slack_ns,0.033936
-bsu_top,synth_cells,14266
+bsu_top,setup_slack_ns,0.042958
+bsu_top,synth_cells,14231
 bsu_top,timed_endpoints,31086
 bsu_top,wire_length_um,690750
 bsu_top16,bench_candidate_cycles,16.25
 bsu_top16,bench_credit_loop,8
 bsu_top16,bench_lanes,16
 bsu_top16,bench_query_start_words,34
-bsu_top16,cell_area_um2,3985.97
+bsu_top16,cell_area_um2,4019.87
 bsu_top16,core_area_um2,20027.6
 bsu_top16,cycles_per_lane_dimension,1.01562
 bsu_top16,die_area_um2,103903
 bsu_top16,excepted_endpoints,144
 bsu_top16,exceptions,8
-bsu_top16,hold_slack_ns,0.014294
+bsu_top16,hold_slack_ns,0.020005
 bsu_top16,max_delays_ns,1
 bsu_top16,period_ns,1
 bsu_top16,power_mw,205.91
-bsu_top16,setup_slack_ns,0.077079
-bsu_top16,synth_cells,14260
+bsu_top16,setup_slack_ns,0.0823
+bsu_top16,synth_cells,14258
 bsu_top16,timed_endpoints,31086
-bsu_top16,wire_length_um,668691
+bsu_top16,wire_length_um,668698
 bsu_top16_1100,bench_candidate_cycles,16.25
 bsu_top16_1100,bench_credit_loop,8
 bsu_top16_1100,bench_lanes,16

@@ -12,30 +12,26 @@ with 16 (`bsu_part16`, `bsu_top16`) that scores a candidate in half the cycles.
 
 <img src="doc/layout/bsu_top_routed.png" width="260" alt="bsu_top routed at 8 lanes: four partitions around the spine">
 
-**Release 1.3 (tag `v1.3`): all four levels signed off, with a post-route ECO
-stage in the flow of each.** The figures below come from the release run
-`release_5` at commit f6dc185: from a clean checkout with an empty build folder,
-`make signoff` and `make signoff16` rebuilt both builds and ran each level's
-sign-off with the lock check and the release bars (`SIGNOFF_ARGS=--release`):
-`part_signoff_9`, `top_signoff_11`, `part16_signoff_5`, `top16_signoff_6`,
-with the own checks `own_checks_8` and `own_checks16_4` (`runs/release_5.rst`).
-SRAM timing, power and IR drop rest on typical-only SRAM views and are
-estimates.
-
-**Release 1.4 in progress: a 1.1 GHz grade of the 16-lane build**
+**Release 1.4 (tag `v1.4`): all six levels signed off from one clean rebuild,
+the four released ones and a 1.1 GHz grade of the 16-lane build**
 (`bsu_part16_1100`, `bsu_top16_1100`; Wadena-BSU plan, Faster speed grade). The
 core period is the grade's one setting, read from its design descriptions; the
 grade keeps the 16-lane tile's die, outlines, pins, partition placements and
-bumps. Its figures below come from development runs at commits 96fd106 and
-after (`make signoff16-1100`, runs `part16_1100_signoff_2`, `top16_1100_signoff_1`
-and `own_checks16_1100_1`; `runs/grade_trial_1.rst`), not from a release run:
-`v1.4` is not tagged, and the release run of all six levels from one clean
-checkout is still to be made. The four released levels' netlists and written
-mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
+bumps. The figures below come from the release run `release_6` at commit
+f2faaf7: from a clean checkout with an empty build folder, `make signoff`,
+`make signoff16` and `make signoff16-1100` rebuilt all three builds and ran
+each level's sign-off with the lock check and the release bars
+(`SIGNOFF_ARGS=--release`): `part_signoff_10`, `top_signoff_12`,
+`part16_signoff_6`, `top16_signoff_7`, `part16_1100_signoff_4`,
+`top16_1100_signoff_3`, with the own checks `own_checks_9`, `own_checks16_5`
+and `own_checks16_1100_2` (`runs/release_6.rst`; the grade's target ran twice,
+see there). The four released levels' netlists, final DEFs and written SDCs
+are byte-identical to release 1.3's. SRAM timing, power and IR drop rest on
+typical-only SRAM views and are estimates.
 
 ## Targets and results
 
-| target | specification | 8 lanes | 16 lanes | 16 lanes at 1.1 GHz (development runs) | runs |
+| target | specification | 8 lanes | 16 lanes | 16 lanes at 1.1 GHz (909 ps) | runs |
 |---|---|---|---|---|---|
 | setup at SS 0.63 V 100 C, 1.0 GHz | 30 ps uncertainty | partition +44.3 ps; top +43.0 ps; flat +43.0 ps, +77.2 ps across a partition edge | partition +45.5 ps; top +82.3 ps; flat +45.5 ps, +106.2 ps across an edge | partition +42.0 ps; top +26.6 ps; flat +28.3 ps, at 909 ps | sign-off runs, own checks |
 | hold at SS and FF | 8 ps uncertainty | partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +65.6 ps across an edge | partition +20.0 ps; top +20.0 ps; flat +19.6 ps, +46.8 ps across an edge | partition +20.0 ps; top +19.8 ps; flat +19.3 ps, +53.3 ps across an edge | same |
@@ -57,7 +53,7 @@ mode SDCs are byte-identical to release 1.3's (`scripts/released_unchanged.sh`).
 | SRAM macros | 24 | 24 | 24 | 24 | |
 | coverage; mutation bars | 90%; 26 of 30, 14 of 20 control | 99.7 to 99.8%; 28 of 30 and 19 of 20 at both levels | same | bench, coverage and mutants pass at both levels | sign-off runs |
 | hand-off views against sign-off | within 20 ps | within 2.9 ps; flat 7.0 ps | within 3.2 ps; flat 6.8 ps | within 3.9 ps; the flat run passes too | `make handoff-timing`, `-flat` |
-| sign-off | SIGNOFF PASS at every level | PASS with the lock check and the release bars | PASS, with the outline goals | partition PASS, also with `--release`; top: every check but `levels` passed, see open list | sign-off runs |
+| sign-off | SIGNOFF PASS at every level | PASS with the lock check and the release bars | PASS, with the outline goals | PASS with the lock check and the release bars | sign-off runs |
 
 ## Build and test
 
@@ -89,22 +85,13 @@ integration notes; the locked testbench (12 runs, line and branch coverage
 ef2da61; all four levels signed off with the lock check and the release bars;
 the post-route ECO stage, with the partitions back at or above release 1.0's
 margins and the north inputs held at 20 ps on routed parasitics; every own
-check, `make port-hold` included; CI. `signoff/pending` is empty.
+check, `make port-hold` included; CI. Closed for the 1.1 GHz grade: both levels
+signed off with the lock check and the release bars, as a drop-in for the
+16-lane tile (`make dropin16-1100`), with every own check at the grade and no
+RTL change. `signoff/pending` is empty.
 
 Open, and weaknesses found:
 
-* Release 1.4 is not made: the release run (`make signoff`, `make signoff16` and
-  `make signoff16-1100` from one clean checkout with the lock check and
-  `--release`) has not been run, and `v1.4` is not tagged. The grade's
-  partition passed its sign-off (`part16_1100_signoff_2`, with `--record`); its
-  top passed every check but two in `top16_1100_signoff_1`: `record` (no row
-  yet for a new level) and `levels`, which read the partition's first run,
-  failed only on its own `record`. The `--record` run `top16_1100_signoff_2`
-  wrote the top's row and passed every check but `levels`, for the same
-  reason: the partition's passing runs went to folders of their own while the
-  own checks still read its first. A top run after a passing partition run in
-  the partition's sign-off folder, and the top's release bars, are still to be
-  made.
 * The grade's mean `core_clk` arrival at the top's registers is 543.8 ps at SS,
   67.5 ps after `bsu_top16`'s 476.3 ps, outside the plan's 10 ps: a chip taking
   the grade must rebalance its fabric stations (Wadena-BSU integration, The
@@ -117,7 +104,11 @@ Open, and weaknesses found:
   allows. The partition abstract's pins are identical.
 * The grade's top setup margin is +26.6 ps, on the scan inputs of partition 0
   timed at the functional clock; the ECO stage's 40 ps target was not reached
-  there.
+  there. Its hold is +19.8 ps, 0.2 ps under the 20 ps that the ECO stage
+  repairs to (one endpoint held back by the setup goal).
+* A release run of three builds side by side does not fit in this machine's
+  47 GB: the grade's top sign-off was ended by the out-of-memory killer in the
+  first pass of `release_6` and run again; run at most two at once.
 
 * `make mutant-proofs` and its twin fail: partition mutants 1, 5 and 105 and top
   mutants 9 (10 at 16 lanes) and 21 survive, and none waits on a better test,
