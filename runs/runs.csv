@@ -118,3 +118,4 @@ part16_signoff_7,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build
 part16_signoff_8,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_part16 rows rewritten"
 top_signoff_13,bsu_top,sign-off,43.0,0,20.0,,0,4017,14231,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top rows rewritten"
 top16_signoff_8,bsu_top16,sign-off,82.3,0,20.0,,0,4020,14258,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top16 rows rewritten"
+ci_7,all,CI,,,,,,,,"clean clone of 54c8899 (tag v1.4), empty HOME, PATH /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin: 8 passed, 0 failed in 573 s, alone on the machine. An earlier start with PATH=/usr/bin:/bin found none of the tools in /usr/local/bin (2 passed, 6 failed in 56 s); one beside the record runs was stopped after the out-of-memory kill"

@@ -69,11 +69,10 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 16-lane build at 1.1 GHz; every X16 has a twin X16-1100
     make dropin16-1100    # the grade's tile, abstract and top pins against the 16-lane build's
 
-`.ci/run` from a clean clone of dd6fcd8 with a cold build folder, an empty
-HOME and a bare PATH: 8 passed, 0 failed in about 17.5 minutes (`ci_6`; the
-machine also ran the grade's sign-off and own checks; 7 passed in 8.9 minutes
-at `v1.3` alone, `ci_5`). The new step checks the grade's design descriptions
-and runs its own checks on faulty inputs. Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
+`.ci/run` from a clean clone of `v1.4` (54c8899) with a cold build folder, an
+empty HOME and the system's default PATH: 8 passed, 0 failed in 9.6 minutes
+(`ci_7`), the grade's step among them (its design descriptions and its own
+checks on faulty inputs). Wadena-BSU plan, Build targets, lists every target; Wadena-BSU
 integration describes the hand-off views; `runs/` holds a record of each run
 that decided something.
 
