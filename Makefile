@@ -493,6 +493,44 @@ clock-arrivals: flat-libs
 	python3 scripts/clock_arrivals.py $(TOP)/clock_arrivals_SS.txt \
 	  $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF)) | tee $(TOP)/clock_arrivals_SS.rpt
 
+# Power by cell class and by unit, from each level's sign-off power check (scripts/power_breakdown.py)
+# The partition's table adds the macros' fixed powers, the top's its partitions' own runs.
+POWER_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART_LEVEL)
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(POWER_PART_SIGNOFF) --def $(PART_OUT)/final.def \
+	  --eco $(PART)/eco/changes.tsv --clock core_clk --limits signoff/$(PART_LEVEL).limits.toml --title "$(PART_LEVEL)"
+	python3 scripts/power_breakdown.py --signoff $(POWER_TOP_SIGNOFF) --def $(TOP_OUT)/final.def \
+	  --eco $(TOP)/eco/changes.tsv --clock core_clk --clock apb_clk \
+	  --block-report $(POWER_PART_SIGNOFF)/report.json \
+	  --title "$(TOP_LEVEL)"
+
+# The breakdown's own faults: a sign-off figure that the classes do not add up to
+POWER_FAULTS = $(BUILD)/power_faults
+.PHONY: power-checks-faults
+power-checks-faults:
+	mkdir -p $(POWER_FAULTS)
+	python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown/good --def tests/cases/power_breakdown/final.def \
+	  --limits tests/cases/power_breakdown/limits.toml --clock core_clk --title good > $(POWER_FAULTS)/good.log
+	$(call expect_failure,python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown/off_sum \
+	  --def tests/cases/power_breakdown/final.def --limits tests/cases/power_breakdown/limits.toml --clock core_clk --title off_sum,\
+	  $(POWER_FAULTS)/off_sum.log,classes sum to)
+
+# Leakage of the routed partition and top at TT and at SS (100 C), from the final DEFs
+leakage_views_TT := typical
+leakage_views_SS := slow
+define leakage_run
+	BSU_DEF=$(2)/out/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" BSU_CORNER=$(1) \
+	  BSU_LIBS="$(call corner_libs,$(1)) $(PART_OUT)/bsu_part_$(leakage_views_$(1)).lib" \
+	  $(EXTRACT_SHELL) scripts/leakage.tcl > $(2)/leakage_$(1).log 2>&1 || { tail -5 $(2)/leakage_$(1).log; exit 1; }
+	grep '^leakage' $(2)/leakage_$(1).log | sed 's|^|$(notdir $(2)) |'
+
+endef
+.PHONY: leakage
+leakage:
+	$(foreach corner,TT SS,$(call leakage_run,$(corner),$(PART))$(call leakage_run,$(corner),$(TOP)))
+
 picture-top: $(TOP_OUT)/final.def
 	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \

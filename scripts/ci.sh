@@ -71,8 +71,8 @@ start flow make ci-flow
 flow_pid=$!
 finish flow "$flow_pid"
 
-# The grade's design descriptions, and its own checks on faulty inputs
-start grade make check-grade-designs grade-checks-faults
+# The grade's design descriptions, and the own checks on faulty inputs of the grade and of the power record
+start grade make check-grade-designs grade-checks-faults power-checks-faults
 finish grade $!
 
 # The placed partition netlist against the RTL
