@@ -1566,6 +1566,59 @@ grade's shorter cycle does not have.
 1.65 mW), from the grade's locked limits. The SLVT share, leakage and hold
 repair are reported against the 16-lane build in the run record.
 
+Power recovery at 8 lanes
+-------------------------
+
+Release 1.5 recovers power at the 8-lane build by synthesis and layout, with
+the RTL, the ports, the outlines, pins, placements and bumps of release 1.4.
+The 16-lane levels keep their 1.4 netlists and layouts, because every setting
+that recovers power is selected by level, as the grade's period is. The floor
+that power recovery may not go below is the ECO stage's target: +40 ps setup
+and +20 ps hold at the four 1.0 GHz levels, and the grade's 1.4 sign-off
+figures (+42.0 and +20.0 ps in the partition, +26.6 and +19.8 ps at the top).
+
+**Where the power goes.** The sign-off's power check gives each instance's
+power, and ``make power-breakdown`` sums it by cell class and unit
+(``power_breakdown_1``). In release 1.4 the partition draws 46.1 mW at TT on
+``workload``: 15 mW of fixed macro power, 22.4 mW of the macros' own Liberty
+power (each SRAM clock pin draws 2.69 mW at 1.0 GHz whether the macro is used
+or not) and 8.74 mW in standard cells. Of the cells' power, free-running
+registers take 47%, the clock tree 27%, combinational cells and repair
+buffers 19%, and the 3,693 hold buffers on scan links 0.4%. The top's own
+cells draw 8.3 mW, of which free-running registers take 38% and the clock
+tree and repair buffers 23% and 21%. Leakage of the cells is 0.02 mW at TT.
+
+**Fixes by class.**
+
+================================  ==================================  ===========================
+class                             fix in this release                 expected saving
+================================  ==================================  ===========================
+free registers with an enable     library clock gates inserted by     1.9 mW a partition,
+                                  synthesis, test enable on           0.15 mW at the top
+                                  ``scan_en``, placed at the
+                                  centroid of their registers
+hold buffers on scan links        none                                under 0.04 mW
+combinational and repair cells    downsizing in the ECO stage's       under 0.15 mW
+                                  last pass
+cell leakage                      Vt raises in the same pass          under 0.01 mW, reported
+                                                                      apart
+================================  ==================================  ===========================
+
+A gated register draws 0.08 uW against 1.30 uW free-running. Synthesis gates
+1,427 of the partition's 3,166 free registers (most of the slot table) and 134
+of the top's 2,420. The rest load every cycle: the distance pipeline (1.58 mW)
+and the top's router, ingress and stations (about 3 mW). So the targets of
+41.5 mW a partition and 173.4 mW at the top are out of reach without RTL
+changes, which this release does not make: gating the distance engine's and
+the spine's pipeline registers with their valid bits, and each SRAM's clock
+with its enable in the wrappers (up to 21.5 mW a partition, by access rate).
+
+**The clock tree is not a lever.** The partition's tree already aims at 60 ps
+of slew at SS, and a sparser one raises insertion and skew, and with them hold
+buffers and the top's mean clock arrival. The partition's SS insertion stays
+within 5 ps of release 1.4's and its skew within 1.4's after the tree stage,
+and the top's mean arrival within 10 ps of 1.4's.
+
 Verification
 ------------
 
