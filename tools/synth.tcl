@@ -30,7 +30,18 @@ if {[info exists ::env(SYNTH_BLOCKS)]} {
 
 # Cells
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the later swap to SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+if {$::env(SYNTH_CLOCK_GATE) eq ""} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
+}
+
+# Clock gates
+# Registers that load through an enable get a library gate in place of the multiplexer. Its test
+# enable comes out tied low and the scan swap joins it to scan_en, so shift still clocks them.
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
 
 # Vt mix
 # SLVT must stay under 35% of the cells, so its leakage is priced above the stock figure.

@@ -8,7 +8,11 @@ THREADS ?= 8
 # priced lower, which spends threshold in place of area (53.75%). The 1.0 GHz levels keep the defaults.
 SYNTH_LEAK_PRICE = $(if $(GRADE),0.05,0.2)
 SYNTH_EFFORT = $(if $(GRADE),high)
+# The 8-lane build gates registers that load through an enable (Wadena-BSU plan, Power recovery at
+# 8 lanes). The 16-lane builds keep their release 1.4 netlists, so they get no inserted gates.
+SYNTH_CLOCK_GATE = $(if $(VARIANT),,ICGx1_ASAP7_75t_R)
 SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES='$(DEFINES)' \
+  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
   ASAP7_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
   SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
   gatesyn tools/synth.tcl
