@@ -142,7 +142,7 @@ PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(PART_PINS)
+  BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL)
 
 # A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
 # the flow's I/O placement, so that its abstract has the tile's pins.
@@ -155,7 +155,7 @@ $(PART)/floorplan.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/macros.tcl flow/bsu_part/pins.tcl flow/bsu_part/pdn.tcl flow/bsu_part/scan_swap.tcl $(PART_PINS)
 
 $(PART)/place.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_part/scan_stitch.tcl
+	@$(STAMP) $@ flow/bsu_part/scan_stitch.tcl flow/bsu_part/gate_place.tcl
 
 $(PART_RESULTS)/1_synth.odb: $(PART_OUT)/synth.v $(PART)/floorplan.mk $(PART)/config.stamp
 	rm -rf $(PART_ORFS)
@@ -369,7 +369,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP)/floorplan.stam
 	$(TOP_FLOW) do-floorplan > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
 
 $(TOP)/place.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_top/scan_stitch.tcl flow/bsu_top/repair.tcl
+	@$(STAMP) $@ flow/bsu_top/scan_stitch.tcl flow/bsu_part/gate_place.tcl flow/bsu_top/repair.tcl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/place.stamp
 	$(TOP_FLOW) clean_place > /dev/null

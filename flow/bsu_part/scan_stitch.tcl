@@ -2,6 +2,8 @@
 # The flops are split into eight bands of equal count from south to north, and each band is
 # walked in columns from the east edge, so a chain starts and ends near the scan pins.
 
+source [file join [file dirname [info script]] ../bsu_part/gate_place.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 8

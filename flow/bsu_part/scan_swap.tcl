@@ -32,7 +32,34 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped, [llength $unscanned] left unscanned"
+# Test enables of inserted clock gates
+# Synthesis ties the test enable of the gates that it inserts low. On scan_en, shift clocks their
+# registers like every other flop.
+set joined 0
+set idle_ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+
+  # The flow gives each gate a tie cell of its own, which drives nothing now.
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      lappend idle_ties $tie $tie_net
+    }
+  }
+}
+foreach {tie tie_net} $idle_ties {
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $tie_net
+}
+
+puts "scan_swap: $swapped flops swapped, [llength $unscanned] left unscanned, $joined clock gates joined to scan_en"
 foreach entry $unscanned {
   puts "scan_swap: unscanned $entry"
 }

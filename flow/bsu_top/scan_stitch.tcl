@@ -4,6 +4,8 @@
 # connection that the RTL gives it. Each chain takes its share of the spine's core-domain flops,
 # and the APB-domain flops end the last chain, behind a lockup latch.
 
+source [file join [file dirname [info script]] ../bsu_part/gate_place.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 8
