@@ -493,6 +493,15 @@ clock-arrivals: flat-libs
 	python3 scripts/clock_arrivals.py $(TOP)/clock_arrivals_SS.txt \
 	  $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF)) | tee $(TOP)/clock_arrivals_SS.rpt
 
+# The 8-lane partition's tree against release 1.4's (Wadena-BSU plan, Power recovery at 8 lanes):
+# insertion within 5 ps and skew no larger, from the tree stage's summary before routing. The
+# reference is the tree stage of release 1.4's build (CTS-0901: latency 252.6 to 270.4 ps, skew 17.8 ps).
+TREE_REFERENCE_bsu_part := --insertion 270.4 --skew 17.8
+.PHONY: check-part-tree
+check-part-tree:
+	@test -n "$(TREE_REFERENCE_$(PART_LEVEL))" || { echo "no tree reference for $(PART_LEVEL)"; exit 1; }
+	python3 scripts/tree_check.py $(PART)/cts.log $(TREE_REFERENCE_$(PART_LEVEL))
+
 # Power by cell class and by unit, from each level's sign-off power check (scripts/power_breakdown.py)
 # The partition's table adds the macros' fixed powers, the top's its partitions' own runs.
 POWER_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART_LEVEL)
@@ -506,7 +515,8 @@ power-breakdown:
 	  --block-report $(POWER_PART_SIGNOFF)/report.json \
 	  --title "$(TOP_LEVEL)"
 
-# The breakdown's own faults: a sign-off figure that the classes do not add up to
+# Faults for the power record's checks: a sign-off figure that the classes do not add up to, a
+# skewed tree and a tree log without its summary
 POWER_FAULTS = $(BUILD)/power_faults
 .PHONY: power-checks-faults
 power-checks-faults:
@@ -516,6 +526,10 @@ power-checks-faults:
 	$(call expect_failure,python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown/off_sum \
 	  --def tests/cases/power_breakdown/final.def --limits tests/cases/power_breakdown/limits.toml --clock core_clk --title off_sum,\
 	  $(POWER_FAULTS)/off_sum.log,classes sum to)
+	$(call expect_failure,python3 scripts/tree_check.py tests/cases/tree_skewed.log $(TREE_REFERENCE_bsu_part),\
+	  $(POWER_FAULTS)/tree_skewed.log,skew .* above)
+	$(call expect_failure,python3 scripts/tree_check.py tests/cases/tree_cut.log $(TREE_REFERENCE_bsu_part),\
+	  $(POWER_FAULTS)/tree_cut.log,not one)
 
 # Leakage of the routed partition and top at TT and at SS (100 C), from the final DEFs
 leakage_views_TT := typical

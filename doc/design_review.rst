@@ -6,8 +6,9 @@ Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Rows R1 to R12 come from the first reading of the plan, and rows S1 to S6 from
 a second one. Row H1 was found after the first partition RTL. Rows D1 to D4
-come from the review of the derivative at 16 lanes, and rows G1 to G4 from the
-review of the faster speed grade, each in a section of their own. Each fix is now
+come from the review of the derivative at 16 lanes, rows G1 to G4 from the
+review of the faster speed grade, and rows P1 to P7 from the review of power
+recovery at 8 lanes, each in a section of their own. Each fix is now
 part of Wadena-BSU plan and Wadena-BSU interface. Later work that changes the
 architecture gets the same review, and its findings are added to this table.
 
@@ -403,3 +404,88 @@ was run so far.
        written func and shift SDCs byte-identical to release 1.3's
        (``scripts/released_unchanged.sh``), and again in the release run
        ``release_6``, with the final DEFs.
+
+Review of power recovery at 8 lanes (release 1.5)
+-------------------------------------------------
+
+The first draft of the plan's section on power recovery at 8 lanes and the
+grade's clock arrival was reviewed once by reading it against the requirements
+and the release 1.4 repository (the run records of the clock arrival, the ECO
+stage, the partition's tree and the release, the flow's tree and ECO settings,
+the synthesis script). Nothing was run for the review. Row P7 was found by the
+power breakdown that the plan asks for before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Vt raises and downsizing made before routing spend slack down to
+       +40 ps. The 8-lane partition routed at +29.7 ps in 1.3 and reached
+       +44.3 ps only through the ECO stage, whose setup target is the same
+       40 ps and which swaps a failing path's cells to SLVT. Every recovered
+       endpoint that routes under 40 ps is swapped back.
+     - serious
+     - Downsizing and Vt raises are the ECO stage's last pass, on its
+       sign-off parasitics and after its repair passes, on cells whose paths
+       keep the floor. Vt raises are reported as leakage.
+     - The ECO stage's record at both 8-lane levels.
+   * - P2
+     - The draft's clock lever (a sparser tree) rests on a wrong premise: the
+       partition's tree already aims at 60 ps of slew at SS. A sparser tree
+       raises the partition's insertion, which enters the top's mean arrival,
+       and its skew, which costs hold buffers on scan links.
+     - serious
+     - The tree is not a lever. The partition's SS insertion stays within
+       5 ps of 1.4's after its tree stage and its skew within 1.4's; the top's
+       mean arrival within 10 ps of 1.4's.
+     - ``make check-part-tree`` after the partition's tree stage;
+       ``make clock-arrivals`` at the 8-lane top against 1.4's build.
+   * - P3
+     - The grade's arrival fix as drafted (the 16-lane trunk sizes and
+       partition insertion) recovers 40.1 and 17.4 ps of the 67.5 ps and
+       leaves about 10 ps in the lower stages, exactly on the bound.
+     - serious
+     - The grade takes ``bsu_top16``'s tree settings and stage sizes down to
+       the leaves and aims at 5 ps, measured after the tree stage. After three
+       attempts the best figure is a listed miss and the rebalance note stays.
+     - ``make clock-arrivals`` at the grade, which fails above 10 ps.
+   * - P4
+     - A +40 ps setup and +20 ps hold floor at every level cannot hold at the
+       grade's top, which signed off at +26.6 and +19.8 ps in 1.4.
+     - serious
+     - The floor is kept by level: +40 and +20 ps at the four 1.0 GHz levels,
+       the grade's 1.4 sign-off figures at its two levels, with 40 ps kept as
+       the grade ECO stage's goal.
+     - Each level's sign-off run in the release run.
+   * - P5
+     - The top's figure is four partition runs plus its own cells
+       (192.7 = 4 x 46.1 + 8.3 mW), so a top whose own cells save nothing
+       misses, and the draft's breakdown covered the partition only.
+     - minor
+     - The top's own cells have a target of at most 7.4 mW and are in the
+       breakdown.
+     - ``power_breakdown_1`` and the top's sign-off power.
+   * - P6
+     - Clock gating saves power only because the clock pins' activity
+       changes, and the draft said the activity is not changed.
+     - minor
+     - The bench's traffic and seed stay the same, and the activity comes from
+       the workload simulated on each final netlist.
+     - The sign-off's power check (annotated pins).
+   * - P7
+     - The plan took the partition's cells to draw 31.1 mW (46.1 mW less the
+       macros' fixed 15 mW). The sign-off's instance table holds 22.4 mW of
+       the macros' own Liberty power as well (2.69 mW for every SRAM clock
+       pin, used or not), so the cells draw 8.74 mW and the 10% target is 53%
+       of their power.
+     - serious
+     - The targets stand, and a miss is listed with its limiting class and the
+       RTL change that would recover the rest: gating the pipeline registers
+       that load every cycle, and each SRAM's clock with its enable.
+     - ``power_breakdown_1``.
