@@ -126,8 +126,9 @@ $(PART)/outline.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/floorplan.py
 
 # A speed grade takes its lane build's tile (flow/bsu_part/tile16.mk) as it is, and fails when its
-# netlist fills that core above 54%.
-PART_TILE := $(if $(GRADE),flow/bsu_part/tile$(VARIANT).mk)
+# netlist fills that core above 54%. So does the 8-lane build since release 1.5, whose gated netlist
+# is smaller than release 1.4's and keeps that release's tile (flow/bsu_part/tile8.mk).
+PART_TILE := $(if $(GRADE),flow/bsu_part/tile$(VARIANT).mk,$(if $(VARIANT),,flow/bsu_part/tile8.mk))
 $(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp $(PART_TILE)
 	python3 flow/bsu_part/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
 	  --utilization 0.54 --aspect 1.6 $(if $(PART_TILE),--tile $(PART_TILE)) --output $@
@@ -145,8 +146,9 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL)
 
 # A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
-# the flow's I/O placement, so that its abstract has the tile's pins.
-PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl)
+# the flow's I/O placement, so that its abstract has the tile's pins; the 8-lane build keeps release
+# 1.4's (flow/bsu_part/pins8.tcl).
+PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_part/pins8.tcl))
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
@@ -336,7 +338,7 @@ $(TOP)/outline.stamp: FORCE
 $(TOP)/part_lef.stamp: FORCE $(PART_OUT)/bsu_part.lef
 	@$(STAMP) $@ $(PART_OUT)/bsu_part.lef
 
-TOP_TILE := $(if $(GRADE),flow/bsu_top/tile$(VARIANT).mk)
+TOP_TILE := $(if $(GRADE),flow/bsu_top/tile$(VARIANT).mk,$(if $(VARIANT),,flow/bsu_top/tile8.mk))
 $(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_lef.stamp $(TOP)/outline.stamp $(TOP_TILE)
 	python3 flow/bsu_top/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef)) \
 	  --aspect 1.3 --channel 8.64 $(if $(TOP_TILE),--tile $(TOP_TILE)) --output $@
@@ -350,7 +352,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
   BSU_PINS=$(TOP_PINS)
-TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl)
+TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_top/pins8.tcl))
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
@@ -693,3 +695,19 @@ grade-checks-faults:
 dropin16-1100: check-tile16-1100
 	python3 scripts/check_dropin.py --lef $(BUILD)/bsu_part16_1100/out/bsu_part.lef --reference-lef $(BUILD)/bsu_part16/out/bsu_part.lef
 	python3 scripts/check_dropin.py --def $(BUILD)/bsu_top16_1100/out/final.def --reference-def $(BUILD)/bsu_top16/out/final.def
+
+# The 8-lane build against release 1.4's (Wadena-BSU plan, Power recovery at 8 lanes): the committed
+# tile and pin placements against that build's floorplans, and the routed abstract and top against its
+# own. DROPIN8_REFERENCE names a release 1.4 build folder.
+DROPIN8_REFERENCE ?=
+.PHONY: dropin8
+dropin8:
+	@test -n "$(DROPIN8_REFERENCE)" || { echo "dropin8: give DROPIN8_REFERENCE, a release 1.4 build folder"; exit 1; }
+	python3 scripts/check_dropin.py --tile flow/bsu_part/tile8.mk --floorplan $(DROPIN8_REFERENCE)/bsu_part/floorplan.mk
+	python3 scripts/check_dropin.py --tile flow/bsu_top/tile8.mk --floorplan $(DROPIN8_REFERENCE)/bsu_top/floorplan.mk
+	python3 scripts/check_dropin.py --pins flow/bsu_part/pins8.tcl \
+	  --reference-pins $(DROPIN8_REFERENCE)/bsu_part/orfs/results/asap7/bsu_part/base/3_2_place_iop.tcl
+	python3 scripts/check_dropin.py --pins flow/bsu_top/pins8.tcl \
+	  --reference-pins $(DROPIN8_REFERENCE)/bsu_top/orfs/results/asap7/bsu_top/base/3_2_place_iop.tcl
+	python3 scripts/check_dropin.py --lef $(BUILD)/bsu_part/out/bsu_part.lef --reference-lef $(DROPIN8_REFERENCE)/bsu_part/out/bsu_part.lef
+	python3 scripts/check_dropin.py --def $(BUILD)/bsu_top/out/final.def --reference-def $(DROPIN8_REFERENCE)/bsu_top/out/final.def
