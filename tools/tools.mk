@@ -10,8 +10,8 @@ SYNTH_LEAK_PRICE = $(if $(GRADE),0.05,0.2)
 SYNTH_EFFORT = $(if $(GRADE),high)
 # The 8-lane build gates registers that load through an enable (Wadena-BSU plan, Power recovery at
 # 8 lanes). The 16-lane builds keep their release 1.4 netlists, so they get no inserted gates. The
-# x4 LVT gate drives its few registers with a short delay, which kept the partition's tree within
-# 1.3 ps of release 1.4's insertion where the x1 RVT gate left it 36.7 ps of skew.
+# x4 LVT gate drives its registers without a tree buffer behind it, where the tree builder put a
+# BUFx12 behind each x1 RVT gate, and synthesis needs 132 of them in place of 265.
 SYNTH_CLOCK_GATE = $(if $(VARIANT),,ICGx4_ASAP7_75t_L)
 SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES='$(DEFINES)' \
   SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
