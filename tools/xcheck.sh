@@ -14,7 +14,22 @@ lanes=$(python3 scripts/lanes.py "${XCHECK_DESIGN:-design.json}") || exit 1
 
 list="$work/files.f"
 echo "+define+BSU_DIST_LANES=$lanes" > "$list"
-ls "$rtl"/*.sv >> "$list"
+# XCHECK_NETLIST, a partition's final netlist, stands in for its RTL in all four places, with the
+# kit's cell models (XCHECK_CELL_MODELS); the kit models only RVT cells, which the other flavours
+# share their function with.
+netlist_options=()
+if [ -n "${XCHECK_NETLIST:-}" ]; then
+  [ -f "$XCHECK_NETLIST" ] || { echo "XCHECK FAIL: no netlist $XCHECK_NETLIST"; exit 1; }
+  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$XCHECK_NETLIST" > "$work/bsu_part_netlist.v"
+  ls "$rtl"/*.sv | grep -v "/bsu_part.sv$" >> "$list"
+  for model in ${XCHECK_CELL_MODELS:?XCHECK_CELL_MODELS is needed with XCHECK_NETLIST}; do
+    echo "$model" >> "$list"
+  done
+  echo "$work/bsu_part_netlist.v" >> "$list"
+  netlist_options=(-nospecify --timescale 1ns/1ps)
+else
+  ls "$rtl"/*.sv >> "$list"
+fi
 ls models/*.sv >> "$list"
 printf '%s\n' tb/bsu_tb_pkg.sv tb/bsu_fabric.sv tb/bsu_gather.sv tb/bsu_apb_driver.sv tb/bsu_tb.sv >> "$list"
 
@@ -26,7 +41,7 @@ for start in unknown 1 2 3; do
     options=(--two-state=random:"$start" --two-state-module bsu_top)
   fi
   log="$work/start_$start.log"
-  poppy sim -f "$list" --top bsu_tb --seed 1 --threads 2 --build-threads 2 "${options[@]}" \
+  poppy sim -f "$list" --top bsu_tb --seed 1 --threads 2 --build-threads 2 "${options[@]}" "${netlist_options[@]}" \
     +test=xcheck +period_ns=1.0 > "$log" 2>&1
   status=$?
 
