@@ -18,7 +18,7 @@ PARTITIONS := u_part0 u_part1 u_part2 u_part3
 OWN_CHECKS := $(BUILD)/own_checks$(SUFFIX)
 NETLIST_LEFS := $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
-.PHONY: scan-part scan-top vt-part vt-top flat-libs flat-timing port-budgets bus-plan latency own-checks-faults
+.PHONY: scan-part scan-top xcheck-part-netlist vt-part vt-top flat-libs flat-timing port-budgets bus-plan latency own-checks-faults
 
 # Scan shift
 # The kit models only the RVT cells, and the script maps the other flavours onto them.
@@ -33,6 +33,11 @@ scan-part:
 
 scan-top:
 	$(SCAN_SHIFT) --top bsu_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --work $(OWN_CHECKS)/scan_top
+
+# Four-state reset check with the partition's final netlist in place of its RTL
+xcheck-part-netlist:
+	XCHECK_DIR=$(OWN_CHECKS)/xcheck_netlist XCHECK_NETLIST=$(PART_NETLIST) XCHECK_CELL_MODELS="$(CELL_MODELS)" \
+	  XCHECK_DESIGN=$(TOP_DESIGN) tools/xcheck.sh
 
 # SLVT share, at most 35% of the cells at each level
 VT_SHARE = python3 scripts/vt_share.py --max-slvt 0.35 \
@@ -126,6 +131,8 @@ own-checks-faults: flat-libs
 	  $(FAULTS)/scan_enable_low.log,wrong bits)
 	python3 scripts/break_netlist.py $(PART_NETLIST) $(FAULTS)/slvt.v --fault slvt
 	$(call expect_failure,$(VT_SHARE) $(FAULTS)/slvt.v,$(FAULTS)/slvt.log,SLVT share .* is over)
+	$(call expect_failure,env XCHECK_DIR=$(FAULTS)/xcheck_netlist XCHECK_NETLIST=$(FAULTS)/missing.v \
+	  XCHECK_CELL_MODELS="$(CELL_MODELS)" tools/xcheck.sh,$(FAULTS)/xcheck_missing.log,XCHECK FAIL)
 	$(call expect_failure,$(call flat_part,$(FLAT_SHELL)) --sdc func=tests/cases/bsu_part.tight.sdc --spef SS=$(PART_SPEF_SS),\
 	  $(FAULTS)/flat_negative.log,negative slack)
 	$(call expect_failure,$(call flat_part,$(FLAT_SHELL)) --sdc func=constraints/bsu_part.func.sdc --spef SS=$(FAULTS)/missing.spef,\

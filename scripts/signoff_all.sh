@@ -60,6 +60,11 @@ if [ -n "$VARIANT" ]; then
 else
   step four_state tools/xcheck.sh
 fi
+if [ -z "$VARIANT" ]; then
+  step part_tree make check-part-tree
+  step power_breakdown make power-breakdown
+fi
+step four_state_netlist make xcheck-part-netlist
 step scan_part make scan-part
 step scan_top make scan-top
 step vt_part make vt-part
