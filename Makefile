@@ -475,24 +475,6 @@ port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
 	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
 	@echo "north input hold bar: $(PORT_HOLD_BAR) ps, met on the routed level"
 
-# Mean clock arrival at the top's registers, from which the port budgets count, at SS in func mode
-# Lists every register's rising arrival and each partition's clock pin from the routed DEF with the
-# sign-off's parasitics (as port-hold reads the routed level), and prints the mean and each unit's
-# mean late arrival; with CLOCK_ARRIVALS_REF (the list of another build) it prints the changes. The
-# launch clock path of the register nearest the mean, stage by stage, is in the log.
-CLOCK_ARRIVALS_REF ?=
-.PHONY: clock-arrivals
-clock-arrivals: flat-libs
-	BSU_DEF=$(TOP_OUT)/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" \
-	  BSU_LIBS="$(FLAT_SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc \
-	  BSU_SPEF=$(PORT_HOLD_SIGNOFF)/parasitics/SS.spef BSU_CLOCK=core_clk \
-	  BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)" \
-	  BSU_ARRIVALS_OUT=$(TOP)/clock_arrivals_SS.txt \
-	  $(EXTRACT_SHELL) scripts/clock_arrivals.tcl > $(TOP)/clock_arrivals_SS.log 2>&1 \
-	  || { tail -20 $(TOP)/clock_arrivals_SS.log; exit 1; }
-	python3 scripts/clock_arrivals.py $(TOP)/clock_arrivals_SS.txt \
-	  $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF)) | tee $(TOP)/clock_arrivals_SS.rpt
-
 picture-top: $(TOP_OUT)/final.def
 	BSU_DEF=$< BSU_PNG=$(TOP)/bsu_top_routed.png BSU_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_OUT)/bsu_part.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl \
@@ -587,7 +569,7 @@ DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-
   early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \
   equiv-part equiv-part-synth scan-part scan-top vt-part vt-top flat-timing port-budgets bus-plan latency \
   own-checks-faults handoff-timing handoff-timing-flat mutant-proofs port-hold bumps check-bumps \
-  eco-part eco-top fill-part fill-top)
+  eco-part eco-top fill-part fill-top clock-arrivals clock-arrivals-cts)
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %16:
 	$(MAKE) --no-print-directory VARIANT=16 $*
@@ -636,6 +618,18 @@ grade-checks-faults:
 	  $(GRADE_FAULTS)/arrivals_cut.log,line not understood)
 	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt \
 	  --reference tests/cases/clock_arrivals_other.txt,$(GRADE_FAULTS)/arrivals_other.log,hold different registers)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_far.log,over the bar)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_other --stage route --bar 10,$(GRADE_FAULTS)/arrivals_count.log,registers against)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table_cut.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_table_cut.log,not understood)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table $(GRADE_FAULTS)/no_table.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_no_table.log,is missing)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table $(CLOCK_ARRIVAL_TABLE) \
+	  --level bsu_top16_1100 --stage route --bar 10,$(GRADE_FAULTS)/arrivals_no_level.log,has no mean)
+	python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_test --stage cts --bar 10 > $(GRADE_FAULTS)/arrivals_near.log
 	@echo "grade checks: every faulty input failed for its reason"
 
 dropin16-1100: check-tile16-1100

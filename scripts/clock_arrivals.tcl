@@ -1,8 +1,8 @@
-# Clock arrivals at a top's registers at one corner, func mode, for the run record of the mean clock
-# arrival from which the port budgets count.
-# Environment: BSU_DEF, BSU_LEFS, BSU_LIBS (the corner's libraries with the partition's view),
-# BSU_SDC, BSU_SPEF (the sign-off's parasitics of the routed level), BSU_CLOCK, BSU_BLOCK_PINS (the
-# hardened blocks' clock pins), BSU_ARRIVALS_OUT.
+# Clock arrivals at a top's registers at one corner, func mode, from which the port budgets count
+# Environment: BSU_LIBS (the corner's libraries with the partition's view), BSU_SDC, BSU_CLOCK,
+# BSU_BLOCK_PINS (the hardened blocks' clock pins), BSU_ARRIVALS_OUT, and the layout: a routed level
+# from BSU_DEF and BSU_LEFS with the sign-off's parasitics in BSU_SPEF, or a level after its tree
+# stage from BSU_ODB with placement parasitics from BSU_RC.
 #
 # Written, one line each: "register PIN EARLY LATE" for every register clock pin of the clock's
 # rising edge (all_registers counts a hardened block's clock pin among them, as the sign-off's mean
@@ -12,15 +12,31 @@
 foreach lib $::env(BSU_LIBS) {
   read_liberty $lib
 }
-foreach lef $::env(BSU_LEFS) {
-  read_lef $lef
-}
-read_def $::env(BSU_DEF)
+
+# Routed level
 # As at sign-off: parasitics first, then the constraints, so the reference pins are those it picks.
-read_spef $::env(BSU_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(BSU_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(BSU_DEF)]} {
+  foreach lef $::env(BSU_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(BSU_DEF)
+  read_spef $::env(BSU_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(BSU_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Level after its tree stage
+# Clock wires are priced on M5, as the flow's tree stage prices them.
+if {[info exists ::env(BSU_ODB)]} {
+  read_db $::env(BSU_ODB)
+  set ::clock_tree_built 1
+  read_sdc $::env(BSU_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(BSU_RC)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set clock $::env(BSU_CLOCK)
 # One rising-edge arrival of a pin, early and late, from report_arrival's text

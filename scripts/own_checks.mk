@@ -107,6 +107,66 @@ latency: flat-libs
 	  --spef $(TOP_SPEF_SS) --block-spef $(PART_SPEF_SS) \
 	  --sdc constraints/bsu_top.func.sdc --work $(OWN_CHECKS)/latency
 
+# Mean clock arrival at the top's registers, from which the port budgets count, at SS in func mode
+# Lists every register's rising arrival and each partition's clock pin, prints the mean and each
+# unit's mean late arrival, and fails when the mean lies more than CLOCK_ARRIVAL_BAR from release
+# 1.4's mean of the reference level in constraints/clock_arrivals.tsv. A speed grade is held to its
+# lane build. clock-arrivals reads the routed level from its final DEF with the sign-off's parasitics
+# (as port-hold reads it). clock-arrivals-cts reads the database of the tree stage with placement
+# parasitics in the router, against the same figure of the reference's tree stage. With
+# CLOCK_ARRIVALS_REF (a list of another build) each unit's change is printed too. The launch clock
+# path of the register nearest the mean, stage by stage, is in the log.
+CLOCK_ARRIVAL_BAR ?= 10
+CLOCK_ARRIVALS_REF ?=
+CLOCK_ARRIVAL_LEVEL := bsu_top$(VARIANT)
+CLOCK_ARRIVAL_TABLE := constraints/clock_arrivals.tsv
+CLOCK_ARRIVALS = BSU_LIBS="$(FLAT_SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc \
+  BSU_CLOCK=core_clk BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)"
+CLOCK_ARRIVALS_BAR = python3 scripts/clock_arrivals.py --table $(CLOCK_ARRIVAL_TABLE) --level $(CLOCK_ARRIVAL_LEVEL) \
+  --bar $(CLOCK_ARRIVAL_BAR) $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF))
+.PHONY: clock-arrivals clock-arrivals-cts
+clock-arrivals: flat-libs
+	rm -f $(TOP)/clock_arrivals_SS.txt
+	$(CLOCK_ARRIVALS) BSU_DEF=$(TOP_OUT)/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" \
+	  BSU_SPEF=$(TOP_SPEF_SS) BSU_ARRIVALS_OUT=$(TOP)/clock_arrivals_SS.txt \
+	  $(EXTRACT_SHELL) scripts/clock_arrivals.tcl > $(TOP)/clock_arrivals_SS.log 2>&1 \
+	  || { tail -20 $(TOP)/clock_arrivals_SS.log; exit 1; }
+	$(CLOCK_ARRIVALS_BAR) --stage route $(TOP)/clock_arrivals_SS.txt > $(TOP)/clock_arrivals_SS.rpt; \
+	  status=$$?; cat $(TOP)/clock_arrivals_SS.rpt; exit $$status
+
+clock-arrivals-cts: flat-libs
+	rm -f $(TOP)/clock_arrivals_cts_SS.txt
+	$(CLOCK_ARRIVALS) BSU_ODB=$(TOP_RESULTS)/4_cts.odb BSU_RC=$(RC_TCL) BSU_ARRIVALS_OUT=$(TOP)/clock_arrivals_cts_SS.txt \
+	  $(LAYOUT_SHELL) scripts/clock_arrivals.tcl > $(TOP)/clock_arrivals_cts_SS.log 2>&1 \
+	  || { tail -20 $(TOP)/clock_arrivals_cts_SS.log; exit 1; }
+	$(CLOCK_ARRIVALS_BAR) --stage cts $(TOP)/clock_arrivals_cts_SS.txt > $(TOP)/clock_arrivals_cts_SS.rpt; \
+	  status=$$?; cat $(TOP)/clock_arrivals_cts_SS.rpt; exit $$status
+
+# Release 1.4's means, the references of the bar, from a build folder of that release
+# (CLOCK_ARRIVALS_RELEASE), measured as the two targets above measure a level
+CLOCK_ARRIVALS_RELEASE ?=
+CLOCK_ARRIVAL_WORK := $(BUILD)/clock_arrival_references
+.PHONY: clock-arrival-references
+clock-arrival-references: flat-libs
+	test -d "$(CLOCK_ARRIVALS_RELEASE)" || { echo "CLOCK_ARRIVALS_RELEASE names no build folder"; exit 1; }
+	mkdir -p $(CLOCK_ARRIVAL_WORK)
+	set -e; for lanes in "" 16; do \
+	  level=bsu_top$$lanes; part=$(CLOCK_ARRIVALS_RELEASE)/bsu_part$$lanes/out; \
+	  top=$(CLOCK_ARRIVALS_RELEASE)/$$level; \
+	  BSU_LIBS="$(FLAT_SLOW_LIBS) $$part/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc BSU_CLOCK=core_clk \
+	    BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)" BSU_DESIGN=$(CURDIR)/designs/bsu_part$$lanes.json \
+	    BSU_DEF=$$top/out/final.def BSU_LEFS="$(EXTRACT_LEFS) $$part/bsu_part.lef" \
+	    BSU_SPEF=$(CLOCK_ARRIVALS_RELEASE)/signoff/$$level/parasitics/SS.spef BSU_ARRIVALS_OUT=$(CLOCK_ARRIVAL_WORK)/$$level.route.txt \
+	    $(EXTRACT_SHELL) scripts/clock_arrivals.tcl > $(CLOCK_ARRIVAL_WORK)/$$level.route.log 2>&1; \
+	  BSU_LIBS="$(FLAT_SLOW_LIBS) $$part/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc BSU_CLOCK=core_clk \
+	    BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)" BSU_DESIGN=$(CURDIR)/designs/bsu_part$$lanes.json \
+	    BSU_ODB=$$top/orfs/results/asap7/bsu_top/base/4_cts.odb BSU_RC=$(RC_TCL) \
+	    BSU_ARRIVALS_OUT=$(CLOCK_ARRIVAL_WORK)/$$level.cts.txt \
+	    $(LAYOUT_SHELL) scripts/clock_arrivals.tcl > $(CLOCK_ARRIVAL_WORK)/$$level.cts.log 2>&1; \
+	done
+	python3 scripts/clock_arrivals.py --write-table $(CLOCK_ARRIVAL_TABLE) --release 1.4 \
+	  $(foreach level,bsu_top bsu_top16,$(foreach stage,cts route,--list $(level):$(stage)=$(CLOCK_ARRIVAL_WORK)/$(level).$(stage).txt))
+
 # Faulty inputs
 # Each check must fail on its faulty copy for the stated reason, not merely fail.
 FAULTS := $(OWN_CHECKS)/faults

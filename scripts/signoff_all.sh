@@ -50,6 +50,8 @@ step bumps make check-bumps
 step signoff_top signoff run "${signoff_args[@]}" "signoff/$TOP_LEVEL.toml"
 # Routed hold of the north inputs, with the sign-off's FF parasitics, against the repair margin
 step port_hold make port-hold
+# Mean clock arrival at the top's registers against release 1.4's (the lane build's for a grade)
+step clock_arrivals make clock-arrivals
 
 # Own checks of what the sign-off command does not measure
 step floorplan_part make check-part
