@@ -142,11 +142,20 @@ PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(PART_PINS)
+  BSU_PINS=$(PART_PINS) $(PART_TREE_VARS)
 
 # A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
 # the flow's I/O placement, so that its abstract has the tile's pins.
 PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl)
+
+# Clock trees of a speed grade
+# The tree builder sizes a tree from the core period, so a grade builds its trees against its lane
+# build's period (BSU_TREE_PERIOD), with hooks of its own that add this to the lane build's hooks.
+# The flow's SDC is read again after the tree, so every repair works at the grade's period.
+TREE_PERIOD_PS := $(if $(GRADE),$(shell python3 scripts/lanes.py --period designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json))
+TREE_PERIOD_INPUTS := $(if $(GRADE),designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json)
+PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl)
+PART_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_pre_grade.tcl BSU_TREE_PERIOD=$(TREE_PERIOD_PS))
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
@@ -180,7 +189,7 @@ place-part: $(PART_OUT)/placed.def
 # with antenna repair, the post-route ECO stage, fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
-	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) $(PART_TREE_HOOKS) $(TREE_PERIOD_INPUTS)
 
 $(PART)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
