@@ -149,9 +149,11 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl)
 
 # Clock trees of a speed grade
-# The tree builder sizes a tree from the core period, so a grade builds its trees against its lane
-# build's period (BSU_TREE_PERIOD), with hooks of its own that add this to the lane build's hooks.
-# The flow's SDC is read again after the tree, so every repair works at the grade's period.
+# A grade's trees take its lane build's settings through hooks of its own, which run the lane build's
+# hooks and add to them: the partition's tree is built against the lane build's period
+# (BSU_TREE_PERIOD), since the builder takes its slew aim from the period, and the top's tree starts
+# from the lane build's root cell and trunk (flow/bsu_top/cts_*_grade.tcl). The flow's SDC is read
+# again after the tree, so every repair works at the grade's period.
 TREE_PERIOD_PS := $(if $(GRADE),$(shell python3 scripts/lanes.py --period designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json))
 TREE_PERIOD_INPUTS := $(if $(GRADE),designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json)
 PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl)
@@ -358,8 +360,10 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(TOP_PINS)
+  BSU_PINS=$(TOP_PINS) $(TOP_TREE_VARS)
 TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl)
+TOP_TREE_HOOKS := $(if $(GRADE),flow/bsu_top/cts_pre_grade.tcl flow/bsu_top/cts_post_grade.tcl)
+TOP_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_pre_grade.tcl POST_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_post_grade.tcl)
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
@@ -393,7 +397,7 @@ place-top: $(TOP_OUT)/placed.def
 # Top clock tree, routing and finish, each redone from its own stamp as in the partition
 $(TOP)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/cts.mk flow/bsu_top/cts_pre.tcl flow/bsu_top/cts_post.tcl \
-	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS)
+	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS) $(TOP_TREE_HOOKS)
 
 $(TOP)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/route.mk flow/bsu_top/grt_pre.tcl flow/bsu_top/final_pre.tcl
