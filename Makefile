@@ -156,9 +156,8 @@ PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl)
 # again after the tree, so every repair works at the grade's period.
 TREE_PERIOD_PS := $(if $(GRADE),$(shell python3 scripts/lanes.py --period designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json))
 TREE_PERIOD_INPUTS := $(if $(GRADE),designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json)
-PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl flow/bsu_part/cts_post_grade.tcl)
-PART_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_pre_grade.tcl \
-  POST_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_post_grade.tcl BSU_TREE_PERIOD=$(TREE_PERIOD_PS))
+PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl)
+PART_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_pre_grade.tcl BSU_TREE_PERIOD=$(TREE_PERIOD_PS))
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
