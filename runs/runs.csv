@@ -119,3 +119,17 @@ part16_signoff_8,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build
 top_signoff_13,bsu_top,sign-off,43.0,0,20.0,,0,4017,14231,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top rows rewritten"
 top16_signoff_8,bsu_top16,sign-off,82.3,0,20.0,,0,4020,14258,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top16 rows rewritten"
 ci_7,all,CI,,,,,,,,"clean clone of 54c8899 (tag v1.4), empty HOME, PATH /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin: 8 passed, 0 failed in 573 s, alone on the machine. An earlier start with PATH=/usr/bin:/bin found none of the tools in /usr/local/bin (2 passed, 6 failed in 56 s); one beside the record runs was stopped after the out-of-memory kill"
+clock_arrival_refs_1,bsu_top16,analysis,,,,,,,,"make clock-arrival-references on release 1.4's build: mean core_clk arrival at SS after the tree stage and routed, bsu_top 541.2 and 550.5 ps, bsu_top16 473.0 and 476.1 ps (constraints/clock_arrivals.tsv)"
+cts_probes_1,bsu_top16_1100,analysis,,,,,,,,"tree step alone on release 1.4's placed databases: the partition's latency follows the period (909 ps: 258.2-274.0, 1000 ps: 244.8-261.0 on the grade's placement); the top's mean 448.3-538.6 ps with the root cell and settings; with the root cell BUFx6f it falls about 2.6 ps for each ps of partition insertion"
+grade_tree_1,bsu_part16_1100,layout,45.9,0,20.0,,0,,,"4b63602/24dff83, THREADS=6: partition tree at the 16-lane period (244.8-261.0 ps), view insertion 269.3 ps (was 275.9); ECO stage +45.9/+20.0 ps"
+grade_tree_1,bsu_top16_1100,layout,32.2,0,20.0,,0,,,"24dff83, THREADS=6, top from its tree stage: root cell BUFx6f, trunk BUFx6f/BUFx6f/BUFx12 (155.2 ps routed); ECO stage +32.2/+20.0 ps, 5 endpoints under the 40 ps target"
+part16_1100_slack_1,bsu_part16_1100,sign-off,45.9,0,20.0,,,,,"grade_tree_1 partition, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL)"
+top16_1100_slack_1,bsu_top16_1100,sign-off,32.2,0,20.0,,,,,"grade_tree_1 top, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL)"
+own_checks16_1100_3,bsu_top16_1100,own checks,,,,,,,,"grade_tree_1 with the parasitics of part16_1100_slack_2 and top16_1100_slack_2: mean core_clk arrival 476.5 ps after the tree stage (+3.5) and 485.8 ps routed (+9.7) against bsu_top16, both inside the 10 ps bar; north inputs +20.0 ps routed; port budgets 0 findings (least margins 35.6 ps setup, 13.2 ps hold); make dropin16-1100 passed"
+grade_tree_1c,bsu_top16_1100,layout,22.6,0,20.0,,0,,,"24dff83, the top of grade_tree_1 placed anew against the rebuilt partition's views (as from an empty build folder): mean core_clk arrival 495.3 ps after the tree stage (+22.3), ECO stage +22.6/+20.0 ps, 5 endpoints under the 40 ps target"
+top16_1100_slack_1c,bsu_top16_1100,sign-off,22.6,0,20.0,,,,,"grade_tree_1c top, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL); setup under the +26.6 ps floor; mean core_clk arrival 492.6 ps routed (+16.5)"
+grade_tree_3,bsu_part16_1100,layout,40.6,0,20.0,,0,,,"b8688c9: SRAM clock buffers one level higher; view insertion 254.1 ps; routed setup +28.7 ps, ECO stage +40.6/+20.0 ps (floor +42.0); top placed anew: mean 503.2 ps after the tree stage (+30.2); reverted in 8c7b3b5"
+clock_arrival_2,bsu_top16_1100,analysis,,,,,,,,"runs/clock_arrival_2.rst: on release 1.4's top placement the grade's mean comes to +3.5 ps after the tree stage and +9.7 ps routed; with the top placed anew +22.3 and +16.5 ps and top setup +22.6 ps (miss); partition view insertion 269.3 against 258.5 ps"
+released_unchanged_2,all,check,,,,,,,,"THREADS=6 scripts/released_unchanged.sh against release 1.4's build at a81bea1: the four released levels' synthesized netlists and eight written mode SDCs byte-identical"
+part16_1100_slack_2,bsu_part16_1100,sign-off,45.9,0,20.0,,,,,"grade_tree_1 built a second time from the seed copy, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as part16_1100_slack_1"
+top16_1100_slack_2,bsu_top16_1100,sign-off,32.2,0,20.0,,,,,"grade_tree_1 top built a second time on release 1.4's placement, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as top16_1100_slack_1; mean core_clk arrival 485.8 ps routed (+9.7)"
