@@ -123,16 +123,22 @@ What changes, so that the views are used only as one set:
 * Inside the top the north inputs have 429 ps and the south outputs 379 ps
   after the fabric's 450 and 500 ps, 91 ps less than at 1.0 GHz.
 * The mean clock arrival at the top's registers, from which the I/O budgets
-  count, is 543.8 ps at SS for ``core_clk`` (``top16_1100_signoff_3``), against
-  476.3 ps for ``bsu_top16`` (``top16_signoff_6``): 67.5 ps later, outside the
-  10 ps that the plan allows. **A chip that takes this grade must rebalance its
-  fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at
-  TT, 320.2 ps at FF), since every north, south and APB budget counts from it.
-  The grade's tree was not changed to hold the 16-lane figure. Every unit of
-  the top arrives 65 to 81 ps later: the tree builder sized the trunk's first
-  three stages smaller (+40.1 ps to the split that feeds the partitions), and
-  the partition's own clock insertion grew by 17.4 ps, on which the top's
-  registers are balanced (``clock_arrival_1``, ``make clock-arrivals``).
+  count, is 543.8 ps at SS for ``core_clk`` in release 1.4
+  (``top16_1100_signoff_3``), against 476.3 ps for ``bsu_top16``
+  (``top16_signoff_6``): 67.5 ps later, outside the 10 ps that the plan
+  allows. **A chip that takes release 1.4's grade must rebalance its fabric
+  stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at TT,
+  320.2 ps at FF), since every north, south and APB budget counts from it.
+  The trunk's first three stages were sized smaller (+40.1 ps to the split
+  that feeds the partitions), and the partition's clock insertion grew by
+  17.4 ps (``clock_arrival_1``). The grade now builds its partition's tree at
+  the 16-lane period and its top's trunk from ``bsu_top16``'s root cell
+  (``clock_arrival_2``). In development runs on release 1.4's top placement
+  this brought the mean to 485.8 ps at SS, 9.7 ps after ``bsu_top16``, but
+  a top placed anew came out 16.5 ps late, so the 16-lane figure is not yet
+  held for a release. ``make clock-arrivals`` fails when a top's mean lies
+  more than 10 ps from its reference, so the release run will show which
+  figure the grade has.
 
 Figures of the grade from the release run ``release_6``, against the 16-lane
 build of release 1.3:
