@@ -143,12 +143,23 @@ PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL)
+  BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL) $(PART_TREE_VARS)
 
 # A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
 # the flow's I/O placement, so that its abstract has the tile's pins; the 8-lane build keeps release
 # 1.4's (flow/bsu_part/pins8.tcl).
 PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_part/pins8.tcl))
+
+# Clock trees of a speed grade
+# A grade's trees take its lane build's settings through hooks of its own, which run the lane build's
+# hooks and add to them: the partition's tree is built against the lane build's period
+# (BSU_TREE_PERIOD), since the builder takes its slew aim from the period, and the top's tree starts
+# from the lane build's root cell and trunk (flow/bsu_top/cts_*_grade.tcl). The flow's SDC is read
+# again after the tree, so every repair works at the grade's period.
+TREE_PERIOD_PS := $(if $(GRADE),$(shell python3 scripts/lanes.py --period designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json))
+TREE_PERIOD_INPUTS := $(if $(GRADE),designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json)
+PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl)
+PART_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_pre_grade.tcl BSU_TREE_PERIOD=$(TREE_PERIOD_PS))
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
@@ -182,7 +193,7 @@ place-part: $(PART_OUT)/placed.def
 # with antenna repair, the post-route ECO stage, fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
-	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) $(PART_TREE_HOOKS) $(TREE_PERIOD_INPUTS)
 
 $(PART)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
@@ -351,8 +362,10 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(TOP_PINS)
+  BSU_PINS=$(TOP_PINS) BSU_LEVEL=$(TOP_LEVEL) $(TOP_TREE_VARS)
 TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_top/pins8.tcl))
+TOP_TREE_HOOKS := $(if $(GRADE),flow/bsu_top/cts_pre_grade.tcl flow/bsu_top/cts_post_grade.tcl)
+TOP_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_pre_grade.tcl POST_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_post_grade.tcl)
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
@@ -386,7 +399,7 @@ place-top: $(TOP_OUT)/placed.def
 # Top clock tree, routing and finish, each redone from its own stamp as in the partition
 $(TOP)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/cts.mk flow/bsu_top/cts_pre.tcl flow/bsu_top/cts_post.tcl \
-	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS)
+	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS) $(TOP_TREE_HOOKS)
 
 $(TOP)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/route.mk flow/bsu_top/grt_pre.tcl flow/bsu_top/final_pre.tcl
@@ -476,24 +489,6 @@ port-hold: $(TOP_RESULTS)/4_cts.odb flat-libs
 	  || { tail -20 $(TOP)/port_hold_final.rpt; exit 1; }
 	grep -hE '^(hold WNS|north input)' $(TOP)/port_hold_cts.rpt $(TOP)/port_hold_final.rpt
 	@echo "north input hold bar: $(PORT_HOLD_BAR) ps, met on the routed level"
-
-# Mean clock arrival at the top's registers, from which the port budgets count, at SS in func mode
-# Lists every register's rising arrival and each partition's clock pin from the routed DEF with the
-# sign-off's parasitics (as port-hold reads the routed level), and prints the mean and each unit's
-# mean late arrival; with CLOCK_ARRIVALS_REF (the list of another build) it prints the changes. The
-# launch clock path of the register nearest the mean, stage by stage, is in the log.
-CLOCK_ARRIVALS_REF ?=
-.PHONY: clock-arrivals
-clock-arrivals: flat-libs
-	BSU_DEF=$(TOP_OUT)/final.def BSU_LEFS="$(EXTRACT_LEFS) $(PART_OUT)/bsu_part.lef" \
-	  BSU_LIBS="$(FLAT_SLOW_LIBS) $(PART_OUT)/bsu_part_slow.lib" BSU_SDC=constraints/bsu_top.func.sdc \
-	  BSU_SPEF=$(PORT_HOLD_SIGNOFF)/parasitics/SS.spef BSU_CLOCK=core_clk \
-	  BSU_BLOCK_PINS="$(foreach instance,$(PARTITIONS),$(instance)/core_clk)" \
-	  BSU_ARRIVALS_OUT=$(TOP)/clock_arrivals_SS.txt \
-	  $(EXTRACT_SHELL) scripts/clock_arrivals.tcl > $(TOP)/clock_arrivals_SS.log 2>&1 \
-	  || { tail -20 $(TOP)/clock_arrivals_SS.log; exit 1; }
-	python3 scripts/clock_arrivals.py $(TOP)/clock_arrivals_SS.txt \
-	  $(if $(CLOCK_ARRIVALS_REF),--reference $(CLOCK_ARRIVALS_REF)) | tee $(TOP)/clock_arrivals_SS.rpt
 
 # The 8-lane partition's tree against release 1.4's (Wadena-BSU plan, Power recovery at 8 lanes):
 # insertion within 5 ps and skew no larger, from the tree stage's summary before routing. The
@@ -641,7 +636,7 @@ DERIVATIVE_TARGETS := $(addsuffix 16,synth-part unit-sizes floorplan-part place-
   early-top-synth handoff gds lef liberty netlist spef sdc clean-part clean-top doc-pictures ci-flow signoff \
   equiv-part equiv-part-synth scan-part scan-top vt-part vt-top flat-timing port-budgets bus-plan latency \
   own-checks-faults handoff-timing handoff-timing-flat mutant-proofs port-hold bumps check-bumps \
-  eco-part eco-top fill-part fill-top)
+  eco-part eco-top fill-part fill-top clock-arrivals clock-arrivals-cts)
 .PHONY: $(DERIVATIVE_TARGETS)
 $(DERIVATIVE_TARGETS): %16:
 	$(MAKE) --no-print-directory VARIANT=16 $*
@@ -690,6 +685,18 @@ grade-checks-faults:
 	  $(GRADE_FAULTS)/arrivals_cut.log,line not understood)
 	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt \
 	  --reference tests/cases/clock_arrivals_other.txt,$(GRADE_FAULTS)/arrivals_other.log,hold different registers)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_far.log,over the bar)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_other --stage route --bar 10,$(GRADE_FAULTS)/arrivals_count.log,registers against)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table_cut.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_table_cut.log,not understood)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table $(GRADE_FAULTS)/no_table.tsv \
+	  --level bsu_test --stage route --bar 10,$(GRADE_FAULTS)/arrivals_no_table.log,is missing)
+	$(call expect_failure,python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table $(CLOCK_ARRIVAL_TABLE) \
+	  --level bsu_top16_1100 --stage route --bar 10,$(GRADE_FAULTS)/arrivals_no_level.log,has no mean)
+	python3 scripts/clock_arrivals.py tests/cases/clock_arrivals_good.txt --table tests/cases/clock_arrivals_table.tsv \
+	  --level bsu_test --stage cts --bar 10 > $(GRADE_FAULTS)/arrivals_near.log
 	@echo "grade checks: every faulty input failed for its reason"
 
 dropin16-1100: check-tile16-1100
