@@ -143,23 +143,12 @@ PART_RESULTS := $(PART_ORFS)/results/asap7/bsu_part/base
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_part/config.mk WORK_HOME=$(PART_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL) $(PART_TREE_VARS)
+  BSU_PINS=$(PART_PINS) BSU_LEVEL=$(PART_LEVEL)
 
 # A speed grade places its pins as its lane build placed them (flow/bsu_part/pins16.tcl), in place of
 # the flow's I/O placement, so that its abstract has the tile's pins; the 8-lane build keeps release
 # 1.4's (flow/bsu_part/pins8.tcl).
 PART_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_part/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_part/pins8.tcl))
-
-# Clock trees of a speed grade
-# A grade's trees take its lane build's settings through hooks of its own, which run the lane build's
-# hooks and add to them: the partition's tree is built against the lane build's period
-# (BSU_TREE_PERIOD), since the builder takes its slew aim from the period, and the top's tree starts
-# from the lane build's root cell and trunk (flow/bsu_top/cts_*_grade.tcl). The flow's SDC is read
-# again after the tree, so every repair works at the grade's period.
-TREE_PERIOD_PS := $(if $(GRADE),$(shell python3 scripts/lanes.py --period designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json))
-TREE_PERIOD_INPUTS := $(if $(GRADE),designs/bsu_part$(VARIANT).json designs/bsu_top$(VARIANT).json)
-PART_TREE_HOOKS := $(if $(GRADE),flow/bsu_part/cts_pre_grade.tcl)
-PART_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_part/cts_pre_grade.tcl BSU_TREE_PERIOD=$(TREE_PERIOD_PS))
 
 $(PART)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/config.mk
@@ -193,7 +182,7 @@ place-part: $(PART_OUT)/placed.def
 # with antenna repair, the post-route ECO stage, fill, and the final database with its GDS.
 $(PART)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/cts.mk flow/bsu_part/cts_pre.tcl flow/bsu_part/cts_post.tcl \
-	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS) $(PART_TREE_HOOKS) $(TREE_PERIOD_INPUTS)
+	  constraints/bsu_part.flow.sdc constraints/bsu_part.sdc $(PART_BUDGETS) $(PERIOD_INPUTS)
 
 $(PART)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_part/route.mk flow/bsu_part/grt_pre.tcl
@@ -362,10 +351,8 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/bsu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bsu_top/config.mk WORK_HOME=$(TOP_ORFS) \
   BSU_ROOT=$(CURDIR) BSU_PART_BUILD=$(PART) BSU_TOP_BUILD=$(TOP) $(LAYOUT_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
-  BSU_PINS=$(TOP_PINS) BSU_LEVEL=$(TOP_LEVEL) $(TOP_TREE_VARS)
+  BSU_PINS=$(TOP_PINS) BSU_LEVEL=$(TOP_LEVEL)
 TOP_PINS := $(if $(GRADE),$(CURDIR)/flow/bsu_top/pins$(VARIANT).tcl,$(if $(VARIANT),,$(CURDIR)/flow/bsu_top/pins8.tcl))
-TOP_TREE_HOOKS := $(if $(GRADE),flow/bsu_top/cts_pre_grade.tcl flow/bsu_top/cts_post_grade.tcl)
-TOP_TREE_VARS := $(if $(GRADE),PRE_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_pre_grade.tcl POST_CTS_TCL=$(CURDIR)/flow/bsu_top/cts_post_grade.tcl)
 
 $(TOP)/config.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/config.mk
@@ -399,7 +386,7 @@ place-top: $(TOP_OUT)/placed.def
 # Top clock tree, routing and finish, each redone from its own stamp as in the partition
 $(TOP)/cts.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/cts.mk flow/bsu_top/cts_pre.tcl flow/bsu_top/cts_post.tcl \
-	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS) $(TOP_TREE_HOOKS)
+	  constraints/bsu_top.flow.sdc constraints/bsu_top.sdc $(PERIOD_INPUTS)
 
 $(TOP)/route.stamp: FORCE
 	@$(STAMP) $@ flow/bsu_top/route.mk flow/bsu_top/grt_pre.tcl flow/bsu_top/final_pre.tcl
