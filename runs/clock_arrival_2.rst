@@ -448,3 +448,18 @@ What failed or was not checked
   placement came out the same at six as release 1.4's at eight.
 * The 0.2 ps between this script's 476.1 ps and the sign-off's 476.3 ps for
   ``bsu_top16`` was not traced (as in ``clock_arrival_1``).
+
+Decision
+--------
+
+The grade's tree hooks were not kept. The release run builds from an empty
+folder, and there the grade's top is placed anew: its mean arrival improves
+from +67.5 to +16.5 ps routed, but its setup falls to +22.6 ps, under the
++26.6 ps floor that the grade keeps from its 1.4 sign-off. The floor binds and
+the arrival has a listed fallback, so the grade keeps release 1.4's trees, its
+mean stays 67.5 ps after ``bsu_top16``'s, and the integration notes keep the
+rebalance note. The clock arrival bar stays, and fails at the grade as a
+listed miss. The hooks are in the history (commits 4b63602 and 24dff83,
+removed again after the merge). The figures above that show the 1.0 GHz
+levels unchanged were taken before the 8-lane power work of release 1.5, which
+changes ``bsu_part`` and ``bsu_top``.
