@@ -1,3 +1,17 @@
+# Root delay
+# A level may hold its mean clock arrival to its release 1.4 figure with buffers between core_clk
+# and the tree's root (BSU_ROOT_DELAY, from cts.mk), which move every sink by the same time.
+if {[info exists ::env(BSU_ROOT_DELAY)] && $::env(BSU_ROOT_DELAY) ne ""} {
+  set root_net [get_nets -of_objects [get_ports core_clk]]
+  set stage 0
+  foreach cell $::env(BSU_ROOT_DELAY) {
+    insert_buffer -buffer_cell [get_lib_cells */$cell] -net $root_net -buffer_name clkroot_delay_$stage \
+      -net_name clkroot_delay_net_$stage
+    incr stage
+  }
+  puts "cts_post: $stage root delay buffers ($::env(BSU_ROOT_DELAY))"
+}
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BSU_FLOW_SDC)
