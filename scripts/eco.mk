@@ -28,9 +28,15 @@ ECO = python3 scripts/eco.py --router "$(LAYOUT_SHELL)" --timer "$(ECO_SHELL)" -
   --rc $(RC_TCL) --rules $(RCX_RULES) --hold-buffer $(ECO_HOLD_BUFFER) --hold-buffer-setup $(ECO_HOLD_BUFFER_SETUP) \
   --slvt-share 0.35
 PART_ECO_LIMITS = --setup-target $(PART_ECO_SETUP_TARGET) --setup-goal $(PART_ECO_SETUP_GOAL) --hold-target $(PART_ECO_HOLD_TARGET) \
-  --max-cells $(PART_ECO_MAX_CELLS) --max-swaps $(PART_ECO_MAX_SWAPS) --passes $(PART_ECO_PASSES)
+  --max-cells $(PART_ECO_MAX_CELLS) --max-swaps $(PART_ECO_MAX_SWAPS) --passes $(PART_ECO_PASSES)$(call eco_recover,PART)
 TOP_ECO_LIMITS = --setup-target $(TOP_ECO_SETUP_TARGET) --setup-goal $(TOP_ECO_SETUP_GOAL) --hold-target $(TOP_ECO_HOLD_TARGET) \
-  --max-cells $(TOP_ECO_MAX_CELLS) --max-swaps $(TOP_ECO_MAX_SWAPS) --passes $(TOP_ECO_PASSES)
+  --max-cells $(TOP_ECO_MAX_CELLS) --max-swaps $(TOP_ECO_MAX_SWAPS) --passes $(TOP_ECO_PASSES)$(call eco_recover,TOP)
+
+# Power recovery pass of a level whose eco.mk turns it on. The call adds nothing otherwise, not even
+# a space, so that the other levels' command lines stay as they were.
+eco_recover = $(if $($(1)_ECO_RECOVER), --recover --recover-setup-margin $($(1)_ECO_RECOVER_SETUP_MARGIN) \
+  --recover-hold-margin $($(1)_ECO_RECOVER_HOLD_MARGIN) --recover-max-cells $($(1)_ECO_RECOVER_MAX_CELLS) \
+  --recover-rounds $($(1)_ECO_RECOVER_ROUNDS) --dont-use "$(DONT_USE)")
 
 .PHONY: eco-part eco-top
 
@@ -45,7 +51,7 @@ $(PART_RESULTS)/5_2_eco.odb: $(PART_RESULTS)/5_2_route.odb $(PART)/eco.stamp | $
 	  --router-libs "$(SLOW_LIBS)" --sdc func=constraints/bsu_part.func.sdc --sdc shift=constraints/bsu_part.shift.sdc \
 	  --flow-sdc constraints/bsu_part.flow.sdc --grt-tcl flow/bsu_part/grt_pre.tcl > $(PART)/eco.log 2>&1 \
 	  || { tail -20 $(PART)/eco.log; exit 1; }
-	grep -E '^(routed|pass|result|stopped)' $(PART)/eco/eco.rpt
+	grep -E '^(routed|pass|result|stopped|recovery)' $(PART)/eco/eco.rpt
 
 eco-part: $(PART_RESULTS)/5_2_eco.odb
 
@@ -65,6 +71,6 @@ $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP)/eco.stamp | $(EC
 	  --sdc func=constraints/bsu_top.func.sdc --sdc shift=constraints/bsu_top.shift.sdc \
 	  --flow-sdc constraints/bsu_top.flow.sdc --grt-tcl flow/bsu_top/grt_pre.tcl > $(TOP)/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/eco.log; exit 1; }
-	grep -E '^(routed|pass|result|stopped)' $(TOP)/eco/eco.rpt
+	grep -E '^(routed|pass|result|stopped|recovery)' $(TOP)/eco/eco.rpt
 
 eco-top: $(TOP_RESULTS)/5_2_eco.odb

@@ -15,6 +15,10 @@
 # Table rows, tab-separated, times in ns:
 #   end    PIN SLACK             every constrained endpoint, its worst slack of this check
 #   cell   PIN INSTANCE MASTER   a cell on the worst data path to PIN (max only, PIN below BSU_PATH_BELOW)
+#   inst   INSTANCE MASTER SLACK DRIVERS CLOCK
+#                                with BSU_CELL_SLACK=1 only: each cell's worst slack of this check on
+#                                its outputs, the worst on the outputs that drive its inputs, and 1
+#                                if a pin is on a clock network ("-" where there is no such pin)
 #   worst  SLACK                 the worst slack of the check
 #   done                         the last row; a table without it is cut off
 
@@ -83,6 +87,57 @@ switch $::env(BSU_ECO_STEP) {
     }
     if {$worst eq ""} {
       error "eco_timing.tcl: no constrained endpoint"
+    }
+
+    # Slack of every cell, for the power recovery pass
+    if {[info exists ::env(BSU_CELL_SLACK)] && $::env(BSU_CELL_SLACK)} {
+      set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
+      set driven {}
+      set rows {}
+      foreach inst [get_cells *] {
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        set slack ""
+        set inputs {}
+        set clock 0
+        foreach pin [get_pins -of_objects $inst] {
+          if {[sta::is_clock $pin]} {
+            set clock 1
+          }
+          set net [$pin net]
+          if {$net eq "NULL"} continue
+          set direction [sta::pin_direction $pin]
+          if {$direction eq "output"} {
+            set value [expr {[get_property $pin $property] / 1000.0}]
+            if {$slack eq "" || $value < $slack} {
+              set slack $value
+            }
+            set name [get_full_name $net]
+            if {![dict exists $driven $name] || $value < [dict get $driven $name]} {
+              dict set driven $name $value
+            }
+          } elseif {$direction eq "input"} {
+            lappend inputs [get_full_name $net]
+          }
+        }
+        lappend rows [list [get_full_name $inst] [get_name $cell] $slack $inputs $clock]
+      }
+      foreach row $rows {
+        lassign $row name master slack inputs clock
+        set drivers ""
+        foreach net $inputs {
+          if {[dict exists $driven $net] && ($drivers eq "" || [dict get $driven $net] < $drivers)} {
+            set drivers [dict get $driven $net]
+          }
+        }
+        if {$slack eq ""} {
+          set slack -
+        }
+        if {$drivers eq ""} {
+          set drivers -
+        }
+        puts $out "inst\t$name\t$master\t$slack\t$drivers\t$clock"
+      }
     }
     puts $out "worst\t$worst"
     puts $out "done"
