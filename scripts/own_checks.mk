@@ -178,6 +178,9 @@ own-checks-faults: flat-libs
 	python3 scripts/eco.py --judge-route tests/cases/eco_route_clean.log
 	head -c 100000 $(PART)/eco/pass_0/SS_func.tsv > $(FAULTS)/eco_cut.tsv
 	$(call expect_failure,python3 scripts/eco.py --read-table $(FAULTS)/eco_cut.tsv,$(FAULTS)/eco_cut.log,cut off|unread line)
+	$(call expect_failure,python3 scripts/eco.py --judge-recovery $(PART)/eco/pass_1 $(PART)/eco/pass_0 \
+	  $(PART_ECO_SETUP_TARGET) $(PART_ECO_HOLD_TARGET),$(FAULTS)/eco_recovery_lost.log,loses the target)
+	python3 scripts/eco.py --judge-recovery $(PART)/eco/pass_1 $(PART)/eco/pass_1 $(PART_ECO_SETUP_TARGET) $(PART_ECO_HOLD_TARGET)
 	$(call expect_failure,$(MAKE) --no-print-directory port-hold PORT_HOLD_BAR=1000,$(FAULTS)/port_hold_bar.log,below the bar)
 	@echo "own checks: every faulty input failed for its reason"
 
