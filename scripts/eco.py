@@ -19,9 +19,10 @@ fails or its output cannot be read.
 With --recover, a power recovery pass follows on the kept state: combinational cells and layout
 buffers whose setup slack is above the target by a margin a step take one drive step down and Vt
 steps up (SLVT, LVT, RVT), as far as the margin pays for. After the edit the layout is timed again,
-edited cells on any endpoint that lost its target are restored, and so on for a few rounds; the
-pass keeps the state before it unless it ends with no endpoint below its target that met it before,
-no router violation and no gcell edge without a free track.
+edited cells on any endpoint that lost its target or driving a pin newly over a slew or capacitance
+limit are restored, and so on for a few rounds. The pass keeps the state before it unless it ends
+with no endpoint below its target that met it before, no pin newly over a limit, no router
+violation and no gcell edge without a free track.
 
 Outputs in --work: pass_N/ and recovery_N/ (DEF, parasitics, timing tables, edits, log),
 changes.tsv (every changed instance and net), eco.rpt (the figures of each state and the stage's
@@ -78,7 +79,7 @@ def slack_value(text):
 
 def read_table(path):
     """Endpoint slacks, worst-path cells and cell slacks of one timing session."""
-    ends, cells, insts, worst, done = {}, {}, {}, None, False
+    ends, cells, insts, limits, worst, done = {}, {}, {}, {}, None, False
     if not os.path.isfile(path):
         sys.exit(f"eco.py: timing table {path} is missing")
     with open(path) as table:
@@ -93,6 +94,8 @@ def read_table(path):
                     insts[fields[1]] = (fields[2], slack_value(fields[3]), slack_value(fields[4]), fields[5] == "1")
                 except ValueError:
                     sys.exit(f"eco.py: {path}:{number}: unread line {line!r}")
+            elif fields[0] == "limit" and len(fields) == 3:
+                limits[fields[1]] = fields[2]
             elif fields[0] == "worst" and len(fields) == 2:
                 worst = float(fields[1])
             elif fields[0] == "done" and len(fields) == 1:
@@ -101,7 +104,7 @@ def read_table(path):
                 sys.exit(f"eco.py: {path}:{number}: unread line {line!r}")
     if not done or worst is None or not ends:
         sys.exit(f"eco.py: {path} is cut off or empty")
-    return ends, cells, worst, insts
+    return ends, cells, worst, insts, limits
 
 
 def read_folder(folder):
@@ -229,7 +232,10 @@ class State:
         self.setup, self.hold, self.cells, self.worst = {}, {}, {}, {}
         # per cell: master, setup and hold slack, setup and hold slack of its drivers, clock
         self.insts = {}
-        for (corner, mode), (ends, cells, worst, insts) in tables.items():
+        # pins over a slew or capacitance limit, and their drivers
+        self.limits = {}
+        for (corner, mode), (ends, cells, worst, insts, limits) in tables.items():
+            self.limits.update(limits)
             side = self.setup if corner == "SS" else self.hold
             for pin, slack in ends.items():
                 side[pin] = min(slack, side.get(pin, slack))
@@ -258,8 +264,9 @@ class State:
         return (len(self.setup_thin) + len(self.hold_thin), self.shortfall())
 
     def lost(self, before):
-        """Endpoints below their target that were not before, or are now worse than before."""
-        lost = []
+        """Endpoints below their target that were not before, or are now worse than before, and pins
+        newly over a limit."""
+        lost = [(0.0, "limit", pin) for pin in self.limits if pin not in before.limits]
         for label, now, then, target in (("setup", self.setup, before.setup, self.setup_target),
                                          ("hold", self.hold, before.hold, self.hold_target)):
             for pin, slack in now.items():
@@ -317,7 +324,7 @@ def main():
                         help="only judge the timed state in folder AFTER against BEFORE at the targets in ns")
     if "--read-table" in sys.argv:
         table = sys.argv[sys.argv.index("--read-table") + 1]
-        ends, cells, worst, insts = read_table(table)
+        ends, cells, worst, insts, limits = read_table(table)
         print(f"eco.py: {table}: {len(ends)} endpoints, worst slack {worst * 1000:+.1f} ps"
               + (f", {len(insts)} cells" if insts else ""))
         return
@@ -337,7 +344,7 @@ def main():
         states = [State(folder, read_folder(folder), (float(setup), float(hold))) for folder in (before, after)]
         lost = states[1].lost(states[0])
         for slack, label, pin in lost[:10]:
-            print(f"eco.py: {after}: {label} {pin} {slack * 1000:+.1f} ps")
+            print(f"eco.py: {after}: {label} {pin}" + ("" if label == "limit" else f" {slack * 1000:+.1f} ps"))
         if lost:
             sys.exit(f"eco.py: {after} loses the target at {len(lost)} endpoints that {before} met")
         print(f"eco.py: {after}: every endpoint that met its target in {before} still meets it")
@@ -510,13 +517,17 @@ def main():
                        f"cells {cells_before} to {cells_after}, area {area_before:.1f} to {area_after:.1f} um2")
                 return (state, *layout)
             floors = (args.setup_target, args.hold_target, args.setup_target, args.hold_target)
+            over = {state.limits[pin] for slack, side, pin in lost if side == "limit"}
             restore = sorted(inst for inst in applied
-                             if any(slack is not None and slack < floor for slack, floor in
-                                    zip(state.insts.get(inst, [None] * 5)[1:5], floors)))
-            worst = lost[0]
-            report(f"{label}: {len(lost)} endpoints below the target that met it before "
-                   f"(worst {worst[1]} {worst[2]} {worst[0] * 1000:+.1f} ps); {len(restore)} edited cells "
-                   f"on them or driving them are restored")
+                             if inst in over or any(slack is not None and slack < floor for slack, floor in
+                                                    zip(state.insts.get(inst, [None] * 5)[1:5], floors)))
+            missed = [entry for entry in lost if entry[1] != "limit"]
+            text = f"{len(missed)} endpoints below the target that met it before"
+            if missed:
+                text += f" (worst {missed[0][1]} {missed[0][2]} {missed[0][0] * 1000:+.1f} ps)"
+            if len(missed) < len(lost):
+                text += f", {len(lost) - len(missed)} pins newly over a slew or capacitance limit"
+            report(f"{label}: {text}; {len(restore)} edited cells on them or driving them are restored")
             if len(restore) == len(applied):
                 report(f"recovery: no edited cell left to keep; kept {before.name}")
                 return kept
@@ -529,7 +540,7 @@ def main():
             # it; a setup loss ends the pass.
             for slack, side, pin in lost:
                 setup = before.setup.get(pin)
-                if side == "setup" or "/" not in pin or pin in holds or \
+                if side != "hold" or "/" not in pin or pin in holds or \
                         (setup is not None and setup - args.hold_buffer_setup < args.setup_goal):
                     report(f"recovery: {side} {pin} {slack * 1000:+.1f} ps cannot be mended; kept {before.name}")
                     return kept

@@ -19,6 +19,8 @@
 #                                with BSU_CELL_SLACK=1 only: each cell's worst slack of this check on
 #                                its outputs, the worst on the outputs that drive its inputs, and 1
 #                                if a pin is on a clock network ("-" where there is no such pin)
+#   limit  PIN DRIVER            with BSU_CELL_SLACK=1, max only: a pin over its slew or capacitance
+#                                limit, and the cell that drives it
 #   worst  SLACK                 the worst slack of the check
 #   done                         the last row; a table without it is cut off
 
@@ -93,6 +95,7 @@ switch $::env(BSU_ECO_STEP) {
     if {[info exists ::env(BSU_CELL_SLACK)] && $::env(BSU_CELL_SLACK)} {
       set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
       set driven {}
+      set driver_of {}
       set rows {}
       foreach inst [get_cells *] {
         set cell [$inst liberty_cell]
@@ -116,6 +119,7 @@ switch $::env(BSU_ECO_STEP) {
             if {![dict exists $driven $name] || $value < [dict get $driven $name]} {
               dict set driven $name $value
             }
+            dict set driver_of $name [get_full_name $inst]
           } elseif {$direction eq "input"} {
             lappend inputs [get_full_name $net]
           }
@@ -137,6 +141,31 @@ switch $::env(BSU_ECO_STEP) {
           set drivers -
         }
         puts $out "inst\t$name\t$master\t$slack\t$drivers\t$clock"
+      }
+
+      # Pins over a slew or capacitance limit, with the cell that drives them
+      if {$delay eq "max"} {
+        set limits $::env(BSU_OUT).limits
+        report_check_types -max_slew -max_capacitance -violators > $limits
+        set file [open $limits]
+        set text [read $file]
+        close $file
+        foreach line [split $text \n] {
+          if {![string match "*VIOLATED*" $line]} continue
+          set name [lindex $line 0]
+          set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+          if {$pin eq ""} {
+            puts $out "limit\t$name\t-"
+            continue
+          }
+          if {[sta::pin_direction $pin] eq "output"} {
+            set driver [get_full_name [$pin instance]]
+          } else {
+            set net [get_full_name [$pin net]]
+            set driver [expr {[dict exists $driver_of $net] ? [dict get $driver_of $net] : "-"}]
+          }
+          puts $out "limit\t$name\t$driver"
+        }
       }
     }
     puts $out "worst\t$worst"

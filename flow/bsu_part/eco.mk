@@ -19,9 +19,9 @@ PART_ECO_PASSES := 4
 # in run record eco_recovery_1. Each drive or Vt step asks for 130 ps of setup slack above the
 # target, because the steps on one path add up: at 30 ps a step the setup fell to -229.7 ps, and only
 # edited cells with 300 ps or more kept the target. A cell and its drivers need 40 ps of hold slack,
-# 20 ps above the target: downsized hold buffers with less lost up to 15 ps of hold, none with more.
+# 20 ps above the target: edited cells with less lost up to 15 ps of hold, none with more.
 PART_ECO_RECOVER := $(if $(VARIANT),,1)
 PART_ECO_RECOVER_SETUP_MARGIN := 0.130
 PART_ECO_RECOVER_HOLD_MARGIN := 0.020
 PART_ECO_RECOVER_MAX_CELLS := 6000
-PART_ECO_RECOVER_ROUNDS := 3
+PART_ECO_RECOVER_ROUNDS := 4
