@@ -1426,6 +1426,32 @@ fails or its output cannot be read (a timing table cut short, a missing
 routing result); ``make own-checks-faults`` shows these failures on faulty
 inputs.
 
+**Power recovery.** At the 8-lane levels the stage ends with a power recovery
+pass on the state that it keeps. It comes after the repairs, because a cell
+downsized before them could be swapped back by the stage's setup repair. Its
+candidates are combinational cells and layout buffers, never a register, clock
+gate, macro, tie or physical cell, nor a cell with a pin on a clock network.
+A candidate takes one drive step down in its family (same pins, no wider, not
+barred by the flow) and then Vt steps from SLVT through LVT to RVT, one step
+for every 130 ps of SS setup slack above the 40 ps target. It is left alone
+when it or a cell that drives it has less than 40 ps of hold slack at FF. The
+margins are wide because the steps on one path add up, and because a smaller
+buffer can lose hold where the larger one met it (``eco_recovery_1``). The
+router makes the edits and reroutes the nets of each changed cell, and the
+layout is timed again. Edited cells on or driving an endpoint that lost its
+target, or driving a pin newly over its slew or capacitance limit, are
+restored, and the rest are made again on the state before the pass, for up to
+four rounds. A hold loss with no edited cell on it comes from a neighbour's
+new route, so that endpoint gets a hold buffer as in the repair passes. The
+pass keeps its result only when every endpoint that met its target before
+still meets it, no pin is newly over a limit and the route is clean.
+Otherwise the stage ends on the state before the pass. Vt raises recover
+leakage alone and are reported apart. The 16-lane levels and the grade run
+without the pass (``PART_ECO_RECOVER`` and ``TOP_ECO_RECOVER`` in the levels'
+``eco.mk``). On the partition it downsized 978 cells and raised 180 and kept
++40.7 ps of setup, but saved only 0.009 mW at TT: the edited cells drew
+0.43 mW in all, and most of it is the switching of the nets that they drive.
+
 **North inputs.** The top's north input registers sit 90 to 100 um below their
 pins. Release 1.2 repaired their hold in layout against a least input delay
 20 ps earlier than the budget's, because the flow's only hold repair ran on

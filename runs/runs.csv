@@ -119,3 +119,9 @@ part16_signoff_8,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32010,"release_6 build
 top_signoff_13,bsu_top,sign-off,43.0,0,20.0,,0,4017,14231,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top rows rewritten"
 top16_signoff_8,bsu_top16,sign-off,82.3,0,20.0,,0,4020,14258,"release_6 build with --record, own --out: SIGNOFF PASS; bsu_top16 rows rewritten"
 ci_7,all,CI,,,,,,,,"clean clone of 54c8899 (tag v1.4), empty HOME, PATH /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin: 8 passed, 0 failed in 573 s, alone on the machine. An earlier start with PATH=/usr/bin:/bin found none of the tools in /usr/local/bin (2 passed, 6 failed in 56 s); one beside the record runs was stopped after the out-of-memory kill"
+eco_recovery_1a,bsu_part,ECO stage,46.3,,20.0,133,0,,,"recovery pass at 30 ps a step: 4390 cells, setup -229.7 ps after the first round; restores left hold at +19.8 ps, so the state before the pass was kept"
+eco_recovery_1b,bsu_part,ECO stage,46.3,,20.0,142,0,,,"recovery pass at 130 ps a step, 2 ps of hold margin: 2260 cells, hold down to +4.6 ps after the first round, +19.9 ps after three; the state before the pass was kept"
+eco_recovery_1c,bsu_part,ECO stage,40.8,,20.0,10,0,5947,37360,"recovery pass at 3cbb2f7: 982 downsized, 184 raised, 3 hold buffers; standard cells only; so_eco1 found 4 outputs over the slew limit"
+so_eco1,bsu_part,sign-off,40.8,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1c: electrical failed (rebuffer3348/Y 0.426 ns, at most 0.32); 44.282 mW"
+eco_recovery_1d,bsu_part,ECO stage,40.7,,20.0,4,0,5947,37361,"recovery pass at 975c8d5: 978 downsized, 180 raised, 4 hold buffers, 4 slew drivers restored; standard cells only"
+so_eco2,bsu_part,sign-off,40.7,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1d: all five pass; 44.275 mW (internal 25.648, switching 2.835, leakage 0.792) against 44.284 in bsu_part_gated"

@@ -17,9 +17,10 @@ PART_ECO_PASSES := 4
 # Power recovery pass: the 8-lane build only, so that the 16-lane levels and the grade keep their
 # release 1.4 layouts (Wadena-BSU plan, Power recovery at 8 lanes). The margins come from the trials
 # in run record eco_recovery_1. Each drive or Vt step asks for 130 ps of setup slack above the
-# target, because the steps on one path add up: at 30 ps a step the setup fell to -229.7 ps, and only
-# edited cells with 300 ps or more kept the target. A cell and its drivers need 40 ps of hold slack,
-# 20 ps above the target: edited cells with less lost up to 15 ps of hold, none with more.
+# target, because the steps on one path add up: at 30 ps a step the setup fell to -229.7 ps, and more
+# than half of the edited cells with 100 to 300 ps of slack lost the target. A cell and its drivers
+# need 40 ps of hold slack, 20 ps above the target: edited cells with less lost up to 15 ps of hold,
+# none with more.
 PART_ECO_RECOVER := $(if $(VARIANT),,1)
 PART_ECO_RECOVER_SETUP_MARGIN := 0.130
 PART_ECO_RECOVER_HOLD_MARGIN := 0.020
