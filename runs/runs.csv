@@ -133,3 +133,9 @@ clock_arrival_2,bsu_top16_1100,analysis,,,,,,,,"runs/clock_arrival_2.rst: on rel
 released_unchanged_2,all,check,,,,,,,,"THREADS=6 scripts/released_unchanged.sh against release 1.4's build at a81bea1: the four released levels' synthesized netlists and eight written mode SDCs byte-identical"
 part16_1100_slack_2,bsu_part16_1100,sign-off,45.9,0,20.0,,,,,"grade_tree_1 built a second time from the seed copy, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as part16_1100_slack_1"
 top16_1100_slack_2,bsu_top16_1100,sign-off,32.2,0,20.0,,,,,"grade_tree_1 top built a second time on release 1.4's placement, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as top16_1100_slack_1; mean core_clk arrival 485.8 ps routed (+9.7)"
+eco_recovery_1a,bsu_part,ECO stage,46.3,,20.0,133,0,,,"recovery pass at 30 ps a step: 4390 cells, setup -229.7 ps after the first round; restores left hold at +19.8 ps, so the state before the pass was kept"
+eco_recovery_1b,bsu_part,ECO stage,46.3,,20.0,142,0,,,"recovery pass at 130 ps a step, 2 ps of hold margin: 2260 cells, hold down to +4.6 ps after the first round, +19.9 ps after three; the state before the pass was kept"
+eco_recovery_1c,bsu_part,ECO stage,40.8,,20.0,10,0,5947,37360,"recovery pass at 3cbb2f7: 982 downsized, 184 raised, 3 hold buffers; standard cells only; so_eco1 found 4 outputs over the slew limit"
+so_eco1,bsu_part,sign-off,40.8,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1c: electrical failed (rebuffer3348/Y 0.426 ns, at most 0.32); 44.282 mW"
+eco_recovery_1d,bsu_part,ECO stage,40.7,,20.0,4,0,5947,37361,"recovery pass at 975c8d5: 978 downsized, 180 raised, 4 hold buffers, 4 slew drivers restored; standard cells only"
+so_eco2,bsu_part,sign-off,40.7,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1d: all five pass; 44.275 mW (internal 25.648, switching 2.835, leakage 0.792) against 44.284 in bsu_part_gated"
