@@ -131,14 +131,12 @@ What changes, so that the views are used only as one set:
   320.2 ps at FF), since every north, south and APB budget counts from it.
   The trunk's first three stages were sized smaller (+40.1 ps to the split
   that feeds the partitions), and the partition's clock insertion grew by
-  17.4 ps (``clock_arrival_1``). The grade now builds its partition's tree at
-  the 16-lane period and its top's trunk from ``bsu_top16``'s root cell
-  (``clock_arrival_2``). In development runs on release 1.4's top placement
-  this brought the mean to 485.8 ps at SS, 9.7 ps after ``bsu_top16``, but
-  a top placed anew came out 16.5 ps late, so the 16-lane figure is not yet
-  held for a release. ``make clock-arrivals`` fails when a top's mean lies
-  more than 10 ps from its reference, so the release run will show which
-  figure the grade has.
+  17.4 ps (``clock_arrival_1``). Trees built from ``bsu_top16``'s root cell
+  and the 16-lane period brought the mean within 9.7 ps on release 1.4's top
+  placement, but a top placed anew came out 16.5 ps late with its setup under
+  the grade's floor, so the grade keeps release 1.4's trees
+  (``clock_arrival_2``). ``make clock-arrivals`` fails when a top's mean lies
+  more than 10 ps from its reference, and fails at the grade.
 
 Figures of the grade from the release run ``release_6``, against the 16-lane
 build of release 1.3:
