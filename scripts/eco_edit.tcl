@@ -56,6 +56,11 @@ foreach line [split [read $file] \n] {
       if {$inst eq "NULL"} {
         error "eco_edit.tcl: no instance $target"
       }
+      # Cells that the flow marked dont_touch, such as the top's scan output buffers, keep their master.
+      if {[$inst isDoNotTouch]} {
+        puts "eco_edit.tcl: $target is dont_touch, not swapped"
+        continue
+      }
       set old [[$inst getMaster] getName]
       if {![replace_cell $target $master]} {
         error "eco_edit.tcl: $target could not become $master"
