@@ -1614,21 +1614,22 @@ buffers 19%, and the 3,693 hold buffers on scan links 0.4%. The top's own
 cells draw 8.3 mW, of which free-running registers take 38% and the clock
 tree and repair buffers 23% and 21%. Leakage of the cells is 0.02 mW at TT.
 
-**Fixes by class.**
+**Fixes by class.** The expected savings come from the breakdown, the
+measured ones from the development builds of ``power_recovery_1`` (partition,
+TT, ``workload``).
 
-================================  ==================================  ===========================
-class                             fix in this release                 expected saving
-================================  ==================================  ===========================
-free registers with an enable     library clock gates inserted by     1.9 mW a partition,
-                                  synthesis, test enable on           0.15 mW at the top
-                                  ``scan_en``, placed at the
-                                  centroid of their registers
-hold buffers on scan links        none                                under 0.04 mW
-combinational and repair cells    downsizing in the ECO stage's       under 0.15 mW
+================================  ==================================  ===============  =================
+class                             fix in this release                 expected         measured
+================================  ==================================  ===============  =================
+free registers with an enable     library clock gates (``ICGx4``)     1.9 mW a         2.07 mW a
+                                  inserted by synthesis, test enable  partition,       partition,
+                                  on ``scan_en``, placed at the       0.15 mW at the   0.16 mW at the
+                                  centroid of their registers         top              top
+hold buffers on scan links        none                                under 0.04 mW    none made
+combinational and repair cells    downsizing in the ECO stage's       under 0.15 mW    0.004 mW
                                   last pass
-cell leakage                      Vt raises in the same pass          under 0.01 mW, reported
-                                                                      apart
-================================  ==================================  ===========================
+cell leakage                      Vt raises in the same pass          under 0.01 mW    under 0.001 mW
+================================  ==================================  ===============  =================
 
 A gated register draws 0.08 uW against 1.30 uW free-running. Synthesis gates
 1,427 of the partition's 3,166 free registers (most of the slot table) and 134
@@ -1644,6 +1645,28 @@ of slew at SS, and a sparser one raises insertion and skew, and with them hold
 buffers and the top's mean clock arrival. The partition's SS insertion stays
 within 5 ps of release 1.4's and its skew within 1.4's after the tree stage,
 and the top's mean arrival within 10 ps of 1.4's.
+
+The gates themselves move the trees. The tree builder balances gated against
+free branches in whole BUFx12 stages, and with about 1,400 registers behind
+small gates the partition's tree has 40.7 ps of skew and 5.5 ps more
+insertion after its stage, against 17.8 ps and 270.4 ps in 1.4, whatever leaf
+and skew settings were tried (``power_recovery_1``). ``make check-part-tree``
+therefore fails, a listed miss; at sign-off the port-register skew is 18.8 ps
+against the 30 ps limit, and the extra hold buffers on scan links draw
+0.008 mW. The top's tree on the gated netlist's placement came out 26.6 ps
+earlier (routed), and one BUFx2 between ``core_clk`` and the tree's root
+restores the mean arrival, which ``make clock-arrivals`` bounds to 10 ps of
+release 1.4's at every top.
+
+**The grade's clock arrival.** The grade's mean arrival is 67.5 ps after
+``bsu_top16``'s. Building its partition's tree against the 16-lane period and
+its top's trunk from ``bsu_top16``'s root cell brought it to +3.5 ps after the
+tree stage on release 1.4's top placement, but a build from an empty folder
+places the top anew, and there it came to +16.5 ps routed with the top's
+setup at +22.6 ps, under the grade's floor of +26.6 ps (``clock_arrival_2``).
+The floor binds, so the grade keeps release 1.4's trees, its mean stays a
+listed miss of the bar, and a chip taking the grade must rebalance its fabric
+stations (Wadena-BSU integration, The faster speed grade at 1.1 GHz).
 
 Verification
 ------------
