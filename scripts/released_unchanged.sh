@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The released levels' synthesized netlists and written mode SDCs, made again from this checkout's
-# sources and compared byte for byte with those of a reference build (release 1.3's):
+# sources and compared byte for byte with those of a reference build (the last release's):
 #   scripts/released_unchanged.sh REFERENCE_BUILD WORK
 # Each level is synthesized into WORK with make BUILD=WORK (a top with the reference's placed
 # partition view, as its build reads it), and each mode SDC is written by the hand-off script from
@@ -39,7 +39,11 @@ compare() {
   fi
 }
 
-for variant in "" 16; do
+# Release 1.5 changes the 8-lane levels, so only the 16-lane ones are compared unless
+# RELEASED_LANES names others (8 for the 8-lane levels).
+for lanes in ${RELEASED_LANES:-16}; do
+  variant=$lanes
+  [ "$lanes" = 8 ] && variant=
   part=bsu_part$variant
   top=bsu_top$variant
   # Synthesis
@@ -72,4 +76,4 @@ if [ "$failures" -gt 0 ]; then
   echo "released_unchanged.sh: $failures differences or failures"
   exit 1
 fi
-echo "released_unchanged.sh: the four released levels' netlists and mode SDCs are those of $ref"
+echo "released_unchanged.sh: the netlists and mode SDCs of the levels at ${RELEASED_LANES:-16} lanes are those of $ref"
