@@ -174,6 +174,29 @@ build of release 1.3:
      - partition 236.8 ps; top ``core_clk`` 476.3 ps
 
 
+Changes for integrators of release 1.5
+--------------------------------------
+
+Release 1.5 is not yet released; the figures here come from its development
+builds (run record ``power_recovery_1``) and the release run will replace
+them. Only the 8-lane levels change, and they stay drop-ins for release 1.4's:
+the outlines, every pin of the partition abstract and of the top, the
+partition placements and the bumps are release 1.4's (``make dropin8``).
+
+* The netlists hold 132 more clock gates in each partition and 29 in the top
+  (``ICGx4_ASAP7_75t_L``, named ``clockgate$_N``), inserted by synthesis for
+  registers that load through an enable. Their test enable is on ``scan_en``,
+  so scan shift clocks every flop as before; the eight chains keep their
+  ports.
+* Power at TT on ``workload``: 44.03 mW a partition (46.11 mW in 1.4) and
+  184.3 mW for the top with its four partitions (192.7 mW); the top's own
+  cells draw 8.17 mW. The IR figures will come from the release run.
+* The mean ``core_clk`` arrival at the top's registers at SS is 541.7 ps
+  (550.5 ps in 1.4 by the same measure), so the fabric stations keep their
+  balance within 10 ps. The partition's clock skew at sign-off is 42.1 ps
+  (21.7 ps in 1.4) and its port-register skew 18.8 ps, within the 30 ps
+  allowed.
+
 Changes for integrators of release 1.2
 ---------------------------------------
 

@@ -139,3 +139,10 @@ eco_recovery_1c,bsu_part,ECO stage,40.8,,20.0,10,0,5947,37360,"recovery pass at 
 so_eco1,bsu_part,sign-off,40.8,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1c: electrical failed (rebuffer3348/Y 0.426 ns, at most 0.32); 44.282 mW"
 eco_recovery_1d,bsu_part,ECO stage,40.7,,20.0,4,0,5947,37361,"recovery pass at 975c8d5: 978 downsized, 180 raised, 4 hold buffers, 4 slew drivers restored; standard cells only"
 so_eco2,bsu_part,sign-off,40.7,0,20.0,,,,,"--only power,slack,clocks,equiv,electrical on eco_recovery_1d: all five pass; 44.275 mW (internal 25.648, switching 2.835, leakage 0.792) against 44.284 in bsu_part_gated"
+power_breakdown_1,all,analysis,,,,,,,,"make power-breakdown on release 1.4's build (part_signoff_10, top_signoff_12): partition cells 8.74 mW, macros' Liberty 22.38 mW, fixed 15 mW; top's own cells 8.29 mW"
+so_part_a1,bsu_part,sign-off,46.3,0,20.0,,,,,"2ba98d1, ICGx1 gates (265 for 1,427 bits), outline from the netlist (not 1.4's): --only power,clocks,slack,equiv,rtl,structure: power 44.284 mW; tree 229.8-266.4 ps, skew 36.7 ps"
+cts_probes_p15,bsu_part,analysis,,,,,,,,"tree step alone on the gated placements, leaf, skew and buffer settings and gate cells one at a time: skew 21.5 to 40.7 ps against 17.8 ps in 1.4 (runs/power_recovery_1.rst)"
+so_part_a2,bsu_part,sign-off,41.4,0,20.0,,,,,"44ffcf5, ICGx4 gates (132 for 1,422 bits), 1.4's tile and pins, stock tree: --only power,clocks,slack,equiv,rtl,structure,electrical,crossings: power 44.037 mW; clock skew 42.1 ps, port skew 18.8 ps"
+so_top_a2,bsu_top,sign-off,54.2,0,20.0,,,,,"44ffcf5 top: --only power,clocks,slack,electrical: own cells 8.131 mW; mean core_clk arrival 523.9 ps against 1.4's 550.5 ps"
+so_part_a3,bsu_part,sign-off,41.1,0,20.0,,,,,"c50ff91 with the ECO recovery pass (926 downsized, 190 raised): --only power,clocks,slack,equiv,rtl,structure,electrical,crossings: power 44.033 mW; make check-part-tree fails (insertion +5.5 ps, skew 40.7 ps)"
+so_top_a3,bsu_top,sign-off,43.9,0,20.0,,,,,"c50ff91 top with one root delay BUFx2 (recovery pass kept nothing): --only power,clocks,slack,electrical: own cells 8.166 mW; mean arrival 541.7 ps (-8.8 ps, bar passes); make dropin8 passes"
