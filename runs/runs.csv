@@ -146,3 +146,5 @@ so_part_a2,bsu_part,sign-off,41.4,0,20.0,,,,,"44ffcf5, ICGx4 gates (132 for 1,42
 so_top_a2,bsu_top,sign-off,54.2,0,20.0,,,,,"44ffcf5 top: --only power,clocks,slack,electrical: own cells 8.131 mW; mean core_clk arrival 523.9 ps against 1.4's 550.5 ps"
 so_part_a3,bsu_part,sign-off,41.1,0,20.0,,,,,"c50ff91 with the ECO recovery pass (926 downsized, 190 raised): --only power,clocks,slack,equiv,rtl,structure,electrical,crossings: power 44.033 mW; make check-part-tree fails (insertion +5.5 ps, skew 40.7 ps)"
 so_top_a3,bsu_top,sign-off,43.9,0,20.0,,,,,"c50ff91 top with one root delay BUFx2 (recovery pass kept nothing): --only power,clocks,slack,electrical: own cells 8.166 mW; mean arrival 541.7 ps (-8.8 ps, bar passes); make dropin8 passes"
+ci_8,all,CI,,,,,,,,"clean clone of b1be822, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 9.7 min (flow, grade with the power, tree and clock arrival faults, equivalence, four-state, bench fault, function at 8 and 16 lanes)"
+released_unchanged_3,all,check,,,,,,,,"scripts/released_unchanged.sh against release 1.4's build at b1be822: bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical"
