@@ -22,7 +22,7 @@ ECO_SHELL ?= openroad -no_splash -exit
 ECO_FLAT_LIBS = $(filter $(FLAT_LIBS_DIR)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
 
 # The scripts, constraints and routing settings that a level's stage reads
-ECO_INPUTS := scripts/eco.py scripts/eco_timing.tcl scripts/eco_edit.tcl scripts/write_def.tcl scripts/eco.mk
+ECO_INPUTS := scripts/eco.py scripts/eco_timing.tcl scripts/eco_edit.tcl tools/router_edits.tcl scripts/write_def.tcl scripts/eco.mk
 
 ECO = python3 scripts/eco.py --router "$(LAYOUT_SHELL)" --timer "$(ECO_SHELL)" --threads $(THREADS) \
   --rc $(RC_TCL) --rules $(RCX_RULES) --hold-buffer $(ECO_HOLD_BUFFER) --hold-buffer-setup $(ECO_HOLD_BUFFER_SETUP) \

@@ -57,7 +57,7 @@ class RouteFailure(Exception):
 def judge_route(log, label):
     """The routing result of an edit pass from its log: no router violation, and every gcell edge over
     its adjusted capacity still with free tracks. Returns (overflow, edges); raises RouteFailure."""
-    route = re.search(r"follow_edits overflow (\S+) edges (\S+) violations (\S+)", log)
+    route = re.search(r"eco_edit.tcl: routed overflow (\S+) edges (\S+) violations (\S+)", log)
     if not route:
         raise RouteFailure(f"{label} gives no routing result")
     overflow, edges, violations = (float(value) for value in route.groups())

@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
 }
 
 # The incremental session opens before the edits.
-follow_edits
+source [file join [file dirname [info script]] ../tools/router_edits.tcl]
+router_edits_open
 
 set edited {}
 set file [open $::env(BSU_EDITS)]
@@ -93,11 +94,11 @@ close $file
 # New cells get their supply pins.
 global_connect
 
-set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(BSU_RULES)]]
-puts "eco_edit.tcl: follow_edits $result"
+set result [router_edits_route $::env(BSU_RULES)]
+puts "eco_edit.tcl: routed $result"
 foreach key {overflow edges violations} {
   if {![dict exists $result $key]} {
-    error "eco_edit.tcl: follow_edits gave no $key"
+    error "eco_edit.tcl: the router's edit session gave no $key"
   }
 }
 # The detailed route must end clean. Global overflow is judged by scripts/eco.py from this log:
