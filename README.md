@@ -97,9 +97,6 @@ Open:
   under its floor, and were not kept (`clock_arrival_2`).
 * The grade's top setup is +26.6 ps (scan inputs of partition 0 at the
   functional clock), under the ECO stage's 40 ps goal; its hold +19.8 ps.
-* `scripts/eco_edit.tcl` calls the router's own incremental command
-  (`follow_edits`) outside `tools/`, against the project's tool rule; it
-  should move behind a hook in `tools/`.
 * Mutants that survive (`runs/tests_mutants_3.rst`), the ECO stage's
   one-pass view of a hold buffer's neighbours, the hand-off SDC's reference
   pin, and the typical-only SRAM views, as listed in
