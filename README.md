@@ -20,10 +20,10 @@ Release 1.5 recovers power at 8 lanes with the same RTL, tiles, pins and
 bumps (Wadena-BSU plan, Power recovery at 8 lanes). Its 8-lane figures below
 come from development builds at commit c50ff91 with partial sign-off runs
 (`runs/power_recovery_1.rst`); the release run of 1.5 has not been made, so
-nothing of 1.5 is signed off yet. The 16-lane levels are meant to stay
-byte-identical to release 1.4's: rebuilt here from their floorplans with this
-release's scripts, their netlists, SDCs and final DEFs are
-(`released_unchanged_3`, `dev16_unchanged_1`); the grade was not rebuilt.
+nothing of 1.5 is signed off yet. The 16-lane levels and the grade stay
+as in release 1.4: rebuilt here with this release's scripts, the 16-lane
+netlists and SDCs and all four final DEFs are byte-identical to 1.4's
+(`released_unchanged_3`, `dev16_unchanged_1`, `dev1100_unchanged_1`).
 
 ## 8 lanes: release 1.4 against release 1.5 (development)
 
