@@ -151,3 +151,4 @@ released_unchanged_3,all,check,,,,,,,,"scripts/released_unchanged.sh against rel
 dev16_unchanged_1,bsu_part16/bsu_top16,layout,,,,,,,,"make final-part final-top VARIANT=16 THREADS=8 at df9a251 in the development build (floorplan, placement, tree and ECO stages rerun with this release's scripts): both final DEFs byte-identical to release 1.4's (release_6)"
 eco_tools_1,bsu_part,ECO stage,41.1,,20.0,,0,,,"make final-part THREADS=6 with the ECO edit session behind tools/router_edits.tcl: final DEF byte-identical to the c50ff91 build's"
 dev1100_unchanged_1,bsu_part16_1100/bsu_top16_1100,layout,42.0,,20.0,,,,,"make final-part final-top VARIANT=16 GRADE=1100 THREADS=8 in the development build with this release's scripts (ECO router session in tools/ included): both final DEFs byte-identical to release 1.4's (release_6)"
+ci_9,all,CI,,,,,,,,"clean clone of 6e51a10, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 9.1 min"

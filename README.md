@@ -59,9 +59,9 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
     make power-breakdown  # power by cell class and unit from the sign-off's power check
 
-`.ci/run` from a clean clone of b1be822 with a cold build folder, an empty
-HOME and the system's default PATH: 8 passed, 0 failed in 9.7 minutes
-(`ci_8`), the faulty inputs of the power, tree and clock arrival checks among
+`.ci/run` from a clean clone of 6e51a10 with a cold build folder, an empty
+HOME and the system's default PATH: 8 passed, 0 failed in 9.1 minutes
+(`ci_9`), the faulty inputs of the power, tree and clock arrival checks among
 them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
