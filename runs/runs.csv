@@ -152,3 +152,6 @@ dev16_unchanged_1,bsu_part16/bsu_top16,layout,,,,,,,,"make final-part final-top 
 eco_tools_1,bsu_part,ECO stage,41.1,,20.0,,0,,,"make final-part THREADS=6 with the ECO edit session behind tools/router_edits.tcl: final DEF byte-identical to the c50ff91 build's"
 dev1100_unchanged_1,bsu_part16_1100/bsu_top16_1100,layout,42.0,,20.0,,,,,"make final-part final-top VARIANT=16 GRADE=1100 THREADS=8 in the development build with this release's scripts (ECO router session in tools/ included): both final DEFs byte-identical to release 1.4's (release_6)"
 ci_9,all,CI,,,,,,,,"clean clone of 6e51a10, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 9.1 min"
+part_signoff_12,bsu_part,sign-off,41.1,0,20.0,0,0,5894,27913,"development build of 8400949 with --record, own run: SIGNOFF PASS (28 passed); bsu_part rows of runs/signoff.csv rewritten: power 46.11 to 44.03 mW, cells 29779 to 27913, setup +44.3 to +41.1 ps"
+top_signoff_14,bsu_top,sign-off,43.9,0,20.0,,0,3882,14219,"same build with --record, run beside part_signoff_12: SIGNOFF FAIL on power, ir and levels alone (the partition's report was being rewritten by that run, so none of the three could read it); other 26 checks passed; bsu_top rows rewritten except power"
+top_signoff_15,bsu_top,sign-off,,,,,,,,"--only power,ir,levels --record, own --out, after part_signoff_12: 3 passed (SIGNOFF PARTIAL); bsu_top power_mw rewritten: 192.74 to 184.30 mW"
