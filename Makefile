@@ -122,14 +122,15 @@ unit-sizes: $(PART_OUT)/synth.v
 	grep -E '^(=== |\s+[0-9]+\s+[0-9.]+ cells)' $(PART)/units/synth_units.txt
 
 # Partition outline
-$(PART)/outline.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_part/floorplan.py
-
 # A speed grade takes its lane build's tile (flow/bsu_part/tile16.mk) as it is, and fails when its
 # netlist fills that core above 54%. So does the 8-lane build since release 1.5, whose gated netlist
 # is smaller than release 1.4's and keeps that release's tile (flow/bsu_part/tile8.mk).
+# The tile counts by its content, in the outline's stamp, so that a new checkout keeps the floorplan.
 PART_TILE := $(if $(GRADE),flow/bsu_part/tile$(VARIANT).mk,$(if $(VARIANT),,flow/bsu_part/tile8.mk))
-$(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp $(PART_TILE)
+$(PART)/outline.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_part/floorplan.py $(PART_TILE)
+
+$(PART)/floorplan.mk: $(PART_OUT)/synth.v $(PART)/outline.stamp
 	python3 flow/bsu_part/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
 	  --utilization 0.54 --aspect 1.6 $(if $(PART_TILE),--tile $(PART_TILE)) --output $@
 
@@ -329,17 +330,20 @@ $(TOP_OUT)/synth.v: $(TOP)/synth.stamp $(TOP_BLOCK_VIEW)
 
 synth-top: $(TOP_OUT)/synth.v
 
-# Top outline
-$(TOP)/outline.stamp: FORCE
-	@$(STAMP) $@ flow/bsu_top/floorplan.py
-
-# The partition's abstract counts by its content: an ECO that moves no pin and keeps its layers leaves
-# it as it was, and the top's floorplan and layout with it.
-$(TOP)/part_lef.stamp: FORCE $(PART_OUT)/bsu_part.lef
-	@$(STAMP) $@ $(PART_OUT)/bsu_part.lef
-
+# Top outline, with its tile by content as in the partition
 TOP_TILE := $(if $(GRADE),flow/bsu_top/tile$(VARIANT).mk,$(if $(VARIANT),,flow/bsu_top/tile8.mk))
-$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_lef.stamp $(TOP)/outline.stamp $(TOP_TILE)
+$(TOP)/outline.stamp: FORCE
+	@$(STAMP) $@ flow/bsu_top/floorplan.py $(TOP_TILE)
+
+# The partition's abstract and the timing views that the top's layout reads count by their content:
+# the top's floorplan and layout are redone when any of them changes, so that a build made step by
+# step gives the layout of a clean one (a timing view changed by the partition's ECO stage moves the
+# top's timing-driven placement and tree).
+TOP_PART_VIEWS := $(PART_OUT)/bsu_part.lef $(PART_OUT)/bsu_part_slow.lib $(PART_OUT)/bsu_part_fast.lib
+$(TOP)/part_views.stamp: FORCE $(TOP_PART_VIEWS)
+	@$(STAMP) $@ $(TOP_PART_VIEWS)
+
+$(TOP)/floorplan.mk: $(TOP_OUT)/synth.v $(TOP)/part_views.stamp $(TOP)/outline.stamp
 	python3 flow/bsu_top/floorplan.py --netlist $< $(foreach lef,$(CELL_LEFS) $(PART_OUT)/bsu_part.lef,--lef $(lef)) \
 	  --aspect 1.3 --channel 8.64 $(if $(TOP_TILE),--tile $(TOP_TILE)) --output $@
 
@@ -362,7 +366,7 @@ $(TOP)/floorplan.stamp: FORCE
 
 # The flow reads the partition's timing views from the import on; their content counts only from the
 # ECO stage (scripts/eco.mk), so here they need only exist.
-$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(TOP)/part_lef.stamp $(TOP)/config.stamp | $(PART_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_OUT)/synth.v $(TOP)/floorplan.mk $(TOP)/part_views.stamp $(TOP)/config.stamp | $(PART_VIEWS)
 	rm -rf $(TOP_ORFS)
 	$(TOP_FLOW) synth > $(TOP)/import.log 2>&1 || { tail -20 $(TOP)/import.log; exit 1; }
 

@@ -25,12 +25,7 @@ export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BSU_FLOW_SDC = $(BSU_ROOT)/constraints/bsu_top.flow.sdc
 
-# Root delay at 8 lanes
-# The 8-lane top's tree came out 34.8 ps earlier after the tree stage (26.6 ps routed) than release 1.4's, on the gated
-# netlist's placement, though its sinks lie where they did and the partitions' insertion moved 2 ps.
-# The builder reached the same balance with less delay, so the buffers below restore the mean arrival
-# from which the chip's fabric stations are balanced (Wadena-BSU plan, Power recovery at 8 lanes).
-# One BUFx2 adds 22.7 ps after the tree stage; two added 45.8 ps.
-ifeq ($(BSU_LEVEL),bsu_top)
-export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R
-endif
+# Root delay
+# cts_post.tcl can put BSU_ROOT_DELAY buffers between core_clk and the tree's root, moving every sink by
+# the same time. No level sets it: the 8-lane top built from a clean build folder lands within 10 ps of
+# release 1.4's mean clock arrival without one (Wadena-BSU plan, Power recovery at 8 lanes).
