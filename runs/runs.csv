@@ -155,6 +155,10 @@ ci_9,all,CI,,,,,,,,"clean clone of 6e51a10, empty HOME, default PATH: .ci/run 8 
 part_signoff_12,bsu_part,sign-off,41.1,0,20.0,0,0,5894,27913,"development build of 8400949 with --record, own run: SIGNOFF PASS (28 passed); bsu_part rows of runs/signoff.csv rewritten: power 46.11 to 44.03 mW, cells 29779 to 27913, setup +44.3 to +41.1 ps"
 top_signoff_14,bsu_top,sign-off,43.9,0,20.0,,0,3882,14219,"same build with --record, run beside part_signoff_12: SIGNOFF FAIL on power, ir and levels alone (the partition's report was being rewritten by that run, so none of the three could read it); other 26 checks passed; bsu_top rows rewritten except power"
 top_signoff_15,bsu_top,sign-off,,,,,,,,"--only power,ir,levels --record, own --out, after part_signoff_12: 3 passed (SIGNOFF PARTIAL); bsu_top power_mw rewritten: 192.74 to 184.30 mW"
-release_7_first,all,release,,,,,,,,"clean clone of 4d3c52a, empty build folder, THREADS=8: make signoff and make signoff16-1100 side by side. bsu_part and both grade levels SIGNOFF PASS with --release; bsu_top SIGNOFF FAIL on record alone (wire length 700.1k against 678.2k recorded from the development build); own checks at 8 lanes fail clock_arrivals (576.4 ps, +25.9), part_tree and port_budgets (12 findings); at the grade clock_arrivals (+67.5, listed)"
+release_7,all,release,,,,,,,,"clean clone of 4d3c52a, empty build folder, THREADS=8: make signoff and make signoff16-1100 side by side. bsu_part and both grade levels SIGNOFF PASS with --release; bsu_top SIGNOFF FAIL on record alone (wire length 700.1k against 678.2k recorded from the development build); own checks at 8 lanes fail clock_arrivals (576.4 ps, +25.9), part_tree and port_budgets (12 findings); at the grade clock_arrivals (+67.5, listed)"
 top_root_1,bsu_top,layout,46.7,,20.0,,,,,"release_7_first's build, top from its tree stage without the root delay BUFx2 (THREADS=8): mean arrival after the tree stage 543.7 ps against 541.2 (+2.5)"
 top_signoff_16,bsu_top,sign-off,46.7,0,20.0,,0,3929,14219,"top_root_1's layout with --record: SIGNOFF PASS (29 passed); bsu_top rows rewritten: wire length 700283 um, power 184.50 mW, setup +46.7 ps"
+port_fix_1,bsu_part/bsu_top,layout,44.4,,20.0,,,,,"release_7's build with the record outputs held 25 ps beyond their guarantee at 8 lanes (constraints/bsu_part.sdc) and no ECO recovery pass at the top, THREADS=8, partition from its floorplan, top from its floorplan: partition recovery pass fell back (overflow), +44.4 / +20.0 ps; top +66.3 / +20.0 ps. make port-budgets: 0 findings (config top use 537.0 ps of 560; record partition hold +34.7 to +36.8 ps); make port-hold +20.2 ps; make clock-arrivals 562.7 ps (+12.2 ps, bar fails), after the tree stage 560.1 ps (+18.9); make check-part-tree fails as before"
+part_signoff_13,bsu_part,sign-off,44.4,0,20.0,0,0,5936,27913,"port_fix_1's partition with --record, own --out: SIGNOFF PASS (28 passed); power 44.07 mW, cells 6.70 mW (make power-breakdown)"
+top_signoff_17,bsu_top,sign-off,66.3,0,20.0,,0,3906,14219,"port_fix_1's top with --record: SIGNOFF PASS (29 passed); power 184.42 mW, own cells 8.13 mW (make power-breakdown)"
+top_ungated_1,bsu_top,layout,71.6,,20.0,,,,,"port_fix_1 with the top synthesized without clock gates (probe, not kept): mean arrival 574.0 ps after the tree stage (+32.8) and 581.4 ps routed (+30.9); the gates are not what moves the top's arrival"

@@ -3,19 +3,19 @@ bsu_part,bench_candidate_cycles,32.011
 bsu_part,bench_credit_loop,8
 bsu_part,bench_lanes,8
 bsu_part,bench_query_start_words,34
-bsu_part,cell_area_um2,5894.46
+bsu_part,cell_area_um2,5935.88
 bsu_part,core_area_um2,18529.7
 bsu_part,die_area_um2,19138.8
 bsu_part,excepted_endpoints,8
 bsu_part,exceptions,4
-bsu_part,hold_slack_ns,0.020007
+bsu_part,hold_slack_ns,0.020001
 bsu_part,max_delays_ns,1
 bsu_part,period_ns,1
-bsu_part,power_mw,44.0327
-bsu_part,setup_slack_ns,0.041072
+bsu_part,power_mw,44.0727
+bsu_part,setup_slack_ns,0.04442
 bsu_part,synth_cells,27913
 bsu_part,timed_endpoints,32874
-bsu_part,wire_length_um,281856
+bsu_part,wire_length_um,284180
 bsu_part16,bench_candidate_cycles,16.25
 bsu_part16,bench_credit_loop,8
 bsu_part16,bench_lanes,16
@@ -54,20 +54,20 @@ bsu_top,bench_candidate_cycles,32.011
 bsu_top,bench_credit_loop,8
 bsu_top,bench_lanes,8
 bsu_top,bench_query_start_words,34
-bsu_top,cell_area_um2,3928.97
+bsu_top,cell_area_um2,3905.7
 bsu_top,core_area_um2,19091.6
 bsu_top,cycles_per_lane_dimension,1.00034
 bsu_top,die_area_um2,99685.7
 bsu_top,excepted_endpoints,144
 bsu_top,exceptions,8
-bsu_top,hold_slack_ns,0.020002
+bsu_top,hold_slack_ns,0.020006
 bsu_top,max_delays_ns,1
 bsu_top,period_ns,1
-bsu_top,power_mw,184.5
-bsu_top,setup_slack_ns,0.046749
+bsu_top,power_mw,184.416
+bsu_top,setup_slack_ns,0.066257
 bsu_top,synth_cells,14219
 bsu_top,timed_endpoints,31102
-bsu_top,wire_length_um,700283
+bsu_top,wire_length_um,673435
 bsu_top16,bench_candidate_cycles,16.25
 bsu_top16,bench_credit_loop,8
 bsu_top16,bench_lanes,16

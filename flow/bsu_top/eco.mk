@@ -16,9 +16,8 @@ TOP_ECO_MAX_CELLS := 250
 TOP_ECO_MAX_SWAPS := 100
 TOP_ECO_PASSES := 4
 
-# Power recovery pass: the 8-lane top only, with the partition's settings (flow/bsu_part/eco.mk)
-TOP_ECO_RECOVER := $(if $(VARIANT),,1)
-TOP_ECO_RECOVER_SETUP_MARGIN := $(PART_ECO_RECOVER_SETUP_MARGIN)
-TOP_ECO_RECOVER_HOLD_MARGIN := $(PART_ECO_RECOVER_HOLD_MARGIN)
-TOP_ECO_RECOVER_MAX_CELLS := $(PART_ECO_RECOVER_MAX_CELLS)
-TOP_ECO_RECOVER_ROUNDS := $(PART_ECO_RECOVER_ROUNDS)
+# No power recovery pass at any top. The top's paths into the partitions' pins are bounded by the port
+# budgets, which the ECO stage's timing does not see: at 8 lanes the pass downsized 2,076 cells for
+# 29 um2, among them the drivers of the configuration pins, whose top side then took 633 ps of its
+# 560 ps share (make port-budgets), for no power that the sign-off's figure shows.
+TOP_ECO_RECOVER :=
