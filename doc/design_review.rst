@@ -445,7 +445,9 @@ power breakdown that the plan asks for before any change.
        5 ps of 1.4's after its tree stage and its skew within 1.4's; the top's
        mean arrival within 10 ps of 1.4's.
      - ``make check-part-tree`` after the partition's tree stage;
-       ``make clock-arrivals`` at the 8-lane top against 1.4's build.
+       ``make clock-arrivals`` at the 8-lane top against 1.4's build; ``make
+       port-budgets`` at 8 lanes, which found what the skewed trees cost
+       (``release_7``, ``port_fix_1``).
    * - P3
      - The grade's arrival fix as drafted (the 16-lane trunk sizes and
        partition insertion) recovers 40.1 and 17.4 ps of the 67.5 ps and

@@ -177,25 +177,34 @@ build of release 1.3:
 Changes for integrators of release 1.5
 --------------------------------------
 
-Release 1.5 is not yet released; the figures here come from its development
-builds (run record ``power_recovery_1``) and the release run will replace
-them. Only the 8-lane levels change, and they stay drop-ins for release 1.4's:
-the outlines, every pin of the partition abstract and of the top, the
-partition placements and the bumps are release 1.4's (``make dropin8``).
+Release 1.5 is not yet released: its first release run (``release_7``)
+stopped at the 8-lane build. The figures here come from that run's build with
+the fixes that followed (``port_fix_1``, ``part_signoff_13``,
+``top_signoff_17``), and the next release run will replace them. Only the
+8-lane levels change, and they stay drop-ins for release 1.4's: the outlines,
+every pin of the partition abstract and of the top, the partition placements
+and the bumps are release 1.4's (``make dropin8``).
 
-* The netlists hold 132 more clock gates in each partition and 29 in the top
-  (``ICGx4_ASAP7_75t_L``, named ``clockgate$_N``), inserted by synthesis for
-  registers that load through an enable. Their test enable is on ``scan_en``,
-  so scan shift clocks every flop as before; the eight chains keep their
-  ports.
-* Power at TT on ``workload``: 44.03 mW a partition (46.11 mW in 1.4) and
-  184.3 mW for the top with its four partitions (192.7 mW); the top's own
-  cells draw 8.17 mW. The IR figures will come from the release run.
-* The mean ``core_clk`` arrival at the top's registers at SS is 541.7 ps
-  (550.5 ps in 1.4 by the same measure), so the fabric stations keep their
-  balance within 10 ps. The partition's clock skew at sign-off is 42.1 ps
-  (21.7 ps in 1.4) and its port-register skew 18.8 ps, within the 30 ps
-  allowed.
+* The netlists hold clock gates inserted by synthesis for registers that
+  load through an enable (``ICGx4_ASAP7_75t_L``, named ``clockgate$_N``):
+  132 in each partition, beside the RTL's own 72, and 18 in the top. Their
+  test enable is on ``scan_en``, so scan shift clocks every flop as before;
+  the eight chains keep their ports.
+* Power at TT on ``workload``: 44.07 mW a partition (46.11 mW in 1.4) and
+  184.4 mW for the top with its four partitions (192.7 mW); the top's own
+  cells draw 8.13 mW. Static IR drop: partition 0.41%, top 1.13% of VDD, on
+  the worst rail.
+* Port budgets: 0 findings (``make port-budgets``). The partition's record
+  outputs are constrained 25 ps beyond their 80 ps clock-to-pin guarantee in
+  its written SDC, so that the guarantee holds from its mean clock arrival
+  (Wadena-BSU plan, Power recovery at 8 lanes).
+* Clock: the partition's clock skew at sign-off is 42.2 ps (21.7 ps in 1.4)
+  and its port-register skew 19.0 ps, within the 30 ps allowed. The mean
+  ``core_clk`` arrival at the top's registers at SS is 562.7 ps, 12.2 ps after
+  release 1.4's 550.5 ps by the same measure, and it has moved by up to 30 ps
+  between builds; until a release run gives its figure, a chip that balances
+  its fabric stations on the top's arrival must take it from the release's
+  own views.
 
 Changes for integrators of release 1.2
 ---------------------------------------

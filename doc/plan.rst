@@ -1653,10 +1653,47 @@ insertion after its stage, against 17.8 ps and 270.4 ps in 1.4, whatever leaf
 and skew settings were tried (``power_recovery_1``). ``make check-part-tree``
 therefore fails, a listed miss; at sign-off the port-register skew is 18.8 ps
 against the 30 ps limit, and the extra hold buffers on scan links draw
-0.008 mW. The top's tree on the gated netlist's placement came out 26.6 ps
-earlier (routed), and one BUFx2 between ``core_clk`` and the tree's root
-restores the mean arrival, which ``make clock-arrivals`` bounds to 10 ps of
-release 1.4's at every top.
+0.008 mW.
+
+The top's mean clock arrival, which ``make clock-arrivals`` bounds to 10 ps
+of release 1.4's at every top, moves from build to build at 8 lanes. A
+development top had come out 26.6 ps early (routed), and a BUFx2 at the tree's
+root was chosen on it; but that top had been placed against partition timing
+views older than the routed partition's, and from an empty build folder the
+buffer put the mean 25.9 ps late (``release_7``). The buffer is gone, and the
+top's stages now count the partition's timing views by content. Without it,
+three builds of the same partition netlist gave +2.5, +18.9 and +32.8 ps
+after the tree stage and +8.3, +12.2 and +30.9 ps routed (``top_root_1``,
+``port_fix_1``, ``top_ungated_1``, the last without the top's 18 gates), with
+the top's setup skew at 74 to 86 ps after its stage against 36.5 ps in 1.4.
+The partition's timing view differs from 1.4's at the clock pin: its least
+clock tree path is 16 ps shorter (201 against 217 ps for the smallest slew),
+from the gated tree's early group, while its longest is the same. That the
+top's tree builder balances against this spread is the likely cause; it is not
+yet shown, and the bar is open at 8 lanes.
+
+**Port budgets with the gated tree.** The first release attempt
+(``release_7``) found 12 port budget findings at 8 lanes, which the
+development runs had not run. Two causes, two fixes:
+
+* The top's ECO recovery pass downsized 2,076 cells for 29 um2, among them
+  the drivers of the configuration pins, whose top side then took 633 ps of
+  its 560 ps share. The pass sees the top's own timing (+124 ps to the
+  partition's register), not the budgets, and saved no power that the
+  sign-off's figure shows, so no top runs it.
+* The record outputs had -1.6 to 0.6 ps of hold against their 80 ps
+  guarantee on the partition's side. The stations' result registers are
+  free-running, in the early group of the gated tree, and the register
+  nearest the mean at every corner, from which the partition's constraints
+  count, lies about 21 ps before the mean at FF, from which the guarantee is
+  judged. The 8-lane partition holds the record outputs 25 ps beyond their
+  guarantee (``constraints/bsu_part.sdc``), so its repair keeps them 80 ps
+  from the mean: +34.7 to +36.8 ps after the change, for 44.07 mW against
+  44.03 (``port_fix_1``, ``part_signoff_13``).
+
+Both are consequences of the gated trees that the plan's tree bounds were
+written to prevent; with the tree check a listed miss, ``make port-budgets``
+at every build is the bar that guards the contract between the levels.
 
 **The grade's clock arrival.** The grade's mean arrival is 67.5 ps after
 ``bsu_top16``'s. Building its partition's tree against the 16-lane period and

@@ -115,7 +115,11 @@ What follows
 ------------
 
 Commit 7f1dd66 removes the root delay buffer and makes the top's layout
-stages count the partition's timing views and the tile files by content. The
-port budget causes are fixed in development as the plan's section on power
-recovery records. The release run is made again, all three builds from one
-clean checkout, before ``v1.5`` is tagged.
+stages count the partition's timing views and the tile files by content.
+Commit ed4738b fixes both port budget causes (Wadena-BSU plan, Power recovery
+at 8 lanes): on this run's build rebuilt with them (``port_fix_1``), ``make
+port-budgets`` gives 0 findings, ``make port-hold`` +20.2 ps, and both 8-lane
+levels SIGNOFF PASS with ``--record`` (``part_signoff_13``,
+``top_signoff_17``). That top's mean clock arrival is 562.7 ps routed
+(+12.2 ps), so the 8-lane bar stays open. The release run is to be made
+again, all three builds from one clean checkout, before ``v1.5`` is tagged.
