@@ -164,3 +164,4 @@ top_signoff_17,bsu_top,sign-off,66.3,0,20.0,,0,3906,14219,"port_fix_1's top with
 top_ungated_1,bsu_top,layout,71.6,,20.0,,,,,"port_fix_1 with the top synthesized without clock gates (probe, not kept): mean arrival 574.0 ps after the tree stage (+32.8) and 581.4 ps routed (+30.9); the gates are not what moves the top's arrival"
 dropin8_2,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on port_fix_1's build against release 1.4's (release_6) build: same tiles, pin placements (820 top pins), partition abstract (436 pins) and top DEF pins and placements; 338 M7 top pins 1 nm shorter at an edge, noted as in development"
 released_unchanged_4,all,check,,,,,,,,"scripts/released_unchanged.sh against release 1.4's build at e0f882c (record-output margin in constraints/bsu_part.sdc included): bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical"
+ci_10,all,CI,,,,,,,,"clean clone of 8439033, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 8.3 min (flow with the record-output margin in the partition constraints, grade and power faults, equivalence, four-state, bench fault, function at 8 and 16 lanes)"
