@@ -1664,8 +1664,11 @@ buffer put the mean 25.9 ps late (``release_7``). The buffer is gone, and the
 top's stages now count the partition's timing views by content. Without it,
 three builds of the same partition netlist gave +2.5, +18.9 and +32.8 ps
 after the tree stage and +8.3, +12.2 and +30.9 ps routed (``top_root_1``,
-``port_fix_1``, ``top_ungated_1``, the last without the top's 18 gates), with
-the top's setup skew at 74 to 86 ps after its stage against 36.5 ps in 1.4.
+``port_fix_1``, ``top_ungated_1``, the last without the top's 18 gates). In
+``port_fix_1`` the tree builder reports the top's ``core_clk`` latency at
+265.3 to 574.9 ps with 777 buffers and 12 levels after its stage, against
+243.2 to 554.5 ps, 831 buffers and 13 levels in 1.4: the whole tree is about
+20 ps longer, not more skewed.
 The partition's timing view differs from 1.4's at the clock pin: its least
 clock tree path is 16 ps shorter (201 against 217 ps for the smallest slew),
 from the gated tree's early group, while its longest is the same. That the

@@ -88,8 +88,8 @@ Open:
   partition's timing views and the tiles by content.
 * The 8-lane top's mean clock arrival is 12.2 ps after release 1.4's in
   `port_fix_1` and has moved from +8.3 to +30.9 ps between builds of the same
-  partition netlist, with the top's tree skew at 74 to 86 ps after its stage
-  against 36.5 ps in 1.4. The partition view's least clock tree path is 16 ps
+  partition netlist; after its stage the top's `core_clk` tree spans 265 to
+  575 ps against 243 to 555 ps in 1.4. The partition view's least clock tree path is 16 ps
   shorter than 1.4's, from its gated tree; that this drives the top's tree is
   likely and not yet shown.
 * The power goals are missed: the partition reaches 44.07 mW against
