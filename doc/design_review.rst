@@ -447,7 +447,10 @@ power breakdown that the plan asks for before any change.
      - ``make check-part-tree`` after the partition's tree stage;
        ``make clock-arrivals`` at the 8-lane top against 1.4's build; ``make
        port-budgets`` at 8 lanes, which found what the skewed trees cost
-       (``release_7``, ``port_fix_1``).
+       (``release_7``, ``port_fix_1``). The 8-lane top's mean came out
+       +12.2 ps in ``port_fix_1``, from a longer way to the partitions' pins;
+       its own root cell and one root delay buffer bring it to -2.4 ps
+       (``clock_arrival_3``, ``top_root_2``).
    * - P3
      - The grade's arrival fix as drafted (the 16-lane trunk sizes and
        partition insertion) recovers 40.1 and 17.4 ps of the 67.5 ps and

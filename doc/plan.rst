@@ -1656,24 +1656,25 @@ against the 30 ps limit, and the extra hold buffers on scan links draw
 0.008 mW.
 
 The top's mean clock arrival, which ``make clock-arrivals`` bounds to 10 ps
-of release 1.4's at every top, moves from build to build at 8 lanes. A
-development top had come out 26.6 ps early (routed), and a BUFx2 at the tree's
-root was chosen on it; but that top had been placed against partition timing
-views older than the routed partition's, and from an empty build folder the
-buffer put the mean 25.9 ps late (``release_7``). The buffer is gone, and the
-top's stages now count the partition's timing views by content. Without it,
-three builds of the same partition netlist gave +2.5, +18.9 and +32.8 ps
-after the tree stage and +8.3, +12.2 and +30.9 ps routed (``top_root_1``,
-``port_fix_1``, ``top_ungated_1``, the last without the top's 18 gates). In
-``port_fix_1`` the tree builder reports the top's ``core_clk`` latency at
-265.3 to 574.9 ps with 777 buffers and 12 levels after its stage, against
-243.2 to 554.5 ps, 831 buffers and 13 levels in 1.4: the whole tree is about
-20 ps longer, not more skewed.
-The partition's timing view differs from 1.4's at the clock pin: its least
-clock tree path is 16 ps shorter (201 against 217 ps for the smallest slew),
-from the gated tree's early group, while its longest is the same. That the
-top's tree builder balances against this spread is the likely cause; it is not
-yet shown, and the bar is open at 8 lanes.
+of release 1.4's at every top, is set by the partitions. Each partition's
+clock pin is a sink with its timing view's insertion delay (about 310 ps at
+SS, as in 1.4), and the tree builder balances the top's registers on it:
+their mean arrival is the quickest way from ``core_clk`` to a partition pin
+plus that insertion, while the top's own tree reaches its registers by
+464 ps (``clock_arrival_3``). In 1.4 the builder's own root cell (BUFx8)
+reached the pins through four buffers. On the 8-lane netlist of 1.5 the same
+root cell reached them through six, 22 ps later, so the mean came out
++12.2 ps routed (``port_fix_1``), and it had moved between +8.3 and +30.9 ps
+on earlier builds as the placement changed (``top_root_1``,
+``top_ungated_1``, and ``release_7`` with a root delay buffer chosen on a
+top placed against stale partition views). The 8-lane top now sets its root
+cell, BUFx12f, which reaches the pins through four buffers again with a tree
+latency of 246.8 to 554.6 ps after its stage (1.4: 243.2 to 554.5 ps), and
+one BUFx2 root delay buffer, since routing moved this tree 12 ps earlier than
+1.4's: routed, the mean is 548.1 ps, 2.4 ps before 1.4's (``top_root_2``).
+The 16-lane levels and the grade keep the builder's choice. The fix holds the
+root cell, not the depth of the way to the pins, which follows from the
+placement, so ``make clock-arrivals`` at every build stays the bar.
 
 **Port budgets with the gated tree.** The first release attempt
 (``release_7``) found 12 port budget findings at 8 lanes, which the

@@ -165,3 +165,7 @@ top_ungated_1,bsu_top,layout,71.6,,20.0,,,,,"port_fix_1 with the top synthesized
 dropin8_2,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on port_fix_1's build against release 1.4's (release_6) build: same tiles, pin placements (820 top pins), partition abstract (436 pins) and top DEF pins and placements; 338 M7 top pins 1 nm shorter at an edge, noted as in development"
 released_unchanged_4,all,check,,,,,,,,"scripts/released_unchanged.sh against release 1.4's build at e0f882c (record-output margin in constraints/bsu_part.sdc included): bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical"
 ci_10,all,CI,,,,,,,,"clean clone of 8439033, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 8.3 min (flow with the record-output margin in the partition constraints, grade and power faults, equivalence, four-state, bench fault, function at 8 and 16 lanes)"
+cts_probes_2,bsu_top,cts,,,,,,,,"port_fix_1's placed top, tree stage alone with one setting changed at a time (de1236f with cts.mk changed): builder's root BUFx8 +18.9 ps (six buffers to the partition pins); -no_insertion_delay (probe) registers by 463.8 ps; root BUFx10 -12.3, BUFx12 -13.4, BUFx12f -8.5, BUFx16f -31.1, BUFx24 -17.7 ps (four buffers each where traced). runs/clock_arrival_3.rst"
+top_root_2a,bsu_top,layout,54.0,,20.0,,,,,"port_fix_1's build, top from its tree stage with root cell BUFx12f (THREADS=8): mean arrival routed 529.8 ps (-20.7 ps against 1.4, bar fails); not kept"
+top_root_2,bsu_top,layout,60.3,,20.0,,,,,"port_fix_1's build, top from its tree stage with root cell BUFx12f and one BUFx2 root delay buffer (THREADS=8): mean arrival after the tree stage 555.5 ps (+14.3), routed 548.1 ps (-2.4, bar passes); make port-hold +20.0 ps; make port-budgets 0 findings (config top use at most 525.4 of 560 ps)"
+top_signoff_18,bsu_top,sign-off,60.3,0,20.0,,0,3906,14219,"top_root_2's top with --record: SIGNOFF PASS (29 passed); power 184.37 mW, wire 674578 um, setup +60.3 ps, hold +20.0 ps"

@@ -54,20 +54,20 @@ bsu_top,bench_candidate_cycles,32.011
 bsu_top,bench_credit_loop,8
 bsu_top,bench_lanes,8
 bsu_top,bench_query_start_words,34
-bsu_top,cell_area_um2,3905.7
+bsu_top,cell_area_um2,3905.84
 bsu_top,core_area_um2,19091.6
 bsu_top,cycles_per_lane_dimension,1.00034
 bsu_top,die_area_um2,99685.7
 bsu_top,excepted_endpoints,144
 bsu_top,exceptions,8
-bsu_top,hold_slack_ns,0.020006
+bsu_top,hold_slack_ns,0.020014
 bsu_top,max_delays_ns,1
 bsu_top,period_ns,1
-bsu_top,power_mw,184.416
-bsu_top,setup_slack_ns,0.066257
+bsu_top,power_mw,184.371
+bsu_top,setup_slack_ns,0.060256
 bsu_top,synth_cells,14219
 bsu_top,timed_endpoints,31102
-bsu_top,wire_length_um,673435
+bsu_top,wire_length_um,674578
 bsu_top16,bench_candidate_cycles,16.25
 bsu_top16,bench_credit_loop,8
 bsu_top16,bench_lanes,16

@@ -14,8 +14,18 @@ cts_buffers = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 # about 20 ps in hand.
 # The skew bound of 30 ps, routing included, keeps the port registers within the 50 ps allowed.
 # Without it the builder spent 354 ps of skew on setup.
-export CTS_ARGS = -buf_list "$(cts_buffers)" -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_sink_slew 60 -max_skew 30
+export CTS_ARGS = $(strip -buf_list "$(cts_buffers)" -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_sink_slew 60 -max_skew 30 $(cts_root_$(BSU_LEVEL)))
+# Root cell at 8 lanes
+# Each partition's clock pin carries the partition's insertion delay (about 310 ps at SS), so the
+# top's registers are balanced on the quickest way from the root to those pins: the top's mean
+# arrival is that way's delay plus the insertion. In release 1.4 the builder's own root cell (BUFx8)
+# reached the pins through four buffers; on the 8-lane netlist of release 1.5 it reached them
+# through six, 22 ps later, and every register followed. With BUFx12f at the root the pins are
+# again four buffers from core_clk, and the tree's latency after its stage is 246.8 to 554.6 ps
+# against 243.2 to 554.5 ps in 1.4 (Wadena-BSU plan, Power recovery at 8 lanes). The 16-lane
+# levels keep the builder's choice.
+cts_root_bsu_top := -root_buf BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 
@@ -27,5 +37,9 @@ export BSU_FLOW_SDC = $(BSU_ROOT)/constraints/bsu_top.flow.sdc
 
 # Root delay
 # cts_post.tcl can put BSU_ROOT_DELAY buffers between core_clk and the tree's root, moving every sink by
-# the same time. No level sets it: the 8-lane top built from a clean build folder lands within 10 ps of
-# release 1.4's mean clock arrival without one (Wadena-BSU plan, Power recovery at 8 lanes).
+# the same time. At 8 lanes the tree above reaches the registers 8.5 ps before release 1.4's after
+# its stage and 20.7 ps before routed, since its root cell is stronger than 1.4's; one BUFx2, 22.7 ps
+# at SS, brings the mean back within the 10 ps that make clock-arrivals allows.
+ifeq ($(BSU_LEVEL),bsu_top)
+export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R
+endif
