@@ -126,8 +126,8 @@ What changes, so that the views are used only as one set:
   count, is 543.8 ps at SS for ``core_clk`` in release 1.4
   (``top16_1100_signoff_3``), against 476.3 ps for ``bsu_top16``
   (``top16_signoff_6``): 67.5 ps later, outside the 10 ps that the plan
-  allows. **A chip that takes release 1.4's grade must rebalance its fabric
-  stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at TT,
+  allows. **A chip that takes the grade (release 1.4's, unchanged in 1.5) must
+  rebalance its fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at TT,
   320.2 ps at FF), since every north, south and APB budget counts from it.
   The trunk's first three stages were sized smaller (+40.1 ps to the split
   that feeds the partitions), and the partition's clock insertion grew by
@@ -177,13 +177,12 @@ build of release 1.3:
 Changes for integrators of release 1.5
 --------------------------------------
 
-Release 1.5 is not yet released: its first release run (``release_7``)
-stopped at the 8-lane build. The figures here come from that run's build with
-the fixes that followed (``port_fix_1``, ``part_signoff_13``,
-``top_signoff_17``), and the next release run will replace them. Only the
-8-lane levels change, and they stay drop-ins for release 1.4's: the outlines,
-every pin of the partition abstract and of the top, the partition placements
-and the bumps are release 1.4's (``make dropin8``).
+Release 1.5 (tag ``v1.5``) rests on the release run ``release_8`` at commit
+13618e9, whose figures are given here. Only the 8-lane levels change, and they
+stay drop-ins for release 1.4's: the outlines, every pin of the partition
+abstract and of the top, the partition placements and the bumps are release
+1.4's (``make dropin8``). The 16-lane levels and the grade are byte for byte
+release 1.4's netlists, SDCs and layouts.
 
 * The netlists hold clock gates inserted by synthesis for registers that
   load through an enable (``ICGx4_ASAP7_75t_L``, named ``clockgate$_N``):
@@ -191,20 +190,23 @@ and the bumps are release 1.4's (``make dropin8``).
   test enable is on ``scan_en``, so scan shift clocks every flop as before;
   the eight chains keep their ports.
 * Power at TT on ``workload``: 44.07 mW a partition (46.11 mW in 1.4) and
-  184.4 mW for the top with its four partitions (192.7 mW); the top's own
-  cells draw 8.13 mW. Static IR drop: partition 0.41%, top 1.13% of VDD, on
+  184.37 mW for the top with its four partitions (192.74 mW); the top's own
+  cells draw 8.08 mW (8.29 mW). The hand-off Liberty views carry the new
+  partition's power. Static IR drop: partition 0.41%, top 1.13% of VDD, on
   the worst rail.
 * Port budgets: 0 findings (``make port-budgets``). The partition's record
   outputs are constrained 25 ps beyond their 80 ps clock-to-pin guarantee in
   its written SDC, so that the guarantee holds from its mean clock arrival
   (Wadena-BSU plan, Power recovery at 8 lanes).
-* Clock: the partition's clock skew at sign-off is 42.2 ps (21.7 ps in 1.4)
-  and its port-register skew 19.0 ps, within the 30 ps allowed. The mean
-  ``core_clk`` arrival at the top's registers at SS is 562.7 ps, 12.2 ps after
-  release 1.4's 550.5 ps by the same measure, and it has moved by up to 30 ps
-  between builds; until a release run gives its figure, a chip that balances
-  its fabric stations on the top's arrival must take it from the release's
-  own views.
+* Clock: the partition's gated tree has 40.7 ps of skew after its stage
+  (17.8 ps in 1.4); its port-register skew at sign-off is 19.0 ps at SS,
+  within the 50 ps allowed. The 8-lane top's tree has its own root cell and
+  one root delay buffer (``clkroot_delay_0``).
+* Mean ``core_clk`` arrival at the top's registers at SS, routed, by the
+  measure of ``make clock-arrivals``: ``bsu_top`` 548.1 ps (release 1.4:
+  550.5 ps), ``bsu_top16`` 476.1 ps (as in 1.4), ``bsu_top16_1100`` 543.6 ps, 67.5 ps after
+  ``bsu_top16``'s (see The faster speed grade at 1.1 GHz: a chip taking the
+  grade rebalances its fabric stations).
 
 Changes for integrators of release 1.2
 ---------------------------------------

@@ -1631,6 +1631,12 @@ combinational and repair cells    downsizing in the ECO stage's       under 0.15
 cell leakage                      Vt raises in the same pass          under 0.01 mW    under 0.001 mW
 ================================  ==================================  ===============  =================
 
+In the release build (``release_8``) the partition's cell leakage is
+0.025 mW at TT and 0.208 mW at SS 100 C, against 0.018 and 0.160 mW in 1.4:
+its SLVT share is 4.2% (2.4% in 1.4), from repairs after the development
+runs above that were not traced cell by cell. It is 0.06% of the partition's
+power.
+
 A gated register draws 0.08 uW against 1.30 uW free-running. Synthesis gates
 1,427 of the partition's 3,166 free registers (most of the slot table) and 134
 of the top's 2,420. The rest load every cycle: the distance pipeline (1.58 mW)

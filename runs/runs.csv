@@ -169,3 +169,8 @@ cts_probes_2,bsu_top,cts,,,,,,,,"port_fix_1's placed top, tree stage alone with 
 top_root_2a,bsu_top,layout,54.0,,20.0,,,,,"port_fix_1's build, top from its tree stage with root cell BUFx12f (THREADS=8): mean arrival routed 529.8 ps (-20.7 ps against 1.4, bar fails); not kept"
 top_root_2,bsu_top,layout,60.3,,20.0,,,,,"port_fix_1's build, top from its tree stage with root cell BUFx12f and one BUFx2 root delay buffer (THREADS=8): mean arrival after the tree stage 555.5 ps (+14.3), routed 548.1 ps (-2.4, bar passes); make port-hold +20.0 ps; make port-budgets 0 findings (config top use at most 525.4 of 560 ps)"
 top_signoff_18,bsu_top,sign-off,60.3,0,20.0,,0,3906,14219,"top_root_2's top with --record: SIGNOFF PASS (29 passed); power 184.37 mW, wire 674578 um, setup +60.3 ps, hold +20.0 ps"
+release_8,all six levels,release,,,,,,,,"Release 1.5 run: clean clone of 13618e9, empty build folder, lock beside it, THREADS=8, at most two at once: make signoff 09:21-11:16 (24 passed, 1 failed: part_tree, listed), make signoff16-1100 09:21-11:21 (22 passed, 1 failed: clock_arrivals +67.5 ps, listed), make signoff16 11:16-12:58 (23 passed, 0 failed); all six levels SIGNOFF PASS with --release, lock and record checks passing; 8-lane top mean arrival 548.1 ps (-2.4); memory peak 40 GB. runs/release_8.rst"
+released_unchanged_5,bsu_part16/bsu_top16/grade,check,,,,,,,,"release_8's 16-lane and grade files against release_6's build: 12 files a build byte-identical (synthesized netlists, final DEFs, partition LEF, func and shift SDCs of both levels, partition SS Liberty, hand-off netlists); GDS equal with record dates zeroed (3 a build)"
+dropin8_3,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on release_8's build against release_6's: same outlines, pin placements (434 partition, 820 top), partition abstract (436 pins), top DEF pins and placements; 338 M7 top pins one database unit shorter at an edge"
+rel16_leak8,bsu_part/bsu_top,check,,,,,,,,"make leakage on release_8's build: partition cells 0.0252 mW TT, 0.2079 mW SS 100 C (SLVT 0.0152 / 0.0897); top's own cells 0.0119 / 0.1105 mW"
+ci_11,all,ci,,,,,,,,".ci/run from a clean clone of 13618e9, cold build folder, empty HOME, default PATH, beside make signoff16: 8 passed, 0 failed in 11.4 min"

@@ -11,42 +11,42 @@ released design with 8 distance lanes (`bsu_part`, `bsu_top`), a derivative
 with 16 (`bsu_part16`, `bsu_top16`) and a 1.1 GHz grade of the derivative
 (`bsu_part16_1100`, `bsu_top16_1100`).
 
-<img src="doc/layout/bsu_top_routed.png" width="260" alt="bsu_top routed at 8 lanes, release 1.4: four partitions around the spine">
+<img src="doc/layout/bsu_top_routed.png" width="260" alt="bsu_top routed at 8 lanes, release 1.5: four partitions around the spine">
 
-**Status.** Release 1.4 (tag `v1.4`) is the last signed-off release: all six
-levels passed with the lock check and the release bars in `release_6`
-(`runs/release_6.rst`; its figures are kept in `runs/release_history.rst`).
-Release 1.5 recovers power at 8 lanes with the same RTL, tiles, pins and
-bumps (Wadena-BSU plan, Power recovery at 8 lanes). Its first release run
-(`release_7`, commit 4d3c52a, `runs/release_7.rst`) signed off the grade and
-the 8-lane partition but stopped at the 8-lane top's record, clock arrival
-and port budget bars. The fixes since (commits 7f1dd66 and ed4738b) were
-checked on that run's build (`port_fix_1`): the 8-lane figures below come
-from there, not from a release run, so nothing of 1.5 is signed off yet. The
-16-lane levels and the grade stay as in release 1.4: their netlists, written
-SDCs and final DEFs are byte-identical to 1.4's (`release_7`,
-`released_unchanged_4`).
+**Status.** Release 1.5 (tag `v1.5`) is signed off at all six levels with
+the lock check and the release bars, from one clean checkout of commit
+13618e9 (`release_8`, `runs/release_8.rst`; figures below are that run's).
+It recovers power at 8 lanes with the same RTL, tiles, pins and bumps
+(Wadena-BSU plan, Power recovery at 8 lanes); the 16-lane levels and the
+grade are byte for byte release 1.4's (`release_8`). The picture is the
+8-lane top of that run. Own checks: all pass except the two listed misses
+below (`part_tree` at 8 lanes, the grade's clock arrival).
 
-## 8 lanes: release 1.4 against release 1.5 (development)
+## 8 lanes: release 1.4 against release 1.5
 
-| figure | specification or goal | 1.4 (`part_signoff_10`, `top_signoff_12`) | 1.5 development (`part_signoff_13`, `top_signoff_17`, `port_fix_1`) |
+| figure | specification or goal | 1.4 (`release_6`) | 1.5 (`release_8`) |
 |---|---|---|---|
-| partition power at TT, `workload` | 41.5 mW goal | 46.11 mW | 44.07 mW |
+| partition power at TT, `workload` | 41.5 mW goal | 46.11 mW | 44.07 mW (miss) |
 | partition standard cells | | 8.74 mW | 6.70 mW |
-| top power with four partitions | 173.4 mW goal | 192.74 mW | 184.42 mW |
-| top's own cells | 7.4 mW goal | 8.29 mW | 8.13 mW |
-| cell leakage, partition, TT / SS 100 C (`so_part_a3`) | | 0.018 / 0.160 mW | 0.017 / 0.159 mW |
+| top power with four partitions | 173.4 mW goal | 192.74 mW | 184.37 mW (miss) |
+| top's own cells | 7.4 mW goal | 8.29 mW | 8.08 mW (miss) |
+| cell leakage, partition, TT / SS 100 C (`make leakage`) | | 0.018 / 0.160 mW | 0.025 / 0.208 mW (SLVT 4.2% of cells, 2.4% in 1.4) |
+| partition cells after synthesis; cell area at sign-off | | 29,779; 5,988 um2 | 27,913; 5,936 um2 |
 | partition setup / hold at SS / FF | +40 / +20 ps floor | +44.3 / +20.0 ps | +44.4 / +20.0 ps |
-| top setup / hold | +40 / +20 ps floor | +43.0 / +20.0 ps | +66.3 / +20.0 ps |
+| top setup / hold | +40 / +20 ps floor | +43.0 / +20.0 ps | +60.3 / +20.0 ps |
 | port budget findings (`make port-budgets`) | 0 | 0 | 0 |
+| north inputs' routed hold (`make port-hold`) | 20 ps | +20.0 ps | +20.0 ps |
 | partition tree after its stage: insertion, skew | within 5 ps; at most 1.4's | 270.4 ps, 17.8 ps | 275.9 ps, 40.7 ps (miss) |
-| top mean `core_clk` arrival at SS, routed | within 10 ps of 1.4 | 550.5 ps | 562.7 ps (+12.2 ps, miss) |
+| top mean `core_clk` arrival at SS, routed | within 10 ps of 1.4 | 550.5 ps | 548.1 ps (-2.4 ps) |
 | clock gates; free-running registers (partition) | | 72; 3,166 | 204; 1,744 |
 | hold buffers on scan links (partition) | | 3,693 | 4,782 |
 | starting utilization in the 1.4 outline | at most 54% | 53.9% | 53.1% |
-| outlines, pins, placements (`make dropin8`) | release 1.4's | | same (`dropin8_2`) |
+| outlines, pins, placements (`make dropin8`) | release 1.4's | | same (`dropin8_3`) |
 
-The 16-lane and grade figures of release 1.4 stand (`runs/release_history.rst`).
+At 16 lanes and at the grade the figures are release 1.4's
+(`runs/release_8.rst`): `bsu_part16` +45.5 / +20.0 ps and 48.75 mW, `bsu_top16` +82.3 / +20.0 ps and 205.91 mW; the grade
++42.0 / +20.0 ps and 53.68 mW, +26.6 / +19.8 ps and 227.20 mW. Older
+releases' figures are in `runs/release_history.rst`.
 
 ## Build and test
 
@@ -62,42 +62,32 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
     make power-breakdown  # power by cell class and unit from the sign-off's power check
 
-`.ci/run` from a clean clone of 8439033 with a cold build folder, an empty
-HOME and the system's default PATH: 8 passed, 0 failed in 8.3 minutes
-(`ci_10`), the faulty inputs of the power, tree and clock arrival checks among
-them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
+`.ci/run` from a clean clone of 13618e9 with a cold build folder, an empty
+HOME and the system's default PATH: 8 passed, 0 failed in 11.4 minutes
+(`ci_11`, beside a sign-off run), the faulty inputs of the power, tree and
+clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
 ## Closed and open
 
-Closed: the specification, interface, review (rows P1 to P7 added) and
+Closed: the specification, interface, review (rows P1 to P7) and
 integration notes; the locked testbench; the RTL, frozen at ef2da61; release
-1.4 at all six levels. For 1.5 so far: the breakdown (`power_breakdown_1`);
-clock gates inserted by synthesis with `scan_en` as test enable, proved as
-enables by equivalence, with scan shift through all chains and the four-state
-reset check passing on the gated partition netlist; the 1.4 tiles and pins
-kept; port budgets at 0 findings again (`port_fix_1`); the grade signed off
-unchanged with `--release` (`release_7`). `signoff/pending` is empty.
+1.5 at all six levels (`release_8`). For 1.5: the breakdown
+(`power_breakdown_1`); clock gates inserted by synthesis with `scan_en` as
+test enable, proved as enables by equivalence, with scan shift through all
+chains and the four-state reset check passing on the gated partition
+netlist; the 1.4 tiles, pins and bumps kept; port budgets at 0 findings; the
+8-lane top's mean clock arrival back within 10 ps of 1.4's
+(`runs/clock_arrival_3.rst`). `signoff/pending` is empty.
 
 Open:
 
-* Release 1.5's run: `make signoff`, `make signoff16` and `make
-  signoff16-1100` from one clean checkout, pictures and records from it, and
-  the tag `v1.5`. The first attempt (`release_7`) found that development
-  builds made step by step had hidden three faults; the stamps now count the
-  partition's timing views and the tiles by content.
-* The 8-lane top's mean clock arrival is 12.2 ps after release 1.4's in
-  `port_fix_1` and has moved from +8.3 to +30.9 ps between builds of the same
-  partition netlist; after its stage the top's `core_clk` tree spans 265 to
-  575 ps against 243 to 555 ps in 1.4. The partition view's least clock tree path is 16 ps
-  shorter than 1.4's, from its gated tree; that this drives the top's tree is
-  likely and not yet shown.
 * The power goals are missed: the partition reaches 44.07 mW against
-  41.5 mW and the top's own cells 8.13 mW against 7.4 mW. The limiting
-  classes are the registers that load every cycle (the distance pipeline, the
-  router, ingress and spine stations) and the SRAM clock pins (21.5 mW a
-  partition). Gating them with their valid bits and enables is an RTL change
-  that this release does not make.
+  41.5 mW, the top 184.37 mW against 173.4 mW and its own cells 8.08 mW
+  against 7.4 mW. The limiting classes are the registers that load every
+  cycle (the distance pipeline, the router, ingress and spine stations) and
+  the SRAM clock pins (21.5 mW a partition). Gating them with their valid
+  bits and enables is an RTL change that this release does not make.
 * `make check-part-tree` fails: with the gates the partition's tree has
   40.7 ps of skew and 5.5 ps more insertion after its stage, against 17.8 ps
   and the 5 ps bound (`power_recovery_1`). Its cost at the ports, record
@@ -106,6 +96,9 @@ Open:
   bar fails there and the integration notes keep the rebalance note
   (`clock_arrival_2`). Its top setup is +26.6 ps, under the ECO stage's 40 ps
   goal; its hold +19.8 ps.
+* The 8-lane top's arrival fix holds its root cell, not the depth of the
+  tree's way to the partitions, which follows from the placement; a later
+  placement change can move the mean again, and `make clock-arrivals` shows it.
 * Mutants that survive (`runs/tests_mutants_3.rst`), the ECO stage's
   one-pass view of a hold buffer's neighbours, the hand-off SDC's reference
   pin, and the typical-only SRAM views, as listed in
