@@ -174,3 +174,4 @@ released_unchanged_5,bsu_part16/bsu_top16/grade,check,,,,,,,,"release_8's 16-lan
 dropin8_3,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on release_8's build against release_6's: same outlines, pin placements (434 partition, 820 top), partition abstract (436 pins), top DEF pins and placements; 338 M7 top pins one database unit shorter at an edge"
 rel16_leak8,bsu_part/bsu_top,check,,,,,,,,"make leakage on release_8's build: partition cells 0.0252 mW TT, 0.2079 mW SS 100 C (SLVT 0.0152 / 0.0897); top's own cells 0.0119 / 0.1105 mW"
 ci_11,all,ci,,,,,,,,".ci/run from a clean clone of 13618e9, cold build folder, empty HOME, default PATH, beside make signoff16: 8 passed, 0 failed in 11.4 min"
+ci_12,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5 (9bbea79), cold build folder, empty HOME, default PATH: 8 passed, 0 failed in 8.6 min"

@@ -62,9 +62,9 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
     make power-breakdown  # power by cell class and unit from the sign-off's power check
 
-`.ci/run` from a clean clone of 13618e9 with a cold build folder, an empty
-HOME and the system's default PATH: 8 passed, 0 failed in 11.4 minutes
-(`ci_11`, beside a sign-off run), the faulty inputs of the power, tree and
+`.ci/run` from a clean clone of the tag `v1.5` (9bbea79) with a cold build
+folder, an empty HOME and the system's default PATH: 8 passed, 0 failed in
+8.6 minutes (`ci_12`; `ci_11` at 13618e9 likewise), the faulty inputs of the power, tree and
 clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
