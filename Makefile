@@ -584,7 +584,7 @@ check-budget-table:
 
 # CI: the partition through placement with its layout, floorplan and scan checks and its early
 # run, and the top's synthesis, timed on the placed partition, with its early run. The partition
-# is never routed here.
+# is never routed here. CI runs it for each build (ci-flow16, ci-flow16-1100 too).
 ci-flow: check-budget-table check-part early-part
 	$(MAKE) --no-print-directory early-top-synth TOP_BLOCK_VIEW=$(PART_PLACED)/bsu_part_slow.lib
 

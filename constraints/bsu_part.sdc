@@ -42,15 +42,14 @@ set budget_file constraints/$bsu_level.budgets.tsv
 if {![file exists $budget_file]} {
   set budget_file constraints/bsu_part.budgets.tsv
 }
-# Outputs held beyond their guarantee, in ps, by level and group. The 8-lane build's clock gates split
-# its tree into an early group of free-running registers and a later one behind the gates, so the
-# register nearest the mean clock arrival at every corner, from which these constraints count, lies
-# about 21 ps before the mean at FF, from which the top's port budget check counts the guarantee. The
-# stations' result registers are in the early group, so the record outputs are held 25 ps more and the
-# repair keeps their 80 ps from the mean.
-set output_hold_margin [dict create]
+# Output hold margin, in ps, by level. The constraints count from the register nearest the mean clock
+# arrival at every corner, while each output's clock-to-pin guarantee counts from the mean itself. The
+# 8-lane build's clock gates split its tree into an early group of free-running registers and a later one
+# behind the gates, and the register nearest the mean lies about 21 ps before the mean at FF, so every
+# output group there is held 25 ps beyond its guarantee and the repair keeps the guarantee from the mean.
+set output_hold_margin 0
 if {$bsu_level eq "bsu_part"} {
-  dict set output_hold_margin record 25
+  set output_hold_margin 25
 }
 set budget_table [open $budget_file]
 foreach line [split [read $budget_table] "\n"] {
@@ -63,11 +62,7 @@ foreach line [split [read $budget_table] "\n"] {
   } else {
     # The partition guarantees the least clock-to-pin delay, so the minimum output delay is negative.
     set_output_delay {*}$outside -max $top_max [get_ports $ports]
-    set margin 0
-    if {[dict exists $output_hold_margin $group]} {
-      set margin [dict get $output_hold_margin $group]
-    }
-    set_output_delay {*}$outside -min [expr {-($min_delay + $margin)}] [get_ports $ports]
+    set_output_delay {*}$outside -min [expr {-($min_delay + $output_hold_margin)}] [get_ports $ports]
   }
 }
 close $budget_table

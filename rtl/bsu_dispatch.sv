@@ -134,8 +134,10 @@ module bsu_dispatch (
   end
 
   // OPEN credits
-  // available counts free slots not claimed by a credit, and outstanding counts credits whose ASSIGN has not yet
-  // left the merger, which bounds both the OPEN queue and the merger's ASSIGN queue at four.
+  // available counts free slots not claimed by a credit, and outstanding counts credits until the ASSIGN of the
+  // OPEN that spent each, refused or not, has been taken at the south port (assign_sent follows that handshake by
+  // a cycle). This bounds the OPEN queue and the ASSIGN records in the merger (its queue, skid and port registers)
+  // at four.
   assign free_count = 3'(free_pending[0]) + 3'(free_pending[1]) + 3'(free_pending[2]) + 3'(free_pending[3]);
   assign grant = config_loaded && available != 6'd0 && outstanding != 3'd4;
   assign open_credit_grant = grant;

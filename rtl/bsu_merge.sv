@@ -139,14 +139,14 @@ module bsu_merge (
     end
   end
 
-  // Queue credits back to the stations
+  // Queue credits back to the stations, and to the dispatcher each ASSIGN taken at the south port (one word)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_credit <= '0;
       assign_sent <= 1'b0;
     end else begin
       result_credit <= take ? grant[3:0] : 4'd0;
-      assign_sent <= take && grant[4];
+      assign_sent <= port_valid && s_ready && port_kind == KIND_ASSIGN;
     end
   end
 

@@ -66,9 +66,14 @@ function_pid=$!
 start function16 function_checks_16
 function16_pid=$!
 
-# The partition through placement with its checks, and the top through synthesis, each with its early run
+# Each build's partition through placement with its checks, and its top through synthesis, each level
+# with its early run
 start flow make ci-flow
 flow_pid=$!
+start flow16 make ci-flow16
+flow16_pid=$!
+start flow16_1100 make ci-flow16-1100
+flow16_1100_pid=$!
 finish flow "$flow_pid"
 
 # The grade's design descriptions, and the own checks on faulty inputs of the grade and of the power record
@@ -89,6 +94,8 @@ finish four_state16 $!
 start bench_fault make bench-fault
 finish bench_fault $!
 
+finish flow16 "$flow16_pid"
+finish flow16_1100 "$flow16_1100_pid"
 finish function "$function_pid"
 finish function16 "$function16_pid"
 

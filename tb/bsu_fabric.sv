@@ -208,6 +208,7 @@ module bsu_fabric
         lane_jobs[i].delete();
       end
       open_credits = 0;
+      opens_unassigned = 0;
       open_credits_granted = 0;
       credit_since_reset = 0;
     end else begin
@@ -253,8 +254,10 @@ module bsu_fabric
       if (n_open_credit) begin
         open_credits++;
         open_credits_granted++;
-        if (open_credits > 4) begin
-          fail("more than four OPEN credits outstanding");
+        // A credit stays outstanding until the ASSIGN of the OPEN that spent it has left the south port.
+        if (open_credits + opens_unassigned > 4) begin
+          fail($sformatf("more than four OPEN credits outstanding: %0d held, %0d OPENs without their ASSIGN",
+                         open_credits, opens_unassigned));
         end
       end
 
@@ -268,6 +271,7 @@ module bsu_fabric
 
           record = open_queue[i].pop_front();
           open_credits--;
+          opens_unassigned++;
           lane_words[record]++;
           start_words[record]++;
           valid[i] = 1'b1;

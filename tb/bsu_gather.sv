@@ -285,6 +285,7 @@ module bsu_gather
     int status;
 
     record = lookup(word, "ASSIGN");
+    opens_unassigned--;
     if (record < 0) begin
       return;
     end

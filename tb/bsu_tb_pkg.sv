@@ -129,6 +129,8 @@ package bsu_tb_pkg;
   bit armed;
   int lane_credits [4];
   int open_credits;
+  // OPENs sent whose ASSIGN has not yet been taken at the south port
+  int opens_unassigned;
   int credits_granted [4];
   int open_credits_granted;
   int credit_loop_max;
