@@ -572,6 +572,12 @@ check-bumps: $(TOP)/floorplan.mk
 bench-fault:
 	bash scripts/bench_fault.sh
 
+# Throughput of the workload as a stream of whole queries, query starts included, at both lane counts; outside CI
+.PHONY: query-stream
+query-stream:
+	bash tools/query_stream.sh design.json
+	bash tools/query_stream.sh designs/bsu_top16.json
+
 # Port budget table of the plan and the integration notes
 # Generated from the partition's budget table; CI fails when the committed copy differs.
 BUDGET_TABLE = python3 scripts/budget_table.py --budgets constraints/bsu_part.budgets.tsv --output doc/port_budget_table.rst

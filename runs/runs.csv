@@ -175,3 +175,4 @@ dropin8_3,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on release_8's build again
 rel16_leak8,bsu_part/bsu_top,check,,,,,,,,"make leakage on release_8's build: partition cells 0.0252 mW TT, 0.2079 mW SS 100 C (SLVT 0.0152 / 0.0897); top's own cells 0.0119 / 0.1105 mW"
 ci_11,all,ci,,,,,,,,".ci/run from a clean clone of 13618e9, cold build folder, empty HOME, default PATH, beside make signoff16: 8 passed, 0 failed in 11.4 min"
 ci_12,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5 (9bbea79), cold build folder, empty HOME, default PATH: 8 passed, 0 failed in 8.6 min"
+query_stream_1,bsu_top/bsu_top16,testbench,,,,,,,,"make query-stream: workload with GRANTs answered at once, whole queries with their starts: 34.8 cycles a candidate (1.09 a lane dimension) at 8 lanes, 19.6 (1.23) at 16; steady whole hops 32.013 and 16.250 in the same runs"
