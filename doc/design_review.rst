@@ -266,18 +266,21 @@ cycle table and Partition floorplan give the details.
        stacked banks, and checks the pin channel and its row cut. The layout
        picture of the placed ``bsu_part16``.
    * - D2
-     - At 16 lanes the lane sets the rate. A stream of queries of three full
-       hops each needs 1 + 16 + 17 + 3 x 260 = 814 lane cycles for 48
-       candidates, 16.96 cycles a candidate or 1.06 against the limit of
-       1.05. The testbench passes only because its window holds no query
-       start.
+     - A query start costs 34 lane words and more in time, since its seed
+       answer takes a whole bank and the full answer behind it waits for the
+       bank before the seed. Each start leaves the engine idle about 220
+       cycles at 8 lanes and the lane about 240 cycles at 16. A stream of
+       queries of three full hops each runs at 34.8 cycles a candidate
+       (1.09 against the limit of 1.05) at 8 lanes and 19.6 (1.23) at 16.
+       The testbench passes only because its window holds no query start.
      - serious as first worded
      - The figure is defined as the steady period of whole full hops with no
-       query start in the window. The lane cost of a query start (34 words)
-       is stated as a figure of its own.
-     - ``workload`` at 16 lanes, which prints the cycles a candidate, the
-       lanes and the lane words of a query start. The throughput section of
-       Wadena-BSU plan.
+       query start in the window. The cost of a query start and the stream's
+       figure are stated on their own.
+     - ``workload``, which prints the cycles a candidate, the lanes and the
+       lane words of a query start, and ``make query-stream`` at both lane
+       counts (``query_stream_1``). The throughput section of Wadena-BSU
+       plan.
    * - D3
      - Figures that follow the adder depth were written for L = 3. The
        testbench's gather model held each GRANT's lead over the next record of

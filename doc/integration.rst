@@ -43,9 +43,11 @@ power.
    * - cycles a lane dimension, limit 1.05
      - 1.000
      - 1.016
-   * - lane words of a query start
-     - 34, hidden behind the engine
-     - 34, taken from the lane's rate
+   * - a query start; a stream of three-hop queries (``query_stream_1``)
+     - 34 lane words, and the engine idles about 220 cycles; 34.8 cycles a
+       candidate (1.09 a lane dimension)
+     - 34 lane words, and the lane idles about 240 cycles; 19.6 cycles a
+       candidate (1.23 a lane dimension)
    * - die
      - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
      - 282.960 x 367.200 um (103,903 um\ :sup:`2`), 4.2% more
@@ -63,16 +65,20 @@ die area and 7% more power. Take the 8-lane build where the fabric delivers a
 lane at about half rate or less on average, since the lane then sets the rate
 and the derivative gains nothing.
 
-The query-start cost matters only at 16 lanes. A query start costs its lane
-1 + 16 + 17 = 34 words (the OPEN, 16 QUERY words and the seed answer). At 8
-lanes the distance engine hides them; at 16 they come straight off the lane's
-rate. A stream of queries of three full hops each then takes
-34 + 3 x 260 = 814 lane cycles for 48 candidates, 16.96 cycles a candidate,
-against 16.25 for whole hops alone. The throughput figure of the
-specification is measured over whole hops with no query start in the window
-(Wadena-BSU plan, Throughput), and the ``workload`` run prints the query
-start's 34 lane words as a figure of its own (``query_start_words``). A chip
-that runs short queries at 16 lanes should plan on the longer figure.
+A query start costs its lane 1 + 16 + 17 = 34 words (the OPEN, 16 QUERY
+words and the seed answer), and more in time. The seed answer takes a whole
+chunk-store bank, which is read in 32 cycles (16 at 16 lanes), and the full
+answer behind it can only start to arrive once the bank before the seed is
+nearly read, so each start leaves the distance engine idle for about 220
+cycles at 8 lanes and the lane idle for about 240 cycles at 16. A stream of
+queries of three full hops each (every GRANT answered at once, ``s_ready``
+high) then runs at 34.8 cycles a candidate at 8 lanes and 19.6 at 16
+(``make query-stream``, ``query_stream_1``), against 32.01 and 16.25 for
+whole hops alone. The throughput figure of the specification is measured over
+whole hops with no query start in the window (Wadena-BSU plan, Throughput),
+and the ``workload`` run prints the query start's 34 lane words as a figure of
+its own (``query_start_words``). A chip that runs short queries should plan on
+the stream figure.
 
 One chip library holds one build or the other, never both. The two builds'
 views carry the same module and cell names, ``bsu_part`` and ``bsu_top``, so a

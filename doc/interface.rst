@@ -167,6 +167,8 @@ The 512-bit north bus carries four lanes. Lane ``i`` always feeds partition
      - last
      - last word of a query vector or of a hop answer; 1 on OPEN
 
+Fields that the table gives no meaning for a kind are ignored.
+
 .. list-table:: OPEN payload
    :header-rows: 1
 
@@ -216,10 +218,11 @@ carry one word in every cycle.
 
 OPEN words take no lane credit. The fabric sends an OPEN on any lane only while
 it holds an OPEN credit. The dispatcher pulses ``n_open_credit`` once for each
-free query slot that it reserves, and never has more than four reserved slots
-whose ASSIGN has not yet left the south port. A refused OPEN returns its
-reserved slot, so a new credit follows. While ASSIGN records are held up by
-``s_ready``, no new OPEN credit is granted.
+free query slot that it reserves. The dispatcher never has more than four OPEN
+credits outstanding, counting each from its pulse until the ASSIGN of the OPEN
+that spent it, refused or not, has left the south port, so while four ASSIGN
+records are held up by ``s_ready``, no new OPEN credit is granted. A refused
+OPEN returns its reserved slot, so a new credit follows.
 
 OPENs that arrive on several lanes in one cycle are taken in lane order, lane 0
 first. An accepted OPEN goes to the partition with the fewest slots in use
@@ -389,8 +392,10 @@ Order between records
 ~~~~~~~~~~~~~~~~~~~~~
 
 The merger arbitrates round robin between the dispatcher and the four
-partitions, a whole record at a time. Records of one source leave in the order
-in which the source made them. There is no order between sources. In
+partitions, a whole record at a time. The arbiter works two words ahead of the
+pins (a skid register and the south port register), so records that it picked
+before an ``s_ready`` stall leave first. Records of one source leave in the
+order in which the source made them. There is no order between sources. In
 particular the ASSIGN of a reused slot can leave ahead of the RESULT that freed
 that slot, so the gather engine keys every record by host id.
 
@@ -545,22 +550,30 @@ APB3 on ``apb_clk``. Reads return the APB-side registers.
      - ``STATUS``
      - RO
      - 
-     - bit 0 core in reset, bit 1 configuration transfer in progress
+     - bit 0 core in reset, bit 1 set from the start of a transfer until its
+       handshake is idle, up to three ``apb_clk`` cycles after the write
+       completes
 
 Unused register bits read 0. An access to any other address completes with
 PSLVERR and no effect. A write to ``ID`` or ``STATUS`` completes without error
-and has no effect. ``apb_prdata`` is 0 for writes and for accesses that end
+and has no effect. Writes to ``ID``, ``STATUS`` and unmapped addresses complete
+without wait states. ``apb_prdata`` is 0 for writes and for accesses that end
 with PSLVERR.
 
 A read completes without wait states, except that an access whose setup
-phase falls in the first two ``apb_clk`` cycles after ``apb_rst_n`` rises may
-take one. ``STATUS`` bit 0 and the PSLVERR rule follow a core reset from the
-third ``apb_clk`` cycle after ``apb_rst_n`` rises. A write to ``NARROW_STEP`` or
-``HASH_SEED`` updates the register and completes once the core domain holds
-the new values of both registers, which takes 3 to 8 ``apb_clk`` cycles. A
-write waits while an earlier transfer is still in progress. Each slot samples
-both values when its OPEN is accepted, so a write never changes a query that
-is already running.
+phase is sampled at the first ``apb_clk`` edge after ``apb_rst_n`` rises may
+take two, and one sampled at the second edge may take one. ``STATUS`` bit 0
+and the PSLVERR rule follow an edge of ``core_rst_n`` from the third
+``apb_clk`` edge after it, and a core reset that is low when ``apb_rst_n``
+rises from the fifth edge after that rise. A transfer set up earlier may see
+either state.
+
+A write to ``NARROW_STEP`` or ``HASH_SEED`` updates the register and completes
+once the core domain holds the new values of both registers. That takes 3 to 8
+``apb_clk`` cycles from the setup phase to the cycle in which ``apb_pready`` is
+high, both included, plus any wait for an earlier transfer (the copy after a
+core reset is one). Each slot samples both values when its OPEN is accepted,
+so a write never changes a query that is already running.
 
 An OPEN that is accepted while a write completes may run with either the old
 or the new values. Both values of one query always come from one transfer.

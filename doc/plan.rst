@@ -488,13 +488,23 @@ grants shows how much gather turnaround it covers.
 A query start is stated as a figure of its own. At D = 256 it costs the lane
 1 + 16 + 17 = 34 words: the OPEN, the 16 QUERY words, and the seed answer of
 one NEIGHBORS word and 16 CANDIDATE words. The ``workload`` run prints the
-largest start of its queries as ``query_start_words``, which is 34. At 16
-lanes these words come straight off the lane's rate. A stream of queries of
-three full hops each would need 34 + 3 x 260 = 814 lane cycles for 48
-candidates, or 16.96 cycles a candidate and 1.06 a lane dimension, which is
-why the figure leaves query starts out. At 8 lanes the engine hides them. The
-same stream keeps it busy for 49 candidates of 32 cycles (the seed and three
-hops) for every 48 counted, about 32.7 cycles a candidate or 1.02.
+largest start of its queries as ``query_start_words``, which is 34.
+
+The start costs more than its words, because the seed answer of one candidate
+takes a whole chunk-store bank. A bank is granted only when the other bank's
+reads are nearly done (Wadena-BSU interface, HOP requests and bank grants), so
+the full answer that follows a seed bank is released only when the bank
+before the seed is nearly read, and then needs its 9 + 260 cycles to arrive,
+while the seed bank is read in 32 cycles (16 at 16 lanes). Each query start
+therefore leaves the distance engine idle for about 220 cycles at 8 lanes and
+the lane idle for about 240 cycles at 16 lanes. ``make query-stream`` measures
+a stream of queries of three full hops each (D = 256, 16 candidates a hop,
+every GRANT answered at once, ``s_ready`` high, eight queries in each of the
+four partitions), from each partition's first QUERY word to its last RESULT:
+34.8 cycles a candidate at 8 lanes (1.09 a lane dimension) and 19.6 at 16
+lanes (1.23), against 32.01 and 16.25 over whole hops in the same runs
+(``query_stream_1``). A chip that runs short queries should plan on the
+stream figure.
 
 Bank timing with early grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -740,9 +750,10 @@ fabric.
 
 OPEN words have their own credit. The dispatcher grants one for each free slot
 that no earlier credit has claimed, and counts a credit as outstanding until
-the ASSIGN of its OPEN has left the merger. At most four are outstanding, which
-bounds both the router's OPEN queue and the merger's ASSIGN queue at four
-entries. A refused OPEN takes no slot, and its slot is offered again with a new
+the ASSIGN of its OPEN has been taken at the south port (``s_valid`` and
+``s_ready`` high). At most four are outstanding, which bounds the router's OPEN
+queue at four entries, and the ASSIGN records in the merger (its ASSIGN queue,
+skid register and south port register) at four. A refused OPEN takes no slot, and its slot is offered again with a new
 credit. The first credit after a reset waits until the core holds the
 configuration. An OPEN credit comes back in about 15 cycles, while a query
 lasts thousands of cycles, and four credits keep the dispatcher supplied.
@@ -1334,7 +1345,8 @@ top's stations and credit registers are clocked up to 70 ps after the
 partition's mean arrival at FF, so the top's side needed up to 57 ps of
 clock-to-pin delay from the partition. The partition therefore guarantees a
 clock-to-pin delay of at least 80 ps on every record and credit output,
-written in its constraints as a minimum output delay of -80 ps, and the top's
+written in its constraints as a minimum output delay of -80 ps (-105 ps at
+8 lanes, see Power recovery at 8 lanes), and the top's
 check takes 80 ps as the earliest arrival at its side. The partition's flow
 adds the hold delay on its side of the pins, where it costs setup that the
 output's 570 ps share has to spare.
@@ -1691,15 +1703,14 @@ development runs had not run. Two causes, two fixes:
   its 560 ps share. The pass sees the top's own timing (+124 ps to the
   partition's register), not the budgets, and saved no power that the
   sign-off's figure shows, so no top runs it.
-* The record outputs had -1.6 to 0.6 ps of hold against their 80 ps
-  guarantee on the partition's side. The stations' result registers are
-  free-running, in the early group of the gated tree, and the register
-  nearest the mean at every corner, from which the partition's constraints
-  count, lies about 21 ps before the mean at FF, from which the guarantee is
-  judged. The 8-lane partition holds the record outputs 25 ps beyond their
-  guarantee (``constraints/bsu_part.sdc``), so its repair keeps them 80 ps
-  from the mean: +34.7 to +36.8 ps after the change, for 44.07 mW against
-  44.03 (``port_fix_1``, ``part_signoff_13``).
+* The partition's constraints count from the register nearest the mean
+  at every corner, and with the gated tree that register lies about 21 ps
+  before the mean at FF, while every output's guarantee is judged from the
+  mean. The 8-lane partition therefore holds every output group (record,
+  credit and scan) 25 ps beyond its guarantee (``constraints/bsu_part.sdc``),
+  so that its repair keeps each guarantee from the mean. The partition's own
+  sign-off and its hand-off SDC then hold the contract, and ``make
+  port-budgets`` judges it from the mean at every build.
 
 Both are consequences of the gated trees that the plan's tree bounds were
 written to prevent; with the tree check a listed miss, ``make port-budgets``
@@ -1860,11 +1871,12 @@ the grade's own checks on faulty inputs (in CI).
    * - target
      - does
    * - ``make ci``
-     - the test command: RTL checks of all four levels (lock, design, bench,
-       coverage, mutants), the partition through placement with its layout,
-       floorplan and scan checks, the top's synthesis, the early sign-off run
-       of each level, equivalence of the placed partition, the four-state reset
-       check, the bench fault and the port budget table
+     - the test command: RTL checks of the 8- and 16-lane levels (lock,
+       design, bench, coverage, mutants), and for each of the three builds the
+       partition through placement with its layout, floorplan and scan checks
+       and the top's synthesis, with the early sign-off run of all six levels;
+       equivalence of the placed 8-lane partition, the four-state reset check,
+       the bench fault and the port budget table
    * - ``make synth-part``, ``make synth-top``
      - synthesis of a level
    * - ``make place-part``, ``make place-top``

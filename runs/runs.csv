@@ -176,3 +176,4 @@ rel16_leak8,bsu_part/bsu_top,check,,,,,,,,"make leakage on release_8's build: pa
 ci_11,all,ci,,,,,,,,".ci/run from a clean clone of 13618e9, cold build folder, empty HOME, default PATH, beside make signoff16: 8 passed, 0 failed in 11.4 min"
 ci_12,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5 (9bbea79), cold build folder, empty HOME, default PATH: 8 passed, 0 failed in 8.6 min"
 query_stream_1,bsu_top/bsu_top16,testbench,,,,,,,,"make query-stream: workload with GRANTs answered at once, whole queries with their starts: 34.8 cycles a candidate (1.09 a lane dimension) at 8 lanes, 19.6 (1.23) at 16; steady whole hops 32.013 and 16.250 in the same runs"
+ci_13,all,ci,,,,,,,,".ci/run from a clean clone of 51bb262, cold build folder, empty HOME, default PATH, beside make signoff and make signoff16-1100: 10 passed, 0 failed in 17.6 min; the early sign-off of all six levels ran (SIGNOFF PARTIAL at each, the best an early run gives)"

@@ -56,7 +56,7 @@ and KLayout, Yosys, Verilator, ImageMagick, Python 3, and the four tools whose
 names, versions and steps are in `tools/`. Make `build/` a link to a cache
 folder; a stage reruns when the content of its inputs changes.
 
-    make ci               # the test command: RTL checks, flow through placement, early sign-off, equivalence, four-state reset
+    make ci               # the test command: RTL checks, each build through placement, early sign-off of all six levels, equivalence, four-state reset
     make signoff          # 8 lanes to GDS, sign-off at both levels, own checks, hand-off views
     make signoff16        # the same at 16 lanes; every target X has a twin X16
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
