@@ -37,9 +37,10 @@ export BSU_FLOW_SDC = $(BSU_ROOT)/constraints/bsu_top.flow.sdc
 
 # Root delay
 # cts_post.tcl can put BSU_ROOT_DELAY buffers between core_clk and the tree's root, moving every sink by
-# the same time. At 8 lanes the tree above reaches the registers 8.5 ps before release 1.4's after
-# its stage and 20.7 ps before routed, since its root cell is stronger than 1.4's; one BUFx2, 22.7 ps
-# at SS, brings the mean back within the 10 ps that make clock-arrivals allows.
+# the same time. At 8 lanes the tree above reaches the registers about 58 ps before release 1.4's after
+# its stage, since its root cell is stronger than 1.4's and the way from it to the partitions' clock pins
+# follows the top's placement. Two BUFx2, about 56 ps at SS, bring the mean within 2.3 ps of 1.4's after
+# the stage, inside the 10 ps that make clock-arrivals allows.
 ifeq ($(BSU_LEVEL),bsu_top)
-export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R
+export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 endif
