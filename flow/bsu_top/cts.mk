@@ -16,16 +16,16 @@ cts_buffers = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 # Without it the builder spent 354 ps of skew on setup.
 export CTS_ARGS = $(strip -buf_list "$(cts_buffers)" -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_sink_slew 60 -max_skew 30 $(cts_root_$(BSU_LEVEL)))
-# Root cell at 8 lanes
+# Root cell at 8 and 16 lanes
 # Each partition's clock pin carries the partition's insertion delay (about 310 ps at SS), so the
 # top's registers are balanced on the quickest way from the root to those pins: the top's mean
-# arrival is that way's delay plus the insertion. In release 1.4 the builder's own root cell (BUFx8)
-# reached the pins through four buffers; on the 8-lane netlist of release 1.5 it reached them
-# through six, 22 ps later, and every register followed. With BUFx12f at the root the pins are
-# again four buffers from core_clk, and the tree's latency after its stage is 246.8 to 554.6 ps
-# against 243.2 to 554.5 ps in 1.4 (Wadena-BSU plan, Power recovery at 8 lanes). The 16-lane
-# levels keep the builder's choice.
+# arrival is that way's delay plus the insertion. The builder's own root cell follows the netlist:
+# on the 16-lane top placed from the current RTL it chose BUFx4, two of which took 127 ps to the
+# trunk, and the mean came out 74 ps after release 1.4's. With BUFx12f at the root of both builds
+# the way to the pins is short again, and the root delay below sets the mean. The grade keeps the
+# builder's choice.
 cts_root_bsu_top := -root_buf BUFx12f_ASAP7_75t_L
+cts_root_bsu_top16 := -root_buf BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 
@@ -37,10 +37,12 @@ export BSU_FLOW_SDC = $(BSU_ROOT)/constraints/bsu_top.flow.sdc
 
 # Root delay
 # cts_post.tcl can put BSU_ROOT_DELAY buffers between core_clk and the tree's root, moving every sink by
-# the same time. At 8 lanes the tree above reaches the registers about 58 ps before release 1.4's after
-# its stage, since its root cell is stronger than 1.4's and the way from it to the partitions' clock pins
-# follows the top's placement. Two BUFx2, about 56 ps at SS, bring the mean within 2.3 ps of 1.4's after
-# the stage, inside the 10 ps that make clock-arrivals allows.
+# the same time. With the root cell above, the 8-lane tree reaches the registers about 58 ps before
+# release 1.4's after its stage and the 16-lane tree 40 ps before. Two BUFx2 at 8 lanes (about 56 ps at
+# SS) and one at 16 (23 ps) bring each routed mean within the 10 ps that make clock-arrivals allows.
 ifeq ($(BSU_LEVEL),bsu_top)
 export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+endif
+ifeq ($(BSU_LEVEL),bsu_top16)
+export BSU_ROOT_DELAY = BUFx2_ASAP7_75t_R
 endif
