@@ -13,14 +13,13 @@ Wadena-BSU plan.
 
 The block comes in two builds of the same RTL: the released build with 8
 distance lanes in each partition, and the derivative with 16 (Wadena-BSU plan,
-Lane setting). Release 1.3 gives both. Its figures come from one release run,
-``release_5``, which rebuilt all four levels from a clean checkout of commit
-f6dc185, with a post-route ECO stage in each level's flow: the full sign-off
-runs ``part_signoff_9`` and ``top_signoff_11`` and the own checks
-``own_checks_8`` at 8 lanes, and ``part16_signoff_5``, ``top16_signoff_6`` and
-``own_checks16_4`` at 16. Their records are in the
-repository's run folder. Where this page gives one figure, it holds for both
-builds.
+Lane setting), which also comes in a 1.1 GHz grade. Release 1.6 gives all
+three. Its figures come from one release run, ``release_9``, which rebuilt all
+six levels from a clean checkout of commit 51bb262 and signed each off with
+the release bars, after the 8- and 16-lane tops had been laid out again from
+their clock tree stage with the root settings of commits 1d70b90 and 56cde24.
+Its record is in the repository's run folder. Where this page gives one
+figure, it holds for both builds.
 
 Choosing a build
 ----------------
@@ -51,17 +50,17 @@ power.
    * - die
      - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
      - 282.960 x 367.200 um (103,903 um\ :sup:`2`), 4.2% more
-   * - power at TT, ``workload``
-     - 192.7 mW
-     - 205.9 mW, 6.8% more
-   * - setup and hold slack, worst level
-     - +29.7 ps setup (partition), +9.0 ps hold (partition)
-     - +29.3 ps setup (partition), +14.3 ps hold (top)
+   * - power at TT, ``workload`` (``release_9``)
+     - 184.33 mW
+     - 205.94 mW, 11.7% more
+   * - setup and hold slack, worst level (``release_9``)
+     - +40.1 ps setup (top), +20.0 ps hold (both levels)
+     - +45.5 ps setup (partition), +20.0 ps hold (both levels)
 
 Take the 16-lane build where the chip's search rate per column is bound by the
 distance engine, that is where the fabric can feed a lane a word every cycle
 for long stretches. It scores candidates about twice as fast for 4% more
-die area and 7% more power. Take the 8-lane build where the fabric delivers a
+die area and 11.7% more power. Take the 8-lane build where the fabric delivers a
 lane at about half rate or less on average, since the lane then sets the rate
 and the derivative gains nothing.
 
@@ -99,9 +98,8 @@ The 16-lane build also comes in a faster grade, timed at a core period of
 speed grade). Its levels are ``bsu_part16_1100`` and ``bsu_top16_1100``;
 ``make handoff16-1100`` writes their views into
 ``build/handoff/bsu_part16_1100`` and ``build/handoff/bsu_top16_1100``, and
-``make signoff16-1100`` signs them off. The grade is not yet part of a release:
-its figures below come from development runs at commit 89d1306 and later
-(run record ``grade_trial_1``), not from a release run.
+``make signoff16-1100`` signs them off. The grade has been part of every
+release since 1.4, and its figures below come from ``release_9``.
 
 What stays as in the 16-lane build, so that a chip floorplan takes either
 grade unchanged:
@@ -129,62 +127,91 @@ What changes, so that the views are used only as one set:
 * Inside the top the north inputs have 429 ps and the south outputs 379 ps
   after the fabric's 450 and 500 ps, 91 ps less than at 1.0 GHz.
 * The mean clock arrival at the top's registers, from which the I/O budgets
-  count, is 543.8 ps at SS for ``core_clk`` in release 1.4
-  (``top16_1100_signoff_3``), against 476.3 ps for ``bsu_top16``
-  (``top16_signoff_6``): 67.5 ps later, outside the 10 ps that the plan
-  allows. **A chip that takes the grade (release 1.4's, unchanged in 1.5) must
-  rebalance its fabric stations' clock to the grade's arrival** (543.8 ps at SS, 401.1 ps at TT,
-  320.2 ps at FF), since every north, south and APB budget counts from it.
-  The trunk's first three stages were sized smaller (+40.1 ps to the split
-  that feeds the partitions), and the partition's clock insertion grew by
-  17.4 ps (``clock_arrival_1``). Trees built from ``bsu_top16``'s root cell
-  and the 16-lane period brought the mean within 9.7 ps on release 1.4's top
-  placement, but a top placed anew came out 16.5 ps late with its setup under
-  the grade's floor, so the grade keeps release 1.4's trees
-  (``clock_arrival_2``). ``make clock-arrivals`` fails when a top's mean lies
-  more than 10 ps from its reference, and fails at the grade.
+  count, is 557.7 ps at SS for ``core_clk`` (``release_9``), against the
+  476.1 ps of release 1.4's ``bsu_top16`` that the 16-lane build keeps
+  (469.8 ps in ``release_9``): 81.6 ps later, outside the 10 ps that the plan
+  allows. **A chip that takes the grade must rebalance its fabric stations'
+  clock to the grade's arrival** (557.8 ps at SS, 409.6 ps at TT, 325.7 ps
+  at FF), since every north, south and APB budget counts from it. The grade's
+  tree keeps the builder's own root cell. Trees built from ``bsu_top16``'s
+  root cell and the 16-lane period brought the mean within 9.7 ps on release
+  1.4's top placement, but a top placed anew came out 16.5 ps late with its
+  setup under the grade's floor (``clock_arrival_2``). ``make
+  clock-arrivals`` fails when a top's mean lies more than 10 ps from its
+  reference, and fails at the grade.
 
-Figures of the grade from the release run ``release_6``, against the 16-lane
-build of release 1.3:
+Figures of the grade against the 16-lane build, both from the release run
+``release_9``:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 16 lanes at 1.1 GHz
-     - 16 lanes at 1.0 GHz (``release_5``)
+     - 16 lanes at 1.0 GHz
    * - setup slack at SS
-     - partition +42.0 ps (``part16_1100_signoff_4``); top +26.6 ps
-       (``top16_1100_signoff_3``)
-     - partition +45.5 ps; top +82.3 ps
+     - partition +42.0 ps; top +31.3 ps
+     - partition +45.5 ps; top +75.7 ps
    * - hold slack at FF
-     - partition +20.0 ps; top +19.8 ps; north inputs routed +20.0 ps
-     - partition +20.0 ps; top +20.0 ps; north inputs +20.2 ps
+     - partition +20.0 ps; top +20.0 ps; north inputs routed +20.0 ps
+     - partition +20.0 ps; top +20.0 ps; north inputs routed +21.0 ps
    * - static IR drop, worst rail
      - partition 0.44%; top 1.52% (macro powers x1.1)
      - partition 0.57%; top 1.38%
    * - power at TT, ``workload``
-     - partition 53.7 mW; top 227.2 mW
-     - partition 48.7 mW; top 205.9 mW
+     - partition 53.67 mW; top 226.64 mW
+     - partition 48.74 mW; top 205.94 mW
    * - partition leakage at TT
-     - 0.822 mW
+     - 0.821 mW
      - 0.796 mW
    * - SLVT share
-     - partition 5.8%; top 2.6%
-     - partition 2.6%; top 1.9%
+     - partition 5.8%; top 1.7%
+     - partition 2.6%; top 3.4%
    * - hold buffers (flow after the tree; ECO stage)
-     - partition 4,119 and 143; top 1,689 and 344
-     - partition 4,208 and 155; top 2,511 and 246
+     - partition 4,119 and 143; top 1,070 and 430
+     - partition 4,208 and 155; top 1,909 and 300
    * - mean clock arrival at SS
-     - partition 248.8 ps; top ``core_clk`` 543.8 ps
-     - partition 236.8 ps; top ``core_clk`` 476.3 ps
+     - partition 250.2 ps; top ``core_clk`` 557.8 ps
+     - partition 236.8 ps; top ``core_clk`` 469.8 ps
 
+
+Changes for integrators of release 1.6
+--------------------------------------
+
+Release 1.6 (tag ``v1.6``) rests on the release run ``release_9``, whose
+figures are given here. The ports, port formats, budgets, clocks, resets, scan
+order, outlines, pin placements, partition placements and bumps are release
+1.5's.
+
+* OPEN credits, both builds: the dispatcher counts a credit as outstanding
+  until the ASSIGN of the OPEN that spent it, refused or not, has been taken
+  at the south port (Wadena-BSU interface, Credits). In 1.5 it freed the
+  credit when the ASSIGN entered the merger's skid or port register, so while
+  ``s_ready`` was low up to six OPENs could wait for their ASSIGN. With
+  ``s_ready`` high a credit now comes back one cycle later.
+* The 8-lane partition's constraints, and so its written SDC, hold every output
+  group 25 ps beyond its clock-to-pin guarantee, in 1.5 only the record group.
+  On the partition's side the credit outputs now hold +51.5 to +57.5 ps beyond
+  their 80 ps guarantee and the record outputs +33.7 to +36.5 ps
+  (``make port-budgets``).
+* Every level's netlist, layout and views are new and must be replaced
+  together. The 16-lane and grade partitions have the same layout figures as
+  in 1.5.
+* Mean ``core_clk`` arrival at the top's registers at SS, routed: ``bsu_top``
+  550.4 ps (1.5: 548.1 ps), ``bsu_top16`` 469.8 ps (1.5: 476.1 ps),
+  ``bsu_top16_1100`` 557.7 ps (1.5: 543.6 ps). The tops of both builds now set
+  their root cell and root delay (``flow/bsu_top/cts.mk``), and the grade
+  keeps the builder's choice, so a chip that takes the grade rebalances its
+  fabric stations to the grade's arrival (see The faster speed grade at
+  1.1 GHz).
+* Power at TT on ``workload``: 44.04 mW a partition and 184.33 mW for the top
+  at 8 lanes, 48.74 mW and 205.94 mW at 16, 53.67 mW and 226.64 mW for the grade.
 
 Changes for integrators of release 1.5
 --------------------------------------
 
-Release 1.5 (tag ``v1.5``) rests on the release run ``release_8`` at commit
-13618e9, whose figures are given here. Only the 8-lane levels change, and they
+Release 1.5 (tag ``v1.5``) rested on the release run ``release_8`` at commit
+13618e9, and the figures in this section are that run's. Only the 8-lane levels change, and they
 stay drop-ins for release 1.4's: the outlines, every pin of the partition
 abstract and of the top, the partition placements and the bumps are release
 1.4's (``make dropin8``). The 16-lane levels and the grade are byte for byte
@@ -421,17 +448,11 @@ the 8 ps hold uncertainty. The figures come from the partition's budget table
 The same table serves both builds. The lane count changes only the distance
 engine, deep inside the partition, while the pins, their bands, the registers
 behind each input and in front of each output, and the top's stations stay as
-they are. In the release run the port budget check found no path beyond its
-share at either lane count (0 findings in ``own_checks_8`` and
-``own_checks16_4``, as in the derivative's first full pass,
-``own_checks16_1``). The smallest margins in
-the release run were, at 8 lanes, 20.4 ps left of the top's share on P0's
-configuration inputs at SS and 17.2 ps of hold on the partition's side of P0's
-scan inputs in shift; at 16 lanes 24.5 ps on the same configuration inputs and
-8.1 ps of hold on the partition's side of P2's scan outputs. In release 1.2 the
-tightest setup figure was the top's share of the lane inputs, 14.2 ps at 16
-lanes and 29.5 ps at 8; the cause of that difference between the builds was not
-traced.
+they are. In the release run ``release_9`` the port budget check found no
+path beyond its share in any build (0 findings). The smallest margins were, at
+8 lanes, 30.6 ps left of the top's share on P0's configuration inputs at SS and
+9.7 ps of hold on the partition's side of P0's scan inputs in shift, and at
+16 lanes 67.7 ps left of the top's share on P0's configuration inputs at SS and 7.3 ps of hold on the partition's side of P3's scan outputs in shift.
 
 .. include:: port_budget_table.rst
 Clocks and resets
@@ -471,14 +492,14 @@ to that arrival.
    :header-rows: 1
 
    * - figure
-     - 8 lanes (``top_signoff_11``)
-     - 16 lanes (``top16_signoff_6``)
+     - 8 lanes (``release_9``)
+     - 16 lanes (``release_9``)
    * - mean arrival of ``core_clk`` at the top's registers at SS
-     - 551 ps
-     - 476 ps
+     - 550 ps
+     - 470 ps
    * - mean arrival of ``apb_clk`` at the top's registers at SS
-     - 172 ps
-     - 174 ps
+     - 219 ps
+     - 153 ps
 
 Port budgets
 ------------
@@ -550,10 +571,9 @@ joins them, and then through the top's own core flops of one column of the
 spine. Chain 7 then takes the 82 APB-domain flops, behind the lockup latch
 ``scan_lockup_7``, which is open while ``core_clk`` is low. The synchronizer
 stages are not scanned. The project's own checks counted the chains on
-the routed netlists of the release run: at 8 lanes chains 0 to 6 hold 4,766
-flops and chain 7 holds 4,831 (``own_checks_8``), and at 16 lanes 5,126 and
-5,187 (``own_checks16_4``), since the wider distance engine adds 89 or 90 flops to
-each partition chain. A full load takes 4,831 or 5,187 shift cycles.
+the routed netlists of the release run ``release_9``: at 8 lanes chains 0 to 6
+hold 4,766 flops and chain 7 holds 4,831, and at 16 lanes 5,126 and 5,187, since the
+wider distance engine adds 89 or 90 flops to each partition chain. A full load takes 4,831 or 5,187 shift cycles.
 
 Shift is entered as follows.
 
@@ -605,10 +625,8 @@ The VSS grid is offset 22.4 um from the VDD grid in both directions, nearly
 half a pitch, and each rail's bumps stand over straps of their own rail.
 The analysis runs in functional mode at the typical corner (TT, 0.7 V), on the
 power that the sign-off computes from the testbench's workload. Each partition
-copy draws its own sign-off's power, 46.1 mW at 8 lanes (``part_signoff_9``)
-and 48.7 mW at 16 (``part16_signoff_5``), and the top's total is
-192.7 mW (``top_signoff_11``) and 205.9 mW (``top16_signoff_6``), as in release
-1.2 to 0.1 mW: the ECO stage's buffers and swaps add little.
+copy draws its own sign-off's power, 44.04 mW at 8 lanes and 48.74 mW at 16,
+and the top's total is 184.33 mW and 205.94 mW (``release_9``).
 
 Static IR drop is shared between the levels, because a partition is fed
 through the top's grid and the two drops add. The specification allows 3% of
@@ -623,16 +641,18 @@ VDD on each rail.
      - static drop, 16 lanes
    * - partition
      - 1% (7 mV)
-     - VDD 0.47%, VSS 0.48% (``part_signoff_9``)
-     - VDD 0.47%, VSS 0.57% (``part16_signoff_5``)
+     - VDD 0.37%, VSS 0.41%
+     - VDD 0.47%, VSS 0.57%
    * - top
      - 2% (14 mV)
-     - VDD 1.18%, VSS 1.09% (``top_signoff_11``)
-     - VDD 0.91%, VSS 1.38% (``top16_signoff_6``)
+     - VDD 1.13%, VSS 1.04%
+     - VDD 0.91%, VSS 1.38%
    * - sum
      - within 3% (21 mV)
-     - VDD 1.65%, VSS 1.57%
+     - VDD 1.50%, VSS 1.45%
      - VDD 1.38%, VSS 1.94%
+
+All figures of this table come from ``release_9``.
 
 The top takes the larger share because its grid carries the current of all
 four partitions from the bumps.
@@ -672,8 +692,9 @@ in ``build/handoff/logs`` and ``build/handoff/logs16``.
 In release 1.2's run the commit line read ``916b4f9...`` followed by ``with
 uncommitted changes``: those were the bus plan tables in ``doc/``, which each
 build's bus plan step rewrites before the views are written. Since then the
-line leaves out ``doc/`` and ``runs/``, and in the release run of 1.3 it names
-f6dc185 alone.
+line leaves out ``doc/`` and ``runs/``. In ``release_9`` the manifests name
+1d70b90 at 8 lanes, 56cde24 at 16 and 51bb262 at the grade, the checkouts in
+which each build's views were written.
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +785,7 @@ partition's Liberty is written from them, one corner in a session of its own,
 since with several corners loaded the fast view took the slow clock-to-output
 and would hide hold misses at the top. Each build's views are timed alone and
 held to that build's own sign-off (``make handoff-timing`` and ``make
-handoff-timing16``). In the release run ``release_5``:
+handoff-timing16``). In the release run ``release_9``:
 
 .. list-table::
    :header-rows: 1
@@ -774,37 +795,45 @@ handoff-timing16``). In the release run ``release_5``:
      - hold WNS at FF, hand-off / sign-off
      - largest path difference
    * - ``bsu_part``, 8 lanes
-     - +44.3 / +44.3 ps
-     - +20.0 / +20.0 ps
-     - 2.9 ps
+     - +40.6 / +40.6 ps
+     - +19.3 / +20.0 ps
+     - 2.0 ps
    * - ``bsu_top``, 8 lanes
-     - +43.0 / +43.0 ps
-     - +20.0 / +20.0 ps
-     - 1.5 ps
+     - +40.1 / +40.1 ps
+     - +19.3 / +20.0 ps
+     - 1.1 ps
    * - ``bsu_part``, 16 lanes
      - +45.5 / +45.5 ps
      - +19.7 / +20.0 ps
      - 3.2 ps
    * - ``bsu_top``, 16 lanes
-     - +82.8 / +82.3 ps
-     - +19.7 / +20.0 ps
-     - 0.6 ps
+     - +75.7 / +75.7 ps
+     - +20.0 / +20.0 ps
+     - 3.6 ps
+   * - ``bsu_part``, grade
+     - +42.0 / +42.0 ps
+     - +20.0 / +20.0 ps
+     - 3.9 ps
+   * - ``bsu_top``, grade
+     - +31.4 / +31.3 ps
+     - +19.8 / +20.0 ps
+     - 1.4 ps
 
 The differences that remain are in the port budgets. The SDC of a mode names
 the reference pin chosen at SS, while the sign-off chooses one at each
 corner, so at FF a port path can read a few ps apart from sign-off. The
-largest at 8 lanes, 2.9 ps, are the partition's setup paths at FF from its
-input ports, such as the lane data into ``u_lane_in``: each reads 2.9 ps less
-slack than at sign-off, the same shift on every such path, as a reference pin
-of another arrival gives; at 16 lanes the largest, 3.2 ps, are the scan outputs
-in shift. In release 1.2 the largest was 7.3 ps, on the top's input ports. The
-cause was read from the reports, not traced further.
+largest at 8 lanes, 2.0 ps, are the partition's setup paths at FF from its
+input ports, such as the configuration inputs into ``u_slot_table`` and the
+lane data into ``u_lane_in``: each reads 2.0 ps more slack than at sign-off,
+the same shift on every such path, as a reference pin of another arrival
+gives. The cause was read from the reports, not traced further.
 
 The top's sign-off, which times the partitions by their Liberty, was held to
 a flat run on the paths that cross a partition edge (``make
-handoff-timing-flat`` and its twin, which also time the Liberty's 20 worst
-edge paths of each corner, mode and check flat in a run of their own): in the
-release run they agreed within 7.0 ps at 8 lanes and 6.8 ps at 16. ``core_rst_n`` is bounded with
+handoff-timing-flat`` and its twins, which also time the Liberty's 20 worst
+edge paths of each corner, mode and check flat in a run of their own): in
+``release_9`` they agreed within 10.8 ps at 8 lanes, 6.8 ps at 16 and
+6.8 ps at the grade. ``core_rst_n`` is bounded with
 ``-ignore_clock_latency``, so its check in the Liberty is taken from a model
 with an ideal clock. With the partition's clock latency in the check, the
 Liberty of release 1.0 was 230 ps looser than the flat design on the reset
@@ -813,7 +842,8 @@ paths (``handoff_timing_1``).
 Figures and their runs
 ----------------------
 
-All figures come from the release run ``release_5`` at commit f6dc185.
+All figures come from the release run ``release_9`` (Wadena-BSU integration
+opens with its commits). The grade's are in The faster speed grade at 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -822,23 +852,25 @@ All figures come from the release run ``release_5`` at commit f6dc185.
      - 8 lanes
      - 16 lanes
    * - setup slack at SS, 1.0 GHz
-     - partition +44.3 ps (``part_signoff_9``); top +43.0 ps (``top_signoff_11``); flat +43.0 ps, +77.2 ps across a partition edge (``own_checks_8``)
-     - partition +45.5 ps (``part16_signoff_5``); top +82.3 ps (``top16_signoff_6``); flat +45.5 ps, +106.2 ps across an edge (``own_checks16_4``)
+     - partition +40.6 ps; top +40.1 ps; flat +40.1 ps, +46.8 ps across a
+       partition edge
+     - partition +45.5 ps; top +75.7 ps; flat +45.5 ps, +92.1 ps across an edge
    * - hold slack at FF
-     - partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +65.6 ps across an edge
-     - partition +20.0 ps; top +20.0 ps; flat +19.6 ps, +46.8 ps across an edge
+     - partition +20.0 ps; top +20.0 ps; flat +19.5 ps, +48.5 ps across an
+       edge
+     - partition +20.0 ps; top +20.0 ps; flat +20.0 ps, +62.0 ps across an edge
    * - north inputs, routed hold at FF (``make port-hold``)
-     - +20.0 ps
      - +20.2 ps
+     - +21.0 ps
    * - static IR drop, VDD and VSS
-     - partition 0.47% and 0.48%; top 1.18% and 1.09%
+     - partition 0.37% and 0.41%; top 1.13% and 1.04%
      - partition 0.47% and 0.57%; top 0.91% and 1.38%
    * - power at TT, ``workload``
-     - partition 46.1 mW; top with four partitions 192.7 mW
-     - partition 48.7 mW; top 205.9 mW
+     - partition 44.04 mW; top with four partitions 184.33 mW
+     - partition 48.74 mW; top 205.94 mW
    * - mean clock arrival at SS
-     - partition 244 ps; top ``core_clk`` 551 ps, ``apb_clk`` 172 ps
-     - partition 237 ps; top ``core_clk`` 476 ps, ``apb_clk`` 174 ps
+     - partition 242 ps; top ``core_clk`` 550 ps, ``apb_clk`` 219 ps
+     - partition 237 ps; top ``core_clk`` 470 ps, ``apb_clk`` 153 ps
    * - die
      - partition 109.728 x 174.420 um; top 277.182 x 359.640 um
      - partition 111.888 x 178.200 um; top 282.960 x 367.200 um
@@ -849,8 +881,8 @@ All figures come from the release run ``release_5`` at commit f6dc185.
      - 1.000 (32.01 cycles a candidate)
      - 1.016 (16.25 cycles a candidate); query start 34 lane words
    * - tap latency, worst slack
-     - north 5 cycles, +237.7 ps; south 4 cycles, +43.0 ps
-     - north +201.2 ps; south +86.8 ps
+     - north 5 cycles, +210.3 ps; south 4 cycles, +40.1 ps
+     - north +196.9 ps; south +75.7 ps
    * - hand-off views against sign-off
-     - within 2.9 ps; flat within 7.0 ps
-     - within 3.2 ps; flat within 6.8 ps
+     - within 2.0 ps; flat within 10.8 ps
+     - within 3.6 ps; flat within 6.8 ps

@@ -1607,10 +1607,10 @@ repair are reported against the 16-lane build in the run record.
 Power recovery at 8 lanes
 -------------------------
 
-Release 1.5 recovers power at the 8-lane build by synthesis and layout, with
-the RTL, the ports, the outlines, pins, placements and bumps of release 1.4.
-The 16-lane levels keep their 1.4 netlists and layouts, because every setting
-that recovers power is selected by level, as the grade's period is. The floor
+Since release 1.5 the 8-lane build recovers power by synthesis and layout,
+with the ports, outlines, pins, placements and bumps of release 1.4. Every
+setting that recovers power is selected by level, as the grade's period is, so
+the 16-lane levels do not take it. The floor
 that power recovery may not go below is the ECO stage's target: +40 ps setup
 and +20 ps hold at the four 1.0 GHz levels, and the grade's 1.4 sign-off
 figures (+42.0 and +20.0 ps in the partition, +26.6 and +19.8 ps at the top).
@@ -1643,11 +1643,11 @@ combinational and repair cells    downsizing in the ECO stage's       under 0.15
 cell leakage                      Vt raises in the same pass          under 0.01 mW    under 0.001 mW
 ================================  ==================================  ===============  =================
 
-In the release build (``release_8``) the partition's cell leakage is
-0.025 mW at TT and 0.208 mW at SS 100 C, against 0.018 and 0.160 mW in 1.4:
-its SLVT share is 4.2% (2.4% in 1.4), from repairs after the development
-runs above that were not traced cell by cell. It is 0.06% of the partition's
-power.
+In the release build (``release_9``, ``make leakage``) the partition's cell
+leakage is 0.023 mW at TT and 0.193 mW at SS 100 C, against 0.018 and
+0.160 mW in 1.4: its SLVT share is 3.4% (2.4% in 1.4), from repairs after the
+development runs above that were not traced cell by cell. It is 0.05% of the
+partition's power.
 
 A gated register draws 0.08 uW against 1.30 uW free-running. Synthesis gates
 1,427 of the partition's 3,166 free registers (most of the slot table) and 134
@@ -1685,14 +1685,16 @@ root cell reached them through six, 22 ps later, so the mean came out
 +12.2 ps routed (``port_fix_1``), and it had moved between +8.3 and +30.9 ps
 on earlier builds as the placement changed (``top_root_1``,
 ``top_ungated_1``, and ``release_7`` with a root delay buffer chosen on a
-top placed against stale partition views). The 8-lane top now sets its root
-cell, BUFx12f, which reaches the pins through four buffers again with a tree
-latency of 246.8 to 554.6 ps after its stage (1.4: 243.2 to 554.5 ps), and
-one BUFx2 root delay buffer, since routing moved this tree 12 ps earlier than
-1.4's: routed, the mean is 548.1 ps, 2.4 ps before 1.4's (``top_root_2``).
-The 16-lane levels and the grade keep the builder's choice. The fix holds the
-root cell, not the depth of the way to the pins, which follows from the
-placement, so ``make clock-arrivals`` at every build stays the bar.
+top placed against stale partition views). Both tops therefore set their
+root cell, BUFx12f, and a root delay (``flow/bsu_top/cts.mk``), chosen at the
+tree stage and checked routed on the top placed from the current RTL: two
+BUFx2 at 8 lanes, for a routed mean of 550.4 ps (1.4: 550.5 ps), and one at
+16 lanes, for 469.8 ps (1.4: 476.1 ps), in ``release_9``. On that placement
+the builder's own root cell had left the 8-lane mean 24.2 ps early with one
+root delay buffer, and the 16-lane mean 74.2 ps late behind a BUFx4 root. The
+grade keeps the builder's choice. The settings hold the root, not the depth
+of the way to the pins, which follows from the placement, so ``make
+clock-arrivals`` at every build stays the bar.
 
 **Port budgets with the gated tree.** The first release attempt
 (``release_7``) found 12 port budget findings at 8 lanes, which the
@@ -1716,13 +1718,13 @@ Both are consequences of the gated trees that the plan's tree bounds were
 written to prevent; with the tree check a listed miss, ``make port-budgets``
 at every build is the bar that guards the contract between the levels.
 
-**The grade's clock arrival.** The grade's mean arrival is 67.5 ps after
-``bsu_top16``'s. Building its partition's tree against the 16-lane period and
+**The grade's clock arrival.** The grade's mean arrival is 81.6 ps after
+the 16-lane reference in ``release_9`` (557.7 against 476.1 ps). Building its partition's tree against the 16-lane period and
 its top's trunk from ``bsu_top16``'s root cell brought it to +3.5 ps after the
 tree stage on release 1.4's top placement, but a build from an empty folder
 places the top anew, and there it came to +16.5 ps routed with the top's
 setup at +22.6 ps, under the grade's floor of +26.6 ps (``clock_arrival_2``).
-The floor binds, so the grade keeps release 1.4's trees, its mean stays a
+The floor binds, so the grade keeps the builder's trees, its mean stays a
 listed miss of the bar, and a chip taking the grade must rebalance its fabric
 stations (Wadena-BSU integration, The faster speed grade at 1.1 GHz).
 
@@ -1920,6 +1922,9 @@ the grade's own checks on faulty inputs (in CI).
      - the top's bump list for the sign-off's IR drop, written from its die
    * - ``make bench-fault``
      - the testbench's GRANT lead at 16 lanes against a late GRANT
+   * - ``make query-stream``
+     - the cycles a candidate of a stream of whole queries, query starts
+       included, at both lane counts (outside CI)
    * - ``make doc-pictures``
      - the small layout pictures in ``doc/layout``
 

@@ -1,8 +1,9 @@
-Release history: the 8-, 16-lane and grade figures of release 1.4
-==================================================================
+Release history: the figures of releases 1.4 and 1.5
+====================================================
 
-This page keeps the summary that the README gave for release 1.4 (tag ``v1.4``), with its figures as
-they stood. Each older release run has its own record in ``runs/`` (``release_1`` to ``release_6``).
+This page keeps the summaries that the README gave for releases 1.4 and 1.5 (tags ``v1.4`` and ``v1.5``),
+with their figures as they stood. Each release run has its own record in ``runs/`` (``release_1`` to
+``release_9``).
 
 Release 1.4
 -----------
@@ -118,7 +119,7 @@ typical-only SRAM views and are estimates.
      - partition 0.44%; top 1.52%, with macro powers x1.1
      - sign-off runs
    * - power at TT, ``workload``
-     - 
+     -
      - partition 46.1 mW; top with four partitions 192.7 mW (1.2: same to 0.1 mW)
      - partition 48.7 mW; top 205.9 mW (same)
      - partition 53.7 mW; top 227.2 mW (+10.3%)
@@ -140,7 +141,7 @@ typical-only SRAM views and are estimates.
      - 24
      - 24
      - 24
-     - 
+     -
    * - coverage; mutation bars
      - 90%; 26 of 30, 14 of 20 control
      - 99.7 to 99.8%; 28 of 30 and 19 of 20 at both levels
@@ -219,3 +220,87 @@ Open, and weaknesses found:
   pairing; the two-step proof through the synthesized netlist passes.
 * The SRAM macros have typical views only, so SRAM timing, power and IR drop
   are estimates (Wadena-BSU integration, Estimates from the SRAM views).
+
+Release 1.5
+-----------
+
+Release 1.5 (tag ``v1.5``) rested on the release run ``release_8`` at commit 13618e9
+(``runs/release_8.rst``): all six levels signed off with the lock check and the release
+bars. It recovered power at 8 lanes with the same RTL, tiles, pins and bumps, and
+its 16-lane levels and grade were byte for byte release 1.4's. The 8-lane figures
+against 1.4's, as the README gave them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - 1.4 (``release_6``)
+     - 1.5 (``release_8``)
+   * - partition power at TT, ``workload``
+     - 41.5 mW goal
+     - 46.11 mW
+     - 44.07 mW (miss)
+   * - partition standard cells
+     -
+     - 8.74 mW
+     - 6.70 mW
+   * - top power with four partitions
+     - 173.4 mW goal
+     - 192.74 mW
+     - 184.37 mW (miss)
+   * - top's own cells
+     - 7.4 mW goal
+     - 8.29 mW
+     - 8.08 mW (miss)
+   * - cell leakage, partition, TT / SS 100 C (``make leakage``)
+     -
+     - 0.018 / 0.160 mW
+     - 0.025 / 0.208 mW (SLVT 4.2% of cells, 2.4% in 1.4)
+   * - partition cells after synthesis; cell area at sign-off
+     -
+     - 29,779; 5,988 um2
+     - 27,913; 5,936 um2
+   * - partition setup / hold at SS / FF
+     - +40 / +20 ps floor
+     - +44.3 / +20.0 ps
+     - +44.4 / +20.0 ps
+   * - top setup / hold
+     - +40 / +20 ps floor
+     - +43.0 / +20.0 ps
+     - +60.3 / +20.0 ps
+   * - port budget findings (``make port-budgets``)
+     - 0
+     - 0
+     - 0
+   * - north inputs' routed hold (``make port-hold``)
+     - 20 ps
+     - +20.0 ps
+     - +20.0 ps
+   * - partition tree after its stage: insertion, skew
+     - within 5 ps; at most 1.4's
+     - 270.4 ps, 17.8 ps
+     - 275.9 ps, 40.7 ps (miss)
+   * - top mean ``core_clk`` arrival at SS, routed
+     - within 10 ps of 1.4
+     - 550.5 ps
+     - 548.1 ps (-2.4 ps)
+   * - clock gates; free-running registers (partition)
+     -
+     - 72; 3,166
+     - 204; 1,744
+   * - hold buffers on scan links (partition)
+     -
+     - 3,693
+     - 4,782
+   * - starting utilization in the 1.4 outline
+     - at most 54%
+     - 53.9%
+     - 53.1%
+   * - outlines, pins, placements (``make dropin8``)
+     - release 1.4's
+     -
+     - same (``dropin8_3``)
+
+At 16 lanes and at the grade the figures were release 1.4's (``runs/release_8.rst``): ``bsu_part16`` +45.5 / +20.0 ps and 48.75 mW, ``bsu_top16`` +82.3 / +20.0 ps and 205.91 mW; the grade +42.0 / +20.0 ps and 53.68 mW, +26.6 / +19.8 ps and 227.20 mW.
+

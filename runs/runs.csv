@@ -177,3 +177,11 @@ ci_11,all,ci,,,,,,,,".ci/run from a clean clone of 13618e9, cold build folder, e
 ci_12,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5 (9bbea79), cold build folder, empty HOME, default PATH: 8 passed, 0 failed in 8.6 min"
 query_stream_1,bsu_top/bsu_top16,testbench,,,,,,,,"make query-stream: workload with GRANTs answered at once, whole queries with their starts: 34.8 cycles a candidate (1.09 a lane dimension) at 8 lanes, 19.6 (1.23) at 16; steady whole hops 32.013 and 16.250 in the same runs"
 ci_13,all,ci,,,,,,,,".ci/run from a clean clone of 51bb262, cold build folder, empty HOME, default PATH, beside make signoff and make signoff16-1100: 10 passed, 0 failed in 17.6 min; the early sign-off of all six levels ran (SIGNOFF PARTIAL at each, the best an early run gives)"
+rel17_leak8,bsu_part/bsu_top,check,,,,,,,,"make leakage on release_9's 8-lane build (1d70b90): partition cells 0.0227 mW TT, 0.1928 mW SS 100 C (SLVT 0.0128 / 0.0759); top's own cells 0.0094 / 0.0936 mW"
+bench_rec_1,all six levels,testbench,,,,,,,,"signoff run --only bench --record at each level on the mended RTL and the locked testbench (before 51bb262): 16 of 16 at every level; figures unchanged (32.011 and 16.25 cycles a candidate, credit loop 8)"
+func_1,all six levels,testbench,,,,,,,,"signoff run --only lock,design,coverage,mutants at each level on the mended RTL (before 51bb262): all pass"
+release_9_first,all six levels,release,,,,,,,,"release_9's first pass from a clean clone of 51bb262: bsu_part and bsu_part16_1100 SIGNOFF PASS (release); bsu_top PASS +40.5 / +20.0 ps but clock_arrivals 526.3 ps (-24.2); bsu_part16 PASS; bsu_top16 PASS +84.8 / +20.0 ps, mean arrival 550.3 ps (+74.2); bsu_top16_1100 FAIL on record alone (cell area -2.7%, wire -12.0%). runs/release_9.rst"
+top_root_3,bsu_top,cts,,,,,,,,"release_9's first-pass 8-lane top copied to a development build, tree stage again: one BUFx2 root delay 515.7 ps (-25.5 against 541.2); two BUFx2 538.9 ps (-2.3); routed with the sign-off's extraction 550.4 ps (-0.1). Kept (1d70b90)"
+top16_root_1,bsu_top16,cts,,,,,,,,"release_9's first-pass 16-lane top in a development build: builder's BUFx4 root 538.5 ps after the tree stage (+65.5 against 473.0); root BUFx12f 433.0 (-40.0); with one BUFx2 root delay 456.4 (-16.6), routed 469.8 (-6.3); with two 479.4 (+6.4), routed 492.3 (+16.2). Kept: BUFx12f and one BUFx2 (56cde24)"
+ci_14,all,ci,,,,,,,,".ci/run from a clean clone of 56cde24, cold build folder, empty HOME, default PATH, beside release_9's 16-lane sign-off: 10 passed, 0 failed in 19.2 min; the early sign-off of all six levels ran"
+release_9,all six levels,release,,,,,,,,"Release 1.6 run: clean clone of 51bb262, THREADS=8; first pass found the 8-lane top 24.2 ps early, the 16-lane top 74.2 ps late and the grade top failing record alone; 8-lane top redone at 1d70b90 (make signoff again: 24 passed, 1 failed: part_tree, listed), 16-lane top at 56cde24 in a second clone (make signoff16: 23 passed), grade records renewed and its top signed off again; all six levels SIGNOFF PASS with --release, lock and record checks passed; port budgets 0 findings in every build; grade clock_arrivals +81.6 ps (listed). runs/release_9.rst"

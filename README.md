@@ -11,42 +11,49 @@ released design with 8 distance lanes (`bsu_part`, `bsu_top`), a derivative
 with 16 (`bsu_part16`, `bsu_top16`) and a 1.1 GHz grade of the derivative
 (`bsu_part16_1100`, `bsu_top16_1100`).
 
-<img src="doc/layout/bsu_top_routed.png" width="260" alt="bsu_top routed at 8 lanes, release 1.5: four partitions around the spine">
+<img src="doc/layout/bsu_top_routed.png" width="260" alt="bsu_top routed at 8 lanes, release 1.6: four partitions around the spine">
 
-**Status.** Release 1.5 (tag `v1.5`) is signed off at all six levels with
-the lock check and the release bars, from one clean checkout of commit
-13618e9 (`release_8`, `runs/release_8.rst`; figures below are that run's).
-It recovers power at 8 lanes with the same RTL, tiles, pins and bumps
-(Wadena-BSU plan, Power recovery at 8 lanes); the 16-lane levels and the
-grade are byte for byte release 1.4's (`release_8`). The picture is the
-8-lane top of that run. Own checks: all pass except the two listed misses
-below (`part_tree` at 8 lanes, the grade's clock arrival).
+**Status.** Release 1.6 (tag `v1.6`) is signed off at all six levels with the
+lock check and the release bars (`release_9`, `runs/release_9.rst`; the
+figures below are that run's). The run rebuilt all six levels from a clean
+checkout of commit 51bb262; the 8- and 16-lane tops were then laid out again
+from their clock tree stage with the root settings of 1d70b90 and 56cde24,
+and every sign-off below is on those layouts. The picture is the 8-lane top of
+that run. Own checks: all pass except the two listed misses below (`part_tree`
+at 8 lanes, the grade's clock arrival).
 
-## 8 lanes: release 1.4 against release 1.5
+Release 1.6 changes four things against 1.5:
 
-| figure | specification or goal | 1.4 (`release_6`) | 1.5 (`release_8`) |
-|---|---|---|---|
-| partition power at TT, `workload` | 41.5 mW goal | 46.11 mW | 44.07 mW (miss) |
-| partition standard cells | | 8.74 mW | 6.70 mW |
-| top power with four partitions | 173.4 mW goal | 192.74 mW | 184.37 mW (miss) |
-| top's own cells | 7.4 mW goal | 8.29 mW | 8.08 mW (miss) |
-| cell leakage, partition, TT / SS 100 C (`make leakage`) | | 0.018 / 0.160 mW | 0.025 / 0.208 mW (SLVT 4.2% of cells, 2.4% in 1.4) |
-| partition cells after synthesis; cell area at sign-off | | 29,779; 5,988 um2 | 27,913; 5,936 um2 |
-| partition setup / hold at SS / FF | +40 / +20 ps floor | +44.3 / +20.0 ps | +44.4 / +20.0 ps |
-| top setup / hold | +40 / +20 ps floor | +43.0 / +20.0 ps | +60.3 / +20.0 ps |
-| port budget findings (`make port-budgets`) | 0 | 0 | 0 |
-| north inputs' routed hold (`make port-hold`) | 20 ps | +20.0 ps | +20.0 ps |
-| partition tree after its stage: insertion, skew | within 5 ps; at most 1.4's | 270.4 ps, 17.8 ps | 275.9 ps, 40.7 ps (miss) |
-| top mean `core_clk` arrival at SS, routed | within 10 ps of 1.4 | 550.5 ps | 548.1 ps (-2.4 ps) |
-| clock gates; free-running registers (partition) | | 72; 3,166 | 204; 1,744 |
-| hold buffers on scan links (partition) | | 3,693 | 4,782 |
-| starting utilization in the 1.4 outline | at most 54% | 53.9% | 53.1% |
-| outlines, pins, placements (`make dropin8`) | release 1.4's | | same (`dropin8_3`) |
+* The dispatcher counts an OPEN credit as outstanding until the ASSIGN of the
+  OPEN that spent it has been taken at the south port, in both builds, so at
+  most four OPENs wait for their ASSIGN. The locked testbench checks this and
+  passes at all six levels.
+* The 8-lane partition's constraints hold every output group 25 ps beyond its
+  clock-to-pin guarantee, because they count from a register about 21 ps
+  before the mean clock arrival at FF (`constraints/bsu_part.sdc`).
+* The 8- and 16-lane tops set their clock root cell and root delay
+  (`flow/bsu_top/cts.mk`), which keeps both mean arrivals within 10 ps of
+  release 1.4's.
+* CI runs the early sign-off of all six levels, each build's partition placed
+  and its top synthesized.
 
-At 16 lanes and at the grade the figures are release 1.4's
-(`runs/release_8.rst`): `bsu_part16` +45.5 / +20.0 ps and 48.75 mW, `bsu_top16` +82.3 / +20.0 ps and 205.91 mW; the grade
-+42.0 / +20.0 ps and 53.68 mW, +26.6 / +19.8 ps and 227.20 mW. Older
-releases' figures are in `runs/release_history.rst`.
+| level | setup / hold at SS / FF | power at TT, `workload` | IR drop, worst rail | mean `core_clk` arrival at SS, routed |
+|---|---|---|---|---|
+| `bsu_part` | +40.6 / +20.0 ps | 44.04 mW | 0.41% | 242.0 ps |
+| `bsu_top` | +40.1 / +20.0 ps | 184.33 mW | 1.13% | 550.4 ps (1.4: 550.5) |
+| `bsu_part16` | +45.5 / +20.0 ps | 48.74 mW | 0.57% | 236.8 ps |
+| `bsu_top16` | +75.7 / +20.0 ps | 205.94 mW | 1.38% | 469.8 ps (1.4: 476.1) |
+| `bsu_part16_1100` | +42.0 / +20.0 ps | 53.67 mW | 0.44% | 250.2 ps |
+| `bsu_top16_1100` | +31.3 / +20.0 ps | 226.64 mW | 1.52% | 557.7 ps (miss, bar 476.1) |
+
+Port budgets: 0 findings at every build (`make port-budgets`). North inputs'
+routed hold: +20.2 ps at 8 lanes, +21.0 ps at 16 and +20.0 ps at the grade.
+The 8-lane partition's credit outputs hold +51.5 to +57.5 ps beyond their 80 ps guarantee on the partition's side, the
+record outputs +33.7 to +36.5 ps. A stream of queries of three full hops each
+runs at 34.8 cycles a candidate at 8 lanes and 19.6 at 16, query starts
+included (`query_stream_1`); the specification's figure over whole hops is
+1.000 and 1.016 cycles a lane dimension. Release 1.5's and 1.4's figures are
+in `runs/release_history.rst`.
 
 ## Build and test
 
@@ -61,44 +68,49 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16        # the same at 16 lanes; every target X has a twin X16
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
     make power-breakdown  # power by cell class and unit from the sign-off's power check
+    make query-stream     # throughput of a stream of whole queries at both lane counts
 
-`.ci/run` from a clean clone of the tag `v1.5` (9bbea79) with a cold build
-folder, an empty HOME and the system's default PATH: 8 passed, 0 failed in
-8.6 minutes (`ci_12`; `ci_11` at 13618e9 likewise), the faulty inputs of the power, tree and
-clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
+`.ci/run` from a clean clone of 56cde24 with a cold build folder, an empty
+HOME and the system's default PATH: 10 passed, 0 failed in 19.2 minutes
+beside a release sign-off (`ci_14`), the early sign-off of all six levels
+and the faulty inputs of the power, tree and clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
 ## Closed and open
 
-Closed: the specification, interface, review (rows P1 to P7) and
-integration notes; the locked testbench; the RTL, frozen at ef2da61; release
-1.5 at all six levels (`release_8`). For 1.5: the breakdown
-(`power_breakdown_1`); clock gates inserted by synthesis with `scan_en` as
-test enable, proved as enables by equivalence, with scan shift through all
-chains and the four-state reset check passing on the gated partition
-netlist; the 1.4 tiles, pins and bumps kept; port budgets at 0 findings; the
-8-lane top's mean clock arrival back within 10 ps of 1.4's
-(`runs/clock_arrival_3.rst`). `signoff/pending` is empty.
+Closed: the specification, interface, review and integration notes; the
+locked testbench, which passes at every level; release 1.6 at all six levels
+(`release_9`), with port budgets at 0 findings in every build and both tops'
+mean clock arrival within 10 ps of release 1.4's. `signoff/pending` is empty.
 
 Open:
 
-* The power goals are missed: the partition reaches 44.07 mW against
-  41.5 mW, the top 184.37 mW against 173.4 mW and its own cells 8.08 mW
+* The power goals are missed: the partition reaches 44.04 mW against
+  41.5 mW, the top 184.33 mW against 173.4 mW and its own cells 8.18 mW
   against 7.4 mW. The limiting classes are the registers that load every
   cycle (the distance pipeline, the router, ingress and spine stations) and
-  the SRAM clock pins (21.5 mW a partition). Gating them with their valid
-  bits and enables is an RTL change that this release does not make.
-* `make check-part-tree` fails: with the gates the partition's tree has
-  40.7 ps of skew and 5.5 ps more insertion after its stage, against 17.8 ps
-  and the 5 ps bound (`power_recovery_1`). Its cost at the ports, record
-  outputs 21 ps closer to the mean, is held back by a 25 ps constraint margin.
-* The grade's mean clock arrival stays 67.5 ps after `bsu_top16`'s, so the
-  bar fails there and the integration notes keep the rebalance note
-  (`clock_arrival_2`). Its top setup is +26.6 ps, under the ECO stage's 40 ps
-  goal; its hold +19.8 ps.
-* The 8-lane top's arrival fix holds its root cell, not the depth of the
-  tree's way to the partitions, which follows from the placement; a later
+  the SRAM clock pins. Gating them with their valid bits and enables is an
+  RTL change that this release does not make.
+* `make check-part-tree` fails: with the clock gates the 8-lane partition's
+  tree has 40.7 ps of skew and 5.5 ps more insertion after its stage, against
+  17.8 ps and the 5 ps bound (`power_recovery_1`). Its cost at the ports is
+  held back by the 25 ps output margin above.
+* The grade's mean clock arrival is 81.6 ps after `bsu_top16`'s reference,
+  so the bar fails there and the integration notes keep the rebalance note
+  (`clock_arrival_2`). Its top setup is +31.3 ps, under the ECO stage's
+  40 ps goal.
+* Both tops' arrival fixes set the root cell and root delay, not the depth of
+  the tree's way to the partitions, which follows from the placement: a later
   placement change can move the mean again, and `make clock-arrivals` shows it.
+* The partition's input budgets count from the same early register as its
+  outputs, so at 8 lanes its setup from an input pin is judged more leniently
+  than the contract by that register's offset from the mean (about 21 ps at
+  FF, not measured at SS). `make port-budgets`, which counts from the mean,
+  guards that contract and found nothing.
+* Not run for this release: `make dropin8` against a release 1.4 build (none
+  was at hand; the committed tiles, pins and bumps are unchanged and their own
+  checks pass), and a rebuild of the grade's top at 56cde24, whose grade
+  settings are those of 51bb262 where it was built (`runs/release_9.rst`).
 * Mutants that survive (`runs/tests_mutants_3.rst`), the ECO stage's
   one-pass view of a hold buffer's neighbours, the hand-off SDC's reference
   pin, and the typical-only SRAM views, as listed in
