@@ -185,3 +185,4 @@ top_root_3,bsu_top,cts,,,,,,,,"release_9's first-pass 8-lane top copied to a dev
 top16_root_1,bsu_top16,cts,,,,,,,,"release_9's first-pass 16-lane top in a development build: builder's BUFx4 root 538.5 ps after the tree stage (+65.5 against 473.0); root BUFx12f 433.0 (-40.0); with one BUFx2 root delay 456.4 (-16.6), routed 469.8 (-6.3); with two 479.4 (+6.4), routed 492.3 (+16.2). Kept: BUFx12f and one BUFx2 (56cde24)"
 ci_14,all,ci,,,,,,,,".ci/run from a clean clone of 56cde24, cold build folder, empty HOME, default PATH, beside release_9's 16-lane sign-off: 10 passed, 0 failed in 19.2 min; the early sign-off of all six levels ran"
 release_9,all six levels,release,,,,,,,,"Release 1.6 run: clean clone of 51bb262, THREADS=8; first pass found the 8-lane top 24.2 ps early, the 16-lane top 74.2 ps late and the grade top failing record alone; 8-lane top redone at 1d70b90 (make signoff again: 24 passed, 1 failed: part_tree, listed), 16-lane top at 56cde24 in a second clone (make signoff16: 23 passed), grade records renewed and its top signed off again; all six levels SIGNOFF PASS with --release, lock and record checks passed; port budgets 0 findings in every build; grade clock_arrivals +81.6 ps (listed). runs/release_9.rst"
+ci_15,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.6 (05dcf01), cold build folder, empty HOME, default PATH: 10 passed, 0 failed in 9.6 min; the early sign-off of all six levels ran"

@@ -70,10 +70,10 @@ folder; a stage reruns when the content of its inputs changes.
     make power-breakdown  # power by cell class and unit from the sign-off's power check
     make query-stream     # throughput of a stream of whole queries at both lane counts
 
-`.ci/run` from a clean clone of 56cde24 with a cold build folder, an empty
-HOME and the system's default PATH: 10 passed, 0 failed in 19.2 minutes
-beside a release sign-off (`ci_14`), the early sign-off of all six levels
-and the faulty inputs of the power, tree and clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
+`.ci/run` from a clean clone of the tag `v1.6` (05dcf01) with a cold build
+folder, an empty HOME and the system's default PATH: 10 passed, 0 failed in
+9.6 minutes (`ci_15`), the early sign-off of all six levels and the faulty
+inputs of the power, tree and clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
 ## Closed and open
