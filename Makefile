@@ -85,7 +85,7 @@ STAMP = python3 scripts/stamp.py
 .PHONY: FORCE
 FORCE:
 
-# gatesyn takes an SDC line that it can't run as a warning (SDC-002), which would leave the clock
+# Synthesis takes an SDC line that it can't run as a warning, which would leave the clock
 # or a budget out of the netlist's timing, so a synthesis log with one fails.
 SDC_READ_CHECK = python3 scripts/sdc_read_check.py
 

@@ -17,6 +17,8 @@ ref=$(readlink -f "$1")
 work=$(readlink -m "$2")
 mkdir -p "$work"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
+# The layout tool's batch command, as tools/tools.mk sets LAYOUT_SHELL
+layout_shell=${LAYOUT_SHELL:?give LAYOUT_SHELL, the layout tool batch command of tools/tools.mk}
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
 slow_libs=$(for vt in LVT RVT SLVT; do for group in AO INVBUF OA SEQ SIMPLE; do ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; done; done; \
   for name in fakeram_256x128 fakeram_256x64 fakeregfile_128x64; do echo $lib_dir/$name.lib; done)
@@ -60,13 +62,13 @@ for lanes in ${RELEASED_LANES:-16}; do
     mkdir -p "$work/sdc/$part" "$work/sdc/$top"
     BSU_DESIGN=$PWD/$design BSU_VIEW=sdc BSU_ODB="$ref/$part/orfs/results/asap7/bsu_part/base/6_final.odb" \
       BSU_LIBS="$slow_libs" BSU_SPEF="$ref/handoff/$part/bsu_part.SS.spef" BSU_SDC=constraints/bsu_part.$mode.sdc \
-      BSU_OUT="$work/sdc/$part/bsu_part.$mode.sdc" laypnr -no_splash -exit scripts/write_handoff.tcl \
+      BSU_OUT="$work/sdc/$part/bsu_part.$mode.sdc" $layout_shell scripts/write_handoff.tcl \
       > "$work/sdc/$part/$mode.log" 2>&1 || { echo "FAIL writing $part $mode SDC"; failures=$((failures + 1)); }
     compare "$part $mode SDC" "$work/sdc/$part/bsu_part.$mode.sdc" "$ref/handoff/$part/bsu_part.$mode.sdc"
     BSU_DESIGN=$PWD/$design BSU_VIEW=sdc BSU_ODB="$ref/$top/orfs/results/asap7/bsu_top/base/6_final.odb" \
       BSU_LIBS="$slow_libs $ref/$part/out/bsu_part_slow.lib" BSU_SPEF="$ref/handoff/$top/bsu_top.SS.spef" \
       BSU_SDC=constraints/bsu_top.$mode.sdc BSU_OUT="$work/sdc/$top/bsu_top.$mode.sdc" \
-      laypnr -no_splash -exit scripts/write_handoff.tcl \
+      $layout_shell scripts/write_handoff.tcl \
       > "$work/sdc/$top/$mode.log" 2>&1 || { echo "FAIL writing $top $mode SDC"; failures=$((failures + 1)); }
     compare "$top $mode SDC" "$work/sdc/$top/bsu_top.$mode.sdc" "$ref/handoff/$top/bsu_top.$mode.sdc"
   done

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails when a synthesis log shows constraints that gatesyn could not read (SDC-00x warnings),
+"""Fails when a synthesis log shows constraints that synthesis could not read (its SDC warnings),
 or no worst slack, since either leaves the clock or a budget out of the netlist's timing."""
 
 import re
