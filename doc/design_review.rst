@@ -270,8 +270,11 @@ cycle table and Partition floorplan give the details.
        answer takes a whole bank and the full answer behind it waits for the
        bank before the seed. Each start leaves the engine idle about 220
        cycles at 8 lanes and the lane about 240 cycles at 16. A stream of
-       queries of three full hops each runs at 34.8 cycles a candidate
-       (1.09 against the limit of 1.05) at 8 lanes and 19.6 (1.23) at 16.
+       queries of three full hops each, a partition's eight queries opened
+       together, runs at 34.8 cycles a candidate (1.09 against the limit
+       of 1.05) at 8 lanes and 19.6 (1.23) at 16. In a steady stream most
+       starts meet the wait; with every start meeting it, the start cost
+       gives about 37.3 (1.16) and 22.0 (1.37).
        The testbench passes only because its window holds no query start.
      - serious as first worded
      - The figure is defined as the steady period of whole full hops with no

@@ -42,11 +42,13 @@ power.
    * - cycles a lane dimension, limit 1.05
      - 1.000
      - 1.016
-   * - a query start; a stream of three-hop queries (``query_stream_1``)
+   * - a query start; a stream of three-hop queries, its eight queries a
+       partition opened together (``query_stream_1``), and the figure to plan
+       on for a steady stream (from the start cost)
      - 34 lane words, and the engine idles about 220 cycles; 34.8 cycles a
-       candidate (1.09 a lane dimension)
+       candidate (1.09 a lane dimension); about 37.3 (1.16)
      - 34 lane words, and the lane idles about 240 cycles; 19.6 cycles a
-       candidate (1.23 a lane dimension)
+       candidate (1.23 a lane dimension); about 22.0 (1.37)
    * - die
      - 277.182 x 359.640 um (99,686 um\ :sup:`2`)
      - 282.960 x 367.200 um (103,903 um\ :sup:`2`), 4.2% more
@@ -71,13 +73,19 @@ answer behind it can only start to arrive once the bank before the seed is
 nearly read, so each start leaves the distance engine idle for about 220
 cycles at 8 lanes and the lane idle for about 240 cycles at 16. A stream of
 queries of three full hops each (every GRANT answered at once, ``s_ready``
-high) then runs at 34.8 cycles a candidate at 8 lanes and 19.6 at 16
-(``make query-stream``, ``query_stream_1``), against 32.01 and 16.25 for
-whole hops alone. The throughput figure of the specification is measured over
-whole hops with no query start in the window (Wadena-BSU plan, Throughput),
-and the ``workload`` run prints the query start's 34 lane words as a figure of
-its own (``query_start_words``). A chip that runs short queries should plan on
-the stream figure.
+high) runs at 34.8 cycles a candidate at 8 lanes and 19.6 at 16 when each
+partition's eight queries open together, since their seed banks then follow
+one another and only three of the eight starts meet the wait (``make
+query-stream``, ``query_stream_1``), against 32.01 and 16.25 for whole hops
+alone. In a steady stream, where a query opens as another ends, the starts are
+spread and most of them meet the wait. With every start meeting it, a query of
+three full hops takes (48 x 32 + 32 + 220) / 48, about 37.3 cycles a
+candidate, at 8 lanes and (814 + 240) / 48, about 22.0, at 16. A chip that
+runs short queries should plan on these two figures; they come from the start
+cost, and a steady stream was not run. The throughput figure of the
+specification is measured over whole hops with no query start in the window
+(Wadena-BSU plan, Throughput), and the ``workload`` run prints the query
+start's 34 lane words as a figure of its own (``query_start_words``).
 
 One chip library holds one build or the other, never both. The two builds'
 views carry the same module and cell names, ``bsu_part`` and ``bsu_top``, so a

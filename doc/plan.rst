@@ -500,11 +500,17 @@ therefore leaves the distance engine idle for about 220 cycles at 8 lanes and
 the lane idle for about 240 cycles at 16 lanes. ``make query-stream`` measures
 a stream of queries of three full hops each (D = 256, 16 candidates a hop,
 every GRANT answered at once, ``s_ready`` high, eight queries in each of the
-four partitions), from each partition's first QUERY word to its last RESULT:
-34.8 cycles a candidate at 8 lanes (1.09 a lane dimension) and 19.6 at 16
-lanes (1.23), against 32.01 and 16.25 over whole hops in the same runs
-(``query_stream_1``). A chip that runs short queries should plan on the
-stream figure.
+four partitions, opened together), from each partition's first QUERY word to
+its last RESULT: 34.8 cycles a candidate at 8 lanes (1.09 a lane dimension)
+and 19.6 at 16 lanes (1.23), against 32.01 and 16.25 over whole hops in the
+same runs (``query_stream_1``). Only three of a partition's eight starts meet
+the wait there, because the eight seed banks follow one another. In a steady
+stream, where a query opens as another ends, most starts meet it. With every
+start meeting it, a query of three full hops takes (48 x 32 + 32 + 220) / 48,
+about 37.3 cycles a candidate (1.16 a lane dimension), at 8 lanes, and
+(814 + 240) / 48, about 22.0 (1.37), at 16. A chip that runs short queries
+should plan on these two figures, which come from the start cost; a steady
+stream was not run.
 
 Bank timing with early grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1923,8 +1929,8 @@ the grade's own checks on faulty inputs (in CI).
    * - ``make bench-fault``
      - the testbench's GRANT lead at 16 lanes against a late GRANT
    * - ``make query-stream``
-     - the cycles a candidate of a stream of whole queries, query starts
-       included, at both lane counts (outside CI)
+     - the cycles a candidate of a stream of whole queries opened together,
+       query starts included, at both lane counts (outside CI)
    * - ``make doc-pictures``
      - the small layout pictures in ``doc/layout``
 

@@ -51,8 +51,11 @@ routed hold: +20.2 ps at 8 lanes, +21.0 ps at 16 and +20.0 ps at the grade.
 The 8-lane partition's credit outputs hold +51.5 to +57.5 ps beyond their 80 ps guarantee on the partition's side, the
 record outputs +33.7 to +36.5 ps. A stream of queries of three full hops each
 runs at 34.8 cycles a candidate at 8 lanes and 19.6 at 16, query starts
-included (`query_stream_1`); the specification's figure over whole hops is
-1.000 and 1.016 cycles a lane dimension. Release 1.5's and 1.4's figures are
+included, when each partition's eight queries open together (`query_stream_1`).
+For a steady stream, plan on about 37.3 and 22.0, figures from the start cost
+that no run measured (Wadena-BSU integration, Choosing a build). The
+specification's figure over whole hops is 1.000 and 1.016 cycles a lane
+dimension. Release 1.5's and 1.4's figures are
 in `runs/release_history.rst`.
 
 ## Build and test
