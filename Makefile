@@ -572,6 +572,12 @@ check-bumps: $(TOP)/floorplan.mk
 bench-fault:
 	bash scripts/bench_fault.sh
 
+# The south-port field check in the testbench of both lane counts, every run, and against a RESULT header with
+# bit 88 set
+.PHONY: bench-fields
+bench-fields:
+	bash scripts/bench_fields.sh
+
 # Throughput of the workload as a stream of whole queries, query starts included, at both lane counts; outside CI
 .PHONY: query-stream
 query-stream:

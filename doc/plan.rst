@@ -1811,7 +1811,16 @@ Every run also checks an APB access in the first cycle after each reset, the
 time to ready after each core reset, the credit counts (16 a lane, four OPEN
 credits), that the unit returns each lane credit within 8 cycles of its word
 (its 7 cycles of the loop and the cycle that samples it), and that every word
-of a record follows the one before it while ``s_ready`` is high. In
+of a record follows the one before it while ``s_ready`` is high. It checks
+that the bits the interface does not list are 0 in every ASSIGN, HOP and GRANT
+word, and compares every RESULT entry whole. The locked bench does not check
+the RESULT header's unlisted bits (63:32, 67:66, 71, 79:78 and 127:88). The
+project's south-port field check, ``tb/bsu_south_fields.sv``, does: ``make
+bench-fields`` (in CI) binds it into the gather model of the 8- and 16-lane
+benches and runs all twelve runs of each. Its findings count with the bench's
+errors, and a run fails if the gather model checks a RESULT whose header the
+field check did not see. The sign-off's bench check takes no ``bind``, so the
+field check is not part of the sign-off's bench, coverage or mutants. In
 ``workload`` the fabric model also holds each credit for the whole 10-cycle
 loop, and the run fails if a lane word ever waits for one, and an early GRANT
 must be answered in the next cycle at least once. An answer of at least
@@ -1884,7 +1893,7 @@ the grade's own checks on faulty inputs (in CI).
        partition through placement with its layout, floorplan and scan checks
        and the top's synthesis, with the early sign-off run of all six levels;
        equivalence of the placed 8-lane partition, the four-state reset check,
-       the bench fault and the port budget table
+       the bench fault, the south-port field check and the port budget table
    * - ``make synth-part``, ``make synth-top``
      - synthesis of a level
    * - ``make place-part``, ``make place-top``
@@ -1928,6 +1937,10 @@ the grade's own checks on faulty inputs (in CI).
      - the top's bump list for the sign-off's IR drop, written from its die
    * - ``make bench-fault``
      - the testbench's GRANT lead at 16 lanes against a late GRANT
+   * - ``make bench-fields``
+     - the south-port field check bound into the bench: all twelve runs at 8
+       and 16 lanes must pass, and ``short_hops`` at 8 lanes with RESULT
+       header bit 88 set must fail for that reason alone
    * - ``make query-stream``
      - the cycles a candidate of a stream of whole queries opened together,
        query starts included, at both lane counts (outside CI)
@@ -1944,7 +1957,8 @@ the grade's own checks on faulty inputs (in CI).
    * - ``models/``
      - behavioural models of the SRAM macros and the clock gate
    * - ``tb/``, ``tests/cases/``
-     - the top-level testbench, its generated inputs and the project's test inputs
+     - the top-level testbench (five locked files and the project's south-port
+       field check), its generated inputs and the project's test inputs
    * - ``model/``
      - the Python reference model and the case generator
    * - ``constraints/``

@@ -1,42 +1,42 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 part_synth_1,bsu_part,synthesis,-62,,,,,9935,34901,"7566 registers, SLVT 561 cells (1.6%), DIST_LANES 16"
 top_synth_1,bsu_top,synthesis,17,,,,,2707,14327,"own cells only, bsu_part as a black box, 7117 registers, SLVT 20 cells"
-part_place_1,bsu_part,detailed placement,-18.1,-35.6,-9.1,0.099,,10960,41673,"SS setup and FF hold on placement parasitics before the clock tree; 8 chains of 942 to 946 flops"
+part_place_1,bsu_part,detailed placement,-18.1,-35.6,-9.1,0.099,,10960,41673,SS setup and FF hold on placement parasitics before the clock tree; 8 chains of 942 to 946 flops
 part_synth_2,bsu_part,synthesis,-50,,,,,9120,28691,"7211 registers, DIST_LANES 8, smaller beam; port budgets 450 ps"
-part_place_2,bsu_part,detailed placement,32.4,0,-8.9,,,10046,33900,"SS setup and FF hold on placement parasitics before the clock tree; banks side by side in a 170.1 um core; SLVT 3.7%; views written from this database (estimates)"
+part_place_2,bsu_part,detailed placement,32.4,0,-8.9,,,10046,33900,SS setup and FF hold on placement parasitics before the clock tree; banks side by side in a 170.1 um core; SLVT 3.7%; views written from this database (estimates)
 top_synth_2,bsu_top,synthesis,-84,,,,,2699,14249,"own cells only, bsu_part as a black box timed by the placed partition's slow view, 7117 registers"
-top_place_1,bsu_top,detailed placement,-188.7,-142550,-5.8,,,,,"scan_en timed at the functional clock from the south edge; chains not stitched"
-top_place_2,bsu_top,detailed placement,22.6,0,-5.7,,,,,"scan_en setup over ten cycles in the flow SDC; chains not stitched"
-top_place_3,bsu_top,detailed placement,-70.6,-70.6,-5.8,,,,,"chains stitched after timing-driven placement; scan_in net kept buffers of its old route"
-top_place_4,bsu_top,detailed placement,30.7,0,0.5,,,,,"chains stitched before timing-driven placement"
-top_place_5,bsu_top,detailed placement,-68.0,-352.2,-5.8,,,,,"lane and result bands per partition; no setup repair"
-top_place_6,bsu_top,detailed placement,40.6,0,-5.8,,,,,"setup repair after detailed placement; it took barred xp cells"
+top_place_1,bsu_top,detailed placement,-188.7,-142550,-5.8,,,,,scan_en timed at the functional clock from the south edge; chains not stitched
+top_place_2,bsu_top,detailed placement,22.6,0,-5.7,,,,,scan_en setup over ten cycles in the flow SDC; chains not stitched
+top_place_3,bsu_top,detailed placement,-70.6,-70.6,-5.8,,,,,chains stitched after timing-driven placement; scan_in net kept buffers of its old route
+top_place_4,bsu_top,detailed placement,30.7,0,0.5,,,,,chains stitched before timing-driven placement
+top_place_5,bsu_top,detailed placement,-68.0,-352.2,-5.8,,,,,lane and result bands per partition; no setup repair
+top_place_6,bsu_top,detailed placement,40.6,0,-5.8,,,,,setup repair after detailed placement; it took barred xp cells
 top_place_7,bsu_top,detailed placement,30.8,0,-5.8,,,4082,26536,"three bands per partition, dont-use set in the repair; own area with buffers and taps, the partitions left out; SLVT 3.3%; estimates on the placed partition's views"
 part_place_3,bsu_part,detailed placement,24.7,0,-7.9,,,10281,35094,"rerun after an RTL change (29881 cells, 7762 registers from synthesis); banks side by side in a 172.26 um core; SLVT 4.7%"
-top_place_8,bsu_top,detailed placement,33.3,0,3.4,,,3838,23293,"rerun of top_place_7 on the views of part_place_3; no flow change; SLVT 3.4%"
+top_place_8,bsu_top,detailed placement,33.3,0,3.4,,,3838,23293,rerun of top_place_7 on the views of part_place_3; no flow change; SLVT 3.4%
 part_cts_1,bsu_part,clock tree,35.6,0,19.3,,,10803,40947,"tree 266 to 282 ps with 15.5 ps skew; SRAM clock pins on leaf nets; 4581 hold buffers, mostly on scan inputs; placement parasitics"
 part_grt_1,bsu_part,global route,,,,50,,,,"overflow above and between the query-store arrays, 34 tracks after repair; stopped"
 part_grt_2,bsu_part,global route,,,,1,,,,"query store 3.24 um below the top edge, arrays 4.32 um apart"
-part_grt_3,bsu_part,global route,,,,1,,,,"layer adjustment 0.15 on M4 and M5"
-part_grt_4,bsu_part,global route,3.0,0,19.8,0,,10862,41311,"adjustment 0.20 on M2 and M3; worst path scan_en to a beam clock gate"
+part_grt_3,bsu_part,global route,,,,1,,,,layer adjustment 0.15 on M4 and M5
+part_grt_4,bsu_part,global route,3.0,0,19.8,0,,10862,41311,adjustment 0.20 on M2 and M3; worst path scan_en to a beam clock gate
 part_route_1,bsu_part,detailed route,,,,0,539,,,"stopped with unrouted nets; all markers at the query-store pins, under an M5 track"
-part_route_2,bsu_part,detailed route,,,,2,0,,,"query store edge 4 nm east of an M5 track: no markers"
-part_grt_5,bsu_part,global route,,,,2,,,,"adjustment 0.15 on M2 and M3 gave no gain; taken back"
+part_route_2,bsu_part,detailed route,,,,2,0,,,query store edge 4 nm east of an M5 track: no markers
+part_grt_5,bsu_part,global route,,,,2,,,,adjustment 0.15 on M2 and M3 gave no gain; taken back
 part_route_3,bsu_part,sign-off,65.3,0,7.7,0,0,10895,41594,"query arrays 6.48 um apart; full sign-off FAIL: clock slew 82.5 ps at TT, scan and reset not declared, 12 unread inputs; IR drop 0.32%; SLVT 3.6%"
 part_route_4,bsu_part,sign-off,37.8,0,16.2,0,0,10897,41624,"own buffer for each SRAM clock, scan and reset declared; full sign-off FAIL only on structure (12 unread inputs) and record; IR drop 0.57%"
-top_place_9,bsu_top,detailed placement,74.4,0,-5.8,,,4054,25972,"on the routed partition's views; merger queues beside their partitions (queues at the south end: worst queue-to-port +58.5 against +89.4 ps); estimates with ideal clocks"
+top_place_9,bsu_top,detailed placement,74.4,0,-5.8,,,4054,25972,on the routed partition's views; merger queues beside their partitions (queues at the south end: worst queue-to-port +58.5 against +89.4 ps); estimates with ideal clocks
 top_cts_1,bsu_top,clock tree,16.8,0,14.4,,,4720,31389,"tree balanced on the partition's insertion delay: registers 505 to 553 ps, partition pins 221 to 246 ps at SS; 3427 hold buffers; WNS leaves out scan_en and scan_in[7] into APB flops (-267 ps, flow SDC only); placement parasitics"
-top_grt_1,bsu_top,global route,,,,164623,,,,"exclusive regions pushed the north units' logic into the strip below them; stopped"
-top_grt_2,bsu_top,global route,,,,19659,,,,"inclusive regions"
+top_grt_1,bsu_top,global route,,,,164623,,,,exclusive regions pushed the north units' logic into the strip below them; stopped
+top_grt_2,bsu_top,global route,,,,19659,,,,inclusive regions
 top_grt_3,bsu_top,global route,,,,14168,,,,"lane and descriptor bands 8 um wide, north region between them"
-top_grt_4,bsu_top,global route,,,,94,,,,"router without a region; repair on global-route parasitics off (it buffered 54621 nets); layer adjustment 0.15 and 0.10"
+top_grt_4,bsu_top,global route,,,,94,,,,router without a region; repair on global-route parasitics off (it buffered 54621 nets); layer adjustment 0.15 and 0.10
 top_grt_5,bsu_top,global route,,,,4,,,,"placement density 0.35, adjustment 0.10 on M2-M3 and 0.05 on M4-M7"
 top_grt_6,bsu_top,global route,6.3,0,-25.8,2,,4720,29039,"south region between the narrow bands, adjustment 0.05; WNS and hold on global-route parasitics, scan paths into APB flops left out"
 top_route_1,bsu_top,detailed route,35.2,0,9.5,2,0,4720,99048,"0 router violations in 52 s; extracted parasitics, flow SDC, scan paths into APB flops left out; cells with fill"
 top_signoff_1,bsu_top,sign-off,-184.9,-184.9,7.4,2,0,4217,,"full sign-off FAIL: scan_in[7] to an APB flop's SI under the crossing bound, port skew 55.2 ps, clock slew 101.8 ps at TT, data slew 0.398 ns, IR drop 6.07%, region legality, scan, crossings and allow lists not declared; drc, lvs, routing, levels pass"
 top_route_2,bsu_top,sign-off,-184.3,-184.3,7.1,6,0,4217,98926,"regions removed after the tree, slew repair with 30% in hand, port loads behind their buffers; --only run: placement, structure, crossings pass; slew 0.393 ns at u_part1/scan_out[6], port skew 53.3 ps, clock slew 100.5 ps at TT, scan_in[7] to an APB flop still fail"
 part_signoff_1,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"full sign-off SIGNOFF PASS, figures recorded; IR drop 0.57%, 45.9 mW"
-part_signoff_2,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,"rerun on the restreamed GDS: SIGNOFF PASS"
+part_signoff_2,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29982,rerun on the restreamed GDS: SIGNOFF PASS
 top_signoff_2,bsu_top,sign-off,15.6,0,7.1,,0,4217,14221,"24 checks pass; open: clock slew 100.5 ps at TT, port skew 53.3 ps, data slew 0.393 ns, IR drop 6.07% and 6.22%, u_part0 scan inputs in equiv and rtl"
 tests_mutants_1,bsu_part,testbench,,,,,,,,"bench and mutants only: 28 of 30 caught (26 in part_signoff_2), control 19 of 20; mutants 8 and 21 caught by bank_switch and slot_reuse; 1, 5 and 105 change no output; top unchanged at 28 of 30 and 18 of 20; bench runs 5 to 6 s"
 top_closure_a,bsu_top,sign-off,-33.3,-33.9,,7,0,,,"--only run: new grid (M6 every 2.7 um over the partitions), new tree, scan after u_part3; IR 2.18% and 2.30%, clock slew 26.5 ps at TT, port skew 9.7 ps, equiv and rtl without pending rows; scan_in[7] from the south edge misses by 33 ps, partition scan outputs 0.41 ns of slew"
@@ -47,7 +47,7 @@ part_signoff_3,bsu_part,sign-off,37.8,0,16.2,0,0,6026,29972,"release_1: clean re
 top_signoff_4,bsu_top,sign-off,38.8,0,8.9,5,0,3997,14223,"release_1: clean rebuild at ae08f11, SIGNOFF PASS with nothing pending and release bars PASS; IR 0.99% and 1.09%, clock slew 28.2 ps, port skew 11.6 ps"
 own_checks_3,bsu_top,own checks,37.8,0,5.9,,,,,"release_1: floorplan and scan targets, equivalence, four-state, scan shift, SLVT 3.4% and 2.7%, flat timing, tap latency, port budgets (19 findings), bus plan, hand-off all pass"
 release_1,both,release,,,,,,,,"make signoff from a clean checkout at ae08f11: 17 passed, 0 failed; signoff run --release PASS at both levels"
-part_signoff_4,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,"development run at the new port budgets: SIGNOFF PASS after the sign-off's port entries were made to apply in shift too; an earlier attempt read a stale DEF and was stopped"
+part_signoff_4,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,development run at the new port budgets: SIGNOFF PASS after the sign-off's port entries were made to apply in shift too; an earlier attempt read a stale DEF and was stopped
 top_signoff_5,bsu_top,sign-off,51.7,0,10.2,,0,3979,14249,"development run on part_signoff_4 with the M6 grid from the tracks: every check passed but levels, which read the partition's report while its run was going; IR 1.20% and 1.08%"
 port_budgets_1,bsu_top,own checks,,,,,,,,"make port-budgets on part_signoff_4 and top_signoff_5: one finding (scan_out of u_part3, top's side -4.1 ps of hold), then a 20 ps clock-to-pin guarantee"
 part_signoff_5,bsu_part,sign-off,26.0,0,7.8,0,0,5948,29863,"release_2: clean rebuild at 4a6a473 with the lock check, SIGNOFF PASS and release bars PASS; mutants 28 of 30 and 19 of 20"
@@ -57,11 +57,11 @@ release_2,both,release,,,,,,,,"make signoff from a clean checkout at 4a6a473 bes
 part_synth_2,bsu_part,synthesis,-39,,,,,9326,29785,"both lane counts from one define; at 4f13381 byte for byte release 1.1 and proved equal; after the credit fix 29785 cells at 8 lanes and 32016 at 16 (9686 um2, -32.8 ps)"
 part16_signoff_1,bsu_part16,sign-off,37.8,0,14.0,0,0,,31864,"4f13381: layout, timing and power pass; bench, coverage, mutants and gatesim failed with the bench mid-change; IR 0.46% and 0.41%"
 top16_signoff_1,bsu_top16,sign-off,71.6,0,10.8,,0,,14208,"4f13381: as part16_signoff_1, and ir failed on a VSS bump point above the core, levels on the partition's FAIL"
-part16_signoff_2,bsu_part16,sign-off,29.3,0,14.5,0,0,6330,32000,"ef2da61: SIGNOFF PASS with the lock check; IR 0.47% and 0.57%; 48.7 mW; mutants 28 of 30 and 19 of 20"
-top16_signoff_2,bsu_top16,sign-off,61.2,0,3.6,,0,3898,14258,"ef2da61: SIGNOFF PASS with the lock check; IR 0.91% and 1.38%; 205.3 mW; 1.0156 cycles a lane dimension at 16 lanes"
+part16_signoff_2,bsu_part16,sign-off,29.3,0,14.5,0,0,6330,32000,ef2da61: SIGNOFF PASS with the lock check; IR 0.47% and 0.57%; 48.7 mW; mutants 28 of 30 and 19 of 20
+top16_signoff_2,bsu_top16,sign-off,61.2,0,3.6,,0,3898,14258,ef2da61: SIGNOFF PASS with the lock check; IR 0.91% and 1.38%; 205.3 mW; 1.0156 cycles a lane dimension at 16 lanes
 own_checks16_1,bsu_top16,own checks,29.3,0,3.7,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4% and 0.9%, flat (edge +74.7/+54.5), latency (+192.9/+87.1), port budgets 0 findings, bus plan, hand-off within 3.4 ps, faults all pass"
 part_signoff_6,bsu_part,sign-off,29.7,0,9.0,0,0,5980,29769,"ef2da61, after the result credit fix: SIGNOFF PASS with the lock check; IR 0.47% and 0.48%; mutants 28 of 30 and 19 of 20"
-top_signoff_7,bsu_top,sign-off,52.9,0,8.2,,0,3963,14264,"ef2da61: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; mutants 27 of 30 (26 caught since by 5c6420e)"
+top_signoff_7,bsu_top,sign-off,52.9,0,8.2,,0,3963,14264,ef2da61: SIGNOFF PASS with the lock check; IR 1.18% and 1.09%; mutants 27 of 30 (26 caught since by 5c6420e)
 own_checks_5,bsu_top,own checks,29.7,0,8.2,,,,,"ef2da61: floorplan, equivalence, scan, SLVT 2.4%, flat (edge +95.6/+70.1), latency (+212.0/+52.9), port budgets 0 findings, bus plan, hand-off within 3.5 ps, faults"
 ci_1,both,CI,,,,,,,,"clean clone of 45eb031, empty HOME, bare PATH: 7 passed, 0 failed in 9.5 min; function checks at all four levels (mutants 28 of 30 and 19 of 20 each), flow, equivalence, four-state at both lane counts, bench fault"
 top_signoff_8,bsu_top,sign-off,33.9,0,12.7,,0,4018,14264,"f82a481 (north inputs with 20 ps more hold in layout): SIGNOFF PASS with the lock check, recorded; IR 1.18%; 192.7 mW; mutants 28 of 30 (26 caught by the locked bench)"
@@ -82,9 +82,9 @@ part_signoff_8,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29769,"4b8b600, release_4:
 top_signoff_10,bsu_top,sign-off,43.0,0,20.0,,0,4017,14229,"cdd8e1e, release_4: SIGNOFF PASS with the lock check; ECO stage 246 buffers; IR 1.18% and 1.09%; 192.7 mW"
 part16_signoff_4,bsu_part16,sign-off,45.5,0,20.0,0,0,6341,32000,"4b8b600, release_4: SIGNOFF PASS with the lock check; ECO stage 155 buffers, 90 swaps; IR 0.47% and 0.57%; 48.7 mW"
 top16_signoff_5,bsu_top16,sign-off,82.3,0,20.0,,0,,14256,"cdd8e1e, release_4: SIGNOFF PASS with the lock check; ECO stage 246 buffers, 6 swaps; IR 0.91% and 1.38%; 205.9 mW"
-own_checks_7,bsu_top,own checks,43.0,0,20.0,,,,,"release_4: 21 passed; port-hold +26.2 ps read with the SDC before the SPEF (the fault fixed in f6dc185)"
+own_checks_7,bsu_top,own checks,43.0,0,20.0,,,,,release_4: 21 passed; port-hold +26.2 ps read with the SDC before the SPEF (the fault fixed in f6dc185)
 own_checks16_3,bsu_top16,own checks,45.5,0,19.6,,,,,"release_4: 20 passed, 1 failed: port_hold read the north inputs at 15.2 ps where the sign-off reads +20.2 ps (SDC read before the SPEF); fixed in f6dc185"
-release_4,all four,release,,,,,,,,"first attempt at release 1.3 from a clean clone of 4b8b600 (tops at cdd8e1e): all four levels SIGNOFF PASS; make signoff16's port_hold failed on a fault of the script; replaced by release_5"
+release_4,all four,release,,,,,,,,first attempt at release 1.3 from a clean clone of 4b8b600 (tops at cdd8e1e): all four levels SIGNOFF PASS; make signoff16's port_hold failed on a fault of the script; replaced by release_5
 ci_4,both,CI,,,,,,,,"clean clone of cdd8e1e, empty HOME, bare PATH, beside release_4: 7 passed, 0 failed in 18.7 min"
 part_signoff_9,bsu_part,sign-off,44.3,0,20.0,0,0,5988,29769,"f6dc185, release run release_5 from a clean clone: SIGNOFF PASS with the lock check and --release; IR 0.47% and 0.48%; 46.1 mW; mutants 28 of 30 and 19 of 20"
 top_signoff_11,bsu_top,sign-off,43.0,0,20.0,,0,4017,14229,"f6dc185, release_5: SIGNOFF PASS with the lock check and --release; IR 1.18% and 1.09%; 192.7 mW; north inputs +20.0 ps routed (make port-hold)"
@@ -129,8 +129,8 @@ own_checks16_1100_3,bsu_top16_1100,own checks,,,,,,,,"grade_tree_1 with the para
 grade_tree_1c,bsu_top16_1100,layout,22.6,0,20.0,,0,,,"24dff83, the top of grade_tree_1 placed anew against the rebuilt partition's views (as from an empty build folder): mean core_clk arrival 495.3 ps after the tree stage (+22.3), ECO stage +22.6/+20.0 ps, 5 endpoints under the 40 ps target"
 top16_1100_slack_1c,bsu_top16_1100,sign-off,22.6,0,20.0,,,,,"grade_tree_1c top, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL); setup under the +26.6 ps floor; mean core_clk arrival 492.6 ps routed (+16.5)"
 grade_tree_3,bsu_part16_1100,layout,40.6,0,20.0,,0,,,"b8688c9: SRAM clock buffers one level higher; view insertion 254.1 ps; routed setup +28.7 ps, ECO stage +40.6/+20.0 ps (floor +42.0); top placed anew: mean 503.2 ps after the tree stage (+30.2); reverted in 8c7b3b5"
-clock_arrival_2,bsu_top16_1100,analysis,,,,,,,,"runs/clock_arrival_2.rst: on release 1.4's top placement the grade's mean comes to +3.5 ps after the tree stage and +9.7 ps routed; with the top placed anew +22.3 and +16.5 ps and top setup +22.6 ps (miss); partition view insertion 269.3 against 258.5 ps"
-released_unchanged_2,all,check,,,,,,,,"THREADS=6 scripts/released_unchanged.sh against release 1.4's build at a81bea1: the four released levels' synthesized netlists and eight written mode SDCs byte-identical"
+clock_arrival_2,bsu_top16_1100,analysis,,,,,,,,runs/clock_arrival_2.rst: on release 1.4's top placement the grade's mean comes to +3.5 ps after the tree stage and +9.7 ps routed; with the top placed anew +22.3 and +16.5 ps and top setup +22.6 ps (miss); partition view insertion 269.3 against 258.5 ps
+released_unchanged_2,all,check,,,,,,,,THREADS=6 scripts/released_unchanged.sh against release 1.4's build at a81bea1: the four released levels' synthesized netlists and eight written mode SDCs byte-identical
 part16_1100_slack_2,bsu_part16_1100,sign-off,45.9,0,20.0,,,,,"grade_tree_1 built a second time from the seed copy, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as part16_1100_slack_1"
 top16_1100_slack_2,bsu_top16_1100,sign-off,32.2,0,20.0,,,,,"grade_tree_1 top built a second time on release 1.4's placement, signoff run --only slack,electrical with an own --out: both passed (SIGNOFF PARTIAL), figures as top16_1100_slack_1; mean core_clk arrival 485.8 ps routed (+9.7)"
 eco_recovery_1a,bsu_part,ECO stage,46.3,,20.0,133,0,,,"recovery pass at 30 ps a step: 4390 cells, setup -229.7 ps after the first round; restores left hold at +19.8 ps, so the state before the pass was kept"
@@ -147,10 +147,10 @@ so_top_a2,bsu_top,sign-off,54.2,0,20.0,,,,,"44ffcf5 top: --only power,clocks,sla
 so_part_a3,bsu_part,sign-off,41.1,0,20.0,,,,,"c50ff91 with the ECO recovery pass (926 downsized, 190 raised): --only power,clocks,slack,equiv,rtl,structure,electrical,crossings: power 44.033 mW; make check-part-tree fails (insertion +5.5 ps, skew 40.7 ps)"
 so_top_a3,bsu_top,sign-off,43.9,0,20.0,,,,,"c50ff91 top with one root delay BUFx2 (recovery pass kept nothing): --only power,clocks,slack,electrical: own cells 8.166 mW; mean arrival 541.7 ps (-8.8 ps, bar passes); make dropin8 passes"
 ci_8,all,CI,,,,,,,,"clean clone of b1be822, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 9.7 min (flow, grade with the power, tree and clock arrival faults, equivalence, four-state, bench fault, function at 8 and 16 lanes)"
-released_unchanged_3,all,check,,,,,,,,"scripts/released_unchanged.sh against release 1.4's build at b1be822: bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical"
+released_unchanged_3,all,check,,,,,,,,scripts/released_unchanged.sh against release 1.4's build at b1be822: bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical
 dev16_unchanged_1,bsu_part16/bsu_top16,layout,,,,,,,,"make final-part final-top VARIANT=16 THREADS=8 at df9a251 in the development build (floorplan, placement, tree and ECO stages rerun with this release's scripts): both final DEFs byte-identical to release 1.4's (release_6)"
-eco_tools_1,bsu_part,ECO stage,41.1,,20.0,,0,,,"make final-part THREADS=6 with the ECO edit session behind tools/router_edits.tcl: final DEF byte-identical to the c50ff91 build's"
-dev1100_unchanged_1,bsu_part16_1100/bsu_top16_1100,layout,42.0,,20.0,,,,,"make final-part final-top VARIANT=16 GRADE=1100 THREADS=8 in the development build with this release's scripts (ECO router session in tools/ included): both final DEFs byte-identical to release 1.4's (release_6)"
+eco_tools_1,bsu_part,ECO stage,41.1,,20.0,,0,,,make final-part THREADS=6 with the ECO edit session behind tools/router_edits.tcl: final DEF byte-identical to the c50ff91 build's
+dev1100_unchanged_1,bsu_part16_1100/bsu_top16_1100,layout,42.0,,20.0,,,,,make final-part final-top VARIANT=16 GRADE=1100 THREADS=8 in the development build with this release's scripts (ECO router session in tools/ included): both final DEFs byte-identical to release 1.4's (release_6)
 ci_9,all,CI,,,,,,,,"clean clone of 6e51a10, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 9.1 min"
 part_signoff_12,bsu_part,sign-off,41.1,0,20.0,0,0,5894,27913,"development build of 8400949 with --record, own run: SIGNOFF PASS (28 passed); bsu_part rows of runs/signoff.csv rewritten: power 46.11 to 44.03 mW, cells 29779 to 27913, setup +44.3 to +41.1 ps"
 top_signoff_14,bsu_top,sign-off,43.9,0,20.0,,0,3882,14219,"same build with --record, run beside part_signoff_12: SIGNOFF FAIL on power, ir and levels alone (the partition's report was being rewritten by that run, so none of the three could read it); other 26 checks passed; bsu_top rows rewritten except power"
@@ -163,7 +163,7 @@ part_signoff_13,bsu_part,sign-off,44.4,0,20.0,0,0,5936,27913,"port_fix_1's parti
 top_signoff_17,bsu_top,sign-off,66.3,0,20.0,,0,3906,14219,"port_fix_1's top with --record: SIGNOFF PASS (29 passed); power 184.42 mW, own cells 8.13 mW (make power-breakdown)"
 top_ungated_1,bsu_top,layout,71.6,,20.0,,,,,"port_fix_1 with the top synthesized without clock gates (probe, not kept): mean arrival 574.0 ps after the tree stage (+32.8) and 581.4 ps routed (+30.9); the gates are not what moves the top's arrival"
 dropin8_2,bsu_part/bsu_top,check,,,,,,,,"make dropin8 on port_fix_1's build against release 1.4's (release_6) build: same tiles, pin placements (820 top pins), partition abstract (436 pins) and top DEF pins and placements; 338 M7 top pins 1 nm shorter at an edge, noted as in development"
-released_unchanged_4,all,check,,,,,,,,"scripts/released_unchanged.sh against release 1.4's build at e0f882c (record-output margin in constraints/bsu_part.sdc included): bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical"
+released_unchanged_4,all,check,,,,,,,,scripts/released_unchanged.sh against release 1.4's build at e0f882c (record-output margin in constraints/bsu_part.sdc included): bsu_part16 and bsu_top16 synthesized netlists and func and shift SDCs byte-identical
 ci_10,all,CI,,,,,,,,"clean clone of 8439033, empty HOME, default PATH: .ci/run 8 passed, 0 failed in 8.3 min (flow with the record-output margin in the partition constraints, grade and power faults, equivalence, four-state, bench fault, function at 8 and 16 lanes)"
 cts_probes_2,bsu_top,cts,,,,,,,,"port_fix_1's placed top, tree stage alone with one setting changed at a time (de1236f with cts.mk changed): builder's root BUFx8 +18.9 ps (six buffers to the partition pins); -no_insertion_delay (probe) registers by 463.8 ps; root BUFx10 -12.3, BUFx12 -13.4, BUFx12f -8.5, BUFx16f -31.1, BUFx24 -17.7 ps (four buffers each where traced). runs/clock_arrival_3.rst"
 top_root_2a,bsu_top,layout,54.0,,20.0,,,,,"port_fix_1's build, top from its tree stage with root cell BUFx12f (THREADS=8): mean arrival routed 529.8 ps (-20.7 ps against 1.4, bar fails); not kept"
@@ -186,3 +186,4 @@ top16_root_1,bsu_top16,cts,,,,,,,,"release_9's first-pass 16-lane top in a devel
 ci_14,all,ci,,,,,,,,".ci/run from a clean clone of 56cde24, cold build folder, empty HOME, default PATH, beside release_9's 16-lane sign-off: 10 passed, 0 failed in 19.2 min; the early sign-off of all six levels ran"
 release_9,all six levels,release,,,,,,,,"Release 1.6 run: clean clone of 51bb262, THREADS=8; first pass found the 8-lane top 24.2 ps early, the 16-lane top 74.2 ps late and the grade top failing record alone; 8-lane top redone at 1d70b90 (make signoff again: 24 passed, 1 failed: part_tree, listed), 16-lane top at 56cde24 in a second clone (make signoff16: 23 passed), grade records renewed and its top signed off again; all six levels SIGNOFF PASS with --release, lock and record checks passed; port budgets 0 findings in every build; grade clock_arrivals +81.6 ps (listed). runs/release_9.rst"
 ci_15,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.6 (05dcf01), cold build folder, empty HOME, default PATH: 10 passed, 0 failed in 9.6 min; the early sign-off of all six levels ran"
+tests_fields_1,bsu_top,testbench,,,,,,,,"RESULT header bit 88 set passes the locked bench; tb/bsu_south_fields.sv, bound into the gather model by make bench-fields, fails it (152 errors in short_hops at 8 lanes) and passes all 24 runs at 8 and 16 lanes; the sign-off's design check takes no bind, so it runs beside the sign-off; top mutant 14 (merger round-robin pointer) seen surviving. runs/tests_fields_1.rst"

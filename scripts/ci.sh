@@ -94,6 +94,11 @@ finish four_state16 $!
 start bench_fault make bench-fault
 finish bench_fault $!
 
+# The south-port field check beside the testbench: every run at 8 and 16 lanes passes, and a RESULT header with a
+# bit set that the interface leaves 0 fails
+start bench_fields make bench-fields
+finish bench_fields $!
+
 finish flow16 "$flow16_pid"
 finish flow16_1100 "$flow16_1100_pid"
 finish function "$function_pid"

@@ -72,6 +72,7 @@ folder; a stage reruns when the content of its inputs changes.
     make signoff16-1100   # the 1.1 GHz grade; every X16 has a twin X16-1100
     make power-breakdown  # power by cell class and unit from the sign-off's power check
     make query-stream     # throughput of a stream of whole queries at both lane counts
+    make bench-fields     # the south-port field check bound into the testbench, every run at 8 and 16 lanes (in CI)
 
 `.ci/run` from a clean clone of the tag `v1.6` (05dcf01) with a cold build
 folder, an empty HOME and the system's default PATH: 10 passed, 0 failed in
@@ -82,7 +83,9 @@ record of each run that decided something.
 ## Closed and open
 
 Closed: the specification, interface, review and integration notes; the
-locked testbench, which passes at every level; release 1.6 at all six levels
+locked testbench, which passes at every level, and beside it the project's
+south-port field check of the RESULT header's unused bits, which the locked
+bench does not read (`make bench-fields`, `runs/tests_fields_1.rst`); release 1.6 at all six levels
 (`release_9`), with port budgets at 0 findings in every build and both tops'
 mean clock arrival within 10 ps of release 1.4's. `signoff/pending` is empty.
 
@@ -114,6 +117,11 @@ Open:
   was at hand; the committed tiles, pins and bumps are unchanged and their own
   checks pass), and a rebuild of the grade's top at 56cde24, whose grade
   settings are those of 51bb262 where it was built (`runs/release_9.rst`).
+* Top mutant 14 survives the sign-off's draw at 8 and 16 lanes: the merger's
+  round-robin pointer loads in every cycle, which changes only the order
+  between sources, and no test checks that order (`runs/tests_fields_1.rst`).
+  The south-port field check runs beside the sign-off, since its bench takes
+  no `bind`, so it counts in none of the sign-off's figures.
 * Mutants that survive (`runs/tests_mutants_3.rst`), the ECO stage's
   one-pass view of a hold buffer's neighbours, the hand-off SDC's reference
   pin, and the typical-only SRAM views, as listed in
