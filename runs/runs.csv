@@ -187,3 +187,4 @@ ci_14,all,ci,,,,,,,,".ci/run from a clean clone of 56cde24, cold build folder, e
 release_9,all six levels,release,,,,,,,,"Release 1.6 run: clean clone of 51bb262, THREADS=8; first pass found the 8-lane top 24.2 ps early, the 16-lane top 74.2 ps late and the grade top failing record alone; 8-lane top redone at 1d70b90 (make signoff again: 24 passed, 1 failed: part_tree, listed), 16-lane top at 56cde24 in a second clone (make signoff16: 23 passed), grade records renewed and its top signed off again; all six levels SIGNOFF PASS with --release, lock and record checks passed; port budgets 0 findings in every build; grade clock_arrivals +81.6 ps (listed). runs/release_9.rst"
 ci_15,all,ci,,,,,,,,".ci/run from a clean clone of the tag v1.6 (05dcf01), cold build folder, empty HOME, default PATH: 10 passed, 0 failed in 9.6 min; the early sign-off of all six levels ran"
 tests_fields_1,bsu_top,testbench,,,,,,,,"RESULT header bit 88 set passes the locked bench; tb/bsu_south_fields.sv, bound into the gather model by make bench-fields, fails it (152 errors in short_hops at 8 lanes) and passes all 24 runs at 8 and 16 lanes; the sign-off's design check takes no bind, so it runs beside the sign-off; top mutant 14 (merger round-robin pointer) seen surviving. runs/tests_fields_1.rst"
+ci_16,all,ci,,,,,,,,".ci/run from a clean clone of 6c77a26, cold build folder, empty HOME, default PATH: 11 passed, 0 failed in 10.8 min; the early sign-off of all six levels and make bench-fields (24 runs pass, the set header bit fails) ran; top mutant 14 survives at 8 and 16 lanes, as listed"

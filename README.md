@@ -74,10 +74,10 @@ folder; a stage reruns when the content of its inputs changes.
     make query-stream     # throughput of a stream of whole queries at both lane counts
     make bench-fields     # the south-port field check bound into the testbench, every run at 8 and 16 lanes (in CI)
 
-`.ci/run` from a clean clone of the tag `v1.6` (05dcf01) with a cold build
-folder, an empty HOME and the system's default PATH: 10 passed, 0 failed in
-9.6 minutes (`ci_15`), the early sign-off of all six levels and the faulty
-inputs of the power, tree and clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
+`.ci/run` from a clean clone of commit 6c77a26 with a cold build folder, an
+empty HOME and the system's default PATH: 11 passed, 0 failed in 10.8 minutes
+(`ci_16`), the early sign-off of all six levels, the south-port field check
+and the faulty inputs of the power, tree and clock arrival checks among them. Wadena-BSU plan, Build targets, lists every target; `runs/` holds a
 record of each run that decided something.
 
 ## Closed and open
