@@ -14,13 +14,11 @@ bound into the gather model. It fails a run on a RESULT header with any of
 bits 63:32, 67:66, 71, 79:78 or 127:88 set, and on a RESULT that the gather
 model checked without its header seen by the field check.
 
-A first attempt added the file to the bench of every design description. The
-sign-off's design check then failed at ``bsu_top`` and ``bsu_top16``
-("places where the bench reaches inside the design: tb/bsu_south_fields.sv:54
-bind bsu_gather"), since the sign-off's bench takes no ``bind``. The file was
-taken out of the descriptions again, and ``make bench-fields`` runs it beside
-the sign-off instead. So the field check does not count in the sign-off's
-bench, coverage or mutants figures.
+The sign-off's bench check takes no ``bind``: with the file in a design
+description's bench, its design check fails ("places where the bench reaches
+inside the design: tb/bsu_south_fields.sv:54 bind bsu_gather"). So ``make
+bench-fields`` runs the field check beside the sign-off, and it counts in none
+of the sign-off's bench, coverage or mutants figures.
 
 Runs
 ----
